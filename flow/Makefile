@@ -37,6 +37,7 @@ channel-synth:
 channel-place: channel-synth
 	$(call orfs,hbmc_channel) floorplan_to_place
 	$(call orfs,hbmc_channel) do-2_floorplan do-2_floorplan.sdc do-3_place do-3_place.sdc
+	cp $(call results,hbmc_channel)/3_6_place_repair_timing.odb $(call results,hbmc_channel)/3_place.odb
 
 channel-check:
 	openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/flow/check_floorplan.py \
@@ -60,6 +61,12 @@ floorplan-cases:
 		$(BUILD_ROOT)/cases/stray_flop.odb $(PROJECT_ROOT)/flow/hbmc_channel/config.mk > $(BUILD_ROOT)/cases/floorplan_stray_flop.log 2>&1
 	grep -q "FAIL 1 registers are not scan flops, first stray_reset_flop" $(BUILD_ROOT)/cases/floorplan_stray_flop.log
 	@echo "floorplan_stray_flop: refused as expected"
+	CASE_INPUT=$(call results,hbmc_channel)/3_6_place_repair_timing.odb CASE_OUTPUT=$(BUILD_ROOT)/cases/broken_chain.odb \
+		openroad -no_init -no_splash -exit $(PROJECT_ROOT)/tests/cases/floorplan_broken_chain.tcl > $(BUILD_ROOT)/cases/broken_chain_make.log 2>&1
+	! openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/flow/check_floorplan.py \
+		$(BUILD_ROOT)/cases/broken_chain.odb $(PROJECT_ROOT)/flow/hbmc_channel/config.mk > $(BUILD_ROOT)/cases/floorplan_broken_chain.log 2>&1
+	grep -q "FAIL chain 2 branches or stops at net" $(BUILD_ROOT)/cases/floorplan_broken_chain.log
+	@echo "floorplan_broken_chain: refused as expected"
 
 channel-clean:
 	rm -rf $(BUILD_ROOT)/hbmc_channel
@@ -71,7 +78,8 @@ channel-clean:
 # shift mode.
 CHANNEL_VIEW_SOURCE ?= 3_6_place_repair_timing
 CHANNEL_VIEWS = $(BUILD_ROOT)/hbmc_channel/views
-channel_view_env = VIEW_DATABASE=$(call results,hbmc_channel)/$(CHANNEL_VIEW_SOURCE).odb
+channel_view_env = VIEW_DATABASE=$(call results,hbmc_channel)/$(CHANNEL_VIEW_SOURCE).odb \
+	VIEW_SPEF=$(call results,hbmc_channel)/$(subst 6_final,6_final.spef,$(filter 6_final,$(CHANNEL_VIEW_SOURCE)))
 channel_view = $(call orfs,hbmc_channel) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hbmc_channel/timing_model.tcl \
 	RUN_LOG_NAME_STEM=views_$(2)_$(1) CORNERS=$(1) $(channel_view_env) \
 	VIEW_SDC=$(PROJECT_ROOT)/flow/hbmc_channel/$(3) VIEW_LIB=$(CHANNEL_VIEWS)/hbmc_channel$(4)_$(1).lib
@@ -87,6 +95,24 @@ channel-views:
 	$(call channel_view,$(corner),func,hbmc_channel.sdc,) && \
 	$(call channel_view,$(corner),shift,shift.sdc,_shift) &&) true
 
+# Clock tree, routing, extraction and GDS of the placed partition, a target a
+# stage, so a run restarts from the stage that changed
+.PHONY: channel-finish channel-cts channel-grt channel-route channel-final
+
+channel-finish: channel-cts channel-grt channel-route channel-final
+
+channel-cts:
+	$(call orfs,hbmc_channel) do-cts
+
+channel-grt:
+	$(call orfs,hbmc_channel) do-5_1_grt
+
+channel-route:
+	$(call orfs,hbmc_channel) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+channel-final:
+	$(call orfs,hbmc_channel) do-finish do-gds
+
 .PHONY: top-synth top-place top-check
 
 top-synth:
@@ -99,6 +125,7 @@ top-place: top-synth
 	$(call orfs,chalet_hbmc) floorplan place
 	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/chalet_hbmc/repair.tcl \
 		RUN_LOG_NAME_STEM=3_6_place_repair_timing
+	cp $(call results,chalet_hbmc)/3_6_place_repair_timing.odb $(call results,chalet_hbmc)/3_place.odb
 
 top-check:
 	openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/flow/check_floorplan.py \

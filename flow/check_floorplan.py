@@ -303,6 +303,123 @@ if len(synchronizers) != expected:
 if not plain and len(synchronizers) == expected:
     passed(f"{scan} scan flops, plain only the {expected} reset synchronizer flops")
 
+# scan chains
+# Each chain is followed from scan_in[k] through SI pins (and any buffers that
+# repair put in the way) to its lockup latch and on to its end. Every scan flop
+# must sit in exactly one chain, on the chain's own clock.
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_domain(inst, cache={}):
+    net = inst.findITerm("CLK").getNet()
+    key = net.getName()
+    if key not in cache:
+        while True:
+            driver = driver_of(net)
+            if driver is None:
+                cache[key] = net.getName()
+                break
+            cell = driver.getInst()
+            master = cell.getMaster().getName()
+            if master.startswith("ICG"):
+                net = cell.findITerm("CLK").getNet()
+            elif master.startswith(("BUF", "HB")):
+                net = cell.findITerm("A").getNet()
+            else:
+                ports = {bterm.getName() for iterm in cell.getITerms()
+                         if iterm.isInputSignal() and iterm.getNet() is not None
+                         for bterm in iterm.getNet().getBTerms()} - {"scan_clk", "test_mode"}
+                cache[key] = ports.pop() if len(ports) == 1 else f"unknown behind {cell.getName()}"
+                break
+    return cache[key]
+
+
+def scan_next(net):
+    found = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            cell = iterm.getInst()
+            master = cell.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if master.startswith("SDFH") and pin == "SI":
+                found.append(("flop", cell))
+            elif master.startswith("DLL") and pin == "D":
+                found.append(("latch", cell))
+            elif cell.getMaster().isBlock() and pin.startswith("scan_in"):
+                found.append(("partition", iterm))
+            elif master.startswith(("BUF", "HB")):
+                pending.append(cell.findITerm("Y").getNet())
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT":
+                found.append(("port", bterm))
+    return found
+
+
+chained = {}
+chain_count = 8
+for chain in range(chain_count):
+    head = block.findBTerm(f"scan_in[{chain}]")
+    if head is None or head.getNet() is None:
+        fail(f"chain {chain} has no scan_in port")
+        continue
+    net = head.getNet()
+    length = 0
+    domains = set()
+    end = None
+    target = None
+    while target is None:
+        steps = scan_next(net)
+        if len(steps) != 1:
+            fail(f"chain {chain} branches or stops at net {net.getName()} ({len(steps)} scan loads)")
+            break
+        kind, item = steps[0]
+        if kind == "flop":
+            if item.getName() in chained:
+                fail(f"chain {chain} loops at {item.getName()}")
+                break
+            chained[item.getName()] = chain
+            domains.add(clock_domain(item))
+            length += 1
+            net = item.findITerm("QN").getNet()
+        elif kind == "latch":
+            if end is not None:
+                fail(f"chain {chain} has a second lockup latch {item.getName()}")
+                break
+            domains.add(clock_domain(item))
+            end = item
+            net = item.findITerm("Q").getNet()
+        elif kind == "port":
+            target = item.getName()
+        else:
+            target = f"{item.getInst().getName()}/{item.getMTerm().getName()}"
+    if target is None:
+        continue
+    expected_end = f"scan_out[{chain}]" if partition else f"u_ch0/scan_in[{chain}]"
+    if partition or chain < 4:
+        if end is None or target != expected_end:
+            fail(f"chain {chain} ends at {target}, without a lockup latch before {expected_end}")
+            continue
+    elif length or target != expected_end:
+        fail(f"chain {chain} should run straight to {expected_end}, holds {length} flops to {target}")
+        continue
+    expected_domain = "ck_core" if chain < 4 else f"rck_pc{(chain - 4) // 2}_dw{chain % 2}"
+    if length and domains != {expected_domain}:
+        fail(f"chain {chain} mixes clocks {sorted(domains)}, expected {expected_domain}")
+        continue
+    passed(f"chain {chain}: {length} flops on {expected_domain if length else 'no clock'} to {target}")
+missing = [inst.getName() for inst in block.getInsts()
+           if inst.getMaster().getName().startswith("SDFH") and inst.getName() not in chained]
+if missing:
+    fail(f"{len(missing)} scan flops are in no chain, first {missing[0]}")
+
 if failures:
     print(f"check_floorplan: {len(failures)} failures")
     sys.exit(1)

@@ -40,10 +40,11 @@ input_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# the chain's last bit leaves a lockup latch at the falling edge
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -55,3 +56,15 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# scan stitched in the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch that passes its last bit at the falling edge of the chain's clock"

@@ -71,3 +71,15 @@ load_ff = 5
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# scan stitched in the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch that passes its last bit at the falling edge of the chain's clock"

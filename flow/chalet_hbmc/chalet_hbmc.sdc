@@ -69,7 +69,9 @@ for {set channel 0} {$channel < 8} {incr channel} {
 set static_inputs [get_ports {rst_n scan_in*}]
 set_input_delay {*}$core -max 600 $static_inputs
 set_input_delay {*}$core -min 0 $static_inputs
-set_output_delay {*}$core -max 600 [get_ports scan_out*]
+# scan_out comes from the last partition's lockup latch at the falling edge,
+# so it has half a cycle and is held to no outside delay.
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The scan enable switches only in test mode, where every register runs on

@@ -57,10 +57,17 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/phy_nets.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/stitch_chains.tcl
 export TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
+
+# final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl

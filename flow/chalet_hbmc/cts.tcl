@@ -1,4 +1,6 @@
-# Timing repair once the tree is built
+# Clock structure and timing repair once the tree is built
+
+source $::env(PROJECT_ROOT)/flow/clock/sram_branch.tcl
 
 # Port budgets count from the mean clock arrival, which exists only now, so the
 # constraints are read again with the tree in place.
@@ -6,6 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# The stock repair's first pass does not finish at this size, so setup takes
+# only sizing, pin swaps and Vt swaps, as after placement.
+repair_timing -setup -sequence sizeup,swap,vt_swap -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -44,12 +44,16 @@ export IO_PLACER_V = M5
 
 # placement
 export PLACE_DENSITY = 0.64
+# Scan chains are stitched once the flops have a place, ahead of timing repair.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/stitch_chains.tcl
 # The placement improver moves registers out of their capture regions.
 export ENABLE_DPO = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export LEVEL_SDC = $(SDC_FILE)

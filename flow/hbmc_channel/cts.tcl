@@ -1,4 +1,7 @@
-# Timing repair once the tree is built
+# Clock structure and timing repair once the tree is built
+
+source $::env(PROJECT_ROOT)/flow/clock/read_clock_tree.tcl
+detailed_placement
 
 # Port budgets count from the mean clock arrival, which exists only now, so the
 # constraints are read again with the tree in place.

@@ -13,8 +13,13 @@ foreach kind {-cell_delay -net_delay} {
   set_timing_derate -late 1.0 $kind
 }
 
+# extracted wires of a routed partition, placement estimates before that
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && [file isfile $::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] $::env(VIEW_LIB)

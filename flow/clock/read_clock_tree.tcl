@@ -1,0 +1,133 @@
+# Read-clock trees of the partition
+
+# Read data is valid at the pins until 300 ps after its read clock, so each
+# dword's domain must be clocked early and tightly. The stock tree balances it
+# against its clock gates with delay buffers and puts the capture registers
+# 200 ps apart from the entries. We take out the stock buffers of each read
+# clock and build three stages of about the same delay from the clock mux:
+#   capture registers: buffer, buffer, two buffers (west and east halves)
+#   elastic-buffer entries: buffer, clock gate (upsized), two buffers
+#   the rest of the domain: buffer, buffer, buffer
+# Each buffer is placed among its loads.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+
+proc ::tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# loads below a net, through the stock buffers, which are removed
+proc ::tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set below [[$inst findITerm Y] getNet]
+      # the stock tree's dummy loads, which balance a leaf, drive nothing
+      if {$below eq "NULL"} {
+        odb::dbInst_destroy $inst
+        continue
+      }
+      lappend loads {*}[::tree_loads $below]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc ::tree_buffer {block master name input loads} {
+  set net [odb::dbNet_create $block ${name}_net]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set count [llength $loads]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# two buffers on one input, each driving the loads on its side
+proc ::tree_halves {block master name input loads} {
+  set keyed [lmap load $loads {list [lindex [[$load getInst] getLocation] 0] $load}]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set middle [expr {[llength $sorted] / 2}]
+  ::tree_buffer $block $master ${name}_west $input [lrange $sorted 0 [expr {$middle - 1}]]
+  ::tree_buffer $block $master ${name}_east $input [lrange $sorted $middle end]
+}
+
+# read-clock roots: the clock mux behind each dword's capture registers
+set roots [dict create]
+foreach inst [$block getInsts] {
+  if {![string match {*u_elastic_buffer/capture_valid_q*} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set driver [[::tree_driver $net] getInst]
+  while {[string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver [[::tree_driver $net] getInst]
+  }
+  dict set roots $net [lindex [split [$inst getName] /] 0]
+}
+if {[dict size $roots] != 4} {
+  error "read clock tree: expected 4 read-clock roots, found [dict size $roots]"
+}
+
+set index 0
+dict for {root dword} $roots {
+  set captures {}
+  set gates {}
+  set others {}
+  foreach load [::tree_loads $root] {
+    set inst [$load getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } elseif {[string match {*u_elastic_buffer/capture_*} [$inst getName]]} {
+      lappend captures $load
+    } else {
+      lappend others $load
+    }
+  }
+
+  set capture_net [::tree_buffer $block $buffer_master rck_capture_first_$index $root $captures]
+  set capture_net [::tree_buffer $block $buffer_master rck_capture_second_$index $capture_net $captures]
+  ::tree_halves $block $buffer_master rck_capture_$index $capture_net $captures
+
+  set gate_pins [lmap gate $gates {$gate findITerm CLK}]
+  set domain_net [::tree_buffer $block $buffer_master rck_domain_$index $root [concat $gate_pins $others]]
+  set other_net [::tree_buffer $block $buffer_master rck_other_first_$index $domain_net $others]
+  ::tree_buffer $block $buffer_master rck_other_$index $other_net $others
+  set entries 0
+  foreach gate $gates {
+    regexp {_ASAP7_75t_(.*)$} [[$gate getMaster] getName] -> vt
+    $gate swapMaster [$db findMaster ICGx3_ASAP7_75t_$vt]
+    set gated [[$gate findITerm GCLK] getNet]
+    set gate_loads [::tree_loads $gated]
+    ::tree_halves $block $buffer_master rck_entry_${index}_[$gate getId] $gated $gate_loads
+    incr entries [llength $gate_loads]
+  }
+  puts [format "read clock tree %s: %d capture registers, %d clock gates, %d entry registers, %d others" \
+    $dword [llength $captures] [llength $gates] $entries [llength $others]]
+  incr index
+}

@@ -1,0 +1,218 @@
+# Scan chains, stitched by placement
+
+# Runs after the first global placement, so every scan flop has a location. A
+# flop's domain is the clock port that reaches its clock pin through the clock
+# gates and the domain's clock mux. ck_core flops are split into chains 0 to 3
+# by position, west to east. In a partition, read-clock domain rck_pc<p>_dw<d>
+# takes chain 4 + 2p + d. Each chain is ordered in rows, snaking from the north
+# edge, where the scan pins are, and ends in a DLLx1 lockup latch on the
+# domain's ungated clock. SDFH has only QN, so every stage inverts.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set level $::env(DESIGN_NAME)
+
+proc ::scan_domain {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set key [$net getName]
+  if {[dict exists $::scan_domain_cache $key]} {
+    return [dict get $::scan_domain_cache $key]
+  }
+  dict set ::scan_domain_cache $key [::scan_trace $flop $net]
+  return [dict get $::scan_domain_cache $key]
+}
+
+proc ::scan_trace {flop net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list [$net getName] $net]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+
+  # the clock mux: its functional clock is the one port besides scan_clk and test_mode
+  set ports {}
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {![$iterm isInputSignal] || $input eq "NULL"} {
+      continue
+    }
+    foreach bterm [$input getBTerms] {
+      if {[$bterm getName] ni {scan_clk test_mode}} {
+        lappend ports [$bterm getName]
+      }
+    }
+  }
+  if {[llength $ports] != 1} {
+    error "scan: no single clock port behind [$inst getName] for [$flop getName]: $ports"
+  }
+  return [list [lindex $ports 0] [$driver getNet]]
+}
+
+proc ::scan_position {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# Rows of one band height, north to south, alternating direction
+proc ::scan_order {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [::scan_position $flop] x y
+    set row [expr {-($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $flop]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 $keyed] {
+    lappend ordered $item
+  }
+  set result {}
+  foreach item [lsort -integer -index 0 $ordered] {
+    lappend result [lindex $item 2]
+  }
+  return $result
+}
+
+# scan flops by domain
+set ::scan_domain_cache [dict create]
+set domains [dict create]
+set roots [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [::scan_domain $inst] domain root
+  dict lappend domains $domain $inst
+  dict set roots $domain $root
+}
+
+# chains 0 to 3: ck_core flops in four strips of equal count
+set chains [dict create]
+set core [dict get $domains ck_core]
+set keyed {}
+foreach flop $core {
+  lappend keyed [list [lindex [::scan_position $flop] 0] $flop]
+}
+set sorted {}
+foreach item [lsort -integer -index 0 $keyed] {
+  lappend sorted [lindex $item 1]
+}
+set total [llength $sorted]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set first [expr {$chain * $total / 4}]
+  set last [expr {($chain + 1) * $total / 4 - 1}]
+  dict set chains $chain [list ck_core [lrange $sorted $first $last]]
+}
+
+# chains 4 to 7: one read-clock domain each
+if {$level eq "hbmc_channel"} {
+  foreach pc {0 1} {
+    foreach dword {0 1} {
+      set domain rck_pc${pc}_dw${dword}
+      dict set chains [expr {4 + 2 * $pc + $dword}] [list $domain [dict get $domains $domain]]
+    }
+  }
+}
+set unassigned [dict keys [dict remove $domains ck_core rck_pc0_dw0 rck_pc0_dw1 rck_pc1_dw0 rck_pc1_dw1]]
+if {[llength $unassigned]} {
+  error "scan: flops on clocks outside the chain plan: $unassigned"
+}
+
+# chain head and tail nets
+# In the partition the chain runs from scan_in[k] to scan_out[k], whose RTL
+# tie cell is taken off. At the top, the top's own segment of chains 0 to 3
+# sits between scan_in[k] and the first partition, u_ch0.
+proc ::scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc ::scan_free_output {block net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      error "scan: [$net getName] is driven by [$inst getName], not a tie cell"
+    }
+    $iterm disconnect
+    set loads 0
+    foreach other [$inst getITerms] {
+      if {[$other getNet] ne "NULL"} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+set band [expr {int(2.16 * [$block getDefUnits])}]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report {}
+dict for {chain entry} $chains {
+  lassign $entry domain flops
+  set ordered [::scan_order $flops $band]
+  set head [::scan_port_net $block scan_in\[$chain\]]
+  if {$level eq "hbmc_channel"} {
+    set tail [::scan_port_net $block scan_out\[$chain\]]
+    ::scan_free_output $block $tail
+  } else {
+    set partition_pin [[$block findInst u_ch0] findITerm scan_in\[$chain\]]
+    $partition_pin disconnect
+    set tail [odb::dbNet_create $block scan_top_to_ch0_$chain]
+    $partition_pin connect $tail
+  }
+
+  set previous $head
+  foreach flop $ordered {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_qn_[$flop getId]]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # lockup latch, transparent while the clock is low
+  set last [lindex $ordered end]
+  regexp {_ASAP7_75t_(.*)$} [[$last getMaster] getName] -> vt
+  set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$vt] scan_lockup_$chain]
+  [$latch findITerm D] connect $previous
+  [$latch findITerm CLK] connect [dict get $roots $domain]
+  [$latch findITerm Q] connect $tail
+  $latch setLocation {*}[::scan_position $last]
+  $latch setPlacementStatus PLACED
+
+  lappend report [format "chain %d %-12s %5d flops  first %s  last %s" \
+    $chain $domain [llength $ordered] [[lindex $ordered 0] getName] [$last getName]]
+}
+
+set file [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $file [join $report "\n"]
+close $file
+puts [join $report "\n"]
