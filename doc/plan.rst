@@ -721,12 +721,36 @@ mux and one buffer) and give that branch 250 ps at SS.
      - at least 22.2, about 153 (estimate)
      - about 460 (estimate)
 
-The rest of the domain hangs on a later branch within the 350 ps target. Note that this costs hold
-margin on the paths from the capture registers into the entries, because their capture clock is the
-later one. At FF the hold slack there is about 27 - 1.05 s ps, where s is how much later the entries are
-clocked (estimate). The flow will add hold buffers on those 260 paths per partition where s exceeds
-about 25 ps at FF, and the cell count is compared with the plan after the clock tree. Setup on these
-paths has most of a period to spare.
+The whole domain must stay within 80 ps of skew, so the rest of it cannot simply hang on a later
+branch either. A stock tree did exactly that on the first trial: it balanced the domain against its
+clock gates with delay buffers, and the entries were clocked about 200 ps after the capture registers at
+SS, which would have needed hold buffers on all 260 capture-to-entry paths and missed the skew target.
+The flow therefore replaces the stock buffers of each read clock with three stages of about equal delay
+from the clock mux, each buffer placed among its loads:
+
+.. list-table:: Read-clock tree of one dword
+   :header-rows: 1
+
+   * - Loads
+     - Stage 1
+     - Stage 2
+     - Stage 3
+   * - 65 capture registers
+     - BUFx12f
+     - BUFx12f
+     - two BUFx12f (west and east halves)
+   * - 8 x 64 entry registers and the valid bits
+     - BUFx12f (shared)
+     - entry clock gate, upsized to ICGx3
+     - two BUFx12f per gate
+   * - Pointers, synchronizers and the lockup latch
+     - BUFx12f (shared)
+     - BUFx12f
+     - BUFx12f
+
+On the placed trial before routing, the capture registers were clocked 119 to 180 ps after the pin at SS
+and the entries up to 237 ps, a spread of 75 to 83 ps within a domain. The measured figures of the
+routed partition are in the run records.
 
 Read clocks and Gray buses
 --------------------------
@@ -845,3 +869,26 @@ twin. A partition has eight chains. Chains 0 to 3 are on ``ck_core``, and chains
 read-clock domain each. Every chain ends in a lockup latch (DLLx1), and no chain ends on a synchronizer's
 first stage. Top chain k runs from ``scan_in[k]`` through the top's own ``ck_core`` segment (chains 0 to
 3 only) and then through partitions ch0 to ch7 in order to ``scan_out[k]``.
+
+The chains are stitched once global placement has given every flop a position. The ``ck_core`` flops of
+a level are split west to east into four strips of equal count, one a chain, and each chain runs in rows
+from the north edge, where the scan pins are. The lockup latch is clocked by the domain's ungated clock
+and passes the last bit at the falling edge, so ``scan_out`` has half a cycle and the next segment gets
+half a cycle of hold. After the clock tree is built, each chain keeps its flops but is reordered so that
+the flops of one clock leaf follow each other. With SDFHx1 a shift path between two leaves needs a hold
+buffer for almost any skew, and the reorder cut the partition's hold misses at an 8 ps margin from 564
+to 333 before repair. Since SDFHx1 has only QN, every stage inverts, and a pattern leaves a chain of n
+flops inverted when n is odd.
+
+.. list-table:: Chains of the partition (make channel, commit 22fe546)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 3
+     - ``ck_core``
+     - 1333, 1333, 1333, 1334
+   * - 4 to 7
+     - ``rck_pc0_dw0`` to ``rck_pc1_dw1``
+     - 592 each

@@ -127,6 +127,23 @@ top-place: top-synth
 		RUN_LOG_NAME_STEM=3_6_place_repair_timing
 	cp $(call results,chalet_hbmc)/3_6_place_repair_timing.odb $(call results,chalet_hbmc)/3_place.odb
 
+# Clock tree, routing, extraction and GDS of the placed top, a target a stage
+.PHONY: top-finish top-cts top-grt top-route top-final
+
+top-finish: top-cts top-grt top-route top-final
+
+top-cts:
+	$(call orfs,chalet_hbmc) do-cts
+
+top-grt:
+	$(call orfs,chalet_hbmc) do-5_1_grt
+
+top-route:
+	$(call orfs,chalet_hbmc) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final:
+	$(call orfs,chalet_hbmc) do-finish do-gds
+
 top-check:
 	openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/flow/check_floorplan.py \
 		$(call results,chalet_hbmc)/3_6_place_repair_timing.odb \

@@ -6,16 +6,21 @@ log=build/ci
 mkdir -p $log
 
 # bench rules, the bench and the throughput goal
-(signoff run signoff/chalet_hbmc.toml --only lock,design,bench,goals --out build/signoff/ci_bench > $log/bench.log 2>&1) &
+# and the four-state reset check's bad case
+(set -e
+ signoff run signoff/chalet_hbmc.toml --only lock,design,bench,goals --out build/signoff/ci_bench > $log/bench.log 2>&1
+ make four-state-cases > $log/four_state_cases.log 2>&1
+) &
 bench=$!
 
-# partition through global placement, its floorplan check and the check's bad inputs,
+# partition through global placement, its floorplan check and the bad inputs of that check and of the scan shift check,
 # early sign-off of the partition, then its views and the top's synthesis and early sign-off
 channel_dir=build/flow/hbmc_channel/results/asap7/hbmc_channel/base
 top_dir=build/flow/chalet_hbmc/results/asap7/chalet_hbmc/base
 (set -e
  make channel NUM_CORES=8 > $log/channel.log 2>&1
  make floorplan-cases > $log/floorplan_cases.log 2>&1
+ make scan-shift-cases > $log/scan_shift_cases.log 2>&1
  signoff run signoff/hbmc_channel.toml --only lock,design --out build/signoff/ci_channel_design > $log/channel_design.log 2>&1
  signoff run signoff/hbmc_channel.toml --early $channel_dir/3_place.odb --out build/signoff/ci_channel_early > $log/channel_early.log 2>&1
  make channel-views NUM_CORES=8 > $log/channel_views.log 2>&1

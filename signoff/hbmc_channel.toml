@@ -2,7 +2,7 @@ include = "signoff/hbmc_channel.limits.toml"
 design = "designs/hbmc_channel.json"
 
 [files]
-synth = "build/flow/hbmc_channel/results/asap7/hbmc_channel/base/1_synth.v"
+synth = "build/flow/hbmc_channel/results/asap7/hbmc_channel/base/1_2_yosys.v"
 odb = "build/flow/hbmc_channel/results/asap7/hbmc_channel/base/6_final.odb"
 gds = "build/flow/hbmc_channel/results/asap7/hbmc_channel/base/6_final.gds"
 

@@ -65,10 +65,14 @@ for {set channel 0} {$channel < 8} {incr channel} {
   }
 }
 
-# reset and scan ports, static in functional use
-set static_inputs [get_ports {rst_n scan_in*}]
-set_input_delay {*}$core -max 600 $static_inputs
-set_input_delay {*}$core -min 0 $static_inputs
+# reset, static in functional use
+set_input_delay {*}$core -max 600 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# Scan inputs only shift, on scan_clk, and chains 4 to 7 reach the read-clock
+# domains of ch0 as crossings, so they take no outside delay here.
+set_input_delay {*}$core -max 0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
 # scan_out comes from the last partition's lockup latch at the falling edge,
 # so it has half a cycle and is held to no outside delay.
 set_output_delay {*}$core -max 0 [get_ports scan_out*]
@@ -89,6 +93,32 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports ch*_rck_rst_n]
 # Same resets as above, asynchronous to every clock.
 set_false_path -hold -from [get_ports ch*_rck_rst_n]
 
-# No register of the top runs on a read clock. The crossings between the read
-# clocks and ck_core all lie inside the partitions, whose own constraints bound
-# them, so the top carries no exception between those clocks.
+# No register of the top runs on a read clock, but the partition views give
+# pins such as scan_en, scan_in[4..7] and core_rst_n checks against a read clock,
+# and scan_out[4..7] leave a read-clock lockup latch. Inside the partition
+# these are crossings, so the top bounds them the same way. Chains 4 to 7 run
+# from one partition's read-clock domain into the next one's.
+foreach channel {0 1 2 3 4 5 6 7} {
+  foreach pc {0 1} {
+    foreach dw {0 1} {
+      set read_clock [get_clocks ch${channel}_rck_pc${pc}_dw${dw}]
+      # Crossings into and out of a read-clock domain, bounded in delay only.
+      set_max_delay 1000 -ignore_clock_latency -from [get_clocks ck_core] -to $read_clock
+      # Same crossings as above, hold has no meaning between unrelated clocks.
+      set_false_path -hold -from [get_clocks ck_core] -to $read_clock
+      if {$channel == 7} {
+        # The last partition's chains 4 to 7 end at the top's scan_out ports.
+        set_max_delay 1000 -ignore_clock_latency -from $read_clock -to [get_clocks ck_core]
+        # Same crossing as above, hold has no meaning between unrelated clocks.
+        set_false_path -hold -from $read_clock -to [get_clocks ck_core]
+      } else {
+        set next_clock [get_clocks ch[expr {$channel + 1}]_rck_pc${pc}_dw${dw}]
+        # Chain 4 + 2p + d passes from this domain into the same one of the next
+        # partition, a path used only in shift mode, where both run on scan_clk.
+        set_max_delay 1000 -ignore_clock_latency -from $read_clock -to $next_clock
+        # Same chain link as above, no hold relation between the two read clocks.
+        set_false_path -hold -from $read_clock -to $next_clock
+      }
+    }
+  }
+}

@@ -40,7 +40,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_6
                         $(CHANNEL_VIEWS)/hbmc_channel_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                         $(CHANNEL_VIEWS)/hbmc_channel_fast.lib
-export HOLD_SLACK_MARGIN = 15
+# Hold read 4 to 6 ps worse inside a block in flat timing than alone, so the
+# margin is 8 ps. At 15 ps, the partition's shift paths within one clock leaf
+# took 4,394 hold buffers (559 at 8 ps).
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan

@@ -1,11 +1,18 @@
 # Clock structure and timing repair once the tree is built
 
 source $::env(PROJECT_ROOT)/flow/clock/sram_branch.tcl
+source $::env(PROJECT_ROOT)/flow/scan/reorder_chains.tcl
+detailed_placement
 
 # Port budgets count from the mean clock arrival, which exists only now, so the
 # constraints are read again with the tree in place.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+# The flow leaves scan_en free so that shift paths get hold repair. Its own
+# paths into the partitions' pins (up to 780 ps short) settle over scan_clk
+# cycles in test and are held constant in both sign-off modes, so the flow
+# does not repair their setup.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # The stock repair's first pass does not finish at this size, so setup takes

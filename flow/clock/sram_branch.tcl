@@ -1,27 +1,50 @@
 # SRAM clock pins on an early branch
 
-# Each SRAM takes its clock two buffer levels above the leaf of the nearest
-# ungated register, about 60 ps ahead of the registers that drive its inputs.
-# Its inputs then gain that much hold margin, which would otherwise take
-# several hold buffers on each of its 264 inputs.
+# Each SRAM takes its clock from a buffer beside its clock pin, driven from a
+# branch of the register tree a few levels above the leaf of the nearest
+# register, so the SRAM is clocked ahead of the registers that drive its
+# inputs and they gain that much hold margin. The branch must pass no clock
+# gate, and its driver must be near, or the long wire would cost more than the
+# advance (a first trial with four SRAMs on one far branch read a 1.4 ns slew).
 set block [ord::get_db_block]
-set levels 2
+set units [$block getDefUnits]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set reach [expr {150 * $units}]
 
+proc ::branch_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the net that many buffers above a register, with only buffers up to the root
 proc ::branch_above {register levels} {
   set net [[$register findITerm CLK] getNet]
   for {set level 0} {$level < $levels} {incr level} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [::branch_driver $net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return NULL
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return $net
+  set above $net
+  while {1} {
+    set driver [::branch_driver $above]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return NULL
+    }
+    if {![string match BUF* $master]} {
+      return $net
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+  }
 }
 
 set registers {}
@@ -32,6 +55,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry pin old_net
   set sram [$pin getInst]
@@ -44,16 +68,36 @@ foreach entry $::sram_clock_pins {
     lassign $item x y register
     lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $register]
   }
+  set candidates [lsort -integer -index 0 $candidates]
   set branch NULL
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    set branch [::branch_above [lindex $candidate 1] $levels]
+  foreach levels {3 2 1 0} {
+    foreach candidate $candidates {
+      set net [::branch_above [lindex $candidate 1] $levels]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lassign [[[::branch_driver $net] getInst] getLocation] driver_x driver_y
+      if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $reach} {
+        set branch $net
+        break
+      }
+    }
     if {$branch ne "NULL"} {
       break
     }
   }
   if {$branch eq "NULL"} {
-    error "SRAM branch: no buffered branch near [$sram getName]"
+    error "SRAM branch: no near branch for [$sram getName]"
   }
-  $pin connect $branch
-  puts "SRAM branch: [$sram getName] on [$branch getName]"
+
+  set clock_net [odb::dbNet_create $block sram_clock_$index]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  set offset [expr {[$sram getOrient] eq "MY" ? 2 * $units : -4 * $units}]
+  $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "SRAM branch: [$sram getName] on [$branch getName], $levels levels above a leaf"
+  incr index
 }

@@ -1,6 +1,7 @@
 # Clock structure and timing repair once the tree is built
 
 source $::env(PROJECT_ROOT)/flow/clock/read_clock_tree.tcl
+source $::env(PROJECT_ROOT)/flow/scan/reorder_chains.tcl
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which exists only now, so the
