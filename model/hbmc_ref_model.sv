@@ -37,8 +37,13 @@ package hbmc_ref_model;
     return int'(key[26:24]);
   endfunction
 
+  // Pure functions that expand to much code, here and in the testbench, are marked
+  // no_inline_task. By default every function is copied into each of its callers, and
+  // with these copied the bench took over 20 minutes to compile.
+
   // DRAM contents before any write
   function automatic logic [255:0] initial_word(dram_key_t key);
+    /* verilator no_inline_task */
     logic [63:0] state;
     logic [255:0] word;
     state = {37'h0, key} ^ 64'h9E37_79B9_7F4A_7C15;
@@ -62,6 +67,7 @@ package hbmc_ref_model;
   endfunction
 
   function automatic logic [15:0] crc_over(logic [255:0] word, int low_bit);
+    /* verilator no_inline_task */
     logic [15:0] crc;
     crc = 16'hFFFF;
     for (int i = 255; i >= low_bit; i--)
@@ -70,6 +76,7 @@ package hbmc_ref_model;
   endfunction
 
   function automatic logic [255:0] seal(logic [255:0] word);
+    /* verilator no_inline_task */
     word[15:0] = ~crc_over(word, 16);
     return word;
   endfunction
@@ -80,6 +87,7 @@ package hbmc_ref_model;
 
   // packet builders, each returns a sealed word
   function automatic logic [255:0] rows_packet(int first, int count, logic [7:0][23:0] rows);
+    /* verilator no_inline_task */
     logic [255:0] word;
     word = '0;
     word[255:252] = CFG_WRITE_ROWS;
@@ -91,6 +99,7 @@ package hbmc_ref_model;
   endfunction
 
   function automatic logic [255:0] map_packet(int class_id, int k, logic [15:0][3:0] list);
+    /* verilator no_inline_task */
     logic [255:0] word;
     word = '0;
     word[255:252] = CFG_WRITE_MAP;
@@ -101,6 +110,7 @@ package hbmc_ref_model;
   endfunction
 
   function automatic logic [255:0] activate_packet();
+    /* verilator no_inline_task */
     logic [255:0] word;
     word = '0;
     word[255:252] = CFG_ACTIVATE;
@@ -113,6 +123,7 @@ package hbmc_ref_model;
   endfunction
 
   function automatic slot_table_t reset_table();
+    /* verilator no_inline_task */
     slot_table_t table_value;
     table_value = '0;
     for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
@@ -138,6 +149,7 @@ package hbmc_ref_model;
   endfunction
 
   function automatic class_map_t reset_map();
+    /* verilator no_inline_task */
     class_map_t map;
     map = '0;
     for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -179,6 +191,7 @@ package hbmc_ref_model;
   // Rule 6, for every PC whether owned or not: tFAW and tRRD around each refresh entry,
   // and tRREFD between two refresh entries.
   function automatic bit refresh_spacing_legal(slot_table_t table_value);
+    /* verilator no_inline_task */
     for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
       for (int pc = 0; pc < NUM_PCS; pc++) begin
         for (int row = 0; row < SLOTS; row++) begin
@@ -209,6 +222,7 @@ package hbmc_ref_model;
 
   // legality at activation, every rule of the slot table
   function automatic bit table_legal(slot_table_t table_value, class_map_t map);
+    /* verilator no_inline_task */
     int owner [NUM_PC_IDS];
     bit has_read [NUM_PC_IDS];
     bit has_write [NUM_PC_IDS];
@@ -400,13 +414,6 @@ package hbmc_ref_model;
         pending = 0;
       end
       return 1;
-    endfunction
-
-    // schedule check: does an entry of the active or the coming table allow this command
-    function bit slot_allows(int slot, int channel, logic [1:0] kind, logic pc);
-      if (active_table[slot][channel] == {pc, kind})
-        return 1;
-      return pending && pending_table[slot][channel] == {pc, kind};
     endfunction
 
     function int outstanding(int class_id);

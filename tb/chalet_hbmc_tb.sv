@@ -248,18 +248,6 @@ module chalet_hbmc_tb;
     finish_test();
   end
 
-  // address {row, column, bank, list index} for a class with four PCs
-  function automatic logic [26:0] address(int index, int bank, int row, int column);
-    return {2'b00, row[13:0], column[4:0], bank[3:0], index[1:0]};
-  endfunction
-
-  function automatic logic [255:0] random_word();
-    logic [255:0] word;
-    for (int i = 0; i < 8; i++)
-      word[32*i +: 32] = $urandom;
-    return word;
-  endfunction
-
   function automatic void push(int class_id, bit write, logic [26:0] addr, logic [255:0] wdata = '0);
     request_t entry;
     entry.write = write;
@@ -438,16 +426,6 @@ module chalet_hbmc_tb;
     end
   endtask
 
-  function automatic class_map_t map_with(class_map_t map, int class_id, int first, int second, int third, int fourth);
-    map.k[class_id] = 3'd2;
-    map.list[class_id] = '0;
-    map.list[class_id][0] = 4'(first);
-    map.list[class_id][1] = 4'(second);
-    map.list[class_id][2] = 4'(third);
-    map.list[class_id][3] = 4'(fourth);
-    return map;
-  endfunction
-
   task automatic write_map(class_map_t map, int class_id, bit expect_err = 0);
     send_packet(map_packet(class_id, int'(map.k[class_id]), map.list[class_id]), expect_err,
                 $sformatf("class map of class %0d", class_id));
@@ -456,47 +434,6 @@ module chalet_hbmc_tb;
   task automatic activate(bit expect_err, string what);
     send_packet(activate_packet(), expect_err, {"activate ", what});
   endtask
-
-  // class 0's PCs with their read and write rows exchanged
-  function automatic slot_table_t swapped_table();
-    slot_table_t table_value;
-    table_value = reset_table();
-    for (int channel = 0; channel < 2; channel++) begin
-      for (int pc = 0; pc < NUM_PCS; pc++) begin
-        for (int i = 0; i < 30; i++) begin
-          int row;
-          row = reset_position(channel, pc) + 4 * i;
-          if (i <= 12)
-            table_value[row][channel] = {pc[0], KIND_WRITE};
-          else if (i >= 16)
-            table_value[row][channel] = {pc[0], KIND_READ};
-          else
-            table_value[row][channel] = '0;
-        end
-      end
-    end
-    return table_value;
-  endfunction
-
-  function automatic slot_table_t readonly_table();
-    slot_table_t table_value;
-    table_value = '0;
-    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
-      for (int pc = 0; pc < NUM_PCS; pc++) begin
-        for (int i = 0; i < 31; i++) begin
-          int row;
-          row = reset_position(channel, pc) + 4 * i;
-          if (i <= 28)
-            table_value[row][channel] = {pc[0], KIND_READ};
-          else if (i == 29)
-            table_value[row][channel] = {pc[0], KIND_WRITE};
-          else
-            table_value[row][channel] = {pc[0], KIND_REFRESH};
-        end
-      end
-    end
-    return table_value;
-  endfunction
 
   // every test starts from a core and read-path reset at the minimum length
   task automatic power_up();
@@ -650,6 +587,30 @@ module chalet_hbmc_tb;
       wait_cycles(150);
     end
     wait_class_idle(0, 4000);
+    crowded_queues(48);
+  endtask
+
+  // Every class floods one of its PCs at a time, so that the queue stays full and requests to
+  // four hot addresses wait behind older ones at many entry positions. A write to an address and
+  // a later read of it wait for different halves of the frame, which holds the dependency long.
+  // The burst at the start of each flood also sends in cycles in which credits come back.
+  task automatic crowded_queues(int count);
+    traffic_off();
+    wait_idle();
+    for (int c = 0; c < NUM_CLASSES; c++)
+      isolated[c] = 0;
+    for (int index = 0; index < 4; index++) begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        for (int i = 0; i < count; i++) begin
+          if ($urandom_range(3) != 0)
+            push(c, $urandom_range(1), address(index, $urandom_range(3), 40, 1), random_word());
+          else
+            push(c, $urandom_range(1), address(index, $urandom_range(15), $urandom_range(16383), $urandom_range(31)),
+                 random_word());
+        end
+      end
+      wait_idle(4000);
+    end
   endtask
 
   function automatic void report_window();
@@ -684,6 +645,8 @@ module chalet_hbmc_tb;
 
   task automatic test_readonly();
     real rate;
+    cycle_limit = 16000;
+    per_pc_rules();
     write_rows(readonly_table(), 0, SLOTS);
     activate(0, "of the read-only table");
     for (int c = 0; c < NUM_CLASSES; c++)
@@ -928,7 +891,101 @@ module chalet_hbmc_tb;
     wait_cycles(400);
   endtask
 
+  // Table rules 3 and 6 for each PC on its own. Under a map in which every class owns both PCs of
+  // one of its channels, the PCs of the other channels are free. A read one row before the refresh
+  // of a free PC (a row that the reset table leaves idle on that channel) breaks only that PC's
+  // refresh spacing. Then the free PCs lose their writes (pc1) or their refresh (pc0), and each is
+  // claimed in turn in place of an owned PC, which breaks only rule 3. Each channel keeps the kind
+  // that one of its PCs lacks, so a kind seen on the wrong PC of the channel would show.
+  task automatic per_pc_rules();
+    slot_table_t base;
+    slot_table_t bare;
+    slot_table_t trial;
+    class_map_t map;
+    class_map_t claim;
+
+    base = reset_table();
+    for (int half = 0; half < 2; half++) begin
+      map = reset_map();
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        map.k[c] = 3'd1;
+        map.list[c] = '0;
+        map.list[c][0] = 4'(2 * (2 * c + half));
+        map.list[c][1] = 4'(2 * (2 * c + half) + 1);
+        write_map(map, c);
+      end
+      if (!table_legal(base, map))
+        fail("bench: the reset table is not legal with one channel per class");
+
+      // refresh spacing, one channel at a time, as each row packet rewrites the whole row
+      for (int pc = 0; pc < NUM_PCS; pc++) begin
+        int row;
+        row = reset_position(1 - half, pc) + 119;
+        for (int n = 1 - half; n < NUM_CHANNELS; n += 2) begin
+          trial = base;
+          trial[row][n] = {pc[0], KIND_READ};
+          if (table_legal(trial, map))
+            fail($sformatf("bench: a ch%0d pc%0d read in row %0d leaves the table legal", n, pc, row));
+          write_rows(trial, row, 1);
+          activate(1, $sformatf("with a ch%0d pc%0d read in the row before its refresh", n, pc));
+        end
+        write_rows(base, row, 1);
+      end
+
+      // a kind missing on a claimed PC
+      bare = base;
+      for (int n = 1 - half; n < NUM_CHANNELS; n += 2) begin
+        for (int i = 17; i <= 29; i++)
+          bare[reset_position(n, 1) + 4 * i][n] = '0;
+        bare[reset_position(n, 0) + 120][n] = '0;
+      end
+      if (!table_legal(bare, map))
+        fail("bench: the table with kinds missing on free PCs is not legal");
+      write_rows(bare, 68, 54);
+      for (int n = 1 - half; n < NUM_CHANNELS; n += 2) begin
+        for (int pc = 0; pc < NUM_PCS; pc++) begin
+          claim = map;
+          claim.list[n / 2][1] = 4'(2 * n + pc);
+          if (!table_legal(base, claim) || table_legal(bare, claim))
+            fail($sformatf("bench: claiming ch%0d pc%0d does not break rule 3 alone", n, pc));
+          write_map(claim, n / 2);
+          activate(1, $sformatf("claiming ch%0d pc%0d, which has no %s", n, pc, pc ? "write" : "refresh"));
+        end
+        write_map(map, n / 2);
+      end
+      write_rows(base, 68, 54);
+    end
+    for (int c = 0; c < NUM_CLASSES; c++)
+      write_map(reset_map(), c);
+  endtask
+
+  // every class in turn on every channel pair, first isolated so that each read latency is
+  // checked, then flooding the queues
+  task automatic rotate_classes();
+    class_map_t map;
+    for (int shift = 1; shift < NUM_CLASSES; shift++) begin
+      traffic_off();
+      wait_idle();
+      map = reset_map();
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        int owner;
+        owner = (c + shift) % NUM_CLASSES;
+        map = map_with(map, c, 4 * owner, 4 * owner + 1, 4 * owner + 2, 4 * owner + 3);
+      end
+      for (int c = 0; c < NUM_CLASSES; c++)
+        write_map(map, c);
+      activate(0, $sformatf("with every class moved by %0d channel pairs", shift));
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        isolated[c] = 1;
+        traffic(c, 2, 50, 0);
+      end
+      wait_cycles(400);
+      crowded_queues(32);
+    end
+  endtask
+
   task automatic test_activate();
+    cycle_limit = 22000;
     for (int c = 1; c < NUM_CLASSES; c++) begin
       isolated[c] = 1;
       traffic(c, 2, 50, 1);
@@ -938,6 +995,18 @@ module chalet_hbmc_tb;
     activate(0, "in mid-traffic");
     traffic(0, 2, 50, 0);
     wait_cycles(600);
+
+    // The reset table again, then the exchanged one, each activated while class 0 has traffic
+    // on the PCs whose rows change, so that the PHY model sees the frame in which the copy lands.
+    for (int round = 0; round < 2; round++) begin
+      traffic(0, 0);
+      wait_class_idle(0);
+      write_rows(round == 0 ? reset_table() : swapped_table(), 0, SLOTS);
+      traffic(0, 2, 50, 0);
+      push_packet(0, activate_packet());
+      wait_cycles(600);
+    end
+    rotate_classes();
     if (latency_checked < 20)
       fail($sformatf("only %0d read latencies checked", latency_checked));
   endtask

@@ -96,6 +96,25 @@ module hbmc_phy_model
   bit held_pc [$];
   bit held_write [$];
 
+  // While an activate is pending, the frames whose bundles only the old table allows and
+  // those that only the new one allows. The copy lands on a frame boundary, so every old
+  // frame must come before every new one. The frame in which the activate is answered
+  // counts as new, since the copy has taken effect by then.
+  longint last_old_frame = -1;
+  longint first_new_frame = 64'h7FFF_FFFF_FFFF_FFFF;
+  bit copy_reported = 0;
+  bit was_pending = 0;
+
+  // The tables as they stood at each ACT, since a copy can land before its column command.
+  typedef struct packed {
+    logic       pending;
+    logic [2:0] active;
+    logic [2:0] coming;
+  } table_view_t;
+
+  table_view_t act_view [NUM_PCS][BANKS];
+  bit act_view_valid [NUM_PCS][BANKS];
+
   // read data by core cycle of its read-clock edge
   longint slot_tag [NUM_PCS][NUM_DWORDS][SLOT_RING];
   logic [63:0] slot_word [NUM_PCS][NUM_DWORDS][SLOT_RING];
@@ -154,19 +173,61 @@ module hbmc_phy_model
     endcase
   endfunction
 
-  function automatic void conform(longint at, bit refresh, bit pc, bit write);
-    logic [1:0] kind;
-    kind = refresh ? KIND_REFRESH : (write ? KIND_WRITE : KIND_READ);
-    if (!model.slot_allows(slot_of(at), CHANNEL, kind, pc))
-      fail($sformatf("ch%0d pc%0d %s bundle in slot %0d, which the slot table does not give it",
-                     CHANNEL, pc, kind_name(kind), slot_of(at)));
+  function automatic table_view_t view_of(longint at);
+    table_view_t view;
+    view.pending = model.pending;
+    view.active = model.active_table[slot_of(at)][CHANNEL];
+    view.coming = model.pending ? model.pending_table[slot_of(at)][CHANNEL] : view.active;
+    return view;
   endfunction
 
-  function automatic void schedule_check(longint at, bit refresh, bit pc, bit write);
+  function automatic void conform(longint at, bit refresh, bit pc, bit write, table_view_t view);
+    logic [1:0] kind;
+    int slot;
+    longint frame;
+    bit old_entry;
+    bit new_entry;
+    kind = refresh ? KIND_REFRESH : (write ? KIND_WRITE : KIND_READ);
+    slot = slot_of(at);
+    old_entry = view.active == {pc, kind};
+    new_entry = view.pending && view.coming == {pc, kind};
+    if (!old_entry && !new_entry)
+      fail($sformatf("ch%0d pc%0d %s bundle in slot %0d, which the slot table does not give it",
+                     CHANNEL, pc, kind_name(kind), slot));
+    if (!view.pending)
+      return;
+
+    // one table for every slot of a frame
+    frame = (at - frame_base[CHANNEL] - slot) / SLOTS;
+    if (old_entry && !new_entry && frame > last_old_frame)
+      last_old_frame = frame;
+    if (new_entry && !old_entry)
+      note_new_frame(at);
+    else
+      check_copy_frame(at);
+  endfunction
+
+  function automatic void note_new_frame(longint at);
+    longint frame;
+    frame = (at - frame_base[CHANNEL] - slot_of(at)) / SLOTS;
+    if (frame < first_new_frame)
+      first_new_frame = frame;
+    check_copy_frame(at);
+  endfunction
+
+  function automatic void check_copy_frame(longint at);
+    if (last_old_frame >= first_new_frame && !copy_reported) begin
+      fail($sformatf("ch%0d changed its slot table inside a frame, or changed it back (slot %0d, cycle %0d)",
+                     CHANNEL, slot_of(at), at));
+      copy_reported = 1;
+    end
+  endfunction
+
+  function automatic void schedule_check(longint at, bit refresh, bit pc, bit write, table_view_t view);
     if (near_reset(at))
       return;
     if (aligned) begin
-      conform(at, refresh, pc, write);
+      conform(at, refresh, pc, write, view);
     end else begin
       held_cycle.push_back(at);
       held_refresh.push_back(refresh);
@@ -180,7 +241,7 @@ module hbmc_phy_model
     aligned = 1;
     frame_known[CHANNEL] = 1;
     foreach (held_cycle[i])
-      conform(held_cycle[i], held_refresh[i], held_pc[i], held_write[i]);
+      conform(held_cycle[i], held_refresh[i], held_pc[i], held_write[i], view_of(held_cycle[i]));
     held_cycle.delete();
     held_refresh.delete();
     held_pc.delete();
@@ -400,6 +461,9 @@ module hbmc_phy_model
         bank_open[pc][bank] = 1;
         column_seen[pc][bank] = 0;
         act_cycle[pc][bank] = now;
+        act_view_valid[pc][bank] = aligned;
+        if (aligned)
+          act_view[pc][bank] = view_of(now);
         last_act[CHANNEL][pc][bank] = now;
         open_row[pc][bank] = row_addr;
         column_due[pc].push_back(now + T_RCD);
@@ -417,7 +481,7 @@ module hbmc_phy_model
         refresh_deadline[pc] = now + 2 * SLOTS;
         if (!aligned && !near_reset(now))
           align(now, pc);
-        schedule_check(now, 1, pc[0], 0);
+        schedule_check(now, 1, pc[0], 0, view_of(now));
       end
       ROW_PREA: begin
         if (bank != 0)
@@ -503,7 +567,8 @@ module hbmc_phy_model
       read_burst(now, pc, key);
     end
     bank_ready[pc][bank] = precharge_at[pc][bank] + T_RP;
-    schedule_check(act_cycle[pc][bank], 0, pc[0], col_write);
+    schedule_check(act_cycle[pc][bank], 0, pc[0], col_write,
+                   act_view_valid[pc][bank] ? act_view[pc][bank] : view_of(act_cycle[pc][bank]));
   endtask
 
   task automatic read_burst(longint now, int pc, dram_key_t key);
@@ -652,6 +717,14 @@ module hbmc_phy_model
   always @(posedge ck_core) begin
     longint now;
     now = cycle;
+    if (model.pending && !was_pending) begin
+      last_old_frame = -1;
+      first_new_frame = 64'h7FFF_FFFF_FFFF_FFFF;
+      copy_reported = 0;
+    end
+    if (!model.pending && was_pending && aligned && rst_n && !reset_low && now > 0)
+      note_new_frame(now - 1);
+    was_pending = model.pending;
     if (now >= 0) begin
       track_resets(now);
       stray_beats(now);

@@ -108,6 +108,7 @@ package hbmc_tb_pkg;
 
   // words with a digit are left out of the kind
   function automatic string failure_kind(string message);
+    /* verilator no_inline_task */
     string kind;
     string word;
     bit numeric;
@@ -224,6 +225,76 @@ package hbmc_tb_pkg;
       if (rda >= loss_from[channel][i] && rda <= loss_to[channel][i])
         return 1;
     return 0;
+  endfunction
+
+  // stimulus
+
+  // address {row, column, bank, list index} for a class with four PCs
+  function automatic logic [26:0] address(int index, int bank, int row, int column);
+    /* verilator no_inline_task */
+    return {2'b00, row[13:0], column[4:0], bank[3:0], index[1:0]};
+  endfunction
+
+  function automatic logic [255:0] random_word();
+    /* verilator no_inline_task */
+    logic [255:0] word;
+    for (int i = 0; i < 8; i++)
+      word[32*i +: 32] = $urandom;
+    return word;
+  endfunction
+
+  function automatic class_map_t map_with(class_map_t map, int class_id, int first, int second, int third, int fourth);
+    /* verilator no_inline_task */
+    map.k[class_id] = 3'd2;
+    map.list[class_id] = '0;
+    map.list[class_id][0] = 4'(first);
+    map.list[class_id][1] = 4'(second);
+    map.list[class_id][2] = 4'(third);
+    map.list[class_id][3] = 4'(fourth);
+    return map;
+  endfunction
+
+  // class 0's PCs with their read and write rows exchanged
+  function automatic slot_table_t swapped_table();
+    /* verilator no_inline_task */
+    slot_table_t table_value;
+    table_value = reset_table();
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int pc = 0; pc < NUM_PCS; pc++) begin
+        for (int i = 0; i < 30; i++) begin
+          int row;
+          row = reset_position(channel, pc) + 4 * i;
+          if (i <= 12)
+            table_value[row][channel] = {pc[0], KIND_WRITE};
+          else if (i >= 16)
+            table_value[row][channel] = {pc[0], KIND_READ};
+          else
+            table_value[row][channel] = '0;
+        end
+      end
+    end
+    return table_value;
+  endfunction
+
+  function automatic slot_table_t readonly_table();
+    /* verilator no_inline_task */
+    slot_table_t table_value;
+    table_value = '0;
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      for (int pc = 0; pc < NUM_PCS; pc++) begin
+        for (int i = 0; i < 31; i++) begin
+          int row;
+          row = reset_position(channel, pc) + 4 * i;
+          if (i <= 28)
+            table_value[row][channel] = {pc[0], KIND_READ};
+          else if (i == 29)
+            table_value[row][channel] = {pc[0], KIND_WRITE};
+          else
+            table_value[row][channel] = {pc[0], KIND_REFRESH};
+        end
+      end
+    end
+    return table_value;
   endfunction
 
 endpackage
