@@ -4,7 +4,7 @@ include flow/Makefile
 
 SIGNOFF ?= signoff
 
-.PHONY: test bench mutants model doc four-state four-state-cases scan-shift scan-shift-cases
+.PHONY: test bench mutants model doc signoff four-state four-state-cases scan-shift scan-shift-cases
 
 # what CI runs on every landing
 test:
@@ -74,3 +74,67 @@ scan-shift-cases:
 		--out $(SCAN_SHIFT_DIR)/cases/cut_chain > $(SCAN_SHIFT_DIR)/cases/cut_chain.log 2>&1
 	grep -q "FAIL chain 5: scan_out\[5\] never repeats scan_in\[5\]" $(SCAN_SHIFT_DIR)/cases/cut_chain.log
 	@echo "scan_cut_chain: refused as expected"
+
+# Flat timing of the hierarchy and the SLVT share, from sign-off's own layout
+# exports (layout/final.v and parasitics/CORNER.spef of each level)
+SIGNOFF_OUT ?= $(PROJECT_ROOT)/build/signoff
+FLAT_TOP ?= $(SIGNOFF_OUT)/chalet_hbmc
+FLAT_CHANNEL ?= $(SIGNOFF_OUT)/hbmc_channel
+FLAT_OUT = $(BUILD_ROOT)/flat
+FLAT_THREADS ?= 2
+FLAT_RUNS = slow-func fast-func slow-shift fast-shift
+
+# The standard cells come from the flow's own lists (WC for slow, BC for fast),
+# and the SRAM from its one typical view.
+flat_libs = $$($(call orfs,hbmc_channel) print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p') \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+
+# one corner and one mode a session: corner, mode, partition parasitics
+flat_timing = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call flat_libs,$(if $(filter slow,$(1)),WC,BC))" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(1).spef \
+	FLAT_CHANNEL_NETLIST=$(FLAT_CHANNEL)/layout/final.v FLAT_CHANNEL_SPEF=$(3) \
+	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl
+
+.PHONY: flat-timing vt-share flat-cases
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+# flat-timing-CORNER-MODE, for example flat-timing-slow-func
+flat-timing-%:
+	mkdir -p $(FLAT_OUT)
+	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_CHANNEL)/parasitics/$(word 1,$(subst -, ,$*)).spef) \
+		> $(FLAT_OUT)/$*.log 2>&1; status=$$?; cat $(FLAT_OUT)/$*.log; exit $$status
+
+vt-share:
+	mkdir -p $(FLAT_OUT)
+	python3 $(PROJECT_ROOT)/scripts/vt_share.py $(FLAT_TOP)/layout/final.v $(FLAT_CHANNEL)/layout/final.v \
+		> $(FLAT_OUT)/vt_share.log 2>&1; status=$$?; cat $(FLAT_OUT)/vt_share.log; exit $$status
+
+# Each script must refuse a bad input: the case runs on sign-off's exports and
+# passes only when the script fails with the expected message.
+flat-cases:
+	mkdir -p $(FLAT_OUT)/cases
+	python3 $(PROJECT_ROOT)/tests/cases/flat_slow_gray_bit.py $(FLAT_CHANNEL)/parasitics/slow.spef $(FLAT_OUT)/cases/slow_gray_bit.spef
+	! $(call flat_timing,slow,func,$(FLAT_OUT)/cases/slow_gray_bit.spef) > $(FLAT_OUT)/cases/flat_slow_gray_bit.log 2>&1
+	grep -q "FAIL slow func: ch0_rck_pc0_dw0 write pointer spread is" $(FLAT_OUT)/cases/flat_slow_gray_bit.log
+	@echo "flat_slow_gray_bit: refused as expected"
+	sed -f $(PROJECT_ROOT)/tests/cases/vt_share_slvt.sed $(FLAT_CHANNEL)/layout/final.v > $(FLAT_OUT)/cases/slvt_channel.v
+	! python3 $(PROJECT_ROOT)/scripts/vt_share.py $(FLAT_TOP)/layout/final.v $(FLAT_OUT)/cases/slvt_channel.v \
+		> $(FLAT_OUT)/cases/vt_share_slvt.log 2>&1
+	grep -q "FAIL SLVT share of hbmc_channel is" $(FLAT_OUT)/cases/vt_share_slvt.log
+	@echo "vt_share_slvt: refused as expected"
+
+# Every level from its sources to GDS, the partition's views from its routed
+# database, sign-off of each level, then the project's own checks. Every step
+# runs, and the target fails at the end if any of them failed.
+signoff:
+	$(MAKE) channel channel-finish
+	$(MAKE) channel-views CHANNEL_VIEW_SOURCE=6_final
+	$(MAKE) top-place top-finish
+	status=0; \
+	$(SIGNOFF) run signoff/hbmc_channel.toml || status=1; \
+	$(SIGNOFF) run signoff/chalet_hbmc.toml || status=1; \
+	for check in four-state four-state-cases scan-shift scan-shift-cases flat-timing vt-share flat-cases floorplan-cases; do \
+	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
