@@ -75,7 +75,8 @@ channel-clean:
 # in a session of its own, because with both loaded the fast view takes the
 # slow clock-to-output. The functional views (ck_core and the read clocks)
 # serve the top's flow and functional mode, the shift views (scan_clk) its
-# shift mode.
+# shift mode. Each view holds its mode's case analysis, so the functional one
+# has no arcs from the scan pins.
 CHANNEL_VIEW_SOURCE ?= 3_6_place_repair_timing
 CHANNEL_VIEWS = $(BUILD_ROOT)/hbmc_channel/views
 channel_view_env = VIEW_DATABASE=$(call results,hbmc_channel)/$(CHANNEL_VIEW_SOURCE).odb \
@@ -92,14 +93,14 @@ channel-views:
 	$(channel_view_env) VIEW_LEF=$(CHANNEL_VIEWS)/hbmc_channel.lef \
 		openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/hbmc_channel/abstract.tcl
 	$(foreach corner,slow fast typical,\
-	$(call channel_view,$(corner),func,hbmc_channel.sdc,) && \
+	$(call channel_view,$(corner),func,func.sdc,) && \
 	$(call channel_view,$(corner),shift,shift.sdc,_shift) &&) true
 
 # Clock tree, routing, extraction and GDS of the placed partition, a target a
 # stage, so a run restarts from the stage that changed
-.PHONY: channel-finish channel-cts channel-grt channel-route channel-final
+.PHONY: channel-finish channel-cts channel-grt channel-route channel-eco channel-final
 
-channel-finish: channel-cts channel-grt channel-route channel-final
+channel-finish: channel-cts channel-grt channel-route channel-eco channel-final
 
 channel-cts:
 	$(call orfs,hbmc_channel) do-cts
@@ -108,7 +109,13 @@ channel-grt:
 	$(call orfs,hbmc_channel) do-5_1_grt
 
 channel-route:
-	$(call orfs,hbmc_channel) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,hbmc_channel) do-5_2_route do-5_3_fillcell
+
+# Fixes that sign-off asked for, on the routed database
+channel-eco:
+	$(call orfs,hbmc_channel) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hbmc_channel/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(call results,hbmc_channel)/5_4_eco.odb $(call results,hbmc_channel)/5_route.odb
+	$(call orfs,hbmc_channel) do-5_route.sdc
 
 channel-final:
 	$(call orfs,hbmc_channel) do-finish do-gds
@@ -162,8 +169,18 @@ top-paths:
 	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/worst_paths.tcl \
 		RUN_LOG_NAME_STEM=paths_slow_$(PATHS_STAGE) CORNERS=slow PATHS_STAGE=$(PATHS_STAGE)
 
-# Pictures of the placed levels, captioned with their run stamps
-.PHONY: pictures
+# Pictures of the placed levels, captioned with their run stamps, and of the
+# routed ones
+.PHONY: pictures pictures-routed
+
+pictures-routed:
+	mkdir -p $(PROJECT_ROOT)/runs
+	$(foreach level,hbmc_channel chalet_hbmc,\
+	test ! -f $(call results,$(level))/6_final.odb || { \
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DATABASE=$(call results,$(level))/6_final.odb \
+		PICTURE_CAPTION="$(level) routed: $$(cat $(BUILD_ROOT)/$(level)/run.txt)" PICTURE_FILE=$(BUILD_ROOT)/$(level)/route.png \
+		openroad -no_init -no_splash -exit -gui $(PROJECT_ROOT)/flow/picture.tcl && \
+	magick $(BUILD_ROOT)/$(level)/route.png -colors 32 PNG8:$(PROJECT_ROOT)/runs/$(level)_route.png; } &&) true
 
 pictures:
 	mkdir -p $(PROJECT_ROOT)/runs

@@ -1,4 +1,4 @@
-# Picture of a placed level, captioned with the run that made it
+# Picture of a placed or routed level, captioned with the run that made it
 
 read_db $::env(PICTURE_DATABASE)
 set block [ord::get_db_block]
@@ -15,6 +15,12 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M6" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Heat Maps/Placement Density" visible true
+
+# signal wiring instead of density, once routed
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
+  gui::set_display_controls "Layers/*" visible true
+}
 
 gui::add_label [expr {$width / 2}] [expr {-2 * $margin}] $::env(PICTURE_CAPTION)
 save_image -width 1000 -area [list [expr {-$margin}] [expr {-4 * $margin}] \

@@ -49,11 +49,12 @@ output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# scan shift at 10 ns: every port gets 40% of the scan period outside
+# scan shift at 10 ns: every port gets 40% of the scan period outside, and
+# inputs change no earlier than 1 ns after the edge
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [1.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

@@ -58,11 +58,12 @@ input_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# scan shift at 10 ns: every port gets 40% of the scan period outside
+# scan shift at 10 ns: every port gets 40% of the scan period outside, and
+# inputs change no earlier than 1 ns after the edge
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [1.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -83,3 +84,32 @@ reason = "the chains are stitched after global placement, so the RTL ties scan_o
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain ends in a lockup latch that passes its last bit at the falling edge of the chain's clock"
+
+# clock-domain crossings of the elastic buffers and the read-path resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_dword[*].u_elastic_buffer.read_binary_q", "g_dword[*].u_elastic_buffer.read_gray_q", "g_dword[*].u_elastic_buffer.write_binary_q", "g_dword[*].u_elastic_buffer.write_gray_q"]
+reason = "Gray pointers of each elastic buffer into two-flop synchronizers; synthesis shares bit 3 of the binary and the Gray count"
+
+[[crossing]]
+scheme = "reset"
+from = ["rck_rst_n"]
+to = ["g_dword[*].u_elastic_buffer.u_reset_sync.stage1", "g_dword[*].u_elastic_buffer.u_reset_sync.stage2"]
+reason = "the PHY's read-path reset clears each dword's reset synchronizer at once and is released through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_dword[*].u_elastic_buffer.u_reset_sync.stage2", "reset_q"]
+reason = "the core reset (reset_q) also clears the read-path reset synchronizers, whose second stage resets the read-clock registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_dword[*].u_elastic_buffer.g_entry[*].entry_q"]
+to = ["u_read_return.deskew_q"]
+reason = "elastic-buffer words, read on ck_core only at entries that the synchronized Gray write pointer shows as written"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_lockup_*"]
+to = ["scan_out"]
+reason = "scan_out carries a chain only in shift mode, where every domain runs on scan_clk; nothing reads it in functional use"

@@ -74,3 +74,8 @@ export LEVEL_SDC = $(SDC_FILE)
 # final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
+
+# global route
+# No timing repair after global routing in this pass, for the reason given in
+# the clock tree script.
+export SKIP_INCREMENTAL_REPAIR = 1

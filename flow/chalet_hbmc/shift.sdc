@@ -36,8 +36,10 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # scan chains
+# The tester changes every input at least 1 ns after the scan clock's rising
+# edge and holds the functional inputs while shifting.
 set_input_delay {*}$scan -max 4000 [get_ports scan_in*]
-set_input_delay {*}$scan -min 0 [get_ports scan_in*]
+set_input_delay {*}$scan -min 1000 [get_ports scan_in*]
 set_output_delay {*}$scan -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
@@ -45,7 +47,7 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 # has a budget. Their registers only shift, which the 10 ns period covers.
 set functional_inputs [get_ports {rst_n cl*_req_valid cl*_req_write cl*_req_cfg cl*_req_addr* cl*_req_wdata* cl*_rsp_ready ch*_rck_rst_n ch*_rd_*}]
 set_input_delay {*}$scan -max 4000 $functional_inputs
-set_input_delay {*}$scan -min 0 $functional_inputs
+set_input_delay {*}$scan -min 1000 $functional_inputs
 set functional_outputs [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_write cl*_rsp_err cl*_rsp_rdata* ch*_phy_*}]
 set_output_delay {*}$scan -max 4000 $functional_outputs
 set_output_delay {*}$scan -min 0 $functional_outputs

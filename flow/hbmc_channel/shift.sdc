@@ -35,8 +35,12 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # scan chains
+# Every input changes at least 1 ns after the scan clock's rising edge: the
+# tester holds the functional inputs and drives scan_in late in the period, and
+# at the top each chain enters from the previous partition's lockup latch,
+# which opens at the falling edge.
 set_input_delay {*}$scan -max 4000 [get_ports scan_in*]
-set_input_delay {*}$scan -min 0 [get_ports scan_in*]
+set_input_delay {*}$scan -min 1000 [get_ports scan_in*]
 set_output_delay {*}$scan -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
@@ -44,7 +48,14 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 # has a budget. Their registers only shift, which the 10 ns period covers.
 set functional_inputs [get_ports {core_rst_n channel_odd rck_rst_n rd_* dn_*}]
 set_input_delay {*}$scan -max 4000 $functional_inputs
-set_input_delay {*}$scan -min 0 $functional_inputs
+set_input_delay {*}$scan -min 1000 $functional_inputs
 set functional_outputs [get_ports {phy_* up_*}]
 set_output_delay {*}$scan -max 4000 $functional_outputs
 set_output_delay {*}$scan -min 0 $functional_outputs
+
+# With scan_en at 1 every scan flop loads SI, so these registers capture nothing
+# from D while shifting. Their D inputs come from the other side of a clock
+# crossing, whose tree shift mode also runs on scan_clk (the read-clock side
+# about 150 ps earlier). Shift paths through SI keep their hold checks, and the
+# scan shift simulation runs in exactly this setting.
+set_false_path -hold -to [get_pins {g_dword*/u_write_pointer_sync.stage1*/D g_dword*/u_read_pointer_sync.stage1*/D u_read_return/deskew_q*/D}]

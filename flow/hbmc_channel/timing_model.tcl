@@ -4,7 +4,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_DATABASE)
 
+# The mode constraints name their shared file from the project's root.
 set ::timing_view 1
+cd $::env(PROJECT_ROOT)
 read_sdc $::env(VIEW_SDC)
 
 # The top derates every cell, this one included, so the view carries none.
