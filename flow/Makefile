@@ -98,9 +98,9 @@ channel-views:
 
 # Clock tree, routing, extraction and GDS of the placed partition, a target a
 # stage, so a run restarts from the stage that changed
-.PHONY: channel-finish channel-cts channel-grt channel-route channel-eco channel-final
+.PHONY: channel-finish channel-cts channel-grt channel-route channel-final
 
-channel-finish: channel-cts channel-grt channel-route channel-eco channel-final
+channel-finish: channel-cts channel-grt channel-route channel-final
 
 channel-cts:
 	$(call orfs,hbmc_channel) do-cts
@@ -109,13 +109,7 @@ channel-grt:
 	$(call orfs,hbmc_channel) do-5_1_grt
 
 channel-route:
-	$(call orfs,hbmc_channel) do-5_2_route do-5_3_fillcell
-
-# Fixes that sign-off asked for, on the routed database
-channel-eco:
-	$(call orfs,hbmc_channel) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hbmc_channel/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(call results,hbmc_channel)/5_4_eco.odb $(call results,hbmc_channel)/5_route.odb
-	$(call orfs,hbmc_channel) do-5_route.sdc
+	$(call orfs,hbmc_channel) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 channel-final:
 	$(call orfs,hbmc_channel) do-finish do-gds

@@ -48,3 +48,34 @@ With ``scan_en`` free in the flow's constraints, setup repair spent its passes o
 ``scan_en`` and the chain links into the partitions' scan inputs (up to -777 ps), which the views time
 against ``ck_core`` and the read clocks. Both are held constant in sign-off's modes. The flow now
 leaves their setup out of repair after the tree.
+
+Global route
+============
+
+``make top-grt`` on the tree above (no timing repair after routing) did not converge. After the
+first pass it ran its extra iterations to remove overflow for over 30 minutes, and its report after
+iteration 5 still held 11,088 congested gcells, 10,000 of them horizontal::
+
+  violation type: Horizontal congestion
+      comment: capacity:24 usage:27 overflow:3
+      bbox = (458.8500, 127.1100) - (459.4200, 127.6800) on Layer -
+
+.. list-table:: Congested gcells by x (um) after iteration 5
+   :header-rows: 1
+
+   * - x
+     - 240 to 360
+     - 360 to 480
+     - 480 to 600
+     - 600 to 720
+   * - gcells
+     - 11
+     - 4,393
+     - 6,632
+     - 52
+
+They sit in the middle 240 um of the die at every height, where the placement picture also shows the
+densest logic: the crossbar's links from all four class regions to all eight channels meet there, and
+each link is 128 bits wide in each direction. The run was stopped. The top needs its floorplan
+reworked before routing (the crossbar's down-muxes and link registers spread above each partition,
+as the plan has them, instead of pulled toward the middle), and its own clock trunk.

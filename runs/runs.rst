@@ -2,9 +2,10 @@
 Runs
 ====
 
-Each row is one run of the flow, named by its make target and the RTL commit it read.
-Timing is at SS alone with ideal clocks and placement parasitics (``make -C flow
-channel-paths`` or ``top-paths``). Stages that were not reached are left empty.
+Each row is one run of the flow, named by its make target, the RTL commit it read and, from the
+clock tree on, the commit of the flow scripts. Placed rows are timed at SS alone with ideal clocks and
+placement parasitics (``make -C flow channel-paths`` or ``top-paths``); routed rows are sign-off's
+figures (worst of all corners, ``func`` mode). Stages that were not reached are left empty.
 
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 Run                 RTL                          Stage   WNS        TNS      Hold           Overflow  DRC  Cells as placed, cell area
@@ -12,6 +13,11 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``make channel``    00af8ca with rtl/ edits      placed  -0.5 ps    -0.5 ps  180 buffers                   26,999 cells, 4,568 um2
 ``make channel``    c4d405a                      placed  +148.4 ps  0        192 buffers                   26,037 cells, 4,438 um2
 ``make top-place``  3e2297b, rtl/ edits 77b48ed  placed  +3.3 ps    0        6,618 buffers                 91,176 cells, 12,011 um2
+``make channel``    a75d9fe, flow 22fe546        placed  met        0        195 buffers                   chains stitched
+``make top-place``  a75d9fe, flow 22fe546        placed  +14.2 ps   0        4,706 buffers                 85,664 cells, chains stitched
+``channel-finish``  a75d9fe, flow 278302f        routed  +65.3 ps   0        +2.9 ps (FF)   0         0    29,015 cells, 4,793 um2
+``top-cts``         a75d9fe, flow 64eab6f        tree    -374 ps             not repaired                  84,283 cells
+``top-grt``         a75d9fe, flow 64eab6f        groute                                     11,088         stopped, congested gcells
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -21,3 +27,7 @@ Records:
 - ``hbmc_channel_place.rst``: the partition on the restructured RTL with ``QUEUE_DEPTH`` 12.
 - ``chalet_hbmc_place.rst``: the top through placement and its worst paths.
 - ``early_signoff.rst``: early sign-off of both levels.
+- ``hbmc_channel_cts.rst``: the partition's read-clock trees, chain order and hold margin.
+- ``hbmc_channel_route.rst``: the routed partition, its sign-off runs and its ECO.
+- ``chalet_hbmc_cts.rst``: the top's SRAM clock branch, the stock tree's latency, and the global
+  route that overflowed.

@@ -5,10 +5,10 @@ cd "$(dirname "$0")/.."
 log=build/ci
 mkdir -p $log
 
-# bench rules, the bench and the throughput goal
+# bench rules, the bench, the throughput goal, coverage and mutants
 # and the four-state reset check's bad case
 (set -e
- signoff run signoff/chalet_hbmc.toml --only lock,design,bench,goals --out build/signoff/ci_bench > $log/bench.log 2>&1
+ signoff run signoff/chalet_hbmc.toml -j 4 --only lock,design,bench,goals,coverage,mutants --out build/signoff/ci_bench > $log/bench.log 2>&1
  make four-state-cases > $log/four_state_cases.log 2>&1
 ) &
 bench=$!

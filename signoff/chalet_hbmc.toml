@@ -37,7 +37,7 @@ load_ff = 5
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.10]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -45,7 +45,7 @@ load_ff = 5
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.10]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -58,6 +58,22 @@ input_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# scan ports in functional use: scan_in only shifts, and scan_out leaves a
+# lockup latch at the falling edge
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.10]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.10]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # scan shift at 10 ns: every port gets 40% of the scan period outside, and
 # inputs change no earlier than 1 ns after the edge
 [[timing.port]]

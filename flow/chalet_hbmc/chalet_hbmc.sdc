@@ -70,12 +70,12 @@ set_input_delay {*}$core -max 600 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Scan inputs only shift, on scan_clk, and chains 4 to 7 reach the read-clock
-# domains of ch0 as crossings, so they take no outside delay here.
-set_input_delay {*}$core -max 0 [get_ports scan_in*]
+# domains of ch0 as crossings, so they take only 100 ps of outside delay here.
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 # scan_out comes from the last partition's lockup latch at the falling edge,
-# so it has half a cycle and is held to no outside delay.
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+# so it has half a cycle and is held to only 100 ps of outside delay.
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The scan enable switches only in test mode, where every register runs on

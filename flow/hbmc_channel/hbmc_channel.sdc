@@ -63,13 +63,13 @@ set_output_delay {*}$core -min 0 $link_outputs
 # scan ports, static in functional use
 # Chains 4 to 7 start in read-clock domains, so scan_in reaches them as a
 # crossing in the flow, where scan_en is free. Scan inputs only shift, on
-# scan_clk, so they take no outside delay here.
+# scan_clk, so they take only 100 ps of outside delay here.
 set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$core -max 0 $scan_inputs
+set_input_delay {*}$core -max 100 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 # Each chain ends in a lockup latch that passes its bit at the falling edge,
-# so scan_out has half a cycle and is held to no outside delay.
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+# so scan_out has half a cycle and is held to only 100 ps of outside delay.
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The scan enable switches only in test mode, where every register runs on
