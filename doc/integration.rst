@@ -85,6 +85,20 @@ Pins
      - PHY pins of ch0 to ch7 from west to east, each channel's pins within its partition's 110 um span
        in PHY order, with every read clock among its dword's pins and ``ch<n>_rck_rst_n`` with them
 
+Scan
+====
+
+The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``, shifted on ``scan_clk`` (100 MHz)
+with ``test_mode`` and ``scan_en`` at 1. Chains 0 to 3 pass through the top's own registers and then
+ch0 to ch7, and chains 4 to 7 run through one read-clock domain of each partition. Every chain ends in
+a lockup latch, so ``scan_out`` changes at the falling edge of ``scan_clk``. Each flop inverts, so a
+bit leaves a chain of odd length inverted. The test controller must change every input at least 1 ns
+after the rising edge of ``scan_clk`` and hold the functional inputs while shifting. In functional
+operation ``scan_in`` and ``scan_out`` are given 100 ps outside the block.
+
+The partition's functional timing views are written from its functional constraints, with
+``test_mode`` and ``scan_en`` at 0, and its shift views from the shift constraints.
+
 Obligations of the PHY
 ======================
 

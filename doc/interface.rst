@@ -53,7 +53,7 @@ class 0 to 3 and then channel 0 to 7.
    * - ``scan_out``
      - 8
      - out
-     - scan chain outputs, on ``scan_clk`` (low before scan insertion)
+     - scan chain outputs, on ``scan_clk``, from the chains' lockup latches
    * - ``cl<c>_req_valid``, ``cl<c>_req_ready``
      - 1, 1
      - in, out
