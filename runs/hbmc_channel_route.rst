@@ -66,3 +66,38 @@ followed:
 - sdc: ``scan_in`` and ``scan_out`` had no ``func`` budget in the configuration. They now have 100
   ps outside (a budget of 0 is refused, as the top's early run showed).
 - record: the run was not recorded.
+
+Second sign-off run
+===================
+
+With the crossings listed, the shift budgets and the scan ports' functional budget (commit f24096e, same
+layout), 24 checks pass and two fail, both listed in ``signoff/pending``. The run was recorded
+(``--record``, ``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run
+     - Second run
+   * - crossings
+     - 2,104 unlisted
+     - pass (7 of 7)
+   * - slack
+     - hold in ``shift`` -134 ps at SS, 274 endpoints at FF
+     - pass (39 of 39), worst hold +2.9 ps at FF in both modes
+   * - sdc
+     - scan ports without a ``func`` budget
+     - pass
+   * - electrical
+     - port buffers, slew 18 ps over
+     - unchanged
+   * - clocks
+     - clock-pin slew 83.8 ps at TT
+     - unchanged
+   * - mutants (partition's own draw)
+     - 27 of 30, control 18 of 20
+     - 27 of 30, control 18 of 20
+
+The scan shift simulation of this routed netlist (``scan_shift.py`` on 6_final, chains reordered by
+leaf) shifted all eight chains, 592 to 1,334 flops, with the expected inversions.
