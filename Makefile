@@ -125,15 +125,16 @@ flat-cases:
 	@echo "vt_share_slvt: refused as expected"
 
 # Every level from its sources to GDS, the partition's views from its routed
-# database, sign-off of each level, then the project's own checks. Every step
-# runs, and the target fails at the end if any of them failed.
+# database, sign-off of each level, then the project's own checks. The
+# partition is signed off before the top is built, so a top that fails to
+# route still leaves the partition's run. The target fails at the end if any
+# step failed.
 signoff:
 	$(MAKE) channel channel-finish
 	$(MAKE) channel-views CHANNEL_VIEW_SOURCE=6_final
-	$(MAKE) top-place top-finish
 	status=0; \
 	$(SIGNOFF) run signoff/hbmc_channel.toml || status=1; \
-	$(SIGNOFF) run signoff/chalet_hbmc.toml || status=1; \
+	{ $(MAKE) top-place top-finish && $(SIGNOFF) run signoff/chalet_hbmc.toml; } || status=1; \
 	for check in four-state four-state-cases scan-shift scan-shift-cases flat-timing vt-share flat-cases floorplan-cases; do \
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
