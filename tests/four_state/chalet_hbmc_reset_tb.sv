@@ -5,20 +5,14 @@ module chalet_hbmc_reset_tb;
 
   import hbmc_pkg::*;
 
-  localparam int CORE_PERIOD = 1250;
-  localparam int SCAN_PERIOD = 10000;
-  localparam int CHECK_CYCLES = 400;
   localparam int PORTS = 140;
 
-  // clocks and resets
-  logic ck_core = 1'b0;
-  logic scan_clk = 1'b0;
+  `include "four_state_check.svh"
+
+  // resets and read clocks
   logic rst_n = 1'b0;
   logic read_reset_n = 1'b1;
   logic [31:0] read_clock = '0;
-
-  always #(CORE_PERIOD / 2) ck_core = !ck_core;
-  always #(SCAN_PERIOD / 2) scan_clk = !scan_clk;
 
   // every read clock at its own phase
   for (genvar k = 0; k < 32; k++) begin : g_read_clock
@@ -28,10 +22,7 @@ module chalet_hbmc_reset_tb;
     end
   end
 
-  // test pins idle
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [7:0] scan_in = '0;
+  // scan outputs
   logic [7:0] scan_out;
 
   // class ports, idle with the response side ready
@@ -98,8 +89,6 @@ module chalet_hbmc_reset_tb;
   `CHANNEL_PORTS(7)
 
   chalet_hbmc dut (.*);
-
-  `include "four_state_check.svh"
 
   `define CLASS_CONTROLS(c) \
     `CONTROL(cl``c``_req_ready) \

@@ -1,4 +1,17 @@
-// X and Z check of the outputs, shared by the four-state reset benches
+// Clocks, idle test pins and the X and Z check of the outputs, shared by the four-state reset benches
+
+  localparam int CORE_PERIOD = 1250;
+  localparam int SCAN_PERIOD = 10000;
+  localparam int CHECK_CYCLES = 400;
+
+  logic ck_core = 1'b0;
+  logic scan_clk = 1'b0;
+  always #(CORE_PERIOD / 2) ck_core = !ck_core;
+  always #(SCAN_PERIOD / 2) scan_clk = !scan_clk;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
 
   int port;
   int cycle;

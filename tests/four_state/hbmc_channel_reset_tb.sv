@@ -5,20 +5,14 @@ module hbmc_channel_reset_tb;
 
   import hbmc_pkg::*;
 
-  localparam int CORE_PERIOD = 1250;
-  localparam int SCAN_PERIOD = 10000;
-  localparam int CHECK_CYCLES = 400;
   localparam int PORTS = 40;
 
-  // clocks and resets
-  logic ck_core = 1'b0;
-  logic scan_clk = 1'b0;
+  `include "four_state_check.svh"
+
+  // resets and read clocks
   logic core_rst_n = 1'b0;
   logic rck_rst_n = 1'b1;
   logic [3:0] read_clock = '0;
-
-  always #(CORE_PERIOD / 2) ck_core = !ck_core;
-  always #(SCAN_PERIOD / 2) scan_clk = !scan_clk;
 
   for (genvar d = 0; d < 4; d++) begin : g_read_clock
     initial begin
@@ -28,9 +22,6 @@ module hbmc_channel_reset_tb;
   end
 
   // idle inputs
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [7:0] scan_in = '0;
   logic channel_odd = 1'b0;
   logic rck_pc0_dw0;
   logic rck_pc0_dw1;
@@ -104,8 +95,6 @@ module hbmc_channel_reset_tb;
   logic up_tbl_pc;
 
   hbmc_channel dut (.*);
-
-  `include "four_state_check.svh"
 
   // every output once a cycle, controls first
   task automatic check_outputs();
