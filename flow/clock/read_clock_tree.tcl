@@ -9,18 +9,10 @@
 #   elastic-buffer entries: buffer, clock gate (upsized), two buffers
 #   the rest of the domain: buffer, buffer, buffer
 # Each buffer is placed among its loads.
+source $::env(PROJECT_ROOT)/flow/odb_util.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
-
-proc ::tree_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 # loads below a net, through the stock buffers, which are removed
 proc ::tree_loads {net} {
@@ -83,10 +75,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  set driver [[::tree_driver $net] getInst]
+  set driver [[::net_driver $net] getInst]
   while {[string match BUF* [[$driver getMaster] getName]]} {
     set net [[$driver findITerm A] getNet]
-    set driver [[::tree_driver $net] getInst]
+    set driver [[::net_driver $net] getInst]
   }
   dict set roots $net [lindex [split [$inst getName] /] 0]
 }

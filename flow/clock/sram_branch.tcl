@@ -6,25 +6,17 @@
 # inputs and they gain that much hold margin. The branch must pass no clock
 # gate, and its driver must be near, or the long wire would cost more than the
 # advance (a first trial with four SRAMs on one far branch read a 1.4 ns slew).
+source $::env(PROJECT_ROOT)/flow/odb_util.tcl
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set reach [expr {150 * $units}]
 
-proc ::branch_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # the net that many buffers above a register, with only buffers up to the root
 proc ::branch_above {register levels} {
   set net [[$register findITerm CLK] getNet]
   for {set level 0} {$level < $levels} {incr level} {
-    set driver [::branch_driver $net]
+    set driver [::net_driver $net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return NULL
     }
@@ -32,7 +24,7 @@ proc ::branch_above {register levels} {
   }
   set above $net
   while {1} {
-    set driver [::branch_driver $above]
+    set driver [::net_driver $above]
     if {$driver eq "NULL"} {
       return $net
     }
@@ -76,7 +68,7 @@ foreach entry $::sram_clock_pins {
       if {$net eq "NULL"} {
         continue
       }
-      lassign [[[::branch_driver $net] getInst] getLocation] driver_x driver_y
+      lassign [[[::net_driver $net] getInst] getLocation] driver_x driver_y
       if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $reach} {
         set branch $net
         break

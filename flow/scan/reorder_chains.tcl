@@ -6,6 +6,7 @@
 # chain keeps its flops and its lockup latch, and is reordered so that flops of
 # one leaf follow each other, leaves in rows from the north edge. Buffers that
 # repair put on the old shift paths are removed once they drive nothing.
+source $::env(PROJECT_ROOT)/flow/odb_util.tcl
 set block [ord::get_db_block]
 
 proc ::chain_next {net} {
@@ -34,16 +35,6 @@ proc ::chain_next {net} {
     error "scan reorder: [llength $found] scan loads below [$net getName]"
   }
   return [lindex $found 0]
-}
-
-proc ::chain_serpentine {items band} {
-  set keyed [lmap item $items {
-    lassign $item x y
-    set row [expr {-($y / $band)}]
-    list $row [expr {$row % 2 ? -$x : $x}] $item
-  }]
-  set by_column [lsort -integer -index 1 $keyed]
-  return [lmap entry [lsort -integer -index 0 $by_column] {lindex $entry 2}]
 }
 
 set units [$block getDefUnits]
@@ -84,21 +75,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend groups [list [expr {$x / $count}] [expr {$y / $count}] $members]
   }
   set ordered {}
-  foreach group [::chain_serpentine $groups [expr {8 * $units}]] {
+  foreach group [::serpentine $groups [expr {8 * $units}]] {
     set members [lmap flop [lindex $group 2] {concat [$flop getLocation] $flop}]
-    foreach item [::chain_serpentine $members [expr {$units / 2}]] {
+    foreach item [::serpentine $members [expr {$units / 2}]] {
       lappend ordered [lindex $item 2]
     }
   }
 
   # restitch
-  set previous $head
-  foreach flop $ordered {
-    set scan_input [$flop findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $previous
-    set previous [[$flop findITerm QN] getNet]
-  }
+  set previous [::scan_link $block $head $ordered]
   set latch_input [$latch findITerm D]
   $latch_input disconnect
   $latch_input connect $previous

@@ -8,6 +8,7 @@
 # edge, where the scan pins are, and ends in a DLLx1 lockup latch on the
 # domain's ungated clock. SDFH has only QN, so every stage inverts.
 
+source $::env(PROJECT_ROOT)/flow/odb_util.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set level $::env(DESIGN_NAME)
@@ -24,12 +25,7 @@ proc ::scan_domain {flop} {
 
 proc ::scan_trace {flop net} {
   while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [::net_driver $net]
     if {$driver eq "NULL"} {
       return [list [$net getName] $net]
     }
@@ -66,26 +62,6 @@ proc ::scan_trace {flop net} {
 proc ::scan_position {inst} {
   lassign [$inst getLocation] x y
   return [list $x $y]
-}
-
-# Rows of one band height, north to south, alternating direction
-proc ::scan_order {flops band} {
-  set keyed {}
-  foreach flop $flops {
-    lassign [::scan_position $flop] x y
-    set row [expr {-($y / $band)}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $flop]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 1 $keyed] {
-    lappend ordered $item
-  }
-  set result {}
-  foreach item [lsort -integer -index 0 $ordered] {
-    lappend result [lindex $item 2]
-  }
-  return $result
 }
 
 # scan flops by domain
@@ -174,7 +150,9 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set report {}
 dict for {chain entry} $chains {
   lassign $entry domain flops
-  set ordered [::scan_order $flops $band]
+  set ordered [lmap item [::serpentine [lmap flop $flops {concat [::scan_position $flop] $flop}] $band] {
+    lindex $item 2
+  }]
   set head [::scan_port_net $block scan_in\[$chain\]]
   if {$level eq "hbmc_channel"} {
     set tail [::scan_port_net $block scan_out\[$chain\]]
@@ -186,17 +164,7 @@ dict for {chain entry} $chains {
     $partition_pin connect $tail
   }
 
-  set previous $head
-  foreach flop $ordered {
-    set si [$flop findITerm SI]
-    $si disconnect
-    $si connect $previous
-    set previous [[$flop findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block scan_qn_[$flop getId]]
-      [$flop findITerm QN] connect $previous
-    }
-  }
+  set previous [::scan_link $block $head $ordered]
 
   # lockup latch, transparent while the clock is low
   set last [lindex $ordered end]
