@@ -4,8 +4,15 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_DATABASE)
 
-# The mode constraints name their shared file from the project's root.
+# The mode constraints name their shared file from the project's root. Once
+# the tree is built the clocks are propagated, so every arc counts the
+# partition's own clock latency. With ideal clocks a routed view gave ck_core
+# to up_tbl_pc as 49 ps at FF beside a 144 ps tree, and the top's tree, which
+# balances that tree, then missed hold at the link registers by up to 335 ps.
 set ::timing_view 1
+if {![string match {[123]_*} [file tail $::env(VIEW_DATABASE)]]} {
+  set ::clock_tree_built 1
+}
 cd $::env(PROJECT_ROOT)
 read_sdc $::env(VIEW_SDC)
 
