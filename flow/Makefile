@@ -111,6 +111,17 @@ channel-grt:
 channel-route:
 	$(call orfs,hbmc_channel) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Port buffers, the slow select net and the reset synchronizers' clock are
+# mended on the routed database, so the two-hour route is not run again. The
+# result stands in for the route's database, which the final stage reads.
+.PHONY: channel-eco
+
+channel-eco:
+	$(call orfs,hbmc_channel) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hbmc_channel/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco
+	cp $(call results,hbmc_channel)/5_4_eco.odb $(call results,hbmc_channel)/5_route.odb
+	cp $(call results,hbmc_channel)/5_4_eco.sdc $(call results,hbmc_channel)/5_route.sdc
+
 channel-final:
 	$(call orfs,hbmc_channel) do-finish do-gds
 
