@@ -96,20 +96,29 @@ channel-views:
 	$(call channel_view,$(corner),func,func.sdc,) && \
 	$(call channel_view,$(corner),shift,shift.sdc,_shift) &&) true
 
-# Clock tree, routing, extraction and GDS of the placed partition, a target a
-# stage, so a run restarts from the stage that changed
-.PHONY: channel-finish channel-cts channel-grt channel-route channel-final
+# Clock tree, routing, extraction and GDS of a placed level, a target a
+# stage, so a run restarts from the stage that changed. PREFIX-finish runs
+# them all.
+define finish_stages
+.PHONY: $(1)-finish $(1)-cts $(1)-grt $(1)-route $(1)-final
 
-channel-finish: channel-cts channel-grt channel-route channel-final
+$(1)-finish: $(1)-cts $(1)-grt $(1)-route $(1)-final
 
-channel-cts:
-	$(call orfs,hbmc_channel) do-cts
+$(1)-cts:
+	$$(call orfs,$(2)) do-cts
 
-channel-grt:
-	$(call orfs,hbmc_channel) do-5_1_grt
+$(1)-grt:
+	$$(call orfs,$(2)) do-5_1_grt
 
-channel-route:
-	$(call orfs,hbmc_channel) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(1)-route:
+	$$(call orfs,$(2)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(1)-final:
+	$$(call orfs,$(2)) do-finish do-gds
+endef
+
+$(eval $(call finish_stages,channel,hbmc_channel))
+$(eval $(call finish_stages,top,chalet_hbmc))
 
 # Port buffers, the slow select net and the reset synchronizers' clock are
 # mended on the routed database, so the two-hour route is not run again. The
@@ -121,9 +130,6 @@ channel-eco:
 		RUN_LOG_NAME_STEM=5_4_eco
 	cp $(call results,hbmc_channel)/5_4_eco.odb $(call results,hbmc_channel)/5_route.odb
 	cp $(call results,hbmc_channel)/5_4_eco.sdc $(call results,hbmc_channel)/5_route.sdc
-
-channel-final:
-	$(call orfs,hbmc_channel) do-finish do-gds
 
 .PHONY: top-synth top-place top-check
 
@@ -138,23 +144,6 @@ top-place: top-synth
 	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/chalet_hbmc/repair.tcl \
 		RUN_LOG_NAME_STEM=3_6_place_repair_timing
 	cp $(call results,chalet_hbmc)/3_6_place_repair_timing.odb $(call results,chalet_hbmc)/3_place.odb
-
-# Clock tree, routing, extraction and GDS of the placed top, a target a stage
-.PHONY: top-finish top-cts top-grt top-route top-final
-
-top-finish: top-cts top-grt top-route top-final
-
-top-cts:
-	$(call orfs,chalet_hbmc) do-cts
-
-top-grt:
-	$(call orfs,chalet_hbmc) do-5_1_grt
-
-top-route:
-	$(call orfs,chalet_hbmc) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-top-final:
-	$(call orfs,chalet_hbmc) do-finish do-gds
 
 top-check:
 	openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/flow/check_floorplan.py \
@@ -178,19 +167,17 @@ top-paths:
 # routed ones
 .PHONY: pictures pictures-routed
 
+# picture,LEVEL,DATABASE,NAME,EXTRA: runs/LEVEL_NAME.png, captioned with the run stamp
+picture = QT_QPA_PLATFORM=offscreen $(4) PICTURE_DATABASE=$(call results,$(1))/$(2).odb \
+	PICTURE_CAPTION="$(1) $(3)d: $$(cat $(BUILD_ROOT)/$(1)/run.txt)" PICTURE_FILE=$(BUILD_ROOT)/$(1)/$(3).png \
+	openroad -no_init -no_splash -exit -gui $(PROJECT_ROOT)/flow/picture.tcl && \
+	magick $(BUILD_ROOT)/$(1)/$(3).png -colors 32 PNG8:$(PROJECT_ROOT)/runs/$(1)_$(3).png
+
 pictures-routed:
 	mkdir -p $(PROJECT_ROOT)/runs
 	$(foreach level,hbmc_channel chalet_hbmc,\
-	test ! -f $(call results,$(level))/6_final.odb || { \
-	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DATABASE=$(call results,$(level))/6_final.odb \
-		PICTURE_CAPTION="$(level) routed: $$(cat $(BUILD_ROOT)/$(level)/run.txt)" PICTURE_FILE=$(BUILD_ROOT)/$(level)/route.png \
-		openroad -no_init -no_splash -exit -gui $(PROJECT_ROOT)/flow/picture.tcl && \
-	magick $(BUILD_ROOT)/$(level)/route.png -colors 32 PNG8:$(PROJECT_ROOT)/runs/$(level)_route.png; } &&) true
+	test ! -f $(call results,$(level))/6_final.odb || { $(call picture,$(level),6_final,route,PICTURE_ROUTED=1); } &&) true
 
 pictures:
 	mkdir -p $(PROJECT_ROOT)/runs
-	$(foreach level,hbmc_channel chalet_hbmc,\
-	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$(call results,$(level))/3_6_place_repair_timing.odb \
-		PICTURE_CAPTION="$(level) placed: $$(cat $(BUILD_ROOT)/$(level)/run.txt)" PICTURE_FILE=$(BUILD_ROOT)/$(level)/place.png \
-		openroad -no_init -no_splash -exit -gui $(PROJECT_ROOT)/flow/picture.tcl && \
-	magick $(BUILD_ROOT)/$(level)/place.png -colors 32 PNG8:$(PROJECT_ROOT)/runs/$(level)_place.png &&) true
+	$(foreach level,hbmc_channel chalet_hbmc,$(call picture,$(level),3_6_place_repair_timing,place,) &&) true
