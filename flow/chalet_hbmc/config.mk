@@ -47,8 +47,14 @@ export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan
-export DIE_AREA = 0 0 960 180
-export CORE_AREA = 1.08 1.08 958.92 178.92
+# The plan's 180 um height left 53 um between the partitions and the SRAM row.
+# About 2,700 nets cross the middle of the die there (the crossbar's lanes
+# between every class region and every channel), and global routing kept
+# 11,088 congested gcells, all within 120 um of the middle where the middle
+# SRAM pairs block M2 to M4 as well. 60 um more height adds about 2,000
+# horizontal tracks across every cut.
+export DIE_AREA = 0 0 960 240
+export CORE_AREA = 1.08 1.08 958.92 238.92
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -67,6 +73,10 @@ export SKIP_REPORT_METRICS = 1
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The builder's own choice put a BUFx12f every 43 um along the trunk, 27 to 36
+# ps each, eleven levels from the clock mux to a flop. On M5 a BUFx12f drives
+# 100 um in about 40 ps.
+export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
@@ -76,6 +86,7 @@ export LEVEL_SDC = $(SDC_FILE)
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 
 # global route
-# No timing repair after global routing in this pass, for the reason given in
-# the clock tree script.
+# The stock repair after global routing sat in its first pass at this size
+# after placement (repair.tcl); sign-off's timing on the routed top decides
+# what an ECO must mend instead.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -21,10 +21,9 @@ estimate_parasitics -placement
 # only sizing, pin swaps and Vt swaps, as after placement.
 repair_timing -setup -sequence sizeup,swap,vt_swap -repair_tns $::env(TNS_END_PERCENT) \
   -skip_last_gasp -verbose
-# Hold is not repaired in this pass. The stock tree clocks the top's registers
-# about 1,050 ps after the pin at SS and delays the partitions' pins with 15
-# buffers to match, and the partitions' outputs then miss hold at the link
-# registers by up to 254 ps on 7,498 endpoints, which repair did not finish in
-# 20 minutes. The top's own trunk must come first.
+# Hold is left to a later pass. With the partitions' views counting their
+# own tree, 6,463 endpoints missed hold after this tree (worst -235 ps at FF,
+# at the inputs of the SRAMs on distant leaves, TNS -253 ns), and repair placed
+# about 200 buffers a minute, so it would have taken most of an hour.
 detailed_placement
 check_placement -verbose

@@ -15,3 +15,78 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "[llength $::sram_clock_pins] SRAM clock pins held off the tree"
+
+# Clock roots
+# Placement's repair buffers long nets, the clock ports' nets too. The tree
+# builder then took the first such buffer on ck_core (at x = 289 um, 190 um west
+# of the pin) for a sink, and reached the clock mux and the partitions' pins
+# through it: 428 ps from the pin to the mux. Those buffers are removed, so the
+# builder sees the port's real sinks. The port's own input buffer stays.
+set block [ord::get_db_block]
+proc ::root_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] && ![$master isBlock]} {
+      if {![string match input* [$inst getName]]} {
+        lappend found [$inst getName]
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[::root_buffers [$out getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set removed {}
+foreach port {ck_core scan_clk} {
+  lappend removed {*}[::root_buffers [[$block findBTerm $port] getNet]]
+}
+# remove_buffers with no names strips every buffer in the design.
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+puts "[llength $removed] buffers removed from the clock ports' nets: $removed"
+
+# The clock mux and the gates that select its inputs go beside the ck_core
+# pin, in the gap between the middle SRAM pairs, so the register tree starts
+# at the pin.
+set pin_box [[lindex [[$block findBTerm ck_core] getBPins] 0] getBBox]
+set mux_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set mux_y [expr {[[$block getCoreArea] yMax] - 4 * 270}]
+set clock_net [[$block findBTerm ck_core] getNet]
+set mux {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    lappend mux $inst
+  }
+}
+if {[llength $mux] != 1} {
+  error "ck_core feeds [llength $mux] cells outside the partitions, not the clock mux alone"
+}
+set mux [lindex $mux 0]
+set moved [list $mux]
+foreach iterm [$mux getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne $clock_net && [$iterm getNet] ne "NULL"} {
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend moved [$driver getInst]
+      }
+    }
+  }
+}
+set offset 0
+foreach inst $moved {
+  $inst setLocation [expr {$mux_x - 2000 + $offset}] $mux_y
+  $inst setPlacementStatus PLACED
+  incr offset 1000
+  puts "clock root cell [$inst getName] ([[$inst getMaster] getName]) beside the ck_core pin"
+}
+detailed_placement

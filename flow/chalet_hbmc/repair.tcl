@@ -12,7 +12,8 @@ estimate_parasitics -placement
 # line at this size, so setup takes only sizing, pin swaps and Vt swaps here.
 repair_timing -setup -sequence sizeup,swap,vt_swap -repair_tns $::env(TNS_END_PERCENT) \
   -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold waits for the clock tree: repaired here on ideal clocks, it took 5,553
+# buffers that the tree's latencies made meaningless.
 
 detailed_placement
 check_placement -verbose

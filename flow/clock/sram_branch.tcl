@@ -62,6 +62,7 @@ foreach entry $::sram_clock_pins {
   }
   set candidates [lsort -integer -index 0 $candidates]
   set branch NULL
+  set nearest {}
   foreach levels {3 2 1 0} {
     foreach candidate $candidates {
       set net [::branch_above [lindex $candidate 1] $levels]
@@ -69,17 +70,30 @@ foreach entry $::sram_clock_pins {
         continue
       }
       lassign [[[::net_driver $net] getInst] getLocation] driver_x driver_y
-      if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $reach} {
+      set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+      if {$distance <= $reach} {
         set branch $net
         break
+      }
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $net $levels]
       }
     }
     if {$branch ne "NULL"} {
       break
     }
   }
+
+  # At the east end of class 3 the nearest ungated leaf drivers lay 150.2 and
+  # 151.8 um from the two response SRAMs' pins. Such an SRAM takes the nearest
+  # branch found, and hold repair covers its inputs.
   if {$branch eq "NULL"} {
-    error "SRAM branch: no near branch for [$sram getName]"
+    if {![llength $nearest]} {
+      error "SRAM branch: no ungated branch for [$sram getName]"
+    }
+    lassign $nearest distance branch levels
+    puts [format "SRAM branch: nearest branch driver for %s is %.1f um away" [$sram getName] \
+      [expr {double($distance) / $units}]]
   }
 
   set clock_net [odb::dbNet_create $block sram_clock_$index]
