@@ -18,6 +18,9 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``channel-finish``  a75d9fe, flow 278302f        routed  +65.3 ps   0        +2.9 ps (FF)   0         0    29,015 cells, 4,793 um2
 ``top-cts``         a75d9fe, flow 64eab6f        tree    -374 ps             not repaired                  84,283 cells
 ``top-grt``         a75d9fe, flow 64eab6f        groute                                     11,088         stopped, congested gcells
+``make top-place``  a75d9fe, flow 23976fb        placed  -3.2 ps    -3.2 ps  not repaired                  80,531 cells, 240 um die
+``top-cts``         a75d9fe, flow 23976fb        tree    -498 ps             -235 ps (FF)                  hold not repaired
+``top-grt``         a75d9fe, flow 23976fb        groute                                     0
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -31,3 +34,6 @@ Records:
 - ``hbmc_channel_route.rst``: the routed partition, its sign-off runs and its ECO.
 - ``chalet_hbmc_cts.rst``: the top's SRAM clock branch, the stock tree's latency, and the global
   route that overflowed.
+- ``hbmc_channel_eco.rst``: the second ECO on the routed partition, which did not route clean.
+- ``chalet_hbmc_route.rst``: the top on a taller die, the partition views with propagated clocks,
+  its tree, global and detailed route.

@@ -89,4 +89,28 @@ foreach inst $moved {
   incr offset 1000
   puts "clock root cell [$inst getName] ([[$inst getMaster] getName]) beside the ck_core pin"
 }
+
+# The tree builder took the mux for the ninth sink of the ck_core net beside
+# the eight partition pins, and reached it through the H-tree that spans the
+# partitions (417 ps after the pin at FF). A buffer beside the pin now carries
+# the partitions' pins on a net of their own, so the port's net holds only the
+# mux and that buffer.
+set partition_net [odb::dbNet_create $block ck_core_partitions]
+set partition_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+  ck_core_partition_root]
+[$partition_root findITerm A] connect $clock_net
+[$partition_root findITerm Y] connect $partition_net
+set moved_pins 0
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    $iterm disconnect
+    $iterm connect $partition_net
+    incr moved_pins
+  }
+}
+if {$moved_pins != 8} {
+  error "ck_core reaches $moved_pins partition pins, not 8"
+}
+$partition_root setLocation [expr {$mux_x + 3000}] [expr {$mux_y - 4 * 270}]
+$partition_root setPlacementStatus PLACED
 detailed_placement
