@@ -5,7 +5,7 @@ Chalet-HBMC design review
 The plan was reviewed against the requirements before any design work, by readers who had no part in it,
 and the changes that followed were reviewed again. Each finding below is a fault shown with a concrete
 case. Findings R1 to R12 come from the first review and C1 to C6 from the second. M1 was found by the
-sequencer protocol model. The fix is in the specification, and the last column names the bench run (by
+sequencer protocol model, and F1 by the top's first global route. The fix is in the specification, and the last column names the bench run (by
 its plusargs name) or the flow run that covers it.
 
 .. list-table::
@@ -142,3 +142,10 @@ its plusargs name) or the flow run that covers it.
        activations and none in the last 3 rows, and two refresh entries of one PC are at least 8 rows
        apart.
      - ``config``, sequencer Murphi model
+   * - F1
+     - At 960 x 180 um the top strip between the partition row and the SRAM row is 53 um high. About 2,700
+       crossbar nets cross the middle of the die (every class region to every channel), and the SRAMs
+       block M1 to M4 over 47 um of the rest, so the global route kept 11,088 congested gcells.
+     - serious
+     - A 960 x 240 um die, which adds about 2,000 horizontal tracks to every cut.
+     - ``make top-grt``, no overflow

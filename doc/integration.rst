@@ -3,7 +3,7 @@ Chalet-HBMC integration notes
 ===============================
 
 Chalet-HBMC is placed twice in the SoC, once per HBM2 stack. Each copy is a hard block of about
-960 x 180 um with its PHY slices abutting the south edge and its class ports facing the NoC on the north
+960 x 240 um with its PHY slices abutting the south edge and its class ports facing the NoC on the north
 edge. The ports, their timing and the reset behaviour are specified in the interface specification.
 
 Views

@@ -803,12 +803,13 @@ north edge, and the crossbar lies between them.
    * - Item
      - Plan
    * - Die
-     - about 960 x 180 um
+     - 960 x 240 um. At 180 um the strip between the partitions and the SRAM row was 53 um high, and
+       the global route of the crossbar's lanes did not converge (about 2,700 nets cross the middle)
    * - Partitions
      - about 110 x 70 um each at 54% utilization, ch0 to ch7 from west to east, abutting the south
        edge, with 10 um channels between them (12 um at most) and 5 um at each end
    * - Top strip
-     - the 110 um above the partitions, holding class regions cl0 to cl3 from west to east, each
+     - the 160 um above the partitions, holding class regions cl0 to cl3 from west to east, each
        about 240 um wide
    * - SRAMs
      - fakeram7_64x256, 33.25 x 46.8 um, four per class region against the north edge, in two facing
