@@ -57,13 +57,16 @@ after the pin at FF. The top's 13,155 flops are clocked 874 to 1,074 ps after th
 partitions' pins 721 to 804 ps (estimated wires, worst corner).
 
 ``cts_pre.tcl`` now also puts a buffer beside the pin that carries the eight partition pins on a net of
-their own, so the port's net holds only the mux and that buffer. This was tried in one OpenROAD session
-outside the flow, with the flow's tree commands on the same placed database and views; it has not run
-in the flow yet, and the route below is from the tree without it. There the mux switched 94 ps after
-the pin at FF, the partitions' pins took 406 to 476 ps and the top's flops 787 to 979 ps (worst
-corner), and the link register above got +26.9 ps of hold instead of -166. The worst hold left was
--230 ps, at the SRAM inputs. The flops are still well over the 600 ps insertion target, since the
-tree delays its register branch by six buffers to meet the partitions' own 300 ps at SS.
+their own, so the port's net holds only the mux and that buffer. ``make top-cts`` with it (flow of
+c3290d2) puts the mux 94 ps after the pin at FF, the partitions' pins at 406 to 476 ps and the top's
+flops at 759 to 979 ps (worst corner), and the link register above gets +26.8 ps of hold instead of
+-166. The flops are still well over the 600 ps insertion target, since the tree delays its register
+branch by six buffers to meet the partitions' own 300 ps at SS. The detailed route below is from the
+earlier tree.
+
+Hold still fails on 6,042 endpoints at FF (worst -257 ps): 2,482 SRAM input pins, 3,536 scan flops
+(shift paths between leaves, which the flow times with ``scan_en`` free) and 22 partition pins. The
+SRAM clock branch therefore does not yet give the early clock that the plan asks for.
 
 The SRAM clock branch found no ungated branch within 150 um for three SRAMs at the east end of class
 3 (150.2 and 151.8 um for the two response SRAMs). Those now take the nearest branch, a leaf, and
@@ -97,4 +100,24 @@ minute, so it was stopped and left out of this pass, as in the first.
      - 874 to 1,074 ps
    * - Global route
      - 11,088 congested gcells, stopped
-     - no overflow
+     - no overflow (tree of 23976fb)
+
+Detailed route
+==============
+
+``make -C flow top-route`` on the global route above (tree of 23976fb, 12 threads) finished its first
+pass in 58 minutes with 51,755 violations, most of them on M2 at the cells' pins, and was stopped 10%
+into the second pass: at a 32 GB peak it left the machine 5 GB, and the tree it routed is replaced by
+the root buffer above. The route starts again from the new tree.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 51755.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   3501      0    610      0    339      0     29      0      9      0      0
+   Metal Spacing       63   1456      0   2195      0    816      0    125      0     73      0     10
+   Short                0   5160    184   1121     24   1051     88    223     73    622     22      6
+   eolKeepOut           0  16753      0   2003      0   1756      0    443      0     78      0      0
+
+The top's cells fill 8% of its core but gather in the middle 150 um (``chalet_hbmc_place.png``), so a
+lower placement density there is the first thing to try before the next route.

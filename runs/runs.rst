@@ -21,6 +21,8 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``make top-place``  a75d9fe, flow 23976fb        placed  -3.2 ps    -3.2 ps  not repaired                  80,531 cells, 240 um die
 ``top-cts``         a75d9fe, flow 23976fb        tree    -498 ps             -235 ps (FF)                  hold not repaired
 ``top-grt``         a75d9fe, flow 23976fb        groute                                     0
+``top-route``       a75d9fe, flow 23976fb        droute                                                    stopped after pass 1 with 51,755 router violations
+``top-cts``         a75d9fe, flow c3290d2        tree    -397 ps             -257 ps (FF)                  hold not repaired
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
