@@ -1,20 +1,12 @@
 # ECO on the routed partition
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/odb_util.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
-
-proc ::eco_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 proc ::eco_distance {inst x y} {
   lassign [$inst getLocation] inst_x inst_y
@@ -104,7 +96,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set driver [::eco_driver $net]
+  set driver [::net_driver $net]
   if {$driver eq "NULL" || [llength [$net getITerms]] <= 101} {
     continue
   }
@@ -140,7 +132,7 @@ foreach first [$block getInsts] {
     continue
   }
   set clock_net [[$first findITerm CLK] getNet]
-  set last_buffer [[::eco_driver $clock_net] getInst]
+  set last_buffer [[::net_driver $clock_net] getInst]
   set input [[$last_buffer findITerm A] getNet]
   lassign [$first getLocation] first_x first_y
   lassign [$last_buffer getLocation] buffer_x buffer_y
