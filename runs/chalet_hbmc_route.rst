@@ -3,7 +3,8 @@ Top, second pass to route
 ==========================
 
 The top was placed again on RTL a75d9fe with the flow of commit 23976fb (``make -C flow top-place
-top-cts top-grt top-route top-final``), against the partition views of its routed database. Two
+top-cts top-grt top-route``), against the partition views of its routed database, and its tree and
+global route were built again with the flow of c3290d2. Two
 things changed since the first pass (``chalet_hbmc_cts.rst``): the die is 60 um taller, and the
 partition views now count the partition's own clock tree.
 
@@ -100,7 +101,7 @@ minute, so it was stopped and left out of this pass, as in the first.
      - 874 to 1,074 ps
    * - Global route
      - 11,088 congested gcells, stopped
-     - no overflow (tree of 23976fb)
+     - no overflow (both trees; 5:02 on the tree of c3290d2)
 
 Detailed route
 ==============

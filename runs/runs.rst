@@ -23,6 +23,7 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-grt``         a75d9fe, flow 23976fb        groute                                     0
 ``top-route``       a75d9fe, flow 23976fb        droute                                                    stopped after pass 1 with 51,755 router violations
 ``top-cts``         a75d9fe, flow c3290d2        tree    -397 ps             -257 ps (FF)                  hold not repaired
+``top-grt``         a75d9fe, flow c3290d2        groute                                     0
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
