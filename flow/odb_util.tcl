@@ -37,3 +37,28 @@ proc ::scan_link {block head flops} {
   }
   return $previous
 }
+
+# A buffer on input that takes over the given load pins, placed at their
+# centroid or at the given point
+proc ::load_buffer {block master name input loads {location {}}} {
+  set net [odb::dbNet_create $block ${name}_net]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  if {$location eq {}} {
+    set count [llength $loads]
+    set location [list [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

@@ -22,6 +22,7 @@ puts "[llength $::sram_clock_pins] SRAM clock pins held off the tree"
 # of the pin) for a sink, and reached the clock mux and the partitions' pins
 # through it: 428 ps from the pin to the mux. Those buffers are removed, so the
 # builder sees the port's real sinks. The port's own input buffer stays.
+source $::env(PROJECT_ROOT)/flow/odb_util.tcl
 set block [ord::get_db_block]
 proc ::root_buffers {net} {
   set found {}
@@ -75,10 +76,9 @@ set mux [lindex $mux 0]
 set moved [list $mux]
 foreach iterm [$mux getITerms] {
   if {[$iterm isInputSignal] && [$iterm getNet] ne $clock_net && [$iterm getNet] ne "NULL"} {
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal]} {
-        lappend moved [$driver getInst]
-      }
+    set driver [::net_driver [$iterm getNet]]
+    if {$driver ne "NULL"} {
+      lappend moved [$driver getInst]
     }
   }
 }

@@ -40,23 +40,8 @@ proc ::tree_loads {net} {
 }
 
 proc ::tree_buffer {block master name input loads} {
-  set net [odb::dbNet_create $block ${name}_net]
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  set x 0
-  set y 0
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-    lassign [[$load getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
-  }
-  set count [llength $loads]
-  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $buffer setPlacementStatus PLACED
-  return $net
+  set buffer [::load_buffer $block $master $name $input $loads]
+  return [[$buffer findITerm Y] getNet]
 }
 
 # two buffers on one input, each driving the loads on its side

@@ -13,29 +13,12 @@ proc ::eco_distance {inst x y} {
   expr {abs($inst_x - $x) + abs($inst_y - $y)}
 }
 
-# New buffer on input, driving the given pins, placed at their centroid or at
-# the given point
+# New buffer on input, driving the given pins, recorded for legalization and
+# rerouting
 proc ::eco_buffer {block master name input pins {location {}}} {
-  set net [odb::dbNet_create $block ${name}_net]
+  set buffer [::load_buffer $block $master $name $input $pins $location]
+  set net [[$buffer findITerm Y] getNet]
   $net setSigType [$input getSigType]
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  set x 0
-  set y 0
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-    lassign [[$pin getInst] getLocation] pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  if {$location eq {}} {
-    set count [llength $pins]
-    set location [list [expr {$x / $count}] [expr {$y / $count}]]
-  }
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
   lappend ::eco_cells $buffer
   lappend ::eco_nets $input $net
   return $buffer

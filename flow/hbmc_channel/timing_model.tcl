@@ -10,7 +10,8 @@ read_db $::env(VIEW_DATABASE)
 # to up_tbl_pc as 49 ps at FF beside a 144 ps tree, and the top's tree, which
 # balances that tree, then missed hold at the link registers by up to 335 ps.
 set ::timing_view 1
-if {![string match {[123]_*} [file tail $::env(VIEW_DATABASE)]]} {
+set placed_view [string match {[123]_*} [file tail $::env(VIEW_DATABASE)]]
+if {!$placed_view} {
   set ::clock_tree_built 1
 }
 cd $::env(PROJECT_ROOT)
@@ -37,7 +38,7 @@ write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] $:
 # unbuffered net (ck_core came out at 9.7 to 17 ns at SS), so the clock tree
 # arcs are dropped from views of a placed database and the top sees the
 # partition's clocks as ideal, like its own.
-if {[string match {[123]_*} [file tail $::env(VIEW_DATABASE)]]} {
+if {$placed_view} {
   set file [open $::env(VIEW_LIB)]
   set lines [split [read $file] "\n"]
   close $file
