@@ -77,6 +77,7 @@ module top_class_request
   logic                 head_free;
   logic                 head_load;
   logic                 skid_load;
+  logic                 head_open;
   logic                 skid_valid_next;
   logic                 head_clk;
   logic                 skid_clk;
@@ -168,16 +169,23 @@ module top_class_request
     end
   end
 
+  // The gates open on registered conditions that cover every load, because
+  // req_valid comes from the port too late for a gate, which is clocked well
+  // ahead of its registers. A register opened without a load is left invalid.
+  // The skid loads only while ready_q is set, and the head only while the skid
+  // holds a request or ready_q is set.
+  assign head_open = head_free && (skid_valid || ready_q);
+
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_open),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (ready_q),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );

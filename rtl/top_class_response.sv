@@ -79,6 +79,7 @@ module top_class_response
   logic                   head_read;
   logic                   answer;
   logic                   shown;
+  logic                   rdata_open;
   logic                   rdata_clk;
 
   // write acknowledges
@@ -255,15 +256,22 @@ module top_class_response
   end
 
   // The data register is also opened during reset to clear it, so that no output is unknown.
+  // Its gate opens whenever a response is ready, and the register holds unless it is answered,
+  // because rsp_ready comes from the port too late for a gate, which is clocked well ahead of
+  // its registers.
+  assign rdata_open = (port_rst_n && head_ready) || !rst_n;
+
   clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (answer || !rst_n),
+    .enable      (rdata_open),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    rsp_rdata <= (rst_n && head_read && !ahead_err[head[0]]) ? bank_rdata[head[0]] : '0;
+    if (answer || !rst_n) begin
+      rsp_rdata <= (rst_n && head_read && !ahead_err[head[0]]) ? bank_rdata[head[0]] : '0;
+    end
   end
 
 endmodule
