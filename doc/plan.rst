@@ -627,6 +627,11 @@ Uncertainty is 40 ps for setup and 10 ps for hold on every clock. Every clock en
 mapped to ICGx1_ASAP7_75t_R, with its test enable on ``scan_en``) sit on the queue entries, slot tables,
 elastic-buffer entries and class port data registers.
 
+A clock gate is clocked about 250 ps ahead of its registers at the top, so no port may drive its enable
+straight through logic. The class ports' head, skid and response data gates therefore open on
+conditions made of registers that cover every load (the skid opens whenever ``req_ready`` is set). A
+register opened without a load is left invalid, and the response register holds unless it is answered.
+
 Core clock tree
 ---------------
 

@@ -19,10 +19,11 @@ sdc = ["flow/chalet_hbmc/shift.sdc"]
 name = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
 
-# the hardened partition, from its placed database until it is routed
+# the hardened partition, as routed
 [[macro]]
 name = "hbmc_channel"
 lef = "build/flow/hbmc_channel/views/hbmc_channel.lef"
+gds = "build/flow/hbmc_channel/results/asap7/hbmc_channel/base/6_final.gds"
 lib = { slow = "build/flow/hbmc_channel/views/hbmc_channel_slow.lib", typical = "build/flow/hbmc_channel/views/hbmc_channel_typical.lib", fast = "build/flow/hbmc_channel/views/hbmc_channel_fast.lib" }
 
 # reset and scan ports, registered inside, as the link budget of the partition

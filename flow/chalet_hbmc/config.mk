@@ -64,7 +64,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+# The cells fill 8% of the core, but at 0.60 the crossbar packed itself into
+# the middle 150 um of the strip at that density, and the first detailed route
+# left 51,755 violations there, most of them at the cells' pins on M2.
+export PLACE_DENSITY = 0.35
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/phy_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/stitch_chains.tcl
 export TNS_END_PERCENT = 5
@@ -90,3 +93,10 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 # after placement (repair.tcl); sign-off's timing on the routed top decides
 # what an ECO must mend instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl
+
+# detailed route
+# The first full pass stops the router after three passes, so the top reaches
+# GDS and sign-off in one session. At 12 threads its first pass alone took 58
+# minutes, and the partition needed seven passes to route clean.
+export DETAILED_ROUTE_END_ITERATION = 3

@@ -1,0 +1,11 @@
+# Routing layer adjustments
+
+# The first detailed route left 45,000 of its 51,755 violations on M2 to M4,
+# most of them end-of-line and shorts at the cells' pins on M2, in the middle
+# of the strip. Every pin is reached from M2, so the global route now keeps a
+# half of M2 free there and moves the long lanes up to M4 to M7, which were
+# 31%, 8%, 20% and 1% used.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
