@@ -96,7 +96,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl
 
 # detailed route
-# The first full pass stops the router after three passes, so the top reaches
-# GDS and sign-off in one session. At 12 threads its first pass alone took 58
-# minutes, and the partition needed seven passes to route clean.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The router stops after six passes. On 13 threads the first three took
+# 40, 42 and 26 minutes and left 94 violations.
+export DETAILED_ROUTE_END_ITERATION = 6
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_post.tcl
