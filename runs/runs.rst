@@ -24,6 +24,11 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-route``       a75d9fe, flow 23976fb        droute                                                    stopped after pass 1 with 51,755 router violations
 ``top-cts``         a75d9fe, flow c3290d2        tree    -397 ps             -257 ps (FF)                  hold not repaired
 ``top-grt``         a75d9fe, flow c3290d2        groute                                     0
+``top-route``       a75d9fe, flow 9c8bbdc        droute                                                    tree of c3290d2, M2 derated: 42,008 after pass 1, stopped
+``make top-place``  958dc5e, flow 9c8bbdc        placed  -73.5 ps            not repaired                  82,205 cells, density 0.35
+``top-cts``         958dc5e, flow 9c8bbdc        tree    -406 ps             -147 ps (FF)                  hold not repaired
+``top-grt``         958dc5e, flow 9c8bbdc        groute                                     0
+``top-route``       958dc5e, flow 9c8bbdc        droute                                                    94 router violations after 3 passes, stopped on ports on partition pins, no database
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -40,3 +45,5 @@ Records:
 - ``hbmc_channel_eco.rst``: the second ECO on the routed partition, which did not route clean.
 - ``chalet_hbmc_route.rst``: the top on a taller die, the partition views with propagated clocks,
   its tree, global and detailed route.
+- ``chalet_hbmc_final.rst``: the top on the frozen RTL, its clock-gate enables, a lower placement
+  density, M2 kept free in global route, and the route that stopped on ports lying on partition pins.
