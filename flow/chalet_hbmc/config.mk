@@ -65,8 +65,8 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 # The cells fill 8% of the core, but at 0.60 the crossbar packed itself into
-# the middle 150 um of the strip at that density, and the first detailed route
-# left 51,755 violations there, most of them at the cells' pins on M2.
+# the middle 150 um of the strip, and the first detailed route left 51,755
+# violations there, most of them at the cells' pins on M2.
 export PLACE_DENSITY = 0.35
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/phy_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/stitch_chains.tcl
