@@ -101,10 +101,24 @@ end-of-line keep-outs and shorts:
 The flow then stopped with ``Design has unrouted nets`` and wrote no database, so those 116 minutes
 left nothing to build on. The partitions abut the south edge, and each of the 4,456 PHY ports lies on
 its partition's pin, with touching shapes. The router needs no wire for such a net, but the flow's
-closing check counts every net without wires as unrouted. On the global-route database these are the
-only port-to-pin nets whose shapes touch. ``route_post.tcl`` now writes the database first, accepts
-exactly those nets, names any other net without wires and fails on it (on the global-route database
-it counts the 4,456 and fails on the 90,594 others). The router may now take six passes.
+closing check counts every net without wires as unrouted. ``route_post.tcl`` now writes the database
+first, accepts exactly those nets, names any other net without wires and fails on it (on the
+global-route database it counts the 4,456 and fails on the 90,594 others). The router may now take
+six passes.
+
+The route was run again with both changes (12 threads). It gave the same counts for the first three
+passes (34,284, 4,823 and 94), and the fourth pass took 1:14 and ended with none:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 22:48:04, elapsed time = 02:13:41, memory = 26842.18 (MB), peak = 32779.43 (MB)
+   ports on a partition pin, without wires: 4456
+   other nets without wires: 0
+
+The final stage then extracted the top (95,050 nets), read a static drop of 0.75% on VDD in the
+flow's own analysis, and streamed a 246 MB GDS with the partitions merged (``make -C flow
+top-final``). ``chalet_hbmc_route.png`` shows the routed top.
 
 Scan, size and the bench
 ========================
@@ -118,8 +132,10 @@ before the change.
 Not done
 ========
 
-* The second route run was still going when this record was written, so the top has no routed
-  database, GDS, extraction or sign-off run, and the flat timing and final-netlist checks wait for it.
-* Hold is not repaired at the top (6,074 endpoints, -147 ps at FF). The worst are write-buffer SRAM
-  inputs of class 0 (-135 ps); the SRAM branch still does not clock the SRAMs early.
+* The top has no sign-off run yet. Its GDS came out at the end of the session's time, and a whole run
+  of the top, whose DRC covers a fifth of its 2,304 windows of 10 um, takes hours. Flat timing, the
+  SLVT share and the scan shift on final netlists read that run's exports, so they wait for it too.
+* Hold is not repaired at the top (6,074 endpoints, -147 ps at FF after the tree). The worst are
+  write-buffer SRAM inputs of class 0 (-135 ps), since the SRAM branch still does not clock the SRAMs
+  early.
 * Class 3's head gate (-406 ps) and its tag status (-144 ps) miss setup after the tree.

@@ -29,6 +29,7 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-cts``         958dc5e, flow 9c8bbdc        tree    -406 ps             -147 ps (FF)                  hold not repaired
 ``top-grt``         958dc5e, flow 9c8bbdc        groute                                     0
 ``top-route``       958dc5e, flow 9c8bbdc        droute                                                    94 router violations after 3 passes, stopped on ports on partition pins, no database
+``top-route``       958dc5e, flow cce81da        droute                                                    0 router violations after 4 passes (2:13:41 on 12 threads), GDS streamed
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
