@@ -124,7 +124,8 @@ Scan, size and the bench
 ========================
 
 The scan shift simulation on the new placement (``make scan-shift SCAN_SHIFT_STAGE=3_place``) passes
-all eight chains of the top, 4,736 to 13,961 flops long. Sign-off's size check counts 65,742 logic
+all eight chains of the top, 4,736 to 13,961 flops long. On the routed databases of both levels (``make scan-shift``)
+it passes every chain too: 592 to 1,334 flops in the partition, and the same eight chains at the top. Sign-off's size check counts 65,742 logic
 cells (1,384 more, from the response data register's hold), and SLVT is 22.1% of the 85,286 cells
 after the tree. The bench passes all 12 runs at 52 B a cycle, and the mutants are 25 of 30 caught, as
 before the change.
@@ -133,8 +134,8 @@ Not done
 ========
 
 * The top has no sign-off run yet. Its GDS came out at the end of the session's time, and a whole run
-  of the top, whose DRC covers a fifth of its 2,304 windows of 10 um, takes hours. Flat timing, the
-  SLVT share and the scan shift on final netlists read that run's exports, so they wait for it too.
+  of the top, whose DRC covers a fifth of its 2,304 windows of 10 um, takes hours. Flat timing and
+  the SLVT share on final netlists read that run's exports, so they wait for it too.
 * Hold is not repaired at the top (6,074 endpoints, -147 ps at FF after the tree). The worst are
   write-buffer SRAM inputs of class 0 (-135 ps), since the SRAM branch still does not clock the SRAMs
   early.
