@@ -7,7 +7,8 @@
 # clock and build three stages of about the same delay from the clock mux:
 #   capture registers: buffer, buffer, two buffers (west and east halves)
 #   elastic-buffer entries: buffer, clock gate (upsized), two buffers
-#   the rest of the domain: buffer, buffer, buffer
+#   the rest of the domain: buffer, buffer, buffer (the reset synchronizer
+#   and the registers beside it on a last buffer of their own)
 # Each buffer is placed among its loads.
 source $::env(PROJECT_ROOT)/flow/odb_util.tcl
 set block [ord::get_db_block]
@@ -53,6 +54,49 @@ proc ::tree_halves {block master name input loads} {
   ::tree_buffer $block $master ${name}_east $input [lrange $sorted $middle end]
 }
 
+# Loads split in two: the pins of instances matching pattern and every other
+# load nearer to their centroid than to the centroid of the rest. An error if
+# nothing matches.
+proc ::tree_centroid {loads} {
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set count [llength $loads]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc ::tree_split {loads pattern} {
+  set matched {}
+  set rest {}
+  foreach load $loads {
+    if {[string match $pattern [[$load getInst] getName]]} {
+      lappend matched $load
+    } else {
+      lappend rest $load
+    }
+  }
+  if {[llength $matched] == 0 || [llength $rest] == 0} {
+    error "read clock tree: [llength $matched] of [llength $loads] loads match $pattern"
+  }
+  lassign [::tree_centroid $matched] match_x match_y
+  lassign [::tree_centroid $rest] rest_x rest_y
+  set near $matched
+  set far {}
+  foreach load $rest {
+    lassign [[$load getInst] getLocation] x y
+    if {abs($x - $match_x) + abs($y - $match_y) < abs($x - $rest_x) + abs($y - $rest_y)} {
+      lappend near $load
+    } else {
+      lappend far $load
+    }
+  }
+  return [list $near $far]
+}
+
 # read-clock roots: the clock mux behind each dword's capture registers
 set roots [dict create]
 foreach inst [$block getInsts] {
@@ -94,7 +138,13 @@ dict for {root dword} $roots {
   set gate_pins [lmap gate $gates {$gate findITerm CLK}]
   set domain_net [::tree_buffer $block $buffer_master rck_domain_$index $root [concat $gate_pins $others]]
   set other_net [::tree_buffer $block $buffer_master rck_other_first_$index $domain_net $others]
-  ::tree_buffer $block $buffer_master rck_other_$index $other_net $others
+  # The domain's reset synchronizer sits apart from the other registers, and
+  # hung on their last buffer at their centroid its clock pins saw 84 ps of
+  # slew at TT (sign-off's clocks check, at most 60). It gets a last buffer of
+  # its own, with every load nearer to it than to that centroid.
+  lassign [::tree_split $others {*u_reset_sync.*}] near rest
+  ::tree_buffer $block $buffer_master rck_other_$index $other_net $rest
+  ::tree_buffer $block $buffer_master rck_reset_sync_$index $other_net $near
   set entries 0
   foreach gate $gates {
     regexp {_ASAP7_75t_(.*)$} [[$gate getMaster] getName] -> vt
@@ -104,7 +154,7 @@ dict for {root dword} $roots {
     ::tree_halves $block $buffer_master rck_entry_${index}_[$gate getId] $gated $gate_loads
     incr entries [llength $gate_loads]
   }
-  puts [format "read clock tree %s: %d capture registers, %d clock gates, %d entry registers, %d others" \
-    $dword [llength $captures] [llength $gates] $entries [llength $others]]
+  puts [format "read clock tree %s: %d capture registers, %d clock gates, %d entry registers, %d others, %d of them beside the reset synchronizer" \
+    $dword [llength $captures] [llength $gates] $entries [llength $others] [llength $near]]
   incr index
 }

@@ -52,6 +52,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/stitch_chains.tcl
 # The placement improver moves registers out of their capture regions.
 export ENABLE_DPO = 0
 export TNS_END_PERCENT = 100
+# Repair aims 20% under the 320 ps slew limit: a buffered net of 127 loads
+# across dword 1's elastic-buffer read mux, under the limit in the flow's
+# estimate, read 338 ps at SS after routing (sign-off's electrical check).
+export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

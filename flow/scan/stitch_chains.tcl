@@ -184,3 +184,55 @@ set file [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $file [join $report "\n"]
 close $file
 puts [join $report "\n"]
+
+# Port buffers
+# The flow buffers its ports before global placement and the chains are
+# stitched after it, so a scan port that now meets a flop or a lockup latch has
+# no buffer between (sign-off's electrical check of the first routed partition
+# found 12). Each gets a BUFx2 at its pin, which detailed placement legalizes.
+# A port on a partition's pin is left as it is.
+set port_master [$db findMaster BUFx2_ASAP7_75t_L]
+set core_box [$block getCoreArea]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {(![string match scan_in* $name] && ![string match scan_out* $name]) || $net eq "NULL"} {
+    continue
+  }
+  set logic {}
+  set on_block 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      set on_block 1
+    } elseif {![string match BUF* [$master getName]]} {
+      lappend logic $iterm
+    }
+  }
+  if {$on_block || [llength $logic] == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core_box xMin]), [$core_box xMax] - [$port_master getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core_box yMin]), [$core_box yMax] - [$port_master getHeight])}]
+  set buffer_name port_buffer_[string map {[ _ ] {}} $name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    ::load_buffer $block $port_master $buffer_name $net $logic [list $x $y]
+  } else {
+    # the logic drives an inner net, the buffer drives the port
+    set inner [odb::dbNet_create $block ${buffer_name}_net]
+    $inner setSigType SIGNAL
+    foreach iterm $logic {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    set buffer [odb::dbInst_create $block $port_master $buffer_name]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  lappend buffered $name
+}
+puts "scan port buffers: [llength $buffered] ($buffered)"

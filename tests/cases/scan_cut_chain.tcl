@@ -4,6 +4,14 @@ read_db $::env(CASE_INPUT)
 
 set block [ord::get_db_block]
 set head [[$block findBTerm {scan_in[5]}] getNet]
+# past the port buffer
+foreach iterm [$head getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    set head [[$inst findITerm Y] getNet]
+    break
+  }
+}
 set first ""
 foreach iterm [$head getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
