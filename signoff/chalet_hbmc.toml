@@ -62,12 +62,32 @@ load_ff = 5
 
 # scan stitched in the flow
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_ch0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+reason = "the chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread; the top's segment of chains 0 to 3 now ends on ch0's scan inputs, which the RTL feeds from scan_in, and which reach only the scan inputs of ch0's flops, unused with scan_en low (ch0's own equivalence check)"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain ends in a lockup latch that passes its last bit at the falling edge of the chain's clock"
+
+# clock-domain crossings at the top; those inside the partitions are listed and
+# checked at the partition's level
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.stage1", "u_reset.u_sync.stage2"]
+reason = "the block reset is asynchronous; it clears the top's reset synchronizer at once and is released through its two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["ch*_rck_rst_n"]
+to = ["u_ch*.rck_rst_n"]
+reason = "each channel's read-path reset from the PHY goes straight to its partition's pin, where the reset synchronizer of each dword takes it; the partition's crossing check holds that it reaches only those synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in", "u_ch*.scan_out"]
+to = ["u_ch0.scan_in", "u_ch*.scan_in", "scan_out"]
+reason = "the scan chains run from scan_in through the top's segment and ch0 to ch7 to scan_out only in shift mode, where every domain runs on scan_clk; with scan_en low nothing reads them"

@@ -65,9 +65,16 @@ for {set channel 0} {$channel < 8} {incr channel} {
   }
 }
 
-# reset, static in functional use
+# The block reset is asynchronous (interface specification, top ports). It
+# clears the top's reset synchronizer at once and is released through the
+# synchronizer's two stages, so its release is bounded like the read-path
+# resets' below and has no removal check (sign-off's removal check at the first
+# stage read -129 ps at SS with the reset timed as a ck_core input).
 set_input_delay {*}$core -max 600 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# Same reset, asynchronous to ck_core.
+set_false_path -hold -from [get_ports rst_n]
 
 # Scan inputs only shift, on scan_clk, and chains 4 to 7 reach the read-clock
 # domains of ch0 as crossings, so they take only 100 ps of outside delay here.
