@@ -76,7 +76,7 @@ scan-shift-cases:
 	@echo "scan_cut_chain: refused as expected"
 
 # Flat timing of the hierarchy and the SLVT share, from sign-off's own layout
-# exports (layout/final.v and parasitics/CORNER.spef of each level)
+# exports (layout/final.v and parasitics/SS.spef or FF.spef of each level)
 SIGNOFF_OUT ?= $(PROJECT_ROOT)/build/signoff
 FLAT_TOP ?= $(SIGNOFF_OUT)/chalet_hbmc
 FLAT_CHANNEL ?= $(SIGNOFF_OUT)/hbmc_channel
@@ -89,9 +89,12 @@ FLAT_RUNS = slow-func fast-func slow-shift fast-shift
 flat_libs = $$($(call orfs,hbmc_channel) print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p') \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 
+# sign-off names its parasitics by corner: SS for slow, FF for fast
+flat_spef = $(if $(filter slow,$(1)),SS,FF).spef
+
 # one corner and one mode a session: corner, mode, partition parasitics
 flat_timing = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call flat_libs,$(if $(filter slow,$(1)),WC,BC))" \
-	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(1).spef \
+	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(call flat_spef,$(1)) \
 	FLAT_CHANNEL_NETLIST=$(FLAT_CHANNEL)/layout/final.v FLAT_CHANNEL_SPEF=$(3) \
 	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl
 
@@ -102,7 +105,7 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 # flat-timing-CORNER-MODE, for example flat-timing-slow-func
 flat-timing-%:
 	mkdir -p $(FLAT_OUT)
-	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_CHANNEL)/parasitics/$(word 1,$(subst -, ,$*)).spef) \
+	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_CHANNEL)/parasitics/$(call flat_spef,$(word 1,$(subst -, ,$*)))) \
 		> $(FLAT_OUT)/$*.log 2>&1; status=$$?; cat $(FLAT_OUT)/$*.log; exit $$status
 
 vt-share:
@@ -114,7 +117,7 @@ vt-share:
 # passes only when the script fails with the expected message.
 flat-cases:
 	mkdir -p $(FLAT_OUT)/cases
-	python3 $(PROJECT_ROOT)/tests/cases/flat_slow_gray_bit.py $(FLAT_CHANNEL)/parasitics/slow.spef $(FLAT_OUT)/cases/slow_gray_bit.spef
+	python3 $(PROJECT_ROOT)/tests/cases/flat_slow_gray_bit.py $(FLAT_CHANNEL)/parasitics/SS.spef $(FLAT_OUT)/cases/slow_gray_bit.spef
 	! $(call flat_timing,slow,func,$(FLAT_OUT)/cases/slow_gray_bit.spef) > $(FLAT_OUT)/cases/flat_slow_gray_bit.log 2>&1
 	grep -q "FAIL slow func: ch0_rck_pc0_dw0 write pointer spread is" $(FLAT_OUT)/cases/flat_slow_gray_bit.log
 	@echo "flat_slow_gray_bit: refused as expected"

@@ -148,7 +148,12 @@ foreach line [split [string trim $messages] "\n"] {
     set example [string trim $line]
   }
 }
-if {$bare} { quit "$bare loaded nets have no parasitics or only some, for example at $example" }
+# Such nets fail the run, but the figures below are still taken, with no wire
+# where a net has no parasitics, so that the run shows what else it misses.
+if {$bare} {
+  lappend misses "$bare loaded nets have no parasitics or only some, for example at $example"
+  puts "$bare loaded nets have no parasitics or only some, for example at $example: timed without those wires"
+}
 
 # constraints
 set ::clock_tree_built 1
@@ -181,6 +186,15 @@ foreach {check side} {setup max hold min} {
   set tns [total_negative_slack -$side]
   if {abs($wns) > 1e20} { quit "no $check paths found" }
   puts [format "%-8s %12.1f %14.1f  %s" $check $wns $tns [judge_slack "$check WNS" $wns]]
+}
+# the worst path of each check, for the record
+foreach side {max min} {
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path ne ""} {
+    puts [format "worst %s path: %.1f ps, %s to %s" [expr {$side eq "max" ? "setup" : "hold"}] \
+      [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
 
 if {$mode ne "func"} {
