@@ -30,6 +30,8 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-grt``         958dc5e, flow 9c8bbdc        groute                                     0
 ``top-route``       958dc5e, flow 9c8bbdc        droute                                                    94 router violations after 3 passes, stopped on ports on partition pins, no database
 ``top-route``       958dc5e, flow cce81da        droute                                                    0 router violations after 4 passes (2:13:41 on 12 threads), GDS streamed
+``signoff run``     958dc5e, flow cce81da        final   -429 ps    -10 ns   -167 ps (SS)             0    top's first whole run: 85,286 cells, 11,801 um2
+``channel-finish``  958dc5e, flow d1c3210        routed  +60.4 ps   0        +3.2 ps (FF)   0         0    29,044 cells; clocks open
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -48,3 +50,7 @@ Records:
   its tree, global and detailed route.
 - ``chalet_hbmc_final.rst``: the top on the frozen RTL, its clock-gate enables, a lower placement
   density, M2 kept free in global route, and the route that stopped on ports lying on partition pins.
+- ``chalet_hbmc_signoff.rst``: the top's first whole sign-off run, flat timing and the SLVT share
+  from its exports, and the configuration changes that followed.
+- ``hbmc_channel_reroute.rst``: the partition built again with scan port buffers, a slew margin
+  and the reset synchronizers' own clock buffer, and its sign-off run.
