@@ -65,10 +65,10 @@ Failed or open, with what the reports show:
   drew no wire; LVS traces them. The partitions are to stand off the edge so that each net gets a
   wire.
 - ``clocks``: port skew of ``ck_core`` 156 ps at SS against 62.5 (855 of 3,372 port registers),
-  and clock-pin slew of 79.9 ps at TT at 10 pins of the class map.
+  and clock-pin slew of 79.9 ps at TT at 10 pins, the worst in the class map.
 - ``rtl``: 711 points differ from the RTL and 3,309 are unmatched. The differences lie in class 0's
   configuration path (its request head, its tag status and the tables sent to the partitions),
-  downstream of ``u_config``, whose state register synthesis recoded into 6 bits and whose
+  downstream of ``u_config``, whose 4-bit state register synthesis recoded one-hot into 11 flops (final netlist) and whose
   ``quiet`` and ``row_count`` registers found no partner. Synthesis also merged the reset tree's
   register copies (``partition_rst_n``, ``link_rst_n``, ``class_rst_n``). The bench passes on the
   final netlist (``gatesim``). The cause is not found yet.

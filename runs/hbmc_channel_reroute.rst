@@ -65,9 +65,11 @@ and ``clocks`` open:
 
 ``electrical`` now passes: no scan port without a buffer, and no pin over the slew limit.
 ``clocks`` is still open: 22 of 7,717 clock pins are over the 60 ps slew limit at TT, the worst at
-102.8 ps at an entry register of dword 2's elastic buffer, behind its clock gate. The tree hangs each
-gate's registers on two leaf buffers, one a half. Which pins are over, and whether the reset
-synchronizers (83.8 ps before) are among them, has not been read yet.
+102.8 ps at an entry register of dword 2's elastic buffer, behind its clock gate. Read again in
+OpenROAD at TT with the flow's parasitics (the same 22 pins, worst 102.79 ps), all 22 are registers
+of entry 0 of dword 2, on one leaf: the tree hangs each clock gate's registers on two leaf buffers,
+split west and east, and this BUFx12f drives 35 registers spread over 12 by 22 um. The reset
+synchronizers (83.8 ps before) are not among them.
 
 The partition's timing views were written again from this layout (``make -C flow channel-views
 CHANNEL_VIEW_SOURCE=6_final``, one corner a session). The top has not been built on them yet: the
