@@ -38,27 +38,63 @@ proc ::scan_link {block head flops} {
   return $previous
 }
 
-# A buffer on input that takes over the given load pins, placed at their
-# centroid or at the given point
-proc ::load_buffer {block master name input loads {location {}}} {
-  set net [odb::dbNet_create $block ${name}_net]
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
+# Centroid {x y} of the instances of the given pins
+proc ::load_centroid {loads} {
   set x 0
   set y 0
   foreach load $loads {
-    $load disconnect
-    $load connect $net
     lassign [[$load getInst] getLocation] load_x load_y
     incr x $load_x
     incr y $load_y
   }
+  set count [llength $loads]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# A buffer on input that takes over the given load pins, placed at their
+# centroid or at the given point
+proc ::load_buffer {block master name input loads {location {}}} {
   if {$location eq {}} {
-    set count [llength $loads]
-    set location [list [expr {$x / $count}] [expr {$y / $count}]]
+    set location [::load_centroid $loads]
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
   }
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+
+# A buffer between a port and the given logic pins on the port's net, at the
+# port's pin held inside the core. On an input the buffer takes over the logic
+# pins; on an output the logic drives a new inner net and the buffer drives the
+# port. Returns the buffer and the new net.
+proc ::port_buffer {block master bterm logic} {
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [::load_buffer $block $master $name $net $logic [list $x $y]]
+    return [list $buffer [[$buffer findITerm Y] getNet]]
+  }
+  set inner [odb::dbNet_create $block ${name}_net]
+  $inner setSigType SIGNAL
+  foreach iterm $logic {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $inner]
 }

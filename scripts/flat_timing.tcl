@@ -151,8 +151,9 @@ foreach line [split [string trim $messages] "\n"] {
 # Such nets fail the run, but the figures below are still taken, with no wire
 # where a net has no parasitics, so that the run shows what else it misses.
 if {$bare} {
-  lappend misses "$bare loaded nets have no parasitics or only some, for example at $example"
-  puts "$bare loaded nets have no parasitics or only some, for example at $example: timed without those wires"
+  set message "$bare loaded nets have no parasitics or only some, for example at $example"
+  lappend misses $message
+  puts "$message: timed without those wires"
 }
 
 # constraints

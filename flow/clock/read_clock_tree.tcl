@@ -57,18 +57,6 @@ proc ::tree_halves {block master name input loads} {
 # Loads split in two: the pins of instances matching pattern and every other
 # load nearer to their centroid than to the centroid of the rest. An error if
 # nothing matches.
-proc ::tree_centroid {loads} {
-  set x 0
-  set y 0
-  foreach load $loads {
-    lassign [[$load getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
-  }
-  set count [llength $loads]
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-
 proc ::tree_split {loads pattern} {
   set matched {}
   set rest {}
@@ -82,8 +70,8 @@ proc ::tree_split {loads pattern} {
   if {[llength $matched] == 0 || [llength $rest] == 0} {
     error "read clock tree: [llength $matched] of [llength $loads] loads match $pattern"
   }
-  lassign [::tree_centroid $matched] match_x match_y
-  lassign [::tree_centroid $rest] rest_x rest_y
+  lassign [::load_centroid $matched] match_x match_y
+  lassign [::load_centroid $rest] rest_x rest_y
   set near $matched
   set far {}
   foreach load $rest {

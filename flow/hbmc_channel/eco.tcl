@@ -6,7 +6,6 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set core [$block getCoreArea]
 
 proc ::eco_distance {inst x y} {
   lassign [$inst getLocation] inst_x inst_y
@@ -34,7 +33,6 @@ global_route -start_incremental
 # The chains are stitched after global placement, after the flow has buffered
 # its ports, so scan ports that meet a flop or a lockup latch get a buffer now.
 set port_master [$db findMaster BUFx2_ASAP7_75t_L]
-set port_height [$port_master getHeight]
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
     continue
@@ -47,27 +45,12 @@ foreach bterm [$block getBTerms] {
   if {[llength $logic] == 0} {
     continue
   }
-  set box [$bterm getBBox]
-  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
-  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - $port_height)}]
-  set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
+  lassign [::port_buffer $block $port_master $bterm $logic] buffer new_net
   if {[$bterm getIoType] eq "INPUT"} {
-    ::eco_buffer $block $port_master $name $net $logic [list $x $y]
-  } else {
-    set inner [odb::dbNet_create $block ${name}_net]
-    $inner setSigType SIGNAL
-    foreach iterm $logic {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    set buffer [odb::dbInst_create $block $port_master $name]
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend ::eco_cells $buffer
-    lappend ::eco_nets $net $inner
+    $new_net setSigType [$net getSigType]
   }
+  lappend ::eco_cells $buffer
+  lappend ::eco_nets $net $new_net
   puts "port buffer [$bterm getName]"
 }
 

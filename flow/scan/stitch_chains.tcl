@@ -192,7 +192,6 @@ puts [join $report "\n"]
 # found 12). Each gets a BUFx2 at its pin, which detailed placement legalizes.
 # A port on a partition's pin is left as it is.
 set port_master [$db findMaster BUFx2_ASAP7_75t_L]
-set core_box [$block getCoreArea]
 set buffered {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -213,26 +212,7 @@ foreach bterm [$block getBTerms] {
   if {$on_block || [llength $logic] == 0} {
     continue
   }
-  set box [$bterm getBBox]
-  set x [expr {min(max([$box xCenter], [$core_box xMin]), [$core_box xMax] - [$port_master getWidth])}]
-  set y [expr {min(max([$box yCenter], [$core_box yMin]), [$core_box yMax] - [$port_master getHeight])}]
-  set buffer_name port_buffer_[string map {[ _ ] {}} $name]
-  if {[$bterm getIoType] eq "INPUT"} {
-    ::load_buffer $block $port_master $buffer_name $net $logic [list $x $y]
-  } else {
-    # the logic drives an inner net, the buffer drives the port
-    set inner [odb::dbNet_create $block ${buffer_name}_net]
-    $inner setSigType SIGNAL
-    foreach iterm $logic {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    set buffer [odb::dbInst_create $block $port_master $buffer_name]
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
+  ::port_buffer $block $port_master $bterm $logic
   lappend buffered $name
 }
 puts "scan port buffers: [llength $buffered] ($buffered)"
