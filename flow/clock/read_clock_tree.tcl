@@ -6,44 +6,14 @@
 # 200 ps apart from the entries. We take out the stock buffers of each read
 # clock and build three stages of about the same delay from the clock mux:
 #   capture registers: buffer, buffer, two buffers (west and east halves)
-#   elastic-buffer entries: buffer, clock gate (upsized), two buffers
+#   elastic-buffer entries: buffer, clock gate (upsized), leaf buffers
 #   the rest of the domain: buffer, buffer, buffer (the reset synchronizer
 #   and the registers beside it on a last buffer of their own)
 # Each buffer is placed among its loads.
-source $::env(PROJECT_ROOT)/flow/odb_util.tcl
+source $::env(PROJECT_ROOT)/flow/clock/tree_procs.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
-
-# loads below a net, through the stock buffers, which are removed
-proc ::tree_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set below [[$inst findITerm Y] getNet]
-      # the stock tree's dummy loads, which balance a leaf, drive nothing
-      if {$below eq "NULL"} {
-        odb::dbInst_destroy $inst
-        continue
-      }
-      lappend loads {*}[::tree_loads $below]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $below
-    } else {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc ::tree_buffer {block master name input loads} {
-  set buffer [::load_buffer $block $master $name $input $loads]
-  return [[$buffer findITerm Y] getNet]
-}
 
 # two buffers on one input, each driving the loads on its side
 proc ::tree_halves {block master name input loads} {
@@ -103,6 +73,12 @@ if {[dict size $roots] != 4} {
   error "read clock tree: expected 4 read-clock roots, found [dict size $roots]"
 }
 
+# An entry's registers on two leaves, split west and east, read up to 102.8 ps
+# of clock-pin slew at TT (35 registers over 12 x 22 um on one BUFx12f, against
+# 60 ps). Its leaves now take at most 18 registers each, halved across the
+# longer side of their spread.
+set entry_leaf 18
+
 set index 0
 dict for {root dword} $roots {
   set captures {}
@@ -139,7 +115,9 @@ dict for {root dword} $roots {
     $gate swapMaster [$db findMaster ICGx3_ASAP7_75t_$vt]
     set gated [[$gate findITerm GCLK] getNet]
     set gate_loads [::tree_loads $gated]
-    ::tree_halves $block $buffer_master rck_entry_${index}_[$gate getId] $gated $gate_loads
+    foreach input [::tree_level $block $buffer_master rck_entry_${index}_[$gate getId] $gate_loads $entry_leaf] {
+      $input connect $gated
+    }
     incr entries [llength $gate_loads]
   }
   puts [format "read clock tree %s: %d capture registers, %d clock gates, %d entry registers, %d others, %d of them beside the reset synchronizer" \

@@ -1,5 +1,6 @@
 # Clock structure and timing repair once the tree is built
 
+source $::env(PROJECT_ROOT)/flow/clock/core_clock_tree.tcl
 source $::env(PROJECT_ROOT)/flow/clock/read_clock_tree.tcl
 source $::env(PROJECT_ROOT)/flow/scan/reorder_chains.tcl
 detailed_placement
