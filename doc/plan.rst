@@ -635,26 +635,56 @@ register opened without a load is left invalid, and the response register holds 
 Core clock tree
 ---------------
 
-``ck_core`` enters at the middle of the north edge. A placed trunk runs along the top strip, with one tap
-above each partition's ``ck_core`` pin and taps for the class regions. The partition's pin latency is
-balanced against the top's own registers.
+``ck_core`` enters at the middle of the north edge. At the top a placed spine runs along the strip above
+the partitions, with one tap over each partition's ``ck_core`` pin and taps for the class regions, all
+reached through the same number of buffers. The top's own registers are balanced to the same arrival as
+the partitions' registers, whose latency below the pin is read from the partition's timing view.
 
 .. list-table:: ``ck_core`` insertion budget at SS
    :header-rows: 1
 
    * - Segment
      - Budget (ps)
-   * - Top trunk to the partition pin
-     - 250
-   * - Clock mux
-     - 30
-   * - Partition tree
-     - 200
+   * - Top pin to the partition pin
+     - 300
+   * - Partition pin to its registers, clock mux included
+     - 270
    * - Total, against a 600 ps target
-     - 480
+     - 570
 
-The 120 ps left over covers OCV on the tree and the balancing of the top's registers. Skew must stay
-within 80 ps in a partition and 100 ps across the block.
+Skew must stay within 80 ps in a partition and 100 ps across the block. The first routed build used the
+stock tree builder at both levels, and it missed both budgets: the partitions' pins were reached 336 to
+366 ps after the top pin, and their registers a further 264 to 348 ps. The builder balances gated
+branches against ungated ones by putting delay buffers ahead of the ungated registers, three of them in
+the partition, so every register paid for the slowest gate.
+
+The partition therefore builds its own tree once the stock one is placed, and keeps nothing of it. The
+clock mux is moved to the pin, and the tree below it has the same number of levels for every register:
+
+.. list-table:: Partition ``ck_core`` tree
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Loads
+   * - Root, beside the mux
+     - BUFx16f
+     - the upper buffers and the slot table's active gate
+   * - Upper
+     - BUFx16f
+     - at most 8 branch buffers
+   * - Branch
+     - BUFx16f
+     - at most 16 leaf buffers or clock gates
+   * - Leaf
+     - BUFx12f, or the clock gate itself (ICGx2 up to 8 registers, ICGx4 up to 40)
+     - at most 24 registers
+
+Each group of loads is formed by halving its set across the longer side of its bounding box until it
+fits, and its buffer sits at the group's centroid. The slot table's active gate clocks 384 registers, so
+it hangs on the root and drives two branch buffers of its own, which keeps its registers at the same
+depth. On the placed partition this gave 158 to 235 ps from the pin at SS, with the registers' arrivals
+within 42 ps of each other. The routed figures are in the run records.
 
 Read-data capture window
 ------------------------
@@ -747,7 +777,7 @@ from the clock mux, each buffer placed among its loads:
    * - 8 x 64 entry registers and the valid bits
      - BUFx12f (shared)
      - entry clock gate, upsized to ICGx3
-     - two BUFx12f per gate
+     - BUFx12f leaves of at most 18 registers
    * - Pointers, synchronizers and the lockup latch
      - BUFx12f (shared)
      - BUFx12f
