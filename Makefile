@@ -4,7 +4,7 @@ include flow/Makefile
 
 SIGNOFF ?= signoff
 
-.PHONY: test bench mutants model doc signoff four-state four-state-cases scan-shift scan-shift-cases
+.PHONY: test bench mutants model counts doc signoff four-state four-state-cases scan-shift scan-shift-cases
 
 # what CI runs on every landing
 test:
@@ -18,6 +18,10 @@ mutants:
 
 model:
 	$(MAKE) -C model/murphi
+
+# slot-loss and class-port counts of the workload and read-only runs (outside CI)
+counts:
+	tb/slot_counts.sh $(PROJECT_ROOT)/build/slot_counts
 
 doc:
 	mkdir -p build/doc
