@@ -92,21 +92,35 @@ flat_libs = $$($(call orfs,hbmc_channel) print-$(1)_NLDM_LIB_FILES | sed -n 's/^
 # sign-off names its parasitics by corner: SS for slow, FF for fast
 flat_spef = $(if $(filter slow,$(1)),SS,FF).spef
 
-# one corner and one mode a session: corner, mode, partition parasitics
+# one corner and one mode a session: corner, mode, partition parasitics and,
+# in the functional mode, the Gray table to write
 flat_timing = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call flat_libs,$(if $(filter slow,$(1)),WC,BC))" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(call flat_spef,$(1)) \
-	FLAT_CHANNEL_NETLIST=$(FLAT_CHANNEL)/layout/final.v FLAT_CHANNEL_SPEF=$(3) \
+	FLAT_CHANNEL_NETLIST=$(FLAT_CHANNEL)/layout/final.v FLAT_CHANNEL_SPEF=$(3) FLAT_GRAY_TABLE=$(4) \
 	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl
 
-.PHONY: flat-timing vt-share flat-cases
+gray_table = $(FLAT_OUT)/gray_$(1).txt
+
+.PHONY: flat-timing vt-share flat-cases gray-report
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
 # flat-timing-CORNER-MODE, for example flat-timing-slow-func
 flat-timing-%:
 	mkdir -p $(FLAT_OUT)
-	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_CHANNEL)/parasitics/$(call flat_spef,$(word 1,$(subst -, ,$*)))) \
+	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_CHANNEL)/parasitics/$(call flat_spef,$(word 1,$(subst -, ,$*))),$(if $(filter func,$(word 2,$(subst -, ,$*))),$(call gray_table,$(word 1,$(subst -, ,$*))))) \
 		> $(FLAT_OUT)/$*.log 2>&1; status=$$?; cat $(FLAT_OUT)/$*.log; exit $$status
+
+# Every Gray pointer bus at SS and FF against the specification's spread and
+# delay, in $(FLAT_OUT)/gray_buses.txt. The two functional runs of flat timing
+# write the tables. Their other misses are flat timing's own, so the report
+# goes on past their status, and a run that stops early leaves no table, which
+# fails the report.
+gray-report:
+	mkdir -p $(FLAT_OUT)
+	-$(MAKE) --no-print-directory -k flat-timing-slow-func flat-timing-fast-func > $(FLAT_OUT)/gray_runs.log 2>&1
+	tclsh $(PROJECT_ROOT)/scripts/gray_report.tcl $(call gray_table,slow) $(call gray_table,fast) \
+		> $(FLAT_OUT)/gray_buses.txt; status=$$?; cat $(FLAT_OUT)/gray_buses.txt; exit $$status
 
 vt-share:
 	mkdir -p $(FLAT_OUT)
@@ -118,9 +132,22 @@ vt-share:
 flat-cases:
 	mkdir -p $(FLAT_OUT)/cases
 	python3 $(PROJECT_ROOT)/tests/cases/flat_slow_gray_bit.py $(FLAT_CHANNEL)/parasitics/SS.spef $(FLAT_OUT)/cases/slow_gray_bit.spef
-	! $(call flat_timing,slow,func,$(FLAT_OUT)/cases/slow_gray_bit.spef) > $(FLAT_OUT)/cases/flat_slow_gray_bit.log 2>&1
+	! $(call flat_timing,slow,func,$(FLAT_OUT)/cases/slow_gray_bit.spef,$(FLAT_OUT)/cases/gray_slow.txt) \
+		> $(FLAT_OUT)/cases/flat_slow_gray_bit.log 2>&1
 	grep -q "FAIL slow func: ch0_rck_pc0_dw0 write pointer spread is" $(FLAT_OUT)/cases/flat_slow_gray_bit.log
 	@echo "flat_slow_gray_bit: refused as expected"
+	python3 $(PROJECT_ROOT)/tests/cases/flat_slow_gray_bit.py $(FLAT_CHANNEL)/parasitics/FF.spef $(FLAT_OUT)/cases/slow_gray_bit_fast.spef
+	! $(call flat_timing,fast,func,$(FLAT_OUT)/cases/slow_gray_bit_fast.spef,$(FLAT_OUT)/cases/gray_fast.txt) \
+		> $(FLAT_OUT)/cases/flat_slow_gray_bit_fast.log 2>&1
+	! tclsh $(PROJECT_ROOT)/scripts/gray_report.tcl $(FLAT_OUT)/cases/gray_slow.txt $(FLAT_OUT)/cases/gray_fast.txt \
+		> $(FLAT_OUT)/cases/gray_report_slow_bit.log 2>&1
+	grep -q "FAIL ch0_rck_pc0_dw0 write: spread at SS is" $(FLAT_OUT)/cases/gray_report_slow_bit.log
+	@echo "gray_report_slow_bit: refused as expected"
+	sed -f $(PROJECT_ROOT)/tests/cases/gray_missing_bus.sed $(FLAT_OUT)/cases/gray_fast.txt > $(FLAT_OUT)/cases/gray_missing_bus.txt
+	! tclsh $(PROJECT_ROOT)/scripts/gray_report.tcl $(FLAT_OUT)/cases/gray_slow.txt $(FLAT_OUT)/cases/gray_missing_bus.txt \
+		> $(FLAT_OUT)/cases/gray_report_missing_bus.log 2>&1
+	grep -q "FAIL ch5_rck_pc1_dw0 read: missing at FF" $(FLAT_OUT)/cases/gray_report_missing_bus.log
+	@echo "gray_report_missing_bus: refused as expected"
 	sed -f $(PROJECT_ROOT)/tests/cases/vt_share_slvt.sed $(FLAT_CHANNEL)/layout/final.v > $(FLAT_OUT)/cases/slvt_channel.v
 	! python3 $(PROJECT_ROOT)/scripts/vt_share.py $(FLAT_TOP)/layout/final.v $(FLAT_OUT)/cases/slvt_channel.v \
 		> $(FLAT_OUT)/cases/vt_share_slvt.log 2>&1
@@ -138,7 +165,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/hbmc_channel.toml || status=1; \
 	{ $(MAKE) top-place top-finish && $(SIGNOFF) run signoff/chalet_hbmc.toml; } || status=1; \
-	for check in four-state four-state-cases scan-shift scan-shift-cases flat-timing vt-share flat-cases floorplan-cases; do \
+	for check in four-state four-state-cases scan-shift scan-shift-cases flat-timing gray-report vt-share flat-cases floorplan-cases; do \
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status

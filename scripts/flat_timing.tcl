@@ -21,6 +21,14 @@ set channel_netlist [file normalize [setting FLAT_CHANNEL_NETLIST]]
 set channel_spef [file normalize [setting FLAT_CHANNEL_SPEF]]
 set start [clock seconds]
 
+# A Gray table is written only by a run that reaches the end of the bus
+# section, so a stale one from an earlier run is removed first.
+set gray_table ""
+if {[info exists ::env(FLAT_GRAY_TABLE)] && [string trim $::env(FLAT_GRAY_TABLE)] ne ""} {
+  set gray_table [file normalize [string trim $::env(FLAT_GRAY_TABLE)]]
+  file delete $gray_table
+}
+
 # The constraints name their files from the project root.
 cd [file dirname [file dirname [file normalize [info script]]]]
 set sdc flow/chalet_hbmc/$mode.sdc
@@ -146,6 +154,7 @@ foreach line [split [string trim $messages] "\n"] {
   if {[load_count $pin]} {
     incr bare
     set example [string trim $line]
+    set bare_drivers($example) 1
   }
 }
 # Such nets fail the run, but the figures below are still taken, with no wire
@@ -310,6 +319,9 @@ foreach cell [all_registers -edge_triggered -cells] {
   set bus $channel,$dword,$side
   lappend bus_arrivals($bus) $late
   lappend bus_delays($bus) [expr {$late - $launch}]
+  foreach pin [get_fanin -to $data -flat] {
+    if {[info exists bare_drivers([get_full_name $pin])]} { set bus_bare($bus) 1 }
+  }
 }
 if {[array size bus_arrivals] != 64} { quit "found [array size bus_arrivals] Gray buses, not 64" }
 
@@ -326,10 +338,30 @@ for {set channel 0} {$channel < 8} {incr channel} {
       set results [list \
         [judge "$read_clock $side pointer spread" $spread $limit(gray_spread)] \
         [judge "$read_clock $side pointer delay" $delay $limit(gray_delay)]]
+      set wires all
+      if {[info exists bus_bare($bus)]} {
+        set wires missing
+        lappend misses "$read_clock $side pointer is timed without some of its parasitics"
+        lappend results FAIL
+      }
       set result [verdict $results]
       puts [format "%-22s %-16s %7.1f %7.1f  %s" "$read_clock $side" $to $spread $delay $result]
+      lappend gray_rows [format "%-16s %-7s %-16s %5d %8.1f %8.1f  %s" $read_clock $side $to [llength $bus_arrivals($bus)] $spread $delay $wires]
     }
   }
+}
+
+# The table for the Gray bus report, one bus a line, with the limits it is judged by
+if {$gray_table ne ""} {
+  set handle [open $gray_table.part w]
+  puts $handle "# Gray pointer buses of chalet_hbmc, $corner corner, $mode mode (ps)"
+  puts $handle "# top: $top_netlist $top_spef"
+  puts $handle "# partition: $channel_netlist $channel_spef"
+  puts $handle "# limits: spread $limit(gray_spread) delay $limit(gray_delay)"
+  puts $handle "# clock pointer capture bits spread delay parasitics"
+  puts $handle [join $gray_rows "\n"]
+  close $handle
+  file rename -force $gray_table.part $gray_table
 }
 
 finish
