@@ -154,18 +154,97 @@ flat-cases:
 	grep -q "FAIL SLVT share of hbmc_channel is" $(FLAT_OUT)/cases/vt_share_slvt.log
 	@echo "vt_share_slvt: refused as expected"
 
+# Hand-off views of each routed level in $(HANDOFF_DIR)/LEVEL, with a manifest:
+# GDS, LEF abstract, Liberty models at SS, TT and FF in both modes, netlist,
+# SPEF at each corner and SDC of each mode. The databases come from
+# HANDOFF_FLOW, and the parasitics are sign-off's own (FLAT_CHANNEL, FLAT_TOP),
+# from the run whose verdict the manifest gives. The top's models read the
+# partition's hand-off views, so the partition goes first.
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_FLOW ?= $(BUILD_ROOT)
+handoff_results = $(HANDOFF_FLOW)/$(1)/results/asap7/$(1)/base
+handoff_signoff = $(if $(filter chalet_hbmc,$(1)),$(FLAT_TOP),$(FLAT_CHANNEL))
+handoff_work = $(HANDOFF_DIR)/work/$(1)
+handoff_spef = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+handoff_env = VIEW_DATABASE=$(call handoff_results,$(1))/6_final.odb \
+	VIEW_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_spef,$(2)).spef
+
+# handoff_print,LEVEL,MODE,VARIABLE: the flow's list for the level, with the
+# partition's views of that mode at the top
+handoff_print = $$($(call orfs,$(1),$(call handoff_work,$(1))) $(call view_libs,$(1),slow,$(2)) \
+	print-$(3) | sed -n 's/^$(3): //p')
+
+# handoff_check,LEVEL,MODE,FOLDER: read-back of the views of one mode, their
+# ports held against the LEF abstract
+handoff_check = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_DIR=$(3) \
+	CHECK_LEFS="$(foreach list,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call handoff_print,$(1),$(2),$(list)))" \
+	CHECK_LIBS="$(call handoff_print,$(1),$(2),SLOW_LIB_FILES)" \
+	openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/handoff_check.tcl
+
+.PHONY: handoff handoff-cases
+
+handoff: handoff-hbmc_channel handoff-chalet_hbmc
+
+handoff-%: CHANNEL_VIEWS = $(HANDOFF_DIR)/hbmc_channel
+handoff-%:
+	rm -rf $(HANDOFF_DIR)/$* $(call handoff_work,$*)
+	mkdir -p $(HANDOFF_DIR)/$* $(call handoff_work,$*)
+	cp $(call handoff_results,$*)/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(call handoff_results,$*)/6_final.v $(HANDOFF_DIR)/$*/$*.v
+	for corner in SS TT FF; do \
+	  cp $(call handoff_signoff,$*)/parasitics/$$corner.spef $(HANDOFF_DIR)/$*/$*_$$corner.spef || exit 1; \
+	done
+	VIEW_DATABASE=$(call handoff_results,$*)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/$*/$*.lef \
+		openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/hbmc_channel/abstract.tcl \
+		> $(call handoff_work,$*)/abstract.log 2>&1
+	$(foreach mode,func shift,\
+	$(call orfs,$*,$(call handoff_work,$*)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mode_sdc.tcl \
+		RUN_LOG_NAME_STEM=sdc_$(mode) CORNERS=slow $(call view_libs,$*,slow,$(mode)) $(call handoff_env,$*,slow) \
+		VIEW_SDC=$(PROJECT_ROOT)/flow/$*/$(mode).sdc VIEW_SDC_OUT=$(HANDOFF_DIR)/$*/$*_$(mode).sdc \
+		> $(call handoff_work,$*)/sdc_$(mode).out 2>&1 &&) true
+	$(foreach mode,func shift,$(foreach corner,slow typical fast,\
+	$(call level_view,$*,$(corner),$(mode),$(call handoff_env,$*,$(corner)),$(HANDOFF_DIR)/$*,$(call handoff_work,$*)) \
+		> $(call handoff_work,$*)/views_$(mode)_$(corner).out 2>&1 &&)) true
+	status=0; \
+	$(foreach mode,func shift,\
+	$(call handoff_check,$*,$(mode),$(HANDOFF_DIR)/$*) > $(call handoff_work,$*)/check_$(mode).log 2>&1 || status=1; \
+	grep -E "^(LEF|netlist|Liberty|SPEF|SDC|FAIL|ERROR|[0-9]+ missed)" $(call handoff_work,$*)/check_$(mode).log;) \
+	python3 $(PROJECT_ROOT)/scripts/handoff_manifest.py --level $* --folder $(HANDOFF_DIR)/$* \
+		--database $(call handoff_results,$*)/6_final.odb --signoff $(call handoff_signoff,$*) \
+		$(if $(filter chalet_hbmc,$*),--partition-gds $(HANDOFF_DIR)/hbmc_channel/hbmc_channel.gds) \
+		$(foreach mode,func shift,--check $(call handoff_work,$*)/check_$(mode).log) \
+		--project $(PROJECT_ROOT) || status=1; \
+	exit $$status
+
+# The hand-off check must refuse a Liberty model whose ports differ from the
+# abstract: the case renames scan_en in the partition's SS model and runs on
+# the partition's hand-off folder.
+handoff-cases: CHANNEL_VIEWS = $(HANDOFF_DIR)/hbmc_channel
+handoff-cases:
+	rm -rf $(HANDOFF_DIR)/cases
+	mkdir -p $(HANDOFF_DIR)/cases/hbmc_channel
+	for file in $(HANDOFF_DIR)/hbmc_channel/*; do ln -s $$file $(HANDOFF_DIR)/cases/hbmc_channel/ || exit 1; done
+	rm $(HANDOFF_DIR)/cases/hbmc_channel/hbmc_channel_slow.lib
+	sed -f $(PROJECT_ROOT)/tests/cases/handoff_renamed_pin.sed $(HANDOFF_DIR)/hbmc_channel/hbmc_channel_slow.lib \
+		> $(HANDOFF_DIR)/cases/hbmc_channel/hbmc_channel_slow.lib
+	! cmp -s $(HANDOFF_DIR)/hbmc_channel/hbmc_channel_slow.lib $(HANDOFF_DIR)/cases/hbmc_channel/hbmc_channel_slow.lib
+	! $(call handoff_check,hbmc_channel,func,$(HANDOFF_DIR)/cases/hbmc_channel) > $(HANDOFF_DIR)/cases/renamed_pin.log 2>&1
+	grep -q "FAIL hbmc_channel func: Liberty hbmc_channel_slow.lib has no port scan_en, which the LEF has" \
+		$(HANDOFF_DIR)/cases/renamed_pin.log
+	@echo "handoff_renamed_pin: refused as expected"
+
 # Every level from its sources to GDS, the partition's views from its routed
-# database, sign-off of each level, then the project's own checks. The
-# partition is signed off before the top is built, so a top that fails to
-# route still leaves the partition's run. The target fails at the end if any
-# step failed.
+# database, sign-off of each level, then the project's own checks and the
+# hand-off views. The partition is signed off before the top is built, so a
+# top that fails to route still leaves the partition's run. The target fails
+# at the end if any step failed.
 signoff:
 	$(MAKE) channel channel-finish
 	$(MAKE) channel-views CHANNEL_VIEW_SOURCE=6_final
 	status=0; \
 	$(SIGNOFF) run signoff/hbmc_channel.toml || status=1; \
 	{ $(MAKE) top-place top-finish && $(SIGNOFF) run signoff/chalet_hbmc.toml; } || status=1; \
-	for check in four-state four-state-cases scan-shift scan-shift-cases flat-timing gray-report vt-share flat-cases floorplan-cases; do \
+	for check in four-state four-state-cases scan-shift scan-shift-cases flat-timing gray-report vt-share flat-cases floorplan-cases handoff handoff-cases; do \
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -11,7 +11,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
-	WORK_HOME=$(BUILD_ROOT)/$(1) \
+	WORK_HOME=$(or $(2),$(BUILD_ROOT)/$(1)) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -81,9 +81,22 @@ CHANNEL_VIEW_SOURCE ?= 3_6_place_repair_timing
 CHANNEL_VIEWS = $(BUILD_ROOT)/hbmc_channel/views
 channel_view_env = VIEW_DATABASE=$(call results,hbmc_channel)/$(CHANNEL_VIEW_SOURCE).odb \
 	VIEW_SPEF=$(call results,hbmc_channel)/$(subst 6_final,6_final.spef,$(filter 6_final,$(CHANNEL_VIEW_SOURCE)))
-channel_view = $(call orfs,hbmc_channel) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hbmc_channel/timing_model.tcl \
-	RUN_LOG_NAME_STEM=views_$(2)_$(1) CORNERS=$(1) $(channel_view_env) \
-	VIEW_SDC=$(PROJECT_ROOT)/flow/hbmc_channel/$(3) VIEW_LIB=$(CHANNEL_VIEWS)/hbmc_channel$(4)_$(1).lib
+channel_view = $(call level_view,hbmc_channel,$(1),$(2),$(channel_view_env),$(CHANNEL_VIEWS))
+
+# level_view,LEVEL,CORNER,MODE,DATABASE_AND_SPEF,FOLDER,WORK_HOME: one Liberty
+# view, named as the top's configuration reads it (hbmc_channel_slow.lib,
+# hbmc_channel_shift_fast.lib). The top's configuration lists the SS and FF
+# libraries for the flow only, so its views name their own: the kit's cells at
+# the corner, the SRAM's one view, and the partition's view of the same corner
+# and mode from CHANNEL_VIEWS.
+view_suffix = $(if $(filter shift,$(1)),_shift)
+view_cells = $(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC))
+view_libs = $(if $(filter chalet_hbmc,$(1)),CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
+	$(subst slow,SLOW,$(subst fast,FAST,$(subst typical,TYPICAL,$(2))))_LIB_FILES='$$($(call view_cells,$(2))_NLDM_LIB_FILES) \
+	$$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(CHANNEL_VIEWS)/hbmc_channel$(call view_suffix,$(3))_$(2).lib')
+level_view = $(call orfs,$(1),$(6)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hbmc_channel/timing_model.tcl \
+	RUN_LOG_NAME_STEM=views_$(3)_$(2) CORNERS=$(2) $(call view_libs,$(1),$(2),$(3)) $(4) \
+	VIEW_SDC=$(PROJECT_ROOT)/flow/$(1)/$(3).sdc VIEW_LIB=$(5)/$(1)$(call view_suffix,$(3))_$(2).lib
 
 .PHONY: channel-views
 
@@ -93,8 +106,8 @@ channel-views:
 	$(channel_view_env) VIEW_LEF=$(CHANNEL_VIEWS)/hbmc_channel.lef \
 		openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/hbmc_channel/abstract.tcl
 	$(foreach corner,slow fast typical,\
-	$(call channel_view,$(corner),func,func.sdc,) && \
-	$(call channel_view,$(corner),shift,shift.sdc,_shift) &&) true
+	$(call channel_view,$(corner),func) && \
+	$(call channel_view,$(corner),shift) &&) true
 
 # Clock tree, routing, extraction and GDS of a placed level, a target a
 # stage, so a run restarts from the stage that changed. PREFIX-finish runs

@@ -34,7 +34,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the driver out, since write_timing_model would count
+# it into every arc of the block and the level above adds its own.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_write cl*_rsp_err cl*_rsp_rdata*}]
 

@@ -1,9 +1,16 @@
-# Abstract of the placed partition for the top
+# Abstract of a placed or routed level for the level above
 
 read_db $::env(VIEW_DATABASE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
+
+# The top leaves the SoC no tracks over it, so every layer that it uses is
+# blocked whole and only its pins stay open.
+if {[$block getName] eq "chalet_hbmc"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  exit
+}
 
 # The M6 band blockages only keep the partition's own wires out. The top routes
 # its long links there, so the abstract must show the bands free.

@@ -1,4 +1,4 @@
-# Liberty view of the placed partition in one mode, at the one corner in CORNERS
+# Liberty view of a placed or routed level in one mode, at the one corner in CORNERS
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
