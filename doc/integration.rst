@@ -2,124 +2,354 @@
 Chalet-HBMC integration notes
 ===============================
 
-Chalet-HBMC is placed twice in the SoC, once per HBM2 stack. Each copy is a hard block of about
-960 x 240 um with its PHY slices abutting the south edge and its class ports facing the NoC on the north
-edge. The ports, their timing and the reset behaviour are specified in the interface specification.
+Chalet-HBMC is placed twice in the SoC, once per HBM2 stack. Each copy is one hard block,
+``chalet_hbmc``, of 960 x 240 um. Its eight channel partitions (``hbmc_channel``, instances ``u_ch0`` to
+``u_ch7``) form a row along the south edge, where the PHY slices abut the die, and the class ports face
+the NoC on the north edge. What the ports do and when is given in the interface specification. This note
+covers what the SoC needs in order to place, connect, time and test the block.
+
+.. note::
+
+   The design is not signed off. The views described here can be built today from the routed databases
+   for trial integration. The views that go to the SoC must come from a build whose sign-off run at both
+   levels says SIGNOFF PASS, and each view's manifest names that run.
 
 Views
 =====
 
-The Makefile builds every view from a signed-off build. Both levels are delivered, since the top holds
-eight placements of the same partition.
+``make handoff`` builds both levels from the routed databases into ``build/handoff/LEVEL``. The top
+carries the partitions in its GDS and timing model, and the partition is delivered as well because the
+SoC team may want to time or check a channel alone. ``HANDOFF_FLOW`` names the flow's build folder, and
+``FLAT_CHANNEL`` and ``FLAT_TOP`` name sign-off's output folder of each level, so the same target can be
+pointed at the signed-off build.
 
-.. list-table:: Delivered views
+.. list-table:: Hand-off views of each level
    :header-rows: 1
 
    * - View
-     - ``chalet_hbmc`` (top)
-     - ``hbmc_channel`` (partition)
+     - Files
+     - Made from
    * - GDS
-     - yes, partitions included
-     - yes
+     - ``LEVEL.gds``
+     - the flow's final GDS (the top's holds the partitions)
    * - LEF abstract
-     - yes
-     - yes
-   * - Liberty timing model
-     - SS and FF
-     - SS and FF
-   * - Verilog netlist
-     - yes
-     - yes
+     - ``LEVEL.lef``
+     - the routed database. The partition's abstract leaves its two M6 bands and the strips along its
+       north and south edges open for the top. The top's abstract blocks every layer it uses.
+   * - Liberty
+     - ``LEVEL_{slow,typical,fast}.lib`` (``func``), ``LEVEL_shift_{slow,typical,fast}.lib``
+     - ``write_timing_model`` at SS, TT and FF, one corner and mode a session, with the clock tree
+       propagated, sign-off's parasitics and no OCV derate
+   * - Verilog
+     - ``LEVEL.v``
+     - the flow's final netlist, without fill, tap and decap cells
    * - SPEF
-     - SS and FF
-     - SS and FF
+     - ``LEVEL_{SS,TT,FF}.spef``
+     - sign-off's own extraction of the routed database. ASAP7 has one set of extraction rules, so the
+       three files are equal.
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the mode's constraints as the timer read them on the routed database (``write_sdc``). Times are
+       in ps and loads in fF, as in the ASAP7 libraries.
 
-Clocks and resets
-=================
+Each folder holds ``MANIFEST.txt``, which names the commit of the scripts, the flow run and the sign-off
+run that each view came from, gives every file's SHA-256, and marks the figures that rest on the SRAM's
+typical-only view as estimates. The target fails when sign-off read a different database, GDS or
+partition than the one handed off, when sign-off's netlist export differs from the netlist, or when a
+view does not read back. The read-back runs in OpenROAD for each mode: every LEF, the netlist linked
+against them, each SPEF (every loaded net must be annotated) and the mode's SDC with a timing report.
+It also holds the ports of each Liberty model and of the netlist against the LEF abstract, name and
+direction. Note that ``write_timing_model`` lists ``VDD`` and ``VSS`` in the Liberty models as plain
+inputs without load. The check matches them to the abstract's supply pins by name, and SoC tools that
+take them for signal pins must be told otherwise.
 
-.. list-table:: Clocks and resets from the SoC and the PHY
+For the partition routed with the flow of commit d1c3210, every view reads back, and the LEF, the
+netlist and all six Liberty models agree on 955 signal pins (``make handoff-hbmc_channel`` at commit
+4dae2ed, whose scripts are those of f4c9de4). Timed with its own SDC and SPEF at SS, the netlist shows
++60.4 ps of setup slack and +17.1 ps of hold slack in ``func``, the same setup slack as sign-off's run.
+
+The top's Liberty models rest on the partition's own models and on the SRAM's typical-only view, so
+its arcs at SS and FF are estimates.
+
+Outline and pins
+================
+
+Top
+---
+
+The die is 960 x 240 um (sign-off's layout export of the routed top, RTL 958dc5e, flow of commit
+cce81da). Every signal pin is an M5 pin, 0.024 um wide and 0.192 um deep, at the die edge. The power
+pins are the M9 straps of the top's mesh.
+
+.. list-table:: Top pins by interface and edge
    :header-rows: 1
 
-   * - Signal
-     - Source
-     - Requirement
-   * - ``ck_core``
-     - SoC PLL
-     - 800 MHz, entering at the middle of the north edge, running during ``rst_n``
-   * - ``scan_clk``
-     - test controller
-     - 100 MHz, used only with ``test_mode`` at 1. In ``shift`` mode every port is timed with 4 ns of
-       the period outside the block.
-   * - ``ch<n>_rck_pc<p>_dw<d>``
-     - PHY, from the HBM read strobes
-     - 800 MHz, any phase, drifting by up to one period over a run
-   * - ``rst_n``
-     - SoC reset controller
-     - asynchronous, active low, at least 48 ``ck_core`` cycles
-   * - ``ch<n>_rck_rst_n``
-     - PHY
-     - asynchronous, active low, at least 48 ``ck_core`` cycles, read clocks may be stopped
-   * - ``test_mode``, ``scan_en``
-     - test controller
-     - 0 in functional operation
-
-The block does not reset the DRAM or the PHY. After ``rst_n`` it closes every bank itself with a PREA
-128 cycles after the release. It issues only ACT, REFSB, PREA, RDA and WRA, so stack initialization, mode
-registers and PHY training must be complete before traffic starts.
-
-Pins
-====
-
-.. list-table:: Pin sides
-   :header-rows: 1
-
-   * - Edge
+   * - Interface
+     - Edge and layer
      - Pins
-   * - North
-     - class ports cl0 to cl3 from west to east in the NoC's order, ``ck_core`` at the middle, and
-       ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
-   * - South
-     - PHY pins of ch0 to ch7 from west to east, each channel's pins within its partition's 110 um span
-       in PHY order, with every read clock among its dword's pins and ``ch<n>_rck_rst_n`` with them
+     - Placement
+   * - Class ports ``cl0_*`` to ``cl3_*``
+     - north, M5
+     - 4 x 547
+     - in NoC order from west to east, each class over its own quarter of the edge (cl0 from x = 2.2
+       to 238.1 um, cl3 from 720.2 to 956.1 um)
+   * - ``ck_core``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - north, M5
+     - 22
+     - at the middle of the edge, four tracks apart, ``ck_core`` at x = 479.964 um
+   * - PHY ports of channel n (``ch<n>_phy_*``, ``ch<n>_rd_*``, ``ch<n>_rck_*``, ``ch<n>_rck_rst_n``)
+     - south, M5
+     - 8 x 557
+     - under their partition, each on the track of its partition pin, in PHY order
+   * - ``VDD``, ``VSS``
+     - M9
+     - 2
+     - straps 1.6 um wide at a 20 um pitch
 
-Scan
-====
+Partitions
+----------
 
-The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``, shifted on ``scan_clk`` (100 MHz)
-with ``test_mode`` and ``scan_en`` at 1. Chains 0 to 3 pass through the top's own registers and then
-ch0 to ch7, and chains 4 to 7 run through one read-clock domain of each partition. Every chain ends in
-a lockup latch, so ``scan_out`` changes at the falling edge of ``scan_clk``. Each flop inverts, so a
-bit leaves a chain of odd length inverted. The test controller must change every input at least 1 ns
-after the rising edge of ``scan_clk`` and hold the functional inputs while shifting. In functional
-operation ``scan_in`` and ``scan_out`` are given 100 ps outside the block.
+The partition is 110 x 78.84 um (hand-off abstract of the partition routed with the flow of commit
+d1c3210). The partitions are placed from x = 4.992 um at a 120 um pitch, so the channels between them
+are 10 um wide and 5 um remain at each end of the row. Their signal pins are M5 pins on the north and
+south edges, and their power pins are the M6 straps, outside the two M6 bands that the top keeps for
+its long links.
 
-The partition's functional timing views are written from its functional constraints, with
-``test_mode`` and ``scan_en`` at 0, and its shift views from the shift constraints.
+.. list-table:: Partition pins by interface and edge
+   :header-rows: 1
 
-Obligations of the PHY
-======================
+   * - Interface
+     - Edge and layer
+     - Pins
+   * - PHY commands and write data (``phy_*``)
+     - south, M5
+     - 292
+   * - Read data (``rd_*``), read clocks (``rck_pc<p>_dw<d>``) and ``rck_rst_n``
+     - south, M5
+     - 260 + 4 + 1
+   * - Link down from the top (``dn_*``), ``core_rst_n``, ``channel_odd``
+     - north, M5
+     - 210 + 2
+   * - Link up to the top (``up_*``)
+     - north, M5
+     - 166
+   * - ``ck_core``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - north, M5
+     - 20
+   * - ``VDD``, ``VSS``
+     - M6 straps
+     - 2
 
-* Capture commands and write data within 440 ps of the ``ck_core`` edge at the boundary, which is the
-  output delay the block is timed with, and need no hold time beyond that edge.
-* Hold read data valid at the pins from 450 ps before to 300 ps after the rising edge of its read clock.
-* Deliver the first read-clock edge of a read's data between C + 16 and C + 18 core periods after the
-  start of the cycle C of its RDA, and the second beat on the next edge.
-* Raise ``valid`` only on read beats, since every valid beat takes a buffer entry.
+On the south edge the order is pc0's write data, pc0's two read dwords, the row and column command
+buses, ``rck_rst_n``, pc1's two read dwords and pc1's write data. A dword's pins run from its valid
+through data bits 0 to 31, then its read clock, then bits 32 to 63, so the clock sits in the middle of
+the 65 pins that it captures.
 
-Obligations of the NoC
-======================
+Stand-off from the PHY edge
+---------------------------
 
-* Fit its own paths to and from the class ports in 680 ps, which is the input and output delay the block
-  is timed with against the mean ``ck_core`` arrival (driver BUFx2_ASAP7_75t_R, load 10 fF).
-* Keep a request unchanged from the rise of ``req_valid`` until it is accepted.
-* Send configuration packets only on class 0.
+In the routed top the partitions abut the south edge, and each PHY port lies on its partition's pin.
+The two shapes touch, so the router drew no wire on these 4,456 nets, and they have no parasitics. The
+partitions will therefore stand off the south edge by ``PARTITION_STANDOFF``, which the top's floorplan
+scripts read from ``flow/chalet_hbmc/config.mk``. The planned value is 0.384 um, two pin lengths, which
+leaves a 0.192 um M5 wire between each port and its pin and keeps the partitions on the M4 and M6
+tracks. This figure is the planned one until the top is built again. The PHY slice still abuts the die
+edge, and the ports keep their x positions.
+
+Clocks
+======
+
+.. list-table:: Clocks at the top pins
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Source and requirement
+   * - ``ck_core``
+     - north edge, middle
+     - 1.25 ns
+     - SoC PLL. It must run during ``rst_n``.
+   * - ``ch<n>_rck_pc<p>_dw<d>`` (32)
+     - south edge, among the dword's pins
+     - 1.25 ns
+     - PHY, from the HBM read strobes. Any phase, drifting, asynchronous to ``ck_core`` and to each
+       other. A read clock may stop during a reset.
+   * - ``scan_clk``
+     - north edge, middle
+     - 10 ns
+     - test controller, used only with ``test_mode`` at 1
+
+Every clock has 40 ps of setup and 10 ps of hold uncertainty in the SDC. Inside the block each clock
+passes a clock mux that selects ``scan_clk`` in ``test_mode``, so the SoC needs no clock mux of its own.
+The targets at SS are 600 ps of ``ck_core`` insertion from the top pin to any flop, 80 ps of skew within
+a partition and 100 ps across the block, and 350 ps of insertion and 80 ps of skew for each read clock
+from the partition pin. Flat timing at SS of the routed top misses the ``ck_core`` targets, with 691
+to 777 ps to the partitions' flops, 873 ps to the top's own and 362 ps of skew across the block. It
+meets the read-clock targets, with 191.7 to 204.6 ps of insertion, at most 79.5 ps of skew, and 132.9
+to 148.0 ps to the capture registers, whose own budget is 250 ps. These figures come from the slow run
+of ``make gray-report`` (commit 656ee85) on sign-off's exports of the top of flow cce81da and of the
+partition of flow d1c3210.
+
+Port budgets
+============
+
+Input and output delays count from the mean ``ck_core`` arrival at the port registers, except for read
+data, which is timed against its own read clock at the pin. Every input is driven by BUFx2_ASAP7_75t_R.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay (min, max)
+     - Output delay (min, max)
+     - Load
+   * - ``cl*``
+     - ``func``
+     - 0, 680 ps
+     - 0, 680 ps
+     - 10 fF
+   * - ``ch*_phy_*``
+     - ``func``
+     - 
+     - 0, 440 ps
+     - 5 fF
+   * - ``ch*_rd_*``
+     - ``func``
+     - 300, 800 ps against the read clock
+     - 
+     - 
+   * - ``rst_n``
+     - ``func``
+     - 0, 600 ps, and at most 1,000 ps to the synchronizer
+     - 
+     - 
+   * - ``ch*_rck_rst_n``
+     - ``func``
+     - at most 1,000 ps to the synchronizers, no hold check
+     - 
+     - 
+   * - ``scan_in*``, ``scan_out*``
+     - ``func``
+     - 0, 100 ps
+     - 0, 100 ps
+     - 5 fF
+   * - ``scan_en``
+     - ``func``
+     - 0, 0 ps (its tree gets the whole cycle)
+     - 
+     - 
+   * - every port
+     - ``shift``
+     - 1.0, 4.0 ns against ``scan_clk``
+     - 0, 4.0 ns against ``scan_clk``
+     - 5 fF, class outputs 10 fF
+
+The SoC's own paths must fit into what is left of the 1.25 ns cycle. For example, the NoC router gets
+680 ps to deliver ``cl0_req_valid`` and 680 ps to take ``cl0_req_ready``. The PHY must capture commands
+and write data within 440 ps of the ``ck_core`` edge and needs no hold time beyond that edge. Read data
+must be valid at the pins from 450 ps before to 300 ps after the rising edge of its read clock.
+
+The partition's own budgets, which the top meets at the partition pins, are 600 ps for the links
+(``dn_*``, ``up_*``, ``core_rst_n``, ``channel_odd``), 440 ps for the PHY outputs and the same read-data
+window. They are in the partition's SDC and in ``signoff/hbmc_channel.toml``.
+
+Resets
+======
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Kind
+     - Minimum length
+   * - ``rst_n``
+     - north edge, middle
+     - asynchronous assertion, active low, released through a two-flop synchronizer on ``ck_core``
+     - 48 ``ck_core`` cycles, with ``ck_core`` running
+   * - ``ch<n>_rck_rst_n``
+     - south edge, with channel n
+     - asynchronous, active low, resets the four read paths of channel n
+     - 48 ``ck_core`` cycles, during which the read clocks may be stopped
+
+The 48 cycles (``RESET_MIN_CYCLES``) cover the 35 cycles that the last read already on its way needs to
+reach the buffer and be dropped. The specification derives them under Resets, minimum reset length.
+The block does not reset the DRAM or the PHY. After ``rst_n`` it waits 128 cycles, closes every bank
+with a PREA, and the first ACT can follow in cycle 141. It issues only ACT, REFSB, PREA, RDA and WRA, so
+stack initialization, mode registers and PHY training must be done before traffic starts.
+
+Scan and test pins
+==================
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation. For shift, both are 1 and ``scan_clk``
+runs at up to 100 MHz. The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table:: Scan chains of the routed top (``make scan-shift``, RTL 958dc5e, flow cce81da)
+   :header-rows: 1
+
+   * - Chains
+     - Clock domain inside
+     - Path
+     - Flops
+   * - 0 to 3
+     - ``ck_core``
+     - the top's own segment, then ch0 to ch7
+     - 13,952 to 13,961
+   * - 4 to 7
+     - one read-clock domain (``rck_pc0_dw0`` to ``rck_pc1_dw1``) of each partition
+     - ch0 to ch7
+     - 4,736
+
+Every chain ends in a lockup latch, so ``scan_out`` changes at the falling edge of ``scan_clk``. Each
+scan flop inverts, so a pattern leaves a chain with an odd number of flops inverted. The tester must
+change every input at least 1 ns after the rising edge of ``scan_clk`` and hold the functional inputs
+while shifting. The reset synchronizers are outside the chains and are held inactive in ``test_mode``.
 
 Power
 =====
 
-The block is fed at the SoC's bump sites on M9, over its own M8 and M9 mesh. Its static IR drop budget
-of 3% per rail (1.0% in the partition and 2.0% in the top) assumes an ideal supply at those connections.
-Each of the 16 SRAMs is taken at 3 mW (estimate).
+The top is fed at the SoC's bump sites on M9, over its own M8 and M9 mesh. The M7 straps join each
+partition's M6 straps from above. The static IR drop limit of 3% per rail is shared between the levels,
+because their drops add. The partition gets 1.0% and the top 2.0%, with an ideal supply at the M9
+feed points. Sign-off read 0.65% in the partition (flow of d1c3210) and 1.24% in the top (flow of
+cce81da).
+
+SRAM model
+==========
+
+The 16 SRAMs (fakeram7_64x256) have one typical view only, with 50 ps setup and hold on every input and
+218 ps clock to output. The block times them with a 10% derate at every corner. Every figure that rests
+on that view is an estimate: the top's Liberty arcs through the SRAMs, hold at the SRAM inputs, and the
+power and IR drop that take each SRAM at 3 mW. The partitions hold no SRAM.
+
+Open items
+==========
+
+Sign-off has four open items marked ``tool:``, two in the full run of the top and the same two in its
+early run. A macro in the sign-off configuration takes one Liberty view per corner for every mode, so
+the top's ``shift`` mode sees the partition's functional view. It then finds the partitions'
+``ck_core`` and read-clock pins unclocked (``constrained:clock/shift``) and the 32 read clocks and
+``ck_core`` of the partitions without a shift-mode arrival (``constrained:input_delay/shift``). The
+partition's own ``shift`` run passes. In the SoC, the partition's shift views
+(``hbmc_channel_shift_*.lib``) belong with the top's ``shift`` mode.
+
+What is not signed off
+======================
+
+The partition's last sign-off run is open on clock-pin slew (102.8 ps at TT against 60, at 22 pins on
+one read-clock leaf). The top's first whole run fails on setup and hold (hold is not repaired at the
+top), slew, parasitics on the 4,456 PHY nets, ``ck_core`` port skew, clock-pin slew, and the RTL
+comparison of class 0's configuration path, and it was built on an older partition. Flat timing misses
+the ``ck_core`` insertion and skew targets. Every miss stands in ``signoff/pending`` with its figure and
+run.
+
+``make handoff-chalet_hbmc`` ran on the routed top of flow cce81da at the same commit as the
+partition's, and it fails as it should. The top's sign-off run read the partition GDS of flow 278302f,
+not the one handed off, and sign-off's SPEF leaves 2,336 nets without parasitics, those between the
+partitions' PHY outputs and the top's ports. Apart from that, every top view reads back. The LEF, the
+netlist and all six Liberty models agree on 6,665 signal pins, and the netlist timed with its own SDC
+and SPEF at SS shows -427.1 ps of setup slack and -166.5 ps of hold slack in ``func``, close to
+sign-off's -429.3 and -166.5 ps.
