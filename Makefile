@@ -96,21 +96,35 @@ flat_libs = $$($(call orfs,hbmc_channel) print-$(1)_NLDM_LIB_FILES | sed -n 's/^
 # sign-off names its parasitics by corner: SS for slow, FF for fast
 flat_spef = $(if $(filter slow,$(1)),SS,FF).spef
 
-# one corner and one mode a session: corner, mode, partition parasitics
+# one corner and one mode a session: corner, mode, partition parasitics and,
+# in the functional mode, the Gray table to write
 flat_timing = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call flat_libs,$(if $(filter slow,$(1)),WC,BC))" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(call flat_spef,$(1)) \
-	FLAT_CHANNEL_NETLIST=$(FLAT_CHANNEL)/layout/final.v FLAT_CHANNEL_SPEF=$(3) \
+	FLAT_CHANNEL_NETLIST=$(FLAT_CHANNEL)/layout/final.v FLAT_CHANNEL_SPEF=$(3) FLAT_GRAY_TABLE=$(4) \
 	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl
 
-.PHONY: flat-timing vt-share flat-cases
+gray_table = $(FLAT_OUT)/gray_$(1).txt
+
+.PHONY: flat-timing vt-share flat-cases gray-report
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
 # flat-timing-CORNER-MODE, for example flat-timing-slow-func
 flat-timing-%:
 	mkdir -p $(FLAT_OUT)
-	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_CHANNEL)/parasitics/$(call flat_spef,$(word 1,$(subst -, ,$*)))) \
+	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_CHANNEL)/parasitics/$(call flat_spef,$(word 1,$(subst -, ,$*))),$(if $(filter func,$(word 2,$(subst -, ,$*))),$(call gray_table,$(word 1,$(subst -, ,$*))))) \
 		> $(FLAT_OUT)/$*.log 2>&1; status=$$?; cat $(FLAT_OUT)/$*.log; exit $$status
+
+# Every Gray pointer bus at SS and FF against the specification's spread and
+# delay, in $(FLAT_OUT)/gray_buses.txt. The two functional runs of flat timing
+# write the tables. Their other misses are flat timing's own, so the report
+# goes on past their status, and a run that stops early leaves no table, which
+# fails the report.
+gray-report:
+	mkdir -p $(FLAT_OUT)
+	-$(MAKE) --no-print-directory -k flat-timing-slow-func flat-timing-fast-func > $(FLAT_OUT)/gray_runs.log 2>&1
+	tclsh $(PROJECT_ROOT)/scripts/gray_report.tcl $(call gray_table,slow) $(call gray_table,fast) \
+		> $(FLAT_OUT)/gray_buses.txt; status=$$?; cat $(FLAT_OUT)/gray_buses.txt; exit $$status
 
 vt-share:
 	mkdir -p $(FLAT_OUT)
@@ -122,27 +136,119 @@ vt-share:
 flat-cases:
 	mkdir -p $(FLAT_OUT)/cases
 	python3 $(PROJECT_ROOT)/tests/cases/flat_slow_gray_bit.py $(FLAT_CHANNEL)/parasitics/SS.spef $(FLAT_OUT)/cases/slow_gray_bit.spef
-	! $(call flat_timing,slow,func,$(FLAT_OUT)/cases/slow_gray_bit.spef) > $(FLAT_OUT)/cases/flat_slow_gray_bit.log 2>&1
+	! $(call flat_timing,slow,func,$(FLAT_OUT)/cases/slow_gray_bit.spef,$(FLAT_OUT)/cases/gray_slow.txt) \
+		> $(FLAT_OUT)/cases/flat_slow_gray_bit.log 2>&1
 	grep -q "FAIL slow func: ch0_rck_pc0_dw0 write pointer spread is" $(FLAT_OUT)/cases/flat_slow_gray_bit.log
 	@echo "flat_slow_gray_bit: refused as expected"
+	python3 $(PROJECT_ROOT)/tests/cases/flat_slow_gray_bit.py $(FLAT_CHANNEL)/parasitics/FF.spef $(FLAT_OUT)/cases/slow_gray_bit_fast.spef
+	! $(call flat_timing,fast,func,$(FLAT_OUT)/cases/slow_gray_bit_fast.spef,$(FLAT_OUT)/cases/gray_fast.txt) \
+		> $(FLAT_OUT)/cases/flat_slow_gray_bit_fast.log 2>&1
+	! tclsh $(PROJECT_ROOT)/scripts/gray_report.tcl $(FLAT_OUT)/cases/gray_slow.txt $(FLAT_OUT)/cases/gray_fast.txt \
+		> $(FLAT_OUT)/cases/gray_report_slow_bit.log 2>&1
+	grep -q "FAIL ch0_rck_pc0_dw0 write: spread at SS is" $(FLAT_OUT)/cases/gray_report_slow_bit.log
+	@echo "gray_report_slow_bit: refused as expected"
+	sed -f $(PROJECT_ROOT)/tests/cases/gray_missing_bus.sed $(FLAT_OUT)/cases/gray_fast.txt > $(FLAT_OUT)/cases/gray_missing_bus.txt
+	! tclsh $(PROJECT_ROOT)/scripts/gray_report.tcl $(FLAT_OUT)/cases/gray_slow.txt $(FLAT_OUT)/cases/gray_missing_bus.txt \
+		> $(FLAT_OUT)/cases/gray_report_missing_bus.log 2>&1
+	grep -q "FAIL ch5_rck_pc1_dw0 read: missing at FF" $(FLAT_OUT)/cases/gray_report_missing_bus.log
+	@echo "gray_report_missing_bus: refused as expected"
 	sed -f $(PROJECT_ROOT)/tests/cases/vt_share_slvt.sed $(FLAT_CHANNEL)/layout/final.v > $(FLAT_OUT)/cases/slvt_channel.v
 	! python3 $(PROJECT_ROOT)/scripts/vt_share.py $(FLAT_TOP)/layout/final.v $(FLAT_OUT)/cases/slvt_channel.v \
 		> $(FLAT_OUT)/cases/vt_share_slvt.log 2>&1
 	grep -q "FAIL SLVT share of hbmc_channel is" $(FLAT_OUT)/cases/vt_share_slvt.log
 	@echo "vt_share_slvt: refused as expected"
 
+# Hand-off views of each routed level in $(HANDOFF_DIR)/LEVEL, with a manifest:
+# GDS, LEF abstract, Liberty models at SS, TT and FF in both modes, netlist,
+# SPEF at each corner and SDC of each mode. The databases come from
+# HANDOFF_FLOW, and the parasitics are sign-off's own (FLAT_CHANNEL, FLAT_TOP),
+# from the run whose verdict the manifest gives. The top's models read the
+# partition's hand-off views, so the partition goes first.
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_FLOW ?= $(BUILD_ROOT)
+handoff_results = $(HANDOFF_FLOW)/$(1)/results/asap7/$(1)/base
+handoff_signoff = $(if $(filter chalet_hbmc,$(1)),$(FLAT_TOP),$(FLAT_CHANNEL))
+handoff_work = $(HANDOFF_DIR)/work/$(1)
+handoff_spef = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+handoff_env = VIEW_DATABASE=$(call handoff_results,$(1))/6_final.odb \
+	VIEW_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_spef,$(2)).spef
+
+# handoff_print,LEVEL,MODE,VARIABLE: the flow's list for the level, with the
+# partition's views of that mode at the top
+handoff_print = $$($(call orfs,$(1),$(call handoff_work,$(1))) $(call view_libs,$(1),slow,$(2)) \
+	print-$(3) | sed -n 's/^$(3): //p')
+
+# handoff_check,LEVEL,MODE,FOLDER: read-back of the views of one mode, their
+# ports held against the LEF abstract
+handoff_check = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_DIR=$(3) \
+	CHECK_LEFS="$(foreach list,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call handoff_print,$(1),$(2),$(list)))" \
+	CHECK_LIBS="$(call handoff_print,$(1),$(2),SLOW_LIB_FILES)" \
+	openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/handoff_check.tcl
+
+.PHONY: handoff handoff-cases
+
+handoff: handoff-hbmc_channel handoff-chalet_hbmc
+
+handoff-%: CHANNEL_VIEWS = $(HANDOFF_DIR)/hbmc_channel
+handoff-%:
+	rm -rf $(HANDOFF_DIR)/$* $(call handoff_work,$*)
+	mkdir -p $(HANDOFF_DIR)/$* $(call handoff_work,$*)
+	cp $(call handoff_results,$*)/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(call handoff_results,$*)/6_final.v $(HANDOFF_DIR)/$*/$*.v
+	for corner in SS TT FF; do \
+	  cp $(call handoff_signoff,$*)/parasitics/$$corner.spef $(HANDOFF_DIR)/$*/$*_$$corner.spef || exit 1; \
+	done
+	VIEW_DATABASE=$(call handoff_results,$*)/6_final.odb VIEW_LEF=$(HANDOFF_DIR)/$*/$*.lef \
+		openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/hbmc_channel/abstract.tcl \
+		> $(call handoff_work,$*)/abstract.log 2>&1
+	$(foreach mode,func shift,\
+	$(call orfs,$*,$(call handoff_work,$*)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mode_sdc.tcl \
+		RUN_LOG_NAME_STEM=sdc_$(mode) CORNERS=slow $(call view_libs,$*,slow,$(mode)) $(call handoff_env,$*,slow) \
+		VIEW_SDC=$(PROJECT_ROOT)/flow/$*/$(mode).sdc VIEW_SDC_OUT=$(HANDOFF_DIR)/$*/$*_$(mode).sdc \
+		> $(call handoff_work,$*)/sdc_$(mode).out 2>&1 &&) true
+	$(foreach mode,func shift,$(foreach corner,slow typical fast,\
+	$(call level_view,$*,$(corner),$(mode),$(call handoff_env,$*,$(corner)),$(HANDOFF_DIR)/$*,$(call handoff_work,$*)) \
+		> $(call handoff_work,$*)/views_$(mode)_$(corner).out 2>&1 &&)) true
+	status=0; \
+	$(foreach mode,func shift,\
+	$(call handoff_check,$*,$(mode),$(HANDOFF_DIR)/$*) > $(call handoff_work,$*)/check_$(mode).log 2>&1 || status=1; \
+	grep -E "^(LEF|netlist|Liberty|SPEF|SDC|FAIL|ERROR|[0-9]+ missed)" $(call handoff_work,$*)/check_$(mode).log;) \
+	python3 $(PROJECT_ROOT)/scripts/handoff_manifest.py --level $* --folder $(HANDOFF_DIR)/$* \
+		--database $(call handoff_results,$*)/6_final.odb --signoff $(call handoff_signoff,$*) \
+		$(if $(filter chalet_hbmc,$*),--partition-gds $(HANDOFF_DIR)/hbmc_channel/hbmc_channel.gds) \
+		$(foreach mode,func shift,--check $(call handoff_work,$*)/check_$(mode).log) \
+		--project $(PROJECT_ROOT) || status=1; \
+	exit $$status
+
+# The hand-off check must refuse a Liberty model whose ports differ from the
+# abstract: the case renames scan_en in the partition's SS model and runs on
+# the partition's hand-off folder.
+handoff-cases: CHANNEL_VIEWS = $(HANDOFF_DIR)/hbmc_channel
+handoff-cases:
+	rm -rf $(HANDOFF_DIR)/cases
+	mkdir -p $(HANDOFF_DIR)/cases/hbmc_channel
+	for file in $(HANDOFF_DIR)/hbmc_channel/*; do ln -s $$file $(HANDOFF_DIR)/cases/hbmc_channel/ || exit 1; done
+	rm $(HANDOFF_DIR)/cases/hbmc_channel/hbmc_channel_slow.lib
+	sed -f $(PROJECT_ROOT)/tests/cases/handoff_renamed_pin.sed $(HANDOFF_DIR)/hbmc_channel/hbmc_channel_slow.lib \
+		> $(HANDOFF_DIR)/cases/hbmc_channel/hbmc_channel_slow.lib
+	! cmp -s $(HANDOFF_DIR)/hbmc_channel/hbmc_channel_slow.lib $(HANDOFF_DIR)/cases/hbmc_channel/hbmc_channel_slow.lib
+	! $(call handoff_check,hbmc_channel,func,$(HANDOFF_DIR)/cases/hbmc_channel) > $(HANDOFF_DIR)/cases/renamed_pin.log 2>&1
+	grep -q "FAIL hbmc_channel func: Liberty hbmc_channel_slow.lib has no port scan_en, which the LEF has" \
+		$(HANDOFF_DIR)/cases/renamed_pin.log
+	@echo "handoff_renamed_pin: refused as expected"
+
 # Every level from its sources to GDS, the partition's views from its routed
-# database, sign-off of each level, then the project's own checks. The
-# partition is signed off before the top is built, so a top that fails to
-# route still leaves the partition's run. The target fails at the end if any
-# step failed.
+# database, sign-off of each level, then the project's own checks and the
+# hand-off views. The partition is signed off before the top is built, so a
+# top that fails to route still leaves the partition's run. The target fails
+# at the end if any step failed.
 signoff:
 	$(MAKE) channel channel-finish
 	$(MAKE) channel-views CHANNEL_VIEW_SOURCE=6_final
 	status=0; \
 	$(SIGNOFF) run signoff/hbmc_channel.toml || status=1; \
 	{ $(MAKE) top-place top-finish && $(SIGNOFF) run signoff/chalet_hbmc.toml; } || status=1; \
-	for check in four-state four-state-cases scan-shift scan-shift-cases flat-timing vt-share flat-cases floorplan-cases; do \
+	for check in four-state four-state-cases scan-shift scan-shift-cases flat-timing gray-report vt-share flat-cases floorplan-cases handoff handoff-cases; do \
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
