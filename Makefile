@@ -4,7 +4,7 @@ include flow/Makefile
 
 SIGNOFF ?= signoff
 
-.PHONY: test bench mutants model doc signoff four-state four-state-cases scan-shift scan-shift-cases
+.PHONY: test bench mutants model doc signoff four-state four-state-cases scan-shift scan-shift-cases drift-long drift-cases
 
 # what CI runs on every landing
 test:
@@ -43,6 +43,27 @@ four-state-cases:
 		$(FOUR_STATE_DIR)/cases/no_recovery_reset > $(FOUR_STATE_DIR)/cases/no_recovery_reset.log 2>&1
 	grep -q "FAIL phy_row_valid is x in cycle" $(FOUR_STATE_DIR)/cases/no_recovery_reset.log
 	@echo "four_state_no_recovery_reset: refused as expected"
+
+# The drift run over more seeds and a slower drift than the bench's own run in CI
+DRIFT_DIR ?= $(PROJECT_ROOT)/build/drift
+DRIFT_SEEDS ?= 2 3 4 5 6 7 8 9
+DRIFT_CYCLES ?= 12000
+
+drift-long:
+	$(PROJECT_ROOT)/scripts/drift_run.sh -c $(DRIFT_CYCLES) $(DRIFT_DIR)/long $(DRIFT_SEEDS)
+
+# The drift run must fail when the release comes one cycle earlier than its margin allows.
+drift-cases:
+	rm -rf $(DRIFT_DIR)/cases
+	mkdir -p $(DRIFT_DIR)/cases/rtl
+	cp $(PROJECT_ROOT)/rtl/*.sv $(DRIFT_DIR)/cases/rtl/
+	sed -i -f $(PROJECT_ROOT)/tests/cases/drift_release_short.sed $(DRIFT_DIR)/cases/rtl/hbmc_pkg.sv
+	! cmp -s $(PROJECT_ROOT)/rtl/hbmc_pkg.sv $(DRIFT_DIR)/cases/rtl/hbmc_pkg.sv
+	! $(PROJECT_ROOT)/scripts/drift_run.sh -r $(DRIFT_DIR)/cases/rtl $(DRIFT_DIR)/cases/release_short 1 \
+		> $(DRIFT_DIR)/cases/release_short.log 2>&1
+	grep -q "BENCH FAIL cycle [0-9]*: cl[0-9] read on ch[0-9] (RDA in cycle [0-9]*) answered with rsp_err" \
+		$(DRIFT_DIR)/cases/release_short/seed_1.log
+	@echo "drift_release_short: refused as expected"
 
 # Scan shift through every chain of the stitched netlists, the top with its partitions
 SCAN_SHIFT_DIR ?= $(PROJECT_ROOT)/build/scan_shift

@@ -435,15 +435,34 @@ module chalet_hbmc_tb;
     send_packet(activate_packet(), expect_err, {"activate ", what});
   endtask
 
-  // every test starts from a core and read-path reset at the minimum length
+  // Every test starts from a core and read-path reset at the minimum length. The drift run
+  // gives every read clock a phase to 1/10,000 of a period and a direction, and half of them,
+  // at random, the longest flight of the write pointer that the release step allows: two
+  // periods less the aperture. A zero-delay simulation has no flight of its own, so it is
+  // added at the pins, where the core can't tell it from phase. The aperture is the setup and
+  // hold of SDFHx1 at SS (26.6 and 9.0 ps) rounded up.
+  localparam real APERTURE_NS = 0.040;
+
   task automatic power_up();
+    bit spread;
+    spread = test_name == "drift";
+    if (spread)
+      aperture_ns = APERTURE_NS;
     for (int n = 0; n < NUM_CHANNELS; n++) begin
       rck_rst_n[n] = 0;
       stray_slot[n] = 0;
       for (int p = 0; p < NUM_PCS; p++) begin
         for (int d = 0; d < NUM_DWORDS; d++) begin
           rck_running[n][p][d] = 1;
-          rck_phase[n][p][d] = real'($urandom_range(1)) / 2.0;
+          rck_drift_back[n][p][d] = 0;
+          rck_flight[n][p][d] = 0.0;
+          if (spread) begin
+            rck_phase[n][p][d] = real'($urandom_range(9999)) / 10000.0;
+            rck_drift_back[n][p][d] = $urandom_range(1) == 1;
+            rck_flight[n][p][d] = $urandom_range(1) == 1 ? 2.0 * period_ns - APERTURE_NS : 0.0;
+          end else begin
+            rck_phase[n][p][d] = real'($urandom_range(1)) / 2.0;
+          end
           rck_drift_delay[n][p][d] = $urandom_range(400);
         end
       end
@@ -1138,34 +1157,43 @@ module chalet_hbmc_tb;
     check_alignment();
   endtask
 
-  // every read clock drifts through a full period from its own start phase
+  // Every read clock drifts through a full period from its own start phase, up or down, each
+  // starting at its own time and ending together. Halfway, one burst on ch2 is held back past
+  // its release, and the reads of class 1 that follow on ch2 must return correct data.
   task automatic test_drift();
-    int channel;
+    int span;
+    if (!$value$plusargs("drift_cycles=%d", span))
+      span = 2400;
+    cycle_limit = span + 3000;
     drift_from = cycle + 100;
-    drift_to = drift_from + 2400;
+    drift_to = drift_from + span;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       isolated[c] = c < 3;
       traffic(c, isolated[c] ? 1 : 3, isolated[c] ? 80 : 70, isolated[c] ? 1 : 0);
     end
+    wait (cycle >= drift_from + span / 2);
+    late_slots = 5;
+    late_channel = 2;
     wait (cycle >= drift_to);
     traffic_off();
     wait_idle();
-
-    // one burst held back past the window, then reads on that channel again
-    isolated[1] = 1;
-    late_slots = 5;
-    late_channel = 2;
-    push(1, 0, address(0, 1, 5, 5));
-    wait_class_idle(1);
     if (late_rda < 0)
       fail("bench: no burst was held back");
-    for (int i = 0; i < 8; i++) begin
-      push(1, 1, address(i % 2, i, 6, i), random_word());
-      push(1, 0, address(i % 2, i, 6, i));
-    end
-    wait_class_idle(1);
+    else if (reads_after_late == 0)
+      fail($sformatf("no read on ch%0d checked after its late burst", late_burst_channel));
+
+    $display("drift over %0d cycles: %0d reads checked, %0d of them at the class port's fixed latency", span,
+             reads_checked, latency_checked);
+    $display("drift: %0d write-pointer updates within %0.0f ps of a ck_core edge, %0d of them taken a cycle late",
+             aperture_updates, 1000.0 * aperture_ns / 2.0, late_updates);
+    $display("drift: least margin %0.0f ps from a write-pointer update to the ck_core edge that must load it",
+             1000.0 * least_margin_ns);
+    if (reads_checked == 0)
+      fail("no read checked");
     if (latency_checked < 60)
       fail($sformatf("only %0d read latencies checked", latency_checked));
+    if (late_updates == 0)
+      fail("no write-pointer update was taken late");
   endtask
 
   initial begin

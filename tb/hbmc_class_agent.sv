@@ -74,6 +74,8 @@ module hbmc_class_agent
       if (!entry.dont_care && rsp_rdata != entry.rdata && $test$plusargs("trace"))
         $display("  returned %h\n  expected %h", rsp_rdata, entry.rdata);
       reads_checked++;
+      if (late_rda >= 0 && rda > late_rda && channel == late_burst_channel)
+        reads_after_late++;
     end
     if (isolated[CLASS_ID]) begin
       if (read_latency < 0) begin

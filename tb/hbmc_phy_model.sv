@@ -583,6 +583,7 @@ module hbmc_phy_model
       first = first + late_slots;
       late_rda = now;
       late_key = key;
+      late_burst_channel = CHANNEL;
       late_channel = -1;
       reads_held_until[CHANNEL] = now + 200;
       note($sformatf("burst of the RDA on ch%0d pc%0d held back %0d cycles", CHANNEL, pc, late_slots));
@@ -765,15 +766,12 @@ module hbmc_phy_model
     end
   end
 
-  // Read clocks, one per dword, each with its own phase and drift. Edges sit on a grid of
-  // half a period, on the rising and on the falling edge of ck_core. In a zero-delay
-  // simulation only the order of edges matters: an edge at the rising edge of ck_core is
-  // seen by ck_core registers as just after it, one at the falling edge as anywhere between
-  // two rising edges. The grid keeps the simulator to two time steps a cycle instead of
-  // about seventy, which the run time needs. Drift only delays the clock, since a step
-  // back on this grid would give a pulse of zero width.
-  localparam real PHASE_STEPS = 2.0;
-
+  // Read clocks, one per dword, each with its own phase and drift. The drift run in CI moves a
+  // phase by a period over 2,000 to 2,400 cycles, about 0.5 ps a cycle, so edges step by the 1 ps
+  // resolution of the simulation. The run time follows the number of distinct edge times in a
+  // cycle, 32 read-clock edges and two of ck_core, and not the step. The other runs keep their
+  // phases on half a period, which needs only the two ck_core time steps a cycle, and there an
+  // edge at the rising edge of ck_core is seen by ck_core registers as just after it.
   function automatic real phase_of(int pc, int d, longint m);
     real fraction;
     longint start;
@@ -785,7 +783,40 @@ module hbmc_phy_model
       else
         fraction = real'(m - start) / real'(drift_to - start);
     end
-    return real'($floor(PHASE_STEPS * (rck_phase[CHANNEL][pc][d] + fraction))) / PHASE_STEPS;
+    if (rck_drift_back[CHANNEL][pc][d])
+      fraction = 1.0 - fraction;
+    return rck_phase[CHANNEL][pc][d] + fraction;
+  endfunction
+
+  // A zero-delay simulation has no metastability, so a read-clock edge within the aperture of a
+  // ck_core edge is moved to 1 ps before or after that edge at random. The first synchronizer
+  // stage of the write pointer then takes the new or the old value, and in the second case the
+  // update shows one cycle late.
+  function automatic real resolve(real rise, bit update, longint slot);
+    real nearest;
+    real deadline;
+    bit late;
+    if (aperture_ns <= 0.0)
+      return rise;
+    nearest = period_ns * (0.5 + $floor(rise / period_ns));
+    if (rise - nearest < aperture_ns / 2.0 && nearest - rise < aperture_ns / 2.0) begin
+      late = $urandom_range(1) == 1;
+      rise = late ? nearest + 0.001 : nearest - 0.001;
+      if (update) begin
+        aperture_updates++;
+        if (late)
+          late_updates++;
+      end
+    end
+
+    // Stage 1 must hold the update by the ck_core edge that starts cycle slot - RL + RELEASE - 1.
+    // The burst held back on purpose misses it and is left out.
+    if (update && !(late_rda >= 0 && slot >= late_rda + RL + late_slots && slot <= late_rda + RL + late_slots + 1)) begin
+      deadline = period_ns * (0.5 + real'(slot - RL + RELEASE - 1));
+      if (deadline - rise < least_margin_ns)
+        least_margin_ns = deadline - rise;
+    end
+    return rise;
   endfunction
 
   for (genvar p = 0; p < NUM_PCS; p++) begin : g_pc
@@ -798,16 +829,24 @@ module hbmc_phy_model
       assign rd_valid[p][d] = valid_level;
       assign rd_data[p][d] = data_level;
 
-      // rising edge m at posedge m of ck_core plus the phase, data changed half a period before
+      // Rising edge m at posedge m of ck_core plus the phase and the flight. The falling edge and
+      // the new data come on the ck_core edge, rising or falling, nearest to half a period before,
+      // so that they add no time step of their own. The beat captured at edge m - 1 moves the write
+      // pointer at edge m.
       initial begin
         longint m;
         real rise;
+        real fall;
         real gap;
+        bit captured;
         #1;
         m = 2;
+        captured = 0;
         forever begin
-          rise = period_ns * (0.5 + real'(m) + phase_of(p, d, m));
-          gap = rise - period_ns / 2.0 - $realtime;
+          rise = period_ns * (0.5 + real'(m) + phase_of(p, d, m)) + rck_flight[CHANNEL][p][d];
+          rise = resolve(rise, captured, m - 1);
+          fall = period_ns / 2.0 * $floor((rise - period_ns / 2.0) / (period_ns / 2.0) + 0.5);
+          gap = fall - $realtime;
           if (gap > 0.0)
             #(gap);
           clock_level = 0;
@@ -821,8 +860,11 @@ module hbmc_phy_model
           gap = rise - $realtime;
           if (gap > 0.0)
             #(gap);
-          if (rck_running[CHANNEL][p][d])
+          captured = 0;
+          if (rck_running[CHANNEL][p][d]) begin
             clock_level = 1;
+            captured = valid_level;
+          end
           m++;
         end
       end

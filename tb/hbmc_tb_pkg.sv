@@ -80,18 +80,28 @@ package hbmc_tb_pkg;
   longint loss_from [NUM_CHANNELS][$];
   longint loss_to [NUM_CHANNELS][$];
 
-  // read clocks
+  // read clocks, phases in periods and delays in ns
   bit rck_running [NUM_CHANNELS][NUM_PCS][NUM_DWORDS];
   real rck_phase [NUM_CHANNELS][NUM_PCS][NUM_DWORDS];
+  bit rck_drift_back [NUM_CHANNELS][NUM_PCS][NUM_DWORDS];
+  real rck_flight [NUM_CHANNELS][NUM_PCS][NUM_DWORDS];
   longint rck_drift_delay [NUM_CHANNELS][NUM_PCS][NUM_DWORDS];
   longint drift_from = -1;
   longint drift_to = -1;
+
+  // synchronizer aperture around every ck_core edge, off when 0
+  real aperture_ns = 0.0;
+  longint aperture_updates = 0;
+  longint late_updates = 0;
+  real least_margin_ns = 1.0e9;
 
   // late burst and stray beats
   int late_channel = -1;
   int late_slots = 0;
   longint late_rda = -1;
   dram_key_t late_key;
+  int late_burst_channel = -1;
+  longint reads_after_late = 0;
   longint stray_slot [NUM_CHANNELS];
 
   // schedule bookkeeping
