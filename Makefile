@@ -159,7 +159,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/hbmc_channel.toml || status=1; \
 	{ $(MAKE) top-place top-finish && $(SIGNOFF) run signoff/chalet_hbmc.toml; } || status=1; \
-	for check in four-state four-state-cases scan-shift scan-shift-cases flat-timing vt-share flat-cases floorplan-cases; do \
+	for check in four-state four-state-cases drift-long drift-cases scan-shift scan-shift-cases flat-timing vt-share flat-cases floorplan-cases; do \
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
