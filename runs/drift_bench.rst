@@ -52,9 +52,10 @@ the absence of ``rsp_err``, which any beat missing at its fixed release would ra
 Results
 =======
 
-Bench of commit ec8f33a, ``signoff run signoff/chalet_hbmc.toml --only lock,design,bench -j 2``
-(12 of 12 runs pass, the partition's configuration likewise) and ``make drift-long`` (seeds 2
-to 9, ``DRIFT_CYCLES`` 12,000):
+The bench of commit ec8f33a passed all 12 runs under ``signoff run signoff/chalet_hbmc.toml
+--only lock,design,bench -j 2``, and so did the partition's configuration, twice each (on
+ec8f33a and on the commit that adds this record). Seeds 2 to 9 passed under ``make drift-long``
+(``DRIFT_CYCLES`` 12,000). The CI run printed:
 
 .. code-block:: text
 
@@ -91,12 +92,16 @@ to 9, ``DRIFT_CYCLES`` 12,000):
      - 96 ps
    * - Processor time of the run
      - 0.63 s
-     - 3.2 s
+     - 2.1 to 3.2 s
      - 8.2 to 9.4 s each
    * - All twelve bench runs, processor time
      - 14.2 s
-     - 17.8 s
+     - 14.7 to 17.8 s
      -
+
+With ``--only lock,design,bench,mutants -j 2`` on ec8f33a the bench caught 25 of 30 mutants and
+17 of 20 in control logic, the counts that stand for RTL 958dc5e. The RTL is the same, so the
+draw is too.
 
 Bad input
 =========
@@ -108,6 +113,7 @@ answered with ``rsp_err``. It failed as expected, with 391 errors in seed 1:
 .. code-block:: text
 
    BENCH FAIL cycle 234: cl2 read on ch4 (RDA in cycle 205) answered with rsp_err
+   drift over 2400 cycles: 362 reads checked, 72 of them at the class port's fixed latency
    drift: least margin -1065 ps from a write-pointer update to the ck_core edge that must load it
    BENCH FAIL 391 errors in test drift
 
