@@ -61,14 +61,7 @@ foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set gate_loads [::tree_loads $gated]
   set count [llength $gate_loads]
-  if {$count <= 8} {
-    $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_$vt]
-    lappend leaf_items [$gate findITerm CLK]
-  } elseif {$count <= 40} {
-    $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_$vt]
-    $gate setLocation {*}[::load_centroid $gate_loads]
-    lappend leaf_items [$gate findITerm CLK]
-  } else {
+  if {$count > 40} {
     $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_$vt]
     set leaf_inputs [::tree_level $block $leaf_master core_gated_leaf_[$gate getId] $gate_loads $leaf_size]
     set below [::tree_level $block $trunk_master core_gated_branch_[$gate getId] $leaf_inputs $upper_size]
@@ -77,7 +70,20 @@ foreach gate $gates {
     }
     $gate setLocation {*}[::load_centroid $below]
     lappend large_gates [$gate findITerm CLK]
+    continue
   }
+
+  foreach load $gate_loads {
+    $load disconnect
+    $load connect $gated
+  }
+  if {$count <= 8} {
+    $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_$vt]
+  } else {
+    $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_$vt]
+    $gate setLocation {*}[::load_centroid $gate_loads]
+  }
+  lappend leaf_items [$gate findITerm CLK]
 }
 
 set branch_items [::tree_level $block $trunk_master core_branch $leaf_items $branch_size]

@@ -10,7 +10,15 @@ proc ::tree_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    # The stock tree balances its leaves with inverters that drive nothing
+    # (clkload*). Kept, they load our leaves and lose their input when a stock
+    # net is removed (1,354 undriven pins in the structure check).
+    if {[regexp {^(CKINV|INV)} $master] && [[$inst findITerm Y] getNet] eq "NULL"} {
+      odb::dbInst_destroy $inst
+      continue
+    }
+    if {[string match BUF* $master]} {
       set below [[$inst findITerm Y] getNet]
       # the stock tree's dummy loads, which balance a leaf, drive nothing
       if {$below eq "NULL"} {
@@ -70,4 +78,21 @@ proc ::tree_level {block master name loads size} {
     incr index
   }
   return $inputs
+}
+
+# Every register, latch and clock gate must keep a clock net once a tree is
+# rebuilt. An error names the first few that lost it.
+proc ::tree_check_clock_pins {block} {
+  set open {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+      lappend open [$inst getName]
+    }
+  }
+  if {[llength $open]} {
+    error "clock tree: [llength $open] clock pins without a net, first [lrange $open 0 4]"
+  }
 }

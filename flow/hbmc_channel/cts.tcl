@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/clock/core_clock_tree.tcl
 source $::env(PROJECT_ROOT)/flow/clock/read_clock_tree.tcl
+::tree_check_clock_pins [ord::get_db_block]
 source $::env(PROJECT_ROOT)/flow/scan/reorder_chains.tcl
 detailed_placement
 
