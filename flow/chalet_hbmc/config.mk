@@ -22,6 +22,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/canonicalize.tcl
 export ADDER_MAP_FILE =
 
 # macros
