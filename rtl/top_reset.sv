@@ -34,12 +34,24 @@ module top_reset
   // it clears with rst_n and no transfer may pass in the cycles before the root register follows.
   assign port_rst_n = sync_rst_n;
 
-  // Every consumer sits two registers after the root, the partitions counting their own input register
-  always_ff @(posedge clk) begin
-    partition_rst_n <= {NUM_CHANNELS{root_q}};
-    link_rst_n <= partition_rst_n;
-    class_stage_q <= {NUM_CLASSES{root_q}};
-    class_rst_n <= class_stage_q;
+  // Every consumer sits two registers after the root, the partitions counting their own input register.
+  // Each copy is kept in synthesis, which would otherwise merge registers that share an input and undo
+  // the split of the fanout.
+  for (genvar n = 0; n < NUM_CHANNELS; n++) begin : g_channel
+    (* keep *) always_ff @(posedge clk) begin
+      partition_rst_n[n] <= root_q;
+      link_rst_n[n] <= partition_rst_n[n];
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
+    (* keep *) always_ff @(posedge clk) begin
+      class_stage_q[c] <= root_q;
+      class_rst_n[c] <= class_stage_q[c];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     control_stage_q <= root_q;
     control_rst_n <= control_stage_q;
   end
