@@ -108,8 +108,10 @@ changes the verdict.
 
 The bench still passes on the RTL (``--only lock,design,bench``, 16 of 16 items). On the fixed
 netlist, ``gatesim`` passes all 24 items (each run from three random starts and from all ones), and
-coverage stays at 98.8% of lines and 98.0% of branches. ``lock`` reads N/A in the worktree, which
-has no locked copy beside it. ``structure`` and ``crossings`` need the
+coverage stays at 98.8% of lines and 98.0% of branches. Mutants are caught as before, 25 of 30
+and 17 of 20 in control logic. The new ``top_reset.sv`` moved a few draws, and the one that now
+lands in it (``link_rst_n[7]`` inverted) is caught. ``make four-state`` passes on the top, with and
+without the read-path reset. ``lock`` reads N/A in the worktree, which has no locked copy beside it. ``structure`` and ``crossings`` need the
 stitched and routed netlist and were not run. The top has not been placed or routed on this
 synthesis, so the timing effect of the binary state encoding and of the 24 extra reset registers is
 not measured.
