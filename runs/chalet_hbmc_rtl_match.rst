@@ -102,16 +102,19 @@ folders ``build/before`` and ``build/after``).
 
 The 12 points left to random runs are bits of ``activate_tag_q`` in classes 1 to 3, as before the
 fix. The check also lists six bits of ``u_config.first_direction`` (channels 0 to 2) as present only
-in the RTL. Synthesis removed them because they affect no output: the last-row rule already faults a
-read or write entry in row 127, so the wrap-around comparison that uses ``first_direction`` never
-changes the verdict.
+in the RTL. Synthesis removed them because they affect no output. The last-row rule already faults
+every read or write entry in row 127, so the wrap-around comparison that reads ``first_direction``
+never changes the verdict. ``equiv`` only compares the synthesized netlist with its own database
+here, since both files name the same synthesis.
 
 The bench still passes on the RTL (``--only lock,design,bench``, 16 of 16 items). On the fixed
 netlist, ``gatesim`` passes all 24 items (each run from three random starts and from all ones), and
-coverage stays at 98.8% of lines and 98.0% of branches. Mutants are caught as before, 25 of 30
-and 17 of 20 in control logic. The new ``top_reset.sv`` moved a few draws, and the one that now
-lands in it (``link_rst_n[7]`` inverted) is caught. ``make four-state`` passes on the top, with and
-without the read-path reset. ``lock`` reads N/A in the worktree, which has no locked copy beside it. ``structure`` and ``crossings`` need the
-stitched and routed netlist and were not run. The top has not been placed or routed on this
-synthesis, so the timing effect of the binary state encoding and of the 24 extra reset registers is
-not measured.
+coverage stays at 98.8% of lines and 98.0% of branches. Mutants are caught as before, 25 of 30 and
+17 of 20 in control logic. The new ``top_reset.sv`` moved a few draws, and the one that now lands in
+it (``link_rst_n[7]`` inverted) is caught. The four-state check (``four_state_reset.sh``) passes on
+the top, with and without the read-path reset.
+
+Not checked: ``lock`` reads N/A in the worktree, which has no locked copy beside it. ``structure``
+and ``crossings`` need the stitched and routed netlist and were not run. The top has not been placed
+or routed on this synthesis, so the timing effect of the binary state encoding and of the 24 extra
+reset registers is not measured, and ``rtl`` on a final netlist waits for that build.
