@@ -8,31 +8,42 @@ mkdir -p $log
 # bench rules, the bench, the throughput goal, coverage and mutants
 # and the four-state reset check's bad case
 (set -e
- signoff run signoff/chalet_hbmc.toml -j 4 --only lock,design,bench,goals,coverage,mutants --out build/signoff/ci_bench > $log/bench.log 2>&1
+ signoff run signoff/chalet_hbmc.toml -j 6 --only lock,design,bench,goals,coverage,mutants --out build/signoff/ci_bench > $log/bench.log 2>&1
  make four-state-cases > $log/four_state_cases.log 2>&1
 ) &
 bench=$!
 
-# partition through global placement, its floorplan check and the bad inputs of that check and of the scan shift check,
-# early sign-off of the partition, then its views and the top's synthesis and early sign-off
+# The partition through global placement, then two jobs side by side: its views, the top's
+# synthesis and early sign-off, which take longest; and the partition's floorplan check, the bad
+# inputs of that check and of the scan shift check, and its early sign-off
 channel_dir=build/flow/hbmc_channel/results/asap7/hbmc_channel/base
 top_dir=build/flow/chalet_hbmc/results/asap7/chalet_hbmc/base
-(set -e
- make channel NUM_CORES=8 > $log/channel.log 2>&1
- make floorplan-cases > $log/floorplan_cases.log 2>&1
- make scan-shift-cases > $log/scan_shift_cases.log 2>&1
- signoff run signoff/hbmc_channel.toml --only lock,design --out build/signoff/ci_channel_design > $log/channel_design.log 2>&1
- signoff run signoff/hbmc_channel.toml --early $channel_dir/3_place.odb --out build/signoff/ci_channel_early > $log/channel_early.log 2>&1
- make channel-views NUM_CORES=8 > $log/channel_views.log 2>&1
- make top-synth NUM_CORES=8 > $log/top_synth.log 2>&1
- signoff run signoff/chalet_hbmc.toml --early $top_dir/1_2_yosys.v --out build/signoff/ci_top_early > $log/top_early.log 2>&1
-) &
-flow=$!
+make channel NUM_CORES=8 > $log/channel.log 2>&1 &
+channel=$!
+if wait $channel; then
+  (set -e
+   make channel-views NUM_CORES=4 > $log/channel_views.log 2>&1
+   make top-synth NUM_CORES=4 > $log/top_synth.log 2>&1
+   signoff run signoff/chalet_hbmc.toml --early $top_dir/1_2_yosys.v --out build/signoff/ci_top_early > $log/top_early.log 2>&1
+  ) &
+  top=$!
+  (set -e
+   make floorplan-cases > $log/floorplan_cases.log 2>&1
+   make scan-shift-cases > $log/scan_shift_cases.log 2>&1
+   signoff run signoff/hbmc_channel.toml --only lock,design --out build/signoff/ci_channel_design > $log/channel_design.log 2>&1
+   signoff run signoff/hbmc_channel.toml --early $channel_dir/3_place.odb --out build/signoff/ci_channel_early > $log/channel_early.log 2>&1
+  ) &
+  checks=$!
+else
+  echo "channel: FAILED"
+  top=$channel
+  checks=$channel
+fi
 
 status=0
 passed=0
 failed=0
-for job in bench:$bench flow:$flow; do
+for job in bench:$bench top:$top checks:$checks; do
   if wait "${job#*:}"; then
     echo "${job%%:*}: ok"
     passed=$((passed + 1))
