@@ -74,6 +74,10 @@ class 0 to 3 and then channel 0 to 7.
      - 256
      - in
      - write data, or the configuration packet
+   * - ``cl<c>_req_id``
+     - 8
+     - in
+     - ID of the request, returned on its response
    * - ``cl<c>_rsp_valid``, ``cl<c>_rsp_ready``
      - 1, 1
      - out, in
@@ -90,6 +94,10 @@ class 0 to 3 and then channel 0 to 7.
      - 256
      - out
      - read data, 0 on every other response
+   * - ``cl<c>_rsp_id``
+     - 8
+     - out
+     - ``req_id`` of the request answered
    * - ``ch<n>_phy_row_valid``, ``_pc``, ``_cmd``, ``_bank``, ``_addr``
      - 1, 1, 2, 4, 14
      - out
@@ -115,7 +123,7 @@ class 0 to 3 and then channel 0 to 7.
      - in
      - read-path reset of channel n, asynchronous, active low
 
-That makes 547 pins per class port, 557 per PHY channel slice and 21 others.
+That makes 563 pins per class port, 557 per PHY channel slice and 21 others.
 
 Port timing
 -----------
@@ -157,42 +165,79 @@ Requests
 
 A request transfers at a rising edge of ``ck_core`` at which ``req_valid`` and ``req_ready`` are both
 high. Once the requester raises ``req_valid`` it must hold the request unchanged until the transfer. A
-request is one 32-byte word.
+request is one 32-byte word with an 8-bit ID (``req_id``). The block never looks at the ID. It keeps it
+with the request and returns it on the response, so a requester that wants to tell its responses apart
+gives every outstanding request its own ID. It may use an ID again once the response that carried it has
+been taken.
 
 ``req_ready`` comes from a register and never depends on the request presented in the same cycle. The
-port holds up to two requests behind the handshake. The older one moves on when it can take a tag, and
-until then it waits and holds every later request of its class, since a class accepts requests in order.
-``req_ready`` falls once a second request waits behind it. A request waits in the port while:
+port holds up to two requests behind the handshake in its input registers, and ``req_ready`` falls once a
+second request waits behind the first. The older one moves on when it takes a tag, and until then it
+holds the later ones. A request waits in the input registers while:
 
-* the class has 128 requests outstanding,
-* it is a write and a fetch uses its write-buffer bank in that cycle,
+* all 128 tags of the class are in use,
+* it is a read or write for a PC and all eight entries of the class's dispatch pool are full,
+* it is a write and every free tag lies in the write-buffer bank that a fetch reads in that cycle,
 * its PC is being drained for an activation (see Activation),
-* the request before it still waits for a free entry in its PC's queue,
 * it is a configuration packet that the decoder is still checking (16 cycles for the CRC, then a few
   more to decode it and write its rows).
 
-A request that leaves the port is decoded into the class's dispatch register, where it waits for a
-credit of its PC's queue. So at most ``QUEUE_DEPTH`` + 3 requests of one PC are accepted and not yet
-activated: the queue's entries, the port's two input registers and the dispatch register.
+A request that takes its tag is decoded into the dispatch pool. The pool sends one request a cycle, its
+oldest whose PC has a credit, so a request for a PC whose queue is full waits there while requests for
+other PCs pass it. Requests for one PC leave the pool in the order in which they were accepted. At most
+``QUEUE_DEPTH`` + 10 requests of one PC are accepted and not yet activated: the queue's entries (whose
+credits also cover requests on their way down), the eight pool entries and the two input registers.
 
-A request that will be answered with an error (see below) waits for no PC or queue entry. ``req_ready``
-is also low while the top is in reset (see Resets), and class 0 follows a further rule while an activate
-is pending (see Activation).
+A request that will be answered with an error (see below) and a configuration packet take a tag but
+need no pool entry or credit. ``req_ready`` is also low while the top is in reset (see Resets), and
+class 0 follows a further rule while an activate is pending (see Activation).
 
 Tags and responses
 ------------------
 
-Every accepted request takes the class's next tag, counting 0 to 127 and wrapping, when it leaves the
-port. The tag selects the write-buffer and read-buffer entry (bank = tag[0], SRAM address = tag[6:1]).
-Configuration packets and requests that end in an error take a tag too.
+Every accepted request takes one of the class's 128 tags, any that is free, when it leaves the input
+registers. The tag selects the write-buffer or read-buffer entry (bank = tag[0], SRAM address =
+tag[6:1]). A write takes a tag in the write-buffer bank that no fetch reads in that cycle, and
+alternates between the banks when neither is fetched. Every other request takes a tag in the read-buffer
+bank opposite to that of the last read, or in the other bank when that one has no free tag. The tag is
+free again once its response has moved into the skid buffer. Tags are internal, and nothing at the class
+port depends on which one a request takes.
 
 Responses transfer when ``rsp_valid`` and ``rsp_ready`` are both high, and the block holds a response
-unchanged until then. Each class answers its requests in the order in which it accepted them, whatever
-order the DRAM accesses took. A write is answered after its data has left for the PHY, so an answered
-write is in the DRAM. A read returns the word of the last write to its address that the class accepted
-before it, as long as the class map has not changed in between.
+unchanged until then. A class answers its requests in the order in which they complete. A request
+completes at the class as follows.
 
-.. list-table:: Responses
+.. list-table:: Completion of a request
+   :header-rows: 1
+
+   * - Request
+     - Completes
+   * - read
+     - when its word is written into the read buffer, 27 cycles after its RDA at the PHY
+   * - write
+     - when the partition's acknowledge reaches the class, 22 cycles after its ACT at the PHY
+   * - read or write answered with an error, configuration packet other than activate
+     - in the cycle in which it takes its tag (for a packet, once the decoder is done)
+   * - activate
+     - in the cycle in which the copy takes effect or the activation is refused
+
+Requests that complete in the same cycle are answered in the order of the table's rows. The responses of
+two requests to one DRAM location therefore leave in request order (see Where requests meet), and all
+other responses may leave in any order. A write is answered after its data has left for the PHY, so an
+answered write is in the DRAM.
+
+An isolated read, one that finds no earlier response waiting, is answered with ``rsp_valid`` high 30
+cycles after its RDA at the PHY, and an isolated write 24 cycles after its ACT. The port answers one
+response a cycle while ``rsp_ready`` is high, so a completed request waits at most for the 127 that
+completed before it and for the cycles in which ``rsp_ready`` is low. A read whose data was lost
+(``up_rd_err`` on either beat) takes exactly the same path and is answered in exactly the cycle in which
+a good read would be, with ``rsp_err`` set and ``rsp_rdata`` 0.
+
+``rsp_ready`` loads only the read pointer and the fill count of a two-entry skid buffer, whose entries
+drive ``rsp_valid``, ``rsp_id``, ``rsp_write``, ``rsp_err`` and ``rsp_rdata`` through a multiplexer that
+the read pointer selects.
+
+.. list-table:: Responses (``rsp_id`` is always ``req_id`` of the request answered)
    :header-rows: 1
 
    * - Request
@@ -226,9 +271,7 @@ before it, as long as the class map has not changed in between.
 
 The time from a bundle's ACT at the PHY to its word in the class read buffer is fixed at 40 cycles for
 every read of every class. What a class sees beyond that depends only on its own queue and its own
-response port. A read whose data was lost (``up_rd_err`` on either beat) takes exactly the same path and
-is answered in exactly the cycle in which a good read would be, with ``rsp_err`` set and ``rsp_rdata``
-0.
+response port.
 
 Address map
 -----------
@@ -328,11 +371,14 @@ If the check passes, these PCs are drained:
 * every PC that changes owner,
 * every PC of a class whose k or list changes, even if it keeps its owner.
 
-From then until the copy, a request whose address the active map gives to one of these PCs waits in its
-class port. A PC counts as drained when every class's credit count for it is full, no request for it
-waits in a dispatch register, and both have held for 42 cycles. Once all of them are drained, the top
-copies the shadow table and shadow map into the active ones at the next frame boundary (the one after, if
-the drain completes in slots 124 to 127). The activate is answered as the copy takes effect.
+From then until the copy, a request whose address the active map gives to one of these PCs waits in the
+input registers of its class port without taking a tag, and holds the requests behind it. A PC counts as
+drained when every class's credit count for it is full, no request for it waits in a dispatch pool or a
+send register, and both have held for 42 cycles. Once all of them are drained, the top copies the shadow
+table and shadow map into the active ones at the next frame boundary (the one after, if the drain
+completes in slots 124 to 127). The activate completes as the copy takes effect. Requests that class 0
+accepted after the activate may be answered before it, and a requester that needs the new map for a
+request sends that request after the activate's response.
 
 From the acceptance of an activate packet until its response has been taken, class 0 accepts no
 configuration packet, and it accepts ordinary requests at most every second cycle. During that time
@@ -366,8 +412,8 @@ A table is legal when it meets these rules, checked over all 128 rows against th
      - The 128-bit link then carries each 2-beat burst without overlap.
    * - 3
      - Every PC that a class owns has at least one read, one write and one refresh entry.
-     - Otherwise a queued request of the missing direction never issues and blocks its class's in-order
-       responses for good, or the PC is never refreshed.
+     - Otherwise a queued request of the missing direction never issues and holds its tag and queue
+       entry for good, or the PC is never refreshed.
    * - 4
      - Row 127 holds no read or write entry.
      - At a table switch, row 127 of the old table and row 0 of the new one are adjacent, and rule 2
@@ -610,27 +656,63 @@ The table links work as follows.
 Where requests meet
 ===================
 
-.. list-table:: Outcome where requests meet on one address or resource
+Two requests of one class meet on one DRAM location (PC, bank, row and column) when they carry the same
+address, or two addresses that a class list with one PC twice maps to the same location. With B
+accepted after A, and no activation between them that changes the class's map, the outcome is fixed.
+
+.. list-table:: Two requests of one class to one location
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - A, then B
+     - Data
+     - Responses
+   * - write, then read
+     - B returns the word that A wrote.
+     - A, then B
+   * - read, then write
+     - A returns the word from before B.
+     - A, then B
+   * - write, then write
+     - The location holds B's word afterwards.
+     - A, then B
+   * - read, then read
+     - Both return the same word.
+     - A, then B
+
+This holds whether A has been answered or not when B is presented. It rests on rules O1 to O4 of the
+specification (Ordering): the dispatch pool and the PC queue keep the pair in order, bundles to one bank
+complete in the order of their ACTs, and responses leave in completion order.
+
+.. list-table:: Outcome where requests meet on other resources
    :header-rows: 1
    :widths: 30 70
 
    * - Case
      - Outcome
-   * - Two requests of one class to the same address (PC, bank, row and column)
-     - Both wait in one PC queue, and neither passes the other, whatever the directions, so they reach
-       the DRAM in the order accepted. A read after a write returns the written data.
    * - Requests to the same bank of one PC with another row or column, to other banks, or to other PCs
-     - The order of the DRAM accesses is free. A younger request may issue first. Responses still leave
-       in request order.
+     - The order of the DRAM accesses is free, and so is the order of the responses. A younger request
+       may be answered first.
+   * - A request answered with an error (address out of range, packet refused or on class 1 to 3) and
+       earlier requests
+     - It completes when it takes its tag and can be answered before every earlier request. It makes no
+       access.
    * - One PC's queue at a read or write slot
      - The oldest request of the slot's direction whose bank is ready and that has no older request to
        the same address issues. If there is none, the slot is skipped.
+   * - A class's dispatch pool
+     - The oldest request whose PC has a credit leaves, one a cycle. Requests for a PC without credit
+       wait and let the others pass.
    * - Two classes and one PC
      - Cannot occur, since a PC belongs to at most one class, and a PC that changes owner drains first.
    * - A class's buffers
-     - A fetch or a landing word wins the SRAM bank, and the port waits.
+     - A fetch or a landing word wins the SRAM bank. A write takes a tag in the bank not being fetched,
+       and the read-ahead waits a cycle for a landing.
    * - Requests at one class port
-     - Accepted in order. A request that waits holds the later ones.
+     - Accepted in order. A request that waits for a tag, a full pool, a drain or the decoder holds the
+       later ones.
+   * - Completed requests at the response port
+     - Answered in completion order, one a cycle while ``rsp_ready`` is high.
    * - Configuration packets and traffic
      - Write packets change only the shadow and never affect traffic. During a pending activate, requests
        to the PCs being drained wait, class 0 takes no configuration packet and at most one ordinary
@@ -638,7 +720,8 @@ Where requests meet
    * - Activation
      - The copy takes effect at a frame boundary after every PC that changes owner, and every PC of a
        class whose map changes, has drained. Requests that take their tag before it use the old map, and
-       requests that take it after, the new one.
+       requests that take it after, the new one. A pair to one address on both sides of the copy can go
+       to two locations, and B then sees what its new location holds.
    * - Table switch
      - Rules 4 and 5 make any legal table safe after any other. The per-PC timers carry across the
        switch, so the first frame of the new table may skip slots but never breaks a DRAM rule.
@@ -666,13 +749,15 @@ behind it is in reset.
      - After release
    * - ``rst_n``
      - The whole block: top, all partitions through ``core_rst_n``, and every read path. Queues, tags,
-       credits and buffers are emptied, and the reset table and class map are loaded into the active
-       and shadow copies.
+       credits, dispatch pools, completion queues, skid buffers and buffers are emptied, and the reset
+       table and class map are loaded into the active and shadow copies. Every request accepted before
+       the reset is dropped, and every ID is free again.
      - ``cl<c>_req_ready`` and ``cl<c>_rsp_valid`` low from the cycle in which ``rst_n`` is asserted,
        since they are gated by the top's reset synchronizer, which clears asynchronously. Every
        ``phy_*_valid`` low once the registered reset has reached the partitions. Read beats dropped.
      - The top's logic and the partitions leave reset in the same cycle, which is slot 0.
-       ``req_ready`` rises in the next cycle. The sequencer waits 128 cycles, sends PREA to pc0 and
+       ``req_ready`` rises in the next cycle. ``rsp_id``, ``rsp_write``, ``rsp_err`` and
+       ``rsp_rdata`` are 0 until the first response. The sequencer waits 128 cycles, sends PREA to pc0 and
        then pc1 in the next cycle, and issues no ACT or REFSB to a PC until tRP after its PREA. Reads
        wait for the read paths to resynchronize.
    * - ``ch<n>_rck_rst_n``

@@ -51,13 +51,23 @@ Operation
 Requests and queues
 -------------------
 
-A class port takes one 32-byte word a transfer with a valid/ready handshake. The request waits in one
-of two input registers until it can take the class's next tag, which is also its entry in the class
-write buffer and read buffer. In that cycle the class map turns the address into a PC, bank, row and
-column, and a write's data goes into the write buffer, where it stays until its bundle issues. The
-request then goes down to the queue of its PC in the owning channel partition. The top keeps a credit
-counter for every PC queue and holds a request in a dispatch register while its queue has no room.
-Since a class accepts requests in order, a held request holds its whole port.
+A class port takes one 32-byte word a transfer with a valid/ready handshake. Every request carries an
+8-bit ID (``req_id``) chosen by the requester, and its response carries the same ID back (``rsp_id``).
+Responses leave in the order in which their requests complete, not in the order of the requests, so a
+read that waits for a bank under refresh delays only itself.
+
+The request waits in one of two input registers until it can take a tag. A class has 128 tags, and a
+request may take any free one. The tag selects the request's entry in the class write buffer or read
+buffer, and it holds the request's ID until the response moves on to the skid buffer. In the cycle in which the request takes
+its tag, the class map turns its address into a PC, bank, row and column, a write's data goes into the
+write buffer, and the request enters the class's dispatch pool of eight entries.
+
+The top keeps a credit counter for every PC queue. Each cycle the pool sends its oldest entry whose PC
+has a credit to the send register, which drives the request down to the queue of its PC in the owning
+channel partition. A request for a PC whose queue is full therefore waits in the pool while requests for
+the class's other PCs pass it. Requests for one PC still leave the pool in the order in which they took
+their tags. The input registers are in order, so the class stops taking requests only when all 128
+tags are in use or all eight pool entries wait for credits (and in the configuration cases below).
 
 Slots and bundles
 -----------------
@@ -69,8 +79,9 @@ the queue goes to the same address (bank, row and column) and the PC's timers al
 qualifies, the slot is skipped. This decision covers both PCs, the bank timers and the activation
 window, and it completes in one core cycle.
 
-Requests to one address therefore reach the DRAM in the order in which they were accepted, so a read
-after a write returns the written word. Requests to the same bank with another row or column may pass
+Requests to one address reach the queue in the order in which they were accepted, since the dispatch
+pool keeps the order of each PC, and therefore reach the DRAM in that order, so a read after a write
+returns the written word. Requests to the same bank with another row or column may pass
 each other. We first kept order per bank, but with the reset table a write that arrives in the read half
 of the frame then holds every later read to its bank until the write half, up to half a frame, and that
 cost far more throughput than the budget below allows.
@@ -88,9 +99,9 @@ Write path
 In the cycle in which a write bundle's ACT is on the row bus (cycle A), the partition sends a fetch with
 the class and tag up to the top. The top reads the word from the class write buffer and returns it as two
 128-bit beats in cycles A + 6 and A + 7. The partition keeps the beats and drives them to the PHY at
-WRA + WL, which is A + 18 and A + 19, and then acknowledges in A + 20. The class answers the write in
-request order after the acknowledge. A partition can hold up to six words, because a channel can issue a
-write every two cycles and each word waits 12 cycles.
+WRA + WL, which is A + 18 and A + 19, and then acknowledges in A + 20. The write completes when the
+acknowledge reaches the class in A + 22. A partition can hold up to six words, because a channel can
+issue a write every two cycles and each word waits 12 cycles.
 
 Read path
 ---------
@@ -99,12 +110,73 @@ The PHY returns every dword of a PC on its own read clock. A dword is 32 bits wi
 arrives as 64 bits a read-clock cycle. The partition captures it at the pins, writes it into an
 eight-entry elastic buffer with a Gray-coded write pointer, and reads it on ``ck_core`` at a fixed time,
 ``RELEASE`` (22 cycles) after the RDA. The two dwords of a PC form one 128-bit beat. The beats travel up
-to the class, which writes the whole word into its read buffer, and the class response port returns
-words in request order.
+to the class, which writes the whole word into its read buffer. The read completes with that write.
 
 For example, a class 1 read to a PC of channel 3 with its ACT in cycle A has its RDA in A + 12, its data at
 the pins from A + 28, its first beat released in A + 34, and its word in the class read buffer after the
 clock edge that ends cycle A + 39. That fixed part is the same for every read of every class.
+
+Responses
+---------
+
+Each class keeps a completion queue of up to 128 tags in the order in which their requests completed.
+Several requests of a class can complete in one cycle: a read whose word lands, a write whose
+acknowledge arrives, a request answered at its tag (an address out of range, a configuration packet)
+and an activate whose copy takes effect or is refused. They enter the queue in that order. The answer
+stage takes the head of the queue, copies its ID, kind, error flag and, for a read, its word into the
+skid buffer, and frees the tag.
+
+The read buffer is read ahead. Each of its two banks holds one word at its output. A bank reads the
+oldest read of its own among the first four entries of the completion queue that it has not read yet,
+in any cycle in which no landing word is written into it and its output is empty or being answered. A
+read at the head of the queue is answered once its word is at its bank's output. A read whose data was
+lost takes the same path and is answered with ``rsp_err`` in the cycle in which a good read would be.
+
+The skid buffer has two entries and is the only logic that ``rsp_ready`` reaches. The port drives
+``rsp_valid`` and the response from the entry that a read pointer selects, and a transfer moves only the
+read pointer and the count of full entries. The answer stage fills an entry when the count registered in
+the cycle before shows one free. With ``rsp_ready`` high, one entry fills and one empties every cycle, so
+the port answers a response a cycle. Without it, a 256-bit register would have to load from the port, and
+``rsp_ready`` arrives 680 ps into the 1,250 ps cycle, which leaves no time to spread it over 270 enables.
+
+An isolated read, which finds the completion queue empty, its bank idle and the skid buffer empty, is
+answered with ``rsp_valid`` high in C + 30, where C is the cycle of its RDA. An isolated write is
+answered in A + 24. The response port answers one response a cycle, so a completed request waits at most
+for the 127 that completed before it, plus the cycles in which ``rsp_ready`` is low.
+
+The top's first whole sign-off run showed why the skid buffer is needed. It found about -50 ps of setup
+slack at the 323 response registers behind ``cl2_rsp_ready`` and ``cl3_rsp_ready``, which loaded
+straight from the port.
+
+Out-of-order responses cost registers in every class port. The table counts the flops added to each of
+the four classes against the in-order port, which the top's cell limit of 132,000 can take.
+
+.. list-table:: Flops added per class port (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Bits
+     - Flops
+   * - IDs held with the tags
+     - 128 x 8
+     - 1,024
+   * - Completion queue
+     - 128 x 7, with pointers
+     - 910
+   * - Dispatch pool, in place of the dispatch register
+     - 7 more entries of 35
+     - 245
+   * - Skid buffer, in place of the response register
+     - 2 x 266 against 258
+     - 274
+   * - Free and busy state of the tags
+     - 128 more
+     - 128
+   * - Total per class, and for four
+     -
+     - 2,581 and 10,324
+
+With their multiplexers that is about 20,000 cells more at the top (estimate).
 
 Configuration
 -------------
@@ -118,12 +190,15 @@ Two groups of PCs are drained: those that change owner, and every PC of a class 
 A PC of the second group keeps its owner, but the class's addresses move between PCs. Without the drain,
 a write translated with the old map could still wait in the queue of its old PC while a read of the same
 address, translated with the new map, completes on its new PC. From the end of the check until the copy,
-requests to a PC of either group wait at their class port, and traffic to every other PC goes on through
-the switch.
+a request to a PC of either group waits at the head of its class port without taking a tag, so it is
+translated with the new map once the copy is made. It holds the requests behind it in its port, while
+traffic of other classes goes on through the switch. The message model shows that holding such requests
+in the dispatch pool instead would still be safe, since the drain waits for the pool, but a steady stream
+of them could then keep the drain from ever ending.
 
 The top cannot see bundles in flight, so it judges the drain from its own state. A PC counts as drained
-when every class's credit count for it is full, no request for it waits in a dispatch register, and both
-have held for 42 cycles (tRCD + ``RELEASE`` + 8). The last credit reaches the counter 4 cycles after its
+when every class's credit count for it is full, no request for it waits in a dispatch pool or a send
+register, and both have held for 42 cycles (tRCD + ``RELEASE`` + 8). The last credit reaches the counter 4 cycles after its
 bundle's ACT, and a read word lands 40 cycles after the ACT, so the 42 cycles cover the last bundle with a
 few to spare. The copy pulse then meets slot 125 at the partition pins, and the new table and map take
 effect together at the next frame boundary.
@@ -135,6 +210,98 @@ two 680 ps port budgets leave 1,250 - 680 - 680 = -110 ps for it. During the hol
 therefore set from the previous cycle, and it rises only for a request that was already waiting and is
 not a packet. Ordinary class 0 requests then pass at most every second cycle, and a packet waiting at the
 port holds the requests behind it until the activate's response has been taken.
+
+The activate completes when the copy takes effect or is refused. Requests that class 0 accepted after
+the activate can complete and be answered before it. Whether such a request used the old map or the new
+one depends on whether it took its tag before or after the copy, so a requester that needs the new map
+for a request sends it after the activate's response.
+
+Ordering
+--------
+
+Requests of one class to one DRAM location (PC, bank, row and column) keep their order all the way, and
+so do their responses. Five links in the chain carry this, and the message model finds a counterexample
+as soon as any one of them is removed. The rules are numbered for the testbench, which runs the case
+listed with each.
+
+.. list-table:: Ordering rules
+   :header-rows: 1
+   :widths: 5 45 30 20
+
+   * - Rule
+     - Requirement
+     - Counterexample without it
+     - Bench case
+   * - O1
+     - The dispatch pool sends the entries of one PC in the order in which they took their tags. It
+       sends its oldest entry whose PC has a credit, and all entries of one PC share that credit.
+     - Three reads to one address, the first in the PC queue and two in the pool. The youngest is sent
+       first and its response overtakes the middle one.
+     - ``ordering``
+   * - O2
+     - A PC queue never issues a request ahead of an older request to the same address.
+     - A write and then a read to one address wait in the queue with the bank idle. The read issues first
+       and returns the old word.
+     - ``ordering``
+   * - O3
+     - Bundles to one bank complete at the top in the order of their ACTs.
+     - Two reads to one address issue back to back, and the second word lands first.
+     - ``ordering``
+   * - O4
+     - The response port answers in completion order.
+     - A write and then a read to one address complete in order, and the port answers the read first.
+     - ``out_of_order``
+   * - O5
+     - A tag, with its buffer entries and the ID it holds, is free only once its response is in the skid
+       buffer.
+     - A request that completes at once (a refused activate) leaves its tag, a new request takes it
+       while the response still waits, and one ID is then held twice.
+     - ``tags``
+   * - O6
+     - An activation copies the shadow only when no request for a drained PC waits in a pool or queue or
+       is in flight.
+     - A write of class 0 still waits in the queue of PC 0 when class 0's map changes from two PCs to
+       one.
+     - ``activate``
+   * - O7
+     - From the acceptance of an activate until its response has been taken, class 0 takes no
+       configuration packet.
+     - A second activate replaces the first, whose request is never answered.
+     - ``activate``
+
+Rule O3 is a timing property of the design, not a separate mechanism. A read completes 39 cycles after
+its ACT and a write 22 cycles after it, at the class. The next ACT to the same bank comes at least
+``BUSY_READ`` (39) cycles after a read's ACT and ``BUSY_WRITE`` (44) cycles after a write's. The closest
+pair is a read followed by a write: the read completes at A + 39 and the write at A + 39 + 22 at the
+earliest, 22 cycles later. Any change that lets a bundle complete more than 39 cycles after its ACT, or
+a bank accept an ACT sooner, must check O3 again.
+
+The requester sees the result of these rules as follows, for two requests of one class to one location
+with B accepted after A and no map change between them.
+
+.. list-table:: Two requests to one location
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - A, then B
+     - What B sees
+     - Response order
+   * - write, read
+     - the word that A wrote
+     - A, then B
+   * - read, write
+     - A returns the word from before B
+     - A, then B
+   * - write, write
+     - the location holds B's word afterwards
+     - A, then B
+   * - read, read
+     - both return the same word
+     - A, then B
+
+Requests to different locations complete in any order, and their responses follow that order. A
+request answered at its tag (an address out of range, a configuration packet) completes at once and can
+overtake every earlier request.
 
 
 DRAM timing
@@ -295,20 +462,93 @@ has one position more and needs 96 / 108 = 89%.
 At one bundle every 4 cycles and 39 to 44 cycles of busy time, about 11 of a PC's 16 banks are busy. If a
 full queue holds about 8 requests of each direction, the chance with random banks that none is ready is
 about (11/16)^8, or 5% (estimate). That estimate assumes a queue with both directions in equal numbers and
-a class port that always has a request to give. The first bench runs showed two effects that break these
-assumptions and reduce the throughput:
+a class port that always has a request to give.
 
-* In-order responses with 128 tags per class. A read to the bank that is blocked for refresh waits up to
-  44 + 128 cycles (the lookahead, then ``T_RFCSB``). Every later response of its class waits behind it,
-  and at the 27 B a cycle that the reset table gives a class, the 128 tags are used up in about 150
-  cycles. The class then stops accepting requests for all its PCs.
-* Queue composition under a phased table. The reset table serves a PC's reads in the first half of the
-  frame and its writes in the second. During the read half the queue fills up with writes, which leaves
-  fewer reads to choose from, and the other way round in the write half. A full queue also holds its
-  class port, since requests are accepted in order.
+The first design broke the second assumption and reached 52.0 B a cycle in the ``workload`` run (commit
+ca7ae02). It answered in request order, so a tag was freed only when every older request had been
+answered, and a class needed as many tags as it takes requests during its slowest request. A read to the
+bank that waits for refresh waits up to 44 + 128 cycles (the lookahead, then ``T_RFCSB``), and a request
+that just missed its direction's half of the reset table waits up to 76 cycles more. At 0.75 requests a
+cycle that calls for about 0.75 x (76 + 172 + 48) = 222 tags against 128. It also accepted requests in
+order, so one full PC queue stopped its whole class. Out-of-order responses and the dispatch pool remove
+both stalls. What remains is the fill of the positions, which is a property of the table.
+
+Tags
+----
+
+With responses in completion order, a tag is held only for its own request, and Little's law gives the
+number in use as the request rate times the mean hold time, not the worst one. The hold time runs from
+the take to the answer stage. We estimate it for the reset table at the target, where each PC gets 12
+reads and 12 writes a frame against its 14 read and 13 write positions.
+
+.. list-table:: Mean tag hold time at 96 B a cycle with the reset table (estimate, cycles)
+   :header-rows: 1
+
+   * - Part
+     - Read
+     - Write
+     - Derivation
+   * - Take to a candidate in the PC queue
+     - 6
+     - 6
+     - pool, send register, top link register, partition input, queue entry, candidate register
+   * - Wait for its direction's half of the frame
+     - 20
+     - 23
+     - 72 / 128 of reads arrive outside the 56-cycle read window and wait 36 on average, and 76 / 128 of
+       writes outside the 52-cycle write window wait 38
+   * - Queue ahead of it at the window's start
+     - 9
+     - 10
+     - about 7 of its direction wait when the window opens and leave one every 4 cycles
+   * - Bank busy from earlier bundles
+     - 8
+     - 8
+     - about 11 of 16 banks busy (estimate)
+   * - Bank under refresh
+     - 7
+     - 7
+     - 172 / 128 of a bank per PC is blocked, which 8.4% of requests meet, waiting 86 on average
+   * - ACT to completion, and the answer stage
+     - 42
+     - 24
+     - Read path and Write path
+   * - Total
+     - 92
+     - 78
+     -
+
+At 0.75 requests a cycle with a 50/50 mix, about 0.75 x 85 = 64 tags are in use on average. The 128 tags
+carry the target as long as the mean hold time stays below 128 / 0.75 = 171 cycles, twice the estimate.
+Read-only traffic at the 120 B limit (0.94 requests a cycle) has no direction wait, about 67 cycles of
+hold time and 63 tags in use.
+
+The count that would refute this is the number of tags in use per class in the ``workload`` run. If it
+averages above about 100, or a class finds no free tag in more than 1% of its cycles, the tags are too few.
+The way out then is separate pools of 128 read tags and 128 write tags. A read uses only its read-buffer
+entry and a write only its write-buffer entry, so the buffers already hold that many, and the links need
+no extra bit, because every link message says whether it belongs to a read or a write.
+
+Dispatch pool and queue depth
+-----------------------------
+
+The pool lets a class go on while one of its PCs has no credit. At the target a PC gets 0.19 requests a
+cycle, so the eight entries cover one PC without credit for about 43 cycles, or two for about 21, before
+the class stops. A queue that holds requests of the direction being served regains a credit every 4
+cycles, faster than requests arrive, so the pool empties again. The case that the pool cannot cover is a
+queue full of the direction that is not being served, which can last up to 76 cycles with the reset
+table. At the window boundary the queue holds on average about 7 requests of the waiting direction and 1
+of the other, so 12 entries leave room for about four more, and together with the pool a PC can take 20
+requests before its class stops.
+
+We keep ``QUEUE_DEPTH`` at 12. The counts that would refute this are the cycles in which a class waits
+with its pool full, and the positions skipped while the PC's pool holds requests of that direction that
+could not get into the full queue. If the second count is a sizable part of the missing fill, a deeper
+queue (up to 24 is allowed) or a share of the queue reserved for each direction is the next step.
 
 The ``workload`` bench run measures the throughput with four classes of four PCs each, random addresses
-and a 50/50 mix.
+and a 50/50 mix. It also prints the mean and maximum tags in use per class, the cycles with a full pool,
+and the fill of the read and write positions, which are the counts named above.
 
 Read-only and the class cap
 ---------------------------
@@ -325,22 +565,30 @@ reset table a class gets 27 B a cycle.
 Class buffers
 -------------
 
-Every buffer is two single-port SRAM banks, with the bank chosen by bit 0 of the tag. A fetch and a
-landing word have fixed times, so they win a bank against the port, and the port waits.
+Every buffer is two single-port SRAM banks of 64 words, and the tag selects the word: the bank is bit 0
+of the tag and the SRAM address bits 6 to 1. A fetch and a landing word have fixed times, so they win a
+bank against the port. The buffers stay as they were, and out-of-order completion changes only how the
+banks are chosen, which is at the take.
 
-In the read buffer every word is written once (landing) and read once (response). If the response port
-read its next word straight from the SRAM, it would lose the cycle whenever a landing wrote the same
-bank, which happens half the time a landing occurs. At a port rate of r words a cycle with as many
-landings, r = 1 - r/2, so r = 2/3, which is 21 B a class and about 85 B a cycle read-only. We therefore
-give each read-buffer bank its own small prefetch FIFO. A bank reads its landed words in tag order
-whenever it is not being written, and the port merges the two FIFOs in tag order. With w landings and r
-responses a cycle in a class, each bank then serves (w + r) / 2 accesses a cycle. At 96 B read-only (0.75
-words a class a cycle) that keeps each bank 75% busy, and at the 120 B read-only limit 94% (estimate,
-which depends on the FIFO depth absorbing bursts to one bank).
+A write takes a free tag in the write-buffer bank that no fetch reads in that cycle, so its data goes
+into the buffer at once. When no fetch is due, writes alternate between the banks. A write waits at the
+head only when every free tag lies in the bank being fetched. At a 50/50 mix and 96 B a class fetches
+0.375 words a cycle and writes as many, so each bank is about 38% busy.
 
-In the write buffer the port writes and the fetch reads. At a 50/50 mix and 96 B a class fetches 0.375
-words a cycle, so the port loses at most about 19% of its cycles, which leaves ample rate for the writes.
+A read takes a free tag in the read-buffer bank opposite to the last read's, or in the other bank when
+that one has none free. Reads therefore split evenly between the banks, whatever order they complete
+in. Configuration packets and requests answered with an error use no buffer entry and take a tag by the
+read rule.
 
+In the read buffer every word is written once (landing) and read once (response). If the answer stage
+read its next word straight from the SRAM, it would lose the cycle whenever a landing wrote the same bank,
+which happens half the time a landing occurs. At a port rate of r words a cycle with as many landings,
+r = 1 - r/2, so r = 2/3, which is 21 B a class and about 85 B a cycle read-only. The read-ahead of the
+two banks (Responses) avoids this. With w landings and r responses a cycle in a class, each bank serves
+(w + r) / 2 accesses a cycle. At 96 B read-only (0.75 words a class a cycle) that keeps each bank 75%
+busy, and at the 120 B read-only limit 94% (estimate). A run of reads of one bank at the head of the
+completion queue still loses a cycle whenever a landing writes that bank just as its next word is due.
+The ``readonly`` run shows whether that costs rate.
 
 Read return and its margins
 ===========================
@@ -469,6 +717,13 @@ those cycles would be lost. The class ports are therefore gated straight from th
 which clears asynchronously with ``rst_n``. ``cl<c>_req_ready`` and ``cl<c>_rsp_valid`` are low from the
 cycle in which ``rst_n`` is asserted until the top's logic leaves reset.
 
+In a class port the reset frees every tag and empties the input registers, the dispatch pool, the
+completion queue, the read-ahead and the skid buffer. The skid buffer's entries are cleared as well, so
+``rsp_id``, ``rsp_write``, ``rsp_err`` and ``rsp_rdata`` are 0 from the end of the reset until the first
+response, and the four-state check finds no unknown there. The IDs held with the tags are not cleared,
+since a free tag's ID is never read. A request accepted before the reset gets no response, and the
+requester may use every ID again after it.
+
 Each read-clock domain has its own reset synchronizer. It combines the channel's ``rck_rst_n`` from the
 PHY with the partition's registered core reset, asserts at once, even with the read clock stopped, and
 releases after two read-clock edges. Both kinds of synchronizer, the top's one for ``rst_n`` and the four
@@ -532,11 +787,11 @@ in cycle 141 after the release. The queues accept requests from the first cycle.
 Protocol models
 ===============
 
-The ordering and timing rules are model-checked in two Murphi models. ``make model`` runs both with
-rumur, outside CI, and fails on an error or after five minutes. Both use the smallest size at which
-requests collide: two classes, one channel of two PCs, and queues of two entries.
+The ordering and timing rules are model-checked in two Murphi models. ``make model`` runs them with
+rumur, outside CI, and fails on an error or after five minutes. It also runs seven altered copies of the
+message model, each of which must stop on the error named for it, so the checks are seen to fail.
 
-.. list-table:: Protocol models (four threads)
+.. list-table:: Protocol models (``make model`` with two threads)
    :header-rows: 1
    :widths: 12 36 32 10 10
 
@@ -546,14 +801,20 @@ requests collide: two classes, one channel of two PCs, and queues of two entries
      - States
      - Run time
    * - ``messages.m``
-     - Requests, bundles and configuration packets as messages between two class ports, the top and one
-       partition. Each class owns one PC (k = 0), one address bit picks one of two banks, and at most
-       three requests are outstanding.
-     - Ownership, data (a read returns the last earlier write to its location), order (responses in
-       tag order, no request passes an older one to its address) and deadlock. Every receiver treats an
-       unexpected message as an error.
-     - 12,602,304
-     - 140 s
+     - Requests, tags, the dispatch pool, PC queues, bundles, the completion queue and activations as
+       messages between two requesters, their class ports and one partition of two PCs. Class 0 has
+       three tags and three IDs, a pool of two and queues of one entry. Class 1 keeps one request.
+     - Ownership, data (a read returns the last earlier write to its location), order (a response never
+       passes an older request to its location), IDs (each outstanding ID held at exactly one place and
+       answered once) and deadlock. Every receiver treats an unexpected message as an error.
+     - 1,299,058
+     - 46 s
+   * - ``messages.m`` at two tags
+     - The same with two tags, three IDs and queues of two entries, so a request waits at the head while
+       a completed one still holds its tag, and two requests to one address meet in a queue.
+     - As above
+     - 543,040
+     - 18 s
    * - ``sequencer.m``
      - One channel's sequencer, cycle by cycle, with two PCs of four banks, a 16-slot frame and the DRAM
        times scaled to about a quarter. A core reset can start in any cycle, and a second table can be
@@ -562,41 +823,96 @@ requests collide: two classes, one channel of two PCs, and queues of two entries
        one write burst on the down link a cycle, and no refresh entry that meets a busy bank or is
        skipped for tRRD, tFAW or ``T_RREFD``.
      - 790,545
-     - 4 s
+     - 6 s
 
-Neither model reports an error in its final form. Copies in which one rule, constant or table row was
-altered into a fault were all caught, which shows that the checks can fail. In the message model a bank
-holds a single address, so its order per bank is the order per address of the design.
+In the message model class 0 owns both PCs (k = 1) after reset, and class 1 owns a PC outside the model.
+An activate packet can move PC 1 to class 1 and give class 0 only PC 0 (k = 0), move it back, or ask for
+a map that gives PC 1 to both classes, which is refused. Each PC has one bank that stands for one address,
+so its order per bank is the design's order per address, and an address that the k = 0 map puts out of
+range is answered with ``rsp_err``. Neither model reports an error in its final form. The copies that
+must fail, in ``tests/cases``, take out rules O1 to O7 one at a time.
 
-The models leave out a good deal. The message model has no queue credits, read errors, read-path
-resynchronization, refresh, CRC errors, illegal opcodes or configuration requests on classes 1 to 3.
-A fetch and the write data it brings down are one step, and deadlock is checked as "some step is
-possible" rather than as liveness. The sequencer model has one channel, so table rule 1 and the landing
-lanes are not exercised. It runs two fixed tables rather than every legal one, and it leaves out the
-queue contents (any bank its timers allow may issue), the read-path reset, the elastic buffers and the
-timing of the write buffer.
+The message model leaves out a good deal. It has no slot table, so a bundle may issue whenever its bank
+is idle, and the refresh and the direction of the slots appear only as delays. It leaves out table
+packets and the table rules, CRC errors, illegal opcodes, configuration requests on classes 1 to 3,
+read errors and resets. A fetch, its write data and its acknowledge are one step, a credit reaches the
+class in the step in which its request leaves the queue, and the pool sends a request as soon as it can.
+Because of the last two, a drain that ignored the pool passes in the model, and the rule that the drain
+waits for the pool rests on the design's one-cycle send register instead. The answer stage and the skid
+buffer are one step. Deadlock is checked as "some step is possible" rather than as liveness. The
+sequencer model has one channel, so table rule 1 and the landing lanes are not exercised. It runs two
+fixed tables rather than every legal one, and it leaves out the queue contents (any bank its timers allow
+may issue), the read-path reset, the elastic buffers and the timing of the write buffer.
 
 The models settled these points of the design:
 
+* The ordering rules O1 to O7 (Ordering). The earlier message model let a read leave its bank at
+  issue, which did no harm while responses left in request order. With responses in completion order,
+  two reads to one address then complete out of order, so the model now holds a bank until its bundle
+  completes, as the design's bank busy times do, and rule O3 states it.
+* Requests held for a drain. Letting them take a tag and wait in the pool also passes, because the drain
+  waits for the pool, but they could then keep the drain from ending. They wait at the head (Configuration).
 * Table rule 6. The sequencer model showed that a refresh entry a row or two after a read or write entry
   of its PC loses the REFSB to tRRD whenever that bundle issues, so with steady traffic one bank is
   never refreshed. Rules 1 to 5 allowed such a table. Rule 6 closes it for tRRD, tFAW and ``T_RREFD``
   alike (Refresh).
-* The drain. A PC counts as drained when the top has seen every bundle sent to it complete, by its write
-  acknowledge or its landed read word. Waiting for the responses to leave the class port as well also
-  passed, but it is later, so we took the first. The top counts it with credits and a 42-cycle wait
-  (Configuration).
-* Translation of held requests. A request is translated with the class map in force when it is
-  accepted into the class (when it takes its tag). A request held at the port over a copy therefore goes
-  to the PC that the new map gives its address. Data belongs to the DRAM location, so after a map change
-  a class reads what its new PC holds.
+* Translation of held requests. A request is translated with the class map in force when it takes its
+  tag. A request held at the port over a copy therefore goes to the PC that the new map gives its
+  address. Data belongs to the DRAM location, so after a map change a class reads what its new PC holds.
 * The refresh lookahead. One cycle less than ``BUSY_WRITE`` also passes, because an ACT just before the
   window leaves its bank idle exactly at the refresh entry. We keep the lookahead at 44.
 
-The counterexamples are testbench cases. The ``ordering`` run mixes requests to one address with others
-to its queue, and the ``config`` run loads the tables that break rules 4 to 6 and moves PCs between
-classes with a packet held behind the activate.
+Testbench cases
+---------------
 
+Every counterexample is a testbench case. The class port cases below are added to the existing runs or
+extend them. The bench predicts each completion from the PHY commands (a read completes 27 cycles after
+its RDA and a write 22 cycles after its ACT, at the partition pins) and checks that the responses leave
+in that order.
+
+.. list-table:: Bench runs for the class port
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What it does and checks
+     - Rules
+   * - ``ordering``
+     - The four pairs to one location (write then read, read then write, write then write, read then read)
+       among other traffic to the same queue, with the PC's queue kept full so that the pairs wait in the
+       dispatch pool, and two reads to one address back to back. Data as in the pairs table, and the
+       responses of each pair in request order.
+     - O1, O2, O3
+   * - ``out_of_order``
+     - Requests to two PCs of one class in which the older waits (its bank under refresh, or its
+       direction's half of the frame) and the younger completes first. The younger is answered first
+       with its own ID, and every response leaves in completion order.
+     - O4
+   * - ``tags``
+     - A requester with 256 IDs and ``rsp_ready`` held low until all 128 tags are in use, then released,
+       with address errors and refused packets that complete at once while older requests wait. No ID is
+       answered twice or lost, and ``req_ready`` falls only when every tag is in use or the pool is full.
+     - O5
+   * - ``full_pc``
+     - One PC's queue kept full while requests to the class's other PCs go on. The class keeps accepting
+       until eight requests wait in its pool, and no PC ever has more than ``QUEUE_DEPTH`` + 10 requests
+       accepted and not yet activated.
+     - dispatch pool
+   * - ``response_port``
+     - ``rsp_ready`` random, held low for long spells and toggled every cycle. The response is held until
+       its transfer, one response a cycle leaves while ``rsp_ready`` is high, and an isolated read and
+       write are answered in C + 30 and A + 24.
+     - skid buffer
+   * - ``activate``
+     - As before, plus a second activate presented while one is open, a class 0 request answered before
+       the activate, a request held at the head over the copy, and a write waiting in the pool for a PC
+       that is drained.
+     - O6, O7
+   * - ``core_reset``
+     - As before, plus ``rst_n`` while requests wait in the pool and responses wait in the completion
+       queue and the skid buffer. No response for a request accepted before the reset, ``rsp_*`` 0 after
+       it, and a request in the first cycle after it answered normally.
+     - Resets
 
 Clocking
 ========
@@ -628,9 +944,11 @@ mapped to ICGx1_ASAP7_75t_R, with its test enable on ``scan_en``) sit on the que
 elastic-buffer entries and class port data registers.
 
 A clock gate is clocked about 250 ps ahead of its registers at the top, so no port may drive its enable
-straight through logic. The class ports' head, skid and response data gates therefore open on
-conditions made of registers that cover every load (the skid opens whenever ``req_ready`` is set). A
-register opened without a load is left invalid, and the response register holds unless it is answered.
+straight through logic. The class ports' input register gates therefore open on conditions made of
+registers that cover every load (the second input register opens whenever ``req_ready`` is set), and a
+register opened without a load is left invalid. On the response side the gates of the two skid buffer
+entries open on the answer stage's fill, which depends only on registers, and ``rsp_ready`` drives no
+gate at all.
 
 Core clock tree
 ---------------
