@@ -240,8 +240,8 @@ listed with each.
      - ``ordering``
    * - O2
      - A PC queue never issues a request ahead of an older request to the same address.
-     - A write and then a read to one address wait in the queue with the bank idle. The read issues first
-       and returns the old word.
+     - Two reads to one address wait in the queue with the bank idle. The younger issues first, and its
+       response overtakes the older one.
      - ``ordering``
    * - O3
      - Bundles to one bank complete at the top in the order of their ACTs.
@@ -249,7 +249,7 @@ listed with each.
      - ``ordering``
    * - O4
      - The response port answers in completion order.
-     - A write and then a read to one address complete in order, and the port answers the read first.
+     - Two reads to one address complete in order, and the port answers the younger first.
      - ``out_of_order``
    * - O5
      - A tag, with its buffer entries and the ID it holds, is free only once its response is in the skid
@@ -260,7 +260,7 @@ listed with each.
    * - O6
      - An activation copies the shadow only when no request for a drained PC waits in a pool or queue or
        is in flight.
-     - A write of class 0 still waits in the queue of PC 0 when class 0's map changes from two PCs to
+     - A read of class 0 still waits in the queue of PC 0 when class 0's map changes from two PCs to
        one.
      - ``activate``
    * - O7

@@ -17,7 +17,7 @@ error_responses_youngest_first := response passed an older request to its locati
 error_second_activate := invariant "no stall with requests outstanding" failed
 error_copy_without_drain := PC switched with requests outstanding
 error_tag_free_at_completion := invariant "every outstanding ID at exactly one place" failed
-error_queue_passes_same_address := read returned other than the last write before it
+error_queue_passes_same_address := response passed an older request to its location
 
 .PHONY: all models cases clean FORCE
 .SECONDARY:
@@ -44,6 +44,10 @@ $(BUILD)/%.c: $(SOURCE)/%.m | $(BUILD)
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	rumur --threads $(THREADS) --output $@ $<
+
+# one thread, so that the search and the first error it meets are always the same
+$(BUILD)/cases/%.c: $(BUILD)/cases/%.m
+	rumur --threads 1 --output $@ $<
 
 $(BUILD)/%.verifier: $(BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
