@@ -791,7 +791,7 @@ The ordering and timing rules are model-checked in two Murphi models. ``make mod
 rumur, outside CI, and fails on an error or after five minutes. It also runs seven altered copies of the
 message model, each of which must stop on the error named for it, so the checks are seen to fail.
 
-.. list-table:: Protocol models (``make model`` with two threads)
+.. list-table:: Protocol models (``make model`` with two threads on commit 5bd28a7)
    :header-rows: 1
    :widths: 12 36 32 10 10
 
@@ -808,13 +808,13 @@ message model, each of which must stop on the error named for it, so the checks 
        passes an older request to its location), IDs (each outstanding ID held at exactly one place and
        answered once) and deadlock. Every receiver treats an unexpected message as an error.
      - 1,299,058
-     - 46 s
+     - 44 s
    * - ``messages.m`` at two tags
      - The same with two tags, three IDs and queues of two entries, so a request waits at the head while
        a completed one still holds its tag, and two requests to one address meet in a queue.
      - As above
      - 543,040
-     - 18 s
+     - 17 s
    * - ``sequencer.m``
      - One channel's sequencer, cycle by cycle, with two PCs of four banks, a 16-slot frame and the DRAM
        times scaled to about a quarter. A core reset can start in any cycle, and a second table can be
@@ -823,7 +823,7 @@ message model, each of which must stop on the error named for it, so the checks 
        one write burst on the down link a cycle, and no refresh entry that meets a busy bank or is
        skipped for tRRD, tFAW or ``T_RREFD``.
      - 790,545
-     - 6 s
+     - 5 s
 
 In the message model class 0 owns both PCs (k = 1) after reset, and class 1 owns a PC outside the model.
 An activate packet can move PC 1 to class 1 and give class 0 only PC 0 (k = 0), move it back, or ask for
