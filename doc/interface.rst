@@ -188,8 +188,8 @@ other PCs pass it. Requests for one PC leave the pool in the order in which they
 ``QUEUE_DEPTH`` + 10 requests of one PC are accepted and not yet activated: the queue's entries (whose
 credits also cover requests on their way down), the eight pool entries and the two input registers.
 
-A request that will be answered with an error (see below) and a configuration packet take a tag but
-need no pool entry or credit. ``req_ready`` is also low while the top is in reset (see Resets), and
+A read or write with an address out of range and a configuration packet take a tag but need no pool
+entry or credit. ``req_ready`` is also low while the top is in reset (see Resets), and
 class 0 follows a further rule while an activate is pending (see Activation).
 
 Tags and responses
@@ -221,9 +221,9 @@ completes at the class as follows.
    * - activate
      - in the cycle in which the copy takes effect or the activation is refused
 
-Requests that complete in the same cycle are answered in the order of the table's rows. The responses of
-two requests to one DRAM location therefore leave in request order (see Where requests meet), and all
-other responses may leave in any order. A write is answered after its data has left for the PHY, so an
+Requests that complete in the same cycle are answered in the order of the table's rows. Two requests to
+one DRAM location complete in request order, so their responses leave in that order (see Where requests
+meet). All other responses may leave in any order. A write is answered after its data has left for the PHY, so an
 answered write is in the DRAM.
 
 An isolated read, one that finds no earlier response waiting, is answered with ``rsp_valid`` high 30
