@@ -5,8 +5,11 @@ Chalet-HBMC design review
 The plan was reviewed against the requirements before any design work, by readers who had no part in it,
 and the changes that followed were reviewed again. Each finding below is a fault shown with a concrete
 case. Findings R1 to R12 come from the first review and C1 to C6 from the second. M1 was found by the
-sequencer protocol model, and F1 by the top's first global route. The fix is in the specification, and the last column names the bench run (by
-its plusargs name) or the flow run that covers it.
+sequencer protocol model, and F1 by the top's first global route. For these the fix is in the
+specification. D1 to D7 come from the review of the out-of-order class ports and are graded high,
+medium or low. Their fixes are proposed and not yet in the specification. The last column names the
+bench run (by its plusargs name) or the flow run that covers a finding, and "to be covered by" marks a
+case that the run does not contain yet.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +152,121 @@ its plusargs name) or the flow run that covers it.
      - serious
      - A 960 x 240 um die, which adds about 2,000 horizontal tracks to every cut.
      - ``make top-grt``, no overflow
+   * - D1
+     - The 50/50 workload at 96 B a cycle needs 12 of a PC's 13 write positions in the reset table,
+       which lie 4 cycles apart. A write keeps its bank busy for 44 cycles (11 positions), so write
+       positions 0 to 10 of one window each need a different bank, and at least 10 of them must be
+       filled. The bank refreshed in the previous frame is busy for the whole window and the lookahead
+       blocks the next one, which leaves 14 banks. With random banks, n writes cover 14(1 - (15/16)^n)
+       of them on average, which reaches 10 only at n = 19. The PC queue holds 12 requests of both
+       directions. About 7 writes wait at the window's start and 5 more arrive during it, which cover
+       about 7.5 banks and fill about 8 of the 13 positions. The estimate of (11/16)^8 treats the
+       positions as independent, but the requests left in a queue are the ones whose banks are busy.
+       A backlog of that size on each of a class's four PCs, with about 30 bundles in flight, also
+       holds more than 128 tags.
+     - high
+     - Derive the queue depth from this window arithmetic. Let the sequencer see about 20 requests of
+       each direction per PC, for example separate read and write queues of 24 entries each, which is
+       more than the 12 to 24 that the requirements accept, so the area needs the architects'
+       agreement. Give each class 256 tags, as separate read and write tags (the way out that the
+       specification already names). Confirm the position fill with the workload run before the RTL is
+       written. Without such a change the 96 B goal is missed.
+     - to be covered by ``workload`` (bytes per cycle, fill of the read and write positions, tags in
+       use per class)
+   * - D2
+     - A read on ch3 pc0 arrives at its latest, so its first beat is written into the elastic buffer
+       at the read-clock edge just before C + 19 and released in C + 22. ``ch3_rck_rst_n`` asserts just
+       before that edge. The beat is dropped, and the same edge clears the write pointer from v to 0
+       instead of advancing it. The core sees the reset through its own two-flop synchronizer within 3
+       cycles, and the specification fixes no cycle from which releases are marked, so the release in
+       C + 22 can still run unmarked. The cleared pointer reaches the core through the Gray
+       synchronizer in the same 2 to 3 cycles. The release test (write pointer not equal to read
+       pointer) then finds data present for any v but 0, and the read is answered with the word of an
+       earlier read, or 0, without ``rsp_err``.
+     - high
+     - A read-path reset only holds the capture register's valid low, so its beats are dropped. The
+       write pointer keeps its value and is cleared only while the core reset is asserted (through a
+       synchronizer of its own), when the core releases nothing. The core already sets each read
+       pointer to its synchronized write pointer before reads resume, so R8 stays fixed. The
+       specification also states the first cycle whose release is marked once the core has seen a
+       read-path reset.
+     - to be covered by ``read_reset``, with the reset asserted in each read-clock cycle from C + 16 to
+       C + 20 of a burst at its latest arrival, and every read answered with its own word or with
+       ``rsp_err``
+   * - D3
+     - Class 0 sends an activate that changes its k from 2 to 1, then a write A and a read B to address
+       0x10. A takes its tag during the check and goes to bank 4 of PC list entry 0 under the old map.
+       When the check ends, B waits at the head as a request to a drained PC, and after the copy it
+       takes its tag under the new map, which gives 0x10 bank 8. B returns that location's word, not
+       A's. Both were accepted after the activate, with no activation between them, so the interface's
+       table of two requests to one location promises B the word that A wrote. The message model
+       checks data against the map in force at the take, so it cannot see the difference.
+     - medium
+     - State the condition as the requester sees it. The table holds when neither request is accepted
+       between the acceptance of an activate that changes the class's map and that activate's
+       response. Classes 1 to 3 do not see class 0's packets, so for them the condition is that no
+       such activate is pending. The plan's table of two requests to one location needs the same
+       wording.
+     - to be covered by ``activate`` (a write and a read to one address, both accepted after the
+       activate, taking their tags on either side of the copy)
+   * - D4
+     - A write bundle has its WRA on the column bus in cycle C, and the core reset reaches the
+       partition before its beats are due in C + 6 and C + 7. The partition then holds
+       ``phy_wd_pc<p>_valid`` low, but the DRAM is not reset and still performs the WRA with whatever
+       the PHY drives. The location then holds neither its old word nor the new one, or only the new
+       first half if the reset comes between the beats. The interface says only that an unanswered
+       write may or may not have reached the DRAM.
+     - medium
+     - Either send the beats of every WRA already on the column bus, at most WL + 2 = 8 cycles into the
+       reset, or state that the location of such a write holds an undefined word until it is written
+       again, so that the reference model treats it as unknown. The testbench's PHY model already
+       writes an inverted half in this case.
+     - to be covered by ``core_reset`` (the reset in each cycle from the WRA to its second beat, then a
+       read of the location)
+   * - D5
+     - The budget says a read to the bank under refresh waits up to 44 + 128 cycles, and the tag table
+       takes 8.4% of requests waiting 86 cycles on average, which adds 7 cycles to the mean hold time.
+       The slot-loss counts show about one request in ten held by refresh, waiting 178 to 208 cycles
+       from tag to ACT on average and up to 380, because the requests gathered on the refreshed bank
+       leave one every 40 cycles. That adds about 14 cycles.
+     - low
+     - Take the refresh part of the tag table from the counts, and give the backlog on the refreshed
+       bank as the cause of the tail. Whether 128 tags suffice then follows from D1.
+     - the run record of the slot-loss counts (Where the throughput goes), and to be covered by
+       ``workload`` (tags in use)
+   * - D6
+     - Bank 0 of the read buffer holds at its output the word of a read that is third in the
+       completion queue, and a landing writes bank 0 in the next cycle. The read-ahead then relies on
+       the SRAM keeping its output through a write cycle. The project's macro model does, but the
+       specification does not say so, and a wrapper or macro that drives read data during a write
+       would answer that read with another word.
+     - low
+     - State it as a property of ``sram_64x256`` (the output changes only on a read), or hold each
+       bank's read-ahead word in a register of its own.
+     - to be covered by ``readonly`` on the project's macro model
+   * - D7
+     - The plan and the interface keep one credit counter per PC, but the drain asks that every
+       class's credit count for the PC be full, and the message model keeps one count per class and
+       PC. For a PC that moves from class 1 to class 2, the drain rule does not say whether one count
+       or two must be full.
+     - low
+     - Keep one counter per PC, credited by every pulse whatever the owner, and state the drain as
+       that counter being full.
+     - to be covered by ``activate`` (a PC moved between classes)
+
+The review of the out-of-order class ports also worked these cases through, and the specification held
+in each:
+
+* the four pairs to one location with the two requests in different tags, with the write's data still in
+  the write buffer, and with the pair waiting in the dispatch pool while requests to other PCs pass;
+* an address error and a refused packet completing at their tags ahead of older requests;
+* an ID used again while an earlier request with it is outstanding, which only makes the two responses
+  alike, since the block never reads the ID;
+* all 128 tags in use with ``rsp_ready`` low, and the skid buffer with ``rsp_ready`` low for long spells
+  and toggled every cycle;
+* landings that alternate between the read-buffer banks two at a time, in the same order as the
+  completion queue, which still leaves one response a cycle after a lag of three cycles;
+* a core reset in mid-traffic (writes apart, see D4), the first request after it, and the 48-cycle
+  minimum length;
+* the drain of a PC whose class still has completed responses waiting, which needs nothing more than the
+  credits and the 42 cycles, since landings and acknowledges carry their class and tag.
