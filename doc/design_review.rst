@@ -7,7 +7,8 @@ and the changes that followed were reviewed again. Each finding below is a fault
 case. Findings R1 to R12 come from the first review and C1 to C6 from the second. M1 was found by the
 sequencer protocol model, and F1 by the top's first global route. For these the fix is in the
 specification. D1 to D7 come from the review of the out-of-order class ports and are graded high,
-medium or low. Their fixes are proposed and not yet in the specification. The last column names the
+medium or low. The fixes of D1, D3, D5, D6 and D7 are in the specification, and those of D2 and D4 are
+proposed and not yet in it. The last column names the
 bench run (by its plusargs name) or the flow run that covers a finding, and "to be covered by" marks a
 case that the run does not contain yet.
 
@@ -165,12 +166,12 @@ case that the run does not contain yet.
        A backlog of that size on each of a class's four PCs, with about 30 bundles in flight, also
        holds more than 128 tags.
      - high
-     - Derive the queue depth from this window arithmetic. Let the sequencer see about 20 requests of
-       each direction per PC, for example separate read and write queues of 24 entries each, which is
-       more than the 12 to 24 that the requirements accept, so the area needs the architects'
-       agreement. Give each class 256 tags, as separate read and write tags (the way out that the
-       specification already names). Confirm the position fill with the workload run before the RTL is
-       written. Without such a change the 96 B goal is missed.
+     - The window arithmetic is in the specification (Dispatch pool and queue depth), and
+       ``QUEUE_DEPTH`` can be set from 12 to 24 in the package alone. The runs are measured at 12, 16
+       and 24. One pool of 128 tags is kept: the review's queue model gives the same fill with 256 tags
+       at every depth up to 24, and separate pools would cost about 6,000 cells a class. Queues that
+       show about 20 requests of each direction per PC, beyond the 12 to 24 allowed, need the
+       architects' agreement.
      - to be covered by ``workload`` (bytes per cycle, fill of the read and write positions, tags in
        use per class)
    * - D2
@@ -202,11 +203,9 @@ case that the run does not contain yet.
        table of two requests to one location promises B the word that A wrote. The message model
        checks data against the map in force at the take, so it cannot see the difference.
      - medium
-     - State the condition as the requester sees it. The table holds when neither request is accepted
-       between the acceptance of an activate that changes the class's map and that activate's
-       response. Classes 1 to 3 do not see class 0's packets, so for them the condition is that no
-       such activate is pending. The plan's table of two requests to one location needs the same
-       wording.
+     - The interface (Where requests meet) states the condition as the requester sees it: no activate
+       that changes the class's map is answered between the two acceptances or pending at either.
+       For classes 1 to 3 the system must ensure it. The plan's table refers to it.
      - to be covered by ``activate`` (a write and a read to one address, both accepted after the
        activate, taking their tags on either side of the copy)
    * - D4
@@ -230,8 +229,8 @@ case that the run does not contain yet.
        from tag to ACT on average and up to 380, because the requests gathered on the refreshed bank
        leave one every 40 cycles. That adds about 14 cycles.
      - low
-     - Take the refresh part of the tag table from the counts, and give the backlog on the refreshed
-       bank as the cause of the tail. Whether 128 tags suffice then follows from D1.
+     - The tag table takes its refresh row from the counts (14 cycles), and the specification gives
+       the backlog on the refreshed bank as the cause of the tail. Tags follow D1.
      - the run record of the slot-loss counts (Where the throughput goes), and to be covered by
        ``workload`` (tags in use)
    * - D6
@@ -241,8 +240,9 @@ case that the run does not contain yet.
        specification does not say so, and a wrapper or macro that drives read data during a write
        would answer that read with another word.
      - low
-     - State it as a property of ``sram_64x256`` (the output changes only on a read), or hold each
-       bank's read-ahead word in a register of its own.
+     - Stated as a property of ``sram_64x256`` (its output changes only on a read), which the
+       project's macro model has. The specification names the holding registers that another macro
+       would need.
      - to be covered by ``readonly`` on the project's macro model
    * - D7
      - The plan and the interface keep one credit counter per PC, but the drain asks that every
@@ -250,8 +250,9 @@ case that the run does not contain yet.
        PC. For a PC that moves from class 1 to class 2, the drain rule does not say whether one count
        or two must be full.
      - low
-     - Keep one counter per PC, credited by every pulse whatever the owner, and state the drain as
-       that counter being full.
+     - One counter per PC, credited by every pulse whatever the owner and lowered by every send, with
+       a copy in each class port that counts all four classes. The drain waits for that counter to be
+       full. The message model keeps one counter per PC.
      - to be covered by ``activate`` (a PC moved between classes)
 
 The review of the out-of-order class ports also worked these cases through, and the specification held

@@ -373,7 +373,7 @@ If the check passes, these PCs are drained:
 
 From then until the copy, a request whose address the active map gives to one of these PCs waits in the
 input registers of its class port without taking a tag, and holds the requests behind it. A PC counts as
-drained when every class's credit count for it is full, no request for it waits in a dispatch pool or a
+drained when its credit counter is full, no request for it waits in a dispatch pool or a
 send register, and both have held for 42 cycles. Once all of them are drained, the top copies the shadow
 table and shadow map into the active ones at the next frame boundary (the one after, if the drain
 completes in slots 124 to 127). The activate completes as the copy takes effect. Requests that class 0
@@ -641,7 +641,8 @@ sequencer decided it in A - 1.
 
 ``up_rd_err`` is set on a beat whose data was missing, and such a beat carries data 0. The top answers
 the word with ``rsp_err`` if either beat has it. The top keeps a credit counter per PC, which starts at
-``QUEUE_DEPTH`` after reset, falls with every request sent down and rises with every credit pulse.
+``QUEUE_DEPTH`` after reset, falls with every request sent down to the PC and rises with every credit
+pulse for the PC, whatever class owns it.
 
 The table links work as follows.
 
@@ -658,7 +659,10 @@ Where requests meet
 
 Two requests of one class meet on one DRAM location (PC, bank, row and column) when they carry the same
 address, or two addresses that a class list with one PC twice maps to the same location. With B
-accepted after A, and no activation between them that changes the class's map, the outcome is fixed.
+accepted after A, the outcome below is fixed when an activate that changes the class's map neither is
+answered between the two acceptances nor is pending at either of them. An activate is pending from its
+acceptance until its response. Classes 1 to 3 do not see class 0's packets, so for them the system must
+make sure that no such activate is pending or answered in that time.
 
 .. list-table:: Two requests of one class to one location
    :header-rows: 1

@@ -62,8 +62,11 @@ buffer, and it holds the request's ID until the response moves on to the skid bu
 its tag, the class map turns its address into a PC, bank, row and column, a write's data goes into the
 write buffer, and the request enters the class's dispatch pool of eight entries.
 
-The top keeps a credit counter for every PC queue. Each cycle the pool sends its oldest entry whose PC
-has a credit to the send register, which drives the request down to the queue of its PC in the owning
+The top keeps one credit counter for every PC queue. Every credit pulse for the PC raises it, whatever
+class owns the PC, and every request sent to the PC lowers it. Each class port holds its own copy of all
+16 counters, and every copy counts the sends of all four classes, so the copies always agree and the pool
+reads its counts close by. Each cycle the pool sends its oldest entry whose PC has a credit to the send
+register, which drives the request down to the queue of its PC in the owning
 channel partition. A request for a PC whose queue is full therefore waits in the pool while requests for
 the class's other PCs pass it. Requests for one PC still leave the pool in the order in which they took
 their tags. The input registers are in order, so the class stops taking requests only when all 128
@@ -197,7 +200,7 @@ in the dispatch pool instead would still be safe, since the drain waits for the 
 of them could then keep the drain from ever ending.
 
 The top cannot see bundles in flight, so it judges the drain from its own state. A PC counts as drained
-when every class's credit count for it is full, no request for it waits in a dispatch pool or a send
+when its credit counter is full, no request for it waits in a dispatch pool or a send
 register, and both have held for 42 cycles (tRCD + ``RELEASE`` + 8). The last credit reaches the counter 4 cycles after its
 bundle's ACT, and a read word lands 40 cycles after the ACT, so the 42 cycles cover the last bundle with a
 few to spare. The copy pulse then meets slot 125 at the partition pins, and the new table and map take
@@ -277,7 +280,8 @@ earliest, 22 cycles later. Any change that lets a bundle complete more than 39 c
 a bank accept an ACT sooner, must check O3 again.
 
 The requester sees the result of these rules as follows, for two requests of one class to one location
-with B accepted after A and no map change between them.
+with B accepted after A, under the condition on activations that the interface specification states
+with the same table (Where requests meet).
 
 .. list-table:: Two requests to one location
    :header-rows: 1
@@ -506,20 +510,28 @@ reads and 12 writes a frame against its 14 read and 13 write positions.
      - 8
      - about 11 of 16 banks busy (estimate)
    * - Bank under refresh
-     - 7
-     - 7
-     - 172 / 128 of a bank per PC is blocked, which 8.4% of requests meet, waiting 86 on average
+     - 14
+     - 14
+     - about one request in ten meets the refresh block and waits about 140 cycles longer than the
+       others (slot-loss counts)
    * - ACT to completion, and the answer stage
      - 42
      - 24
      - Read path and Write path
    * - Total
-     - 92
-     - 78
+     - 99
+     - 85
      -
 
-At 0.75 requests a cycle with a 50/50 mix, about 0.75 x 85 = 64 tags are in use on average. The 128 tags
-carry the target as long as the mean hold time stays below 128 / 0.75 = 171 cycles, twice the estimate.
+The refresh row comes from the slot-loss counts of the in-order design (the run record Where the
+throughput goes). There, requests held by refresh waited 178 to 208 cycles from tag to ACT on average and
+up to 380, against 54 to 60 for the others. The block itself lasts at most 44 + 128 cycles. The tail
+beyond it is the backlog that gathers on the refreshed bank during the block and then leaves one bundle
+every 40 cycles (``BUSY_READ`` on the 4-slot grid).
+
+At 0.75 requests a cycle with a 50/50 mix, about 0.75 x 92 = 69 tags are in use on average. The 128 tags
+carry the target as long as the mean hold time stays below 128 / 0.75 = 171 cycles, almost twice the
+estimate.
 Read-only traffic at the 120 B limit (0.94 requests a cycle) has no direction wait, about 67 cycles of
 hold time and 63 tags in use.
 
@@ -528,6 +540,14 @@ averages above about 100, or a class finds no free tag in more than 1% of its cy
 The way out then is separate pools of 128 read tags and 128 write tags. A read uses only its read-buffer
 entry and a write only its write-buffer entry, so the buffers already hold that many, and the links need
 no extra bit, because every link message says whether it belongs to a read or a write.
+
+We keep one pool of 128 tags. More tags only help once the sequencer sees more requests, and a PC queue
+of at most 24 entries limits that first (next section). A rough queue model of one class with the reset
+table (a script, not a bench run) gives the same fill with 128 and with 256 tags at every depth up to 24,
+with 107 tags in use on average at 24. Only at about 48 requests visible per PC did 256 tags raise the
+fill, from 84% to 88%. Separate pools would double the IDs held and the completion queue, about 6,000
+cells a class (estimate), which the top's cell limit of 132,000 cannot take together with the rest of the
+out-of-order port.
 
 Dispatch pool and queue depth
 -----------------------------
@@ -541,10 +561,42 @@ table. At the window boundary the queue holds on average about 7 requests of the
 of the other, so 12 entries leave room for about four more, and together with the pool a PC can take 20
 requests before its class stops.
 
-We keep ``QUEUE_DEPTH`` at 12. The counts that would refute this are the cycles in which a class waits
-with its pool full, and the positions skipped while the PC's pool holds requests of that direction that
-could not get into the full queue. If the second count is a sizable part of the missing fill, a deeper
-queue (up to 24 is allowed) or a share of the queue reserved for each direction is the next step.
+The pool does not make the queue deep enough, though. With the reset table a PC must fill 12 of its 13
+write positions to carry 96 B a cycle. The positions lie 4 cycles apart, and a write keeps its bank busy
+for 44 cycles, which is 11 positions, so positions 0 to 10 of the write window each need a bank of their
+own, and at least 10 of them must be filled. The bank refreshed in the previous frame is busy through the
+whole window and the lookahead blocks the next one, which leaves 14 banks. With random banks, n writes
+cover 14 (1 - (15/16)^n) of them on average, which reaches 10 only at n = 19. The sequencer therefore
+needs about 20 writes in the PC's queue as the write window opens, and as many reads for the read window.
+A queue of 12 entries holds both directions, about 7 of the waiting direction at the window's start, and
+fills about 8 of the 13 positions. The earlier estimate of (11/16)^8 treated the positions as
+independent, but the requests left in a queue are exactly those whose banks are busy.
+
+The same rough queue model gives these fills of the reset table's positions (estimate).
+
+.. list-table:: Fill and throughput by requests visible per PC (queue model, estimate)
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Fill of the positions
+     - Throughput (B a cycle)
+   * - 12
+     - 58%
+     - 63
+   * - 16
+     - 66%
+     - 72
+   * - 24
+     - 77%
+     - 84
+   * - about 48 visible, 256 tags
+     - 88%
+     - 95
+
+No depth that the requirements allow (12 to 24) is expected to reach 96 B with one queue for both
+directions. The ``workload`` and ``readonly`` runs are measured at ``QUEUE_DEPTH`` 12, 16 and 24, and
+``QUEUE_DEPTH`` stays at 12 unless those counts show that the target needs more, in which case the
+smallest depth that meets it is used.
 
 The ``workload`` bench run measures the throughput with four classes of four PCs each, random addresses
 and a 50/50 mix. It also prints the mean and maximum tags in use per class, the cycles with a full pool,
@@ -589,6 +641,12 @@ two banks (Responses) avoids this. With w landings and r responses a cycle in a 
 busy, and at the 120 B read-only limit 94% (estimate). A run of reads of one bank at the head of the
 completion queue still loses a cycle whenever a landing writes that bank just as its next word is due.
 The ``readonly`` run shows whether that costs rate.
+
+A word read ahead can wait at its bank's output while a landing writes another word into the same bank.
+The read-ahead therefore relies on a property of ``sram_64x256``: its output changes only in a cycle in
+which the bank is read, never on a write. The project's model of the macro behaves so. A macro that
+drives its output during a write would need a 256-bit holding register behind each read-buffer bank,
+8 in all (2,048 flops).
 
 Read return and its margins
 ===========================
@@ -824,6 +882,10 @@ message model, each of which must stop on the error named for it, so the checks 
        skipped for tRRD, tFAW or ``T_RREFD``.
      - 790,545
      - 5 s
+
+The message model now keeps one credit counter per PC, as the design does. Run again with that change,
+all three models gave the same state counts (45 s, 17 s and 6 s), and the seven altered copies stopped on
+their errors as before.
 
 In the message model class 0 owns both PCs (k = 1) after reset, and class 1 owns a PC outside the model.
 An activate packet can move PC 1 to class 1 and give class 0 only PC 0 (k = 0), move it back, or ask for

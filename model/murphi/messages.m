@@ -95,7 +95,7 @@ var
   tags: array [class_t] of array [tag_t] of tag_entry_t;
   pool: array [class_t] of array [pool_index_t] of tag_t;
   pool_count: array [class_t] of pool_count_t;
-  credit: array [class_t] of array [pc_t] of depth_t;
+  credit: array [pc_t] of depth_t;
   done: array [class_t] of array [done_index_t] of tag_t;
   done_count: array [class_t] of tag_count_t;
 
@@ -225,7 +225,7 @@ end;
 
 function send_candidate(c: class_t; i: pool_index_t): boolean;
 begin
-  return i < pool_count[c] & credit[c][tags[c][pool[c][i]].pc] > 0;
+  return i < pool_count[c] & credit[tags[c][pool[c][i]].pc] > 0;
 end;
 
 procedure send(c: class_t; i: pool_index_t);
@@ -238,7 +238,7 @@ begin
   if queue_count[p] >= QUEUE_DEPTH then
     error "request sent to a full queue";
   end;
-  credit[c][p] := credit[c][p] - 1;
+  credit[p] := credit[p] - 1;
   for j: pool_index_t do
     if j >= i & j + 1 < pool_count[c] then
       pool[c][j] := pool[c][j + 1];
@@ -472,11 +472,11 @@ ruleset p: pc_t; i: position_t do
     queue_count[p] := queue_count[p] - 1;
     undefine queue[p][queue_count[p]];
 
-    -- the credit pulse, taken by the owning class at once
-    if credit[entry.class][p] >= QUEUE_DEPTH then
-      error "credit for a queue that the class counts as empty";
+    -- the credit pulse, counted by the PC's one counter whatever its owner
+    if credit[p] >= QUEUE_DEPTH then
+      error "credit for a queue that is counted as empty";
     end;
-    credit[entry.class][p] := credit[entry.class][p] + 1;
+    credit[p] := credit[p] + 1;
 
     if link[entry.class][entry.tag] != NONE then
       error "second message for one tag";
@@ -656,14 +656,12 @@ begin
     end;
     undefine pool[c];
     pool_count[c] := 0;
-    for p: pc_t do
-      credit[c][p] := QUEUE_DEPTH;
-    end;
     undefine done[c];
     done_count[c] := 0;
   end;
 
   for p: pc_t do
+    credit[p] := QUEUE_DEPTH;
     undefine queue[p];
     queue_count[p] := 0;
     for b: bank_t do
@@ -696,7 +694,7 @@ invariant "active map legal"
 
 invariant "credits and queue add up"
   forall p: pc_t do
-    credit[owner(active_map, p)][p] + queue_count[p] = QUEUE_DEPTH
+    credit[p] + queue_count[p] = QUEUE_DEPTH
   end;
 
 invariant "every outstanding ID at exactly one place"
