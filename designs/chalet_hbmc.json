@@ -20,11 +20,15 @@
     "rtl/top_class_port.sv",
     "rtl/top_class_request.sv",
     "rtl/top_class_response.sv",
+    "rtl/top_completion_queue.sv",
     "rtl/top_config.sv",
+    "rtl/top_credits.sv",
     "rtl/top_crossbar.sv",
+    "rtl/top_dispatch_pool.sv",
     "rtl/top_frame.sv",
     "rtl/top_link.sv",
     "rtl/top_reset.sv",
+    "rtl/top_tag_pool.sv",
     "rtl/top_write_buffer.sv",
     "rtl/chalet_hbmc.sv"
   ],

@@ -1,7 +1,7 @@
 // Chalet-HBMC top level: four class ports, the crossbar and eight channel partitions.
 // Requests are decoded by class and sent to the queues of their pseudo-channels inside the
 // partitions. Write data waits in the class write buffer until the partition fetches it, and
-// read data lands in the class read buffer at a fixed time before it is answered in order.
+// read data lands in the class read buffer at a fixed time. Each class answers in completion order.
 module chalet_hbmc
   import hbmc_pkg::*;
 (
@@ -19,11 +19,13 @@ module chalet_hbmc
   input  logic            cl0_req_cfg,
   input  logic [26:0]     cl0_req_addr,
   input  logic [255:0]    cl0_req_wdata,
+  input  logic [7:0]      cl0_req_id,
   output logic            cl0_rsp_valid,
   input  logic            cl0_rsp_ready,
   output logic            cl0_rsp_write,
   output logic            cl0_rsp_err,
   output logic [255:0]    cl0_rsp_rdata,
+  output logic [7:0]      cl0_rsp_id,
 
   input  logic            cl1_req_valid,
   output logic            cl1_req_ready,
@@ -31,11 +33,13 @@ module chalet_hbmc
   input  logic            cl1_req_cfg,
   input  logic [26:0]     cl1_req_addr,
   input  logic [255:0]    cl1_req_wdata,
+  input  logic [7:0]      cl1_req_id,
   output logic            cl1_rsp_valid,
   input  logic            cl1_rsp_ready,
   output logic            cl1_rsp_write,
   output logic            cl1_rsp_err,
   output logic [255:0]    cl1_rsp_rdata,
+  output logic [7:0]      cl1_rsp_id,
 
   input  logic            cl2_req_valid,
   output logic            cl2_req_ready,
@@ -43,11 +47,13 @@ module chalet_hbmc
   input  logic            cl2_req_cfg,
   input  logic [26:0]     cl2_req_addr,
   input  logic [255:0]    cl2_req_wdata,
+  input  logic [7:0]      cl2_req_id,
   output logic            cl2_rsp_valid,
   input  logic            cl2_rsp_ready,
   output logic            cl2_rsp_write,
   output logic            cl2_rsp_err,
   output logic [255:0]    cl2_rsp_rdata,
+  output logic [7:0]      cl2_rsp_id,
 
   input  logic            cl3_req_valid,
   output logic            cl3_req_ready,
@@ -55,11 +61,13 @@ module chalet_hbmc
   input  logic            cl3_req_cfg,
   input  logic [26:0]     cl3_req_addr,
   input  logic [255:0]    cl3_req_wdata,
+  input  logic [7:0]      cl3_req_id,
   output logic            cl3_rsp_valid,
   input  logic            cl3_rsp_ready,
   output logic            cl3_rsp_write,
   output logic            cl3_rsp_err,
   output logic [255:0]    cl3_rsp_rdata,
+  output logic [7:0]      cl3_rsp_id,
 
   output logic            ch0_phy_row_valid,
   output logic            ch0_phy_row_pc,
@@ -302,11 +310,13 @@ module chalet_hbmc
   logic [NUM_CLASSES-1:0]                              req_cfg;
   logic [NUM_CLASSES-1:0][ADDR_W-1:0]                  req_addr;
   logic [NUM_CLASSES-1:0][255:0]                       req_wdata;
+  logic [NUM_CLASSES-1:0][7:0]                         req_id;
   logic [NUM_CLASSES-1:0]                              rsp_valid;
   logic [NUM_CLASSES-1:0]                              rsp_ready;
   logic [NUM_CLASSES-1:0]                              rsp_write;
   logic [NUM_CLASSES-1:0]                              rsp_err;
   logic [NUM_CLASSES-1:0][255:0]                       rsp_rdata;
+  logic [NUM_CLASSES-1:0][7:0]                         rsp_id;
 
   // partition links
   logic [NUM_CHANNELS-1:0][NUM_PCS-1:0]                dn_req_valid;
@@ -382,8 +392,9 @@ module chalet_hbmc
   // class ports to the crossbar
   logic [NUM_CLASSES-1:0][NUM_PC_IDS-1:0]              credit_full;
   logic [NUM_PC_IDS-1:0]                               credit_pulse;
-  logic [NUM_CLASSES-1:0]                              wait_valid;
-  logic [NUM_CLASSES-1:0][3:0]                         wait_pc;
+  logic [NUM_PC_IDS-1:0]                               sent_pcs;
+  logic [NUM_CLASSES-1:0][NUM_PC_IDS-1:0]              waiting_pcs;
+  logic [NUM_PC_IDS-1:0]                               pending_pcs;
   logic [NUM_CLASSES-1:0]                              send_valid;
   logic [NUM_CLASSES-1:0][3:0]                         send_pc;
   logic [NUM_CLASSES-1:0]                              send_write;
@@ -480,9 +491,8 @@ module chalet_hbmc
     .new_owner_class (new_owner_class),
     .map_copy        (map_copy),
     .hold_pcs        (hold_pcs),
-    .credit_full     (credit_full),
-    .wait_valid      (wait_valid),
-    .wait_pc         (wait_pc),
+    .credit_full     (credit_full[0]),
+    .pending_pcs     (pending_pcs),
     .table_valid     (table_valid),
     .table_row       (table_row),
     .table_entry     (table_entry),
@@ -495,14 +505,6 @@ module chalet_hbmc
 
   // class ports
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_class
-    logic [NUM_PC_IDS-1:0] owned_pcs;
-
-    always_comb begin
-      for (int p = 0; p < NUM_PC_IDS; p++) begin
-        owned_pcs[p] = owner_valid[p] && owner_class[p] == 2'(c);
-      end
-    end
-
     top_class_port #(
       .CLASS_ID (c)
     ) u_port (
@@ -516,19 +518,20 @@ module chalet_hbmc
       .req_cfg         (req_cfg[c]),
       .req_addr        (req_addr[c]),
       .req_wdata       (req_wdata[c]),
+      .req_id          (req_id[c]),
       .rsp_valid       (rsp_valid[c]),
       .rsp_ready       (rsp_ready[c]),
       .rsp_write       (rsp_write[c]),
       .rsp_err         (rsp_err[c]),
       .rsp_rdata       (rsp_rdata[c]),
+      .rsp_id          (rsp_id[c]),
       .map_k           (active_k[c]),
       .map_list        (active_list[c]),
-      .owned_pcs       (owned_pcs),
       .hold_pcs        (hold_pcs),
       .credit_pulse    (credit_pulse),
+      .sent_pcs        (sent_pcs),
       .credit_full     (credit_full[c]),
-      .wait_valid      (wait_valid[c]),
-      .wait_pc         (wait_pc[c]),
+      .waiting_pcs     (waiting_pcs[c]),
       .cfg_pending     (class_cfg_pending[c]),
       .cfg_packet      (class_cfg_packet[c]),
       .cfg_finish      (cfg_finish && c == 0),
@@ -563,6 +566,18 @@ module chalet_hbmc
       .second_tag      (second_tag[c]),
       .second_data     (second_data[c])
     );
+  end
+
+  // Every class's credit copy counts the sends of all four, taken from their send registers.
+  always_comb begin
+    sent_pcs = '0;
+    pending_pcs = '0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (send_valid[c]) begin
+        sent_pcs[send_pc[c]] = 1'b1;
+      end
+      pending_pcs = pending_pcs | waiting_pcs[c];
+    end
   end
 
   // only class 0 drives these, the other ports tie them to zero
@@ -1276,47 +1291,55 @@ module chalet_hbmc
   assign req_cfg[0] = cl0_req_cfg;
   assign req_addr[0] = cl0_req_addr;
   assign req_wdata[0] = cl0_req_wdata;
+  assign req_id[0] = cl0_req_id;
   assign rsp_ready[0] = cl0_rsp_ready;
   assign cl0_req_ready = req_ready[0];
   assign cl0_rsp_valid = rsp_valid[0];
   assign cl0_rsp_write = rsp_write[0];
   assign cl0_rsp_err = rsp_err[0];
   assign cl0_rsp_rdata = rsp_rdata[0];
+  assign cl0_rsp_id = rsp_id[0];
 
   assign req_valid[1] = cl1_req_valid;
   assign req_write[1] = cl1_req_write;
   assign req_cfg[1] = cl1_req_cfg;
   assign req_addr[1] = cl1_req_addr;
   assign req_wdata[1] = cl1_req_wdata;
+  assign req_id[1] = cl1_req_id;
   assign rsp_ready[1] = cl1_rsp_ready;
   assign cl1_req_ready = req_ready[1];
   assign cl1_rsp_valid = rsp_valid[1];
   assign cl1_rsp_write = rsp_write[1];
   assign cl1_rsp_err = rsp_err[1];
   assign cl1_rsp_rdata = rsp_rdata[1];
+  assign cl1_rsp_id = rsp_id[1];
 
   assign req_valid[2] = cl2_req_valid;
   assign req_write[2] = cl2_req_write;
   assign req_cfg[2] = cl2_req_cfg;
   assign req_addr[2] = cl2_req_addr;
   assign req_wdata[2] = cl2_req_wdata;
+  assign req_id[2] = cl2_req_id;
   assign rsp_ready[2] = cl2_rsp_ready;
   assign cl2_req_ready = req_ready[2];
   assign cl2_rsp_valid = rsp_valid[2];
   assign cl2_rsp_write = rsp_write[2];
   assign cl2_rsp_err = rsp_err[2];
   assign cl2_rsp_rdata = rsp_rdata[2];
+  assign cl2_rsp_id = rsp_id[2];
 
   assign req_valid[3] = cl3_req_valid;
   assign req_write[3] = cl3_req_write;
   assign req_cfg[3] = cl3_req_cfg;
   assign req_addr[3] = cl3_req_addr;
   assign req_wdata[3] = cl3_req_wdata;
+  assign req_id[3] = cl3_req_id;
   assign rsp_ready[3] = cl3_rsp_ready;
   assign cl3_req_ready = req_ready[3];
   assign cl3_rsp_valid = rsp_valid[3];
   assign cl3_rsp_write = rsp_write[3];
   assign cl3_rsp_err = rsp_err[3];
   assign cl3_rsp_rdata = rsp_rdata[3];
+  assign cl3_rsp_id = rsp_id[3];
 
 endmodule

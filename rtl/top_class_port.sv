@@ -1,4 +1,4 @@
-// One class port with its write and read buffers
+// One class port with its tags, credit counters, write buffer and read buffer
 module top_class_port
   import hbmc_pkg::*;
 #(
@@ -15,20 +15,21 @@ module top_class_port
   input  logic                          req_cfg,
   input  logic [ADDR_W-1:0]             req_addr,
   input  logic [255:0]                  req_wdata,
+  input  logic [7:0]                    req_id,
   output logic                          rsp_valid,
   input  logic                          rsp_ready,
   output logic                          rsp_write,
   output logic                          rsp_err,
   output logic [255:0]                  rsp_rdata,
+  output logic [7:0]                    rsp_id,
 
   input  logic [2:0]                    map_k,
   input  logic [NUM_PC_IDS-1:0][3:0]    map_list,
-  input  logic [NUM_PC_IDS-1:0]         owned_pcs,
   input  logic [NUM_PC_IDS-1:0]         hold_pcs,
   input  logic [NUM_PC_IDS-1:0]         credit_pulse,
+  input  logic [NUM_PC_IDS-1:0]         sent_pcs,
   output logic [NUM_PC_IDS-1:0]         credit_full,
-  output logic                          wait_valid,
-  output logic [3:0]                    wait_pc,
+  output logic [NUM_PC_IDS-1:0]         waiting_pcs,
 
   output logic                          cfg_pending,
   output logic [255:0]                  cfg_packet,
@@ -68,21 +69,24 @@ module top_class_port
   input  logic [127:0]                  second_data
 );
 
-  logic [TAG_W:0]         rsp_ptr;
-  logic [TAG_W:0]         alloc_ptr;
   logic                   take_valid;
+  logic                   take_bank;
   logic [TAG_W-1:0]       take_tag;
+  logic [7:0]             take_id;
   logic                   take_write;
   logic                   take_done;
   logic                   take_err;
   logic                   take_activate;
+  logic                   activate_taken;
+  logic [1:0]             tag_ready;
+  logic [1:0][TAG_W-1:0]  tag_candidate;
+  logic                   release_valid;
+  logic [TAG_W-1:0]       release_tag;
+  logic [NUM_PC_IDS-1:0]  available;
   logic [1:0]             wbuf_bank_busy;
   logic                   wbuf_write;
   logic [TAG_W-1:0]       wbuf_tag;
   logic [255:0]           wbuf_wdata;
-  logic                   rsp_transfer;
-
-  assign rsp_transfer = rsp_valid && rsp_ready;
 
   top_class_request #(
     .CLASS_ID (CLASS_ID)
@@ -97,23 +101,24 @@ module top_class_port
     .req_cfg        (req_cfg),
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),
+    .req_id         (req_id),
     .map_k          (map_k),
     .map_list       (map_list),
-    .owned_pcs      (owned_pcs),
     .hold_pcs       (hold_pcs),
-    .credit_pulse   (credit_pulse),
-    .credit_full    (credit_full),
+    .available      (available),
     .cfg_pending    (cfg_pending),
     .cfg_packet     (cfg_packet),
     .cfg_finish     (cfg_finish),
     .cfg_err        (cfg_err),
     .cfg_activate   (cfg_activate),
     .cfg_take       (cfg_take),
-    .rsp_ptr        (rsp_ptr),
-    .rsp_transfer   (rsp_transfer),
-    .alloc_ptr      (alloc_ptr),
+    .activate_taken (activate_taken),
+    .tag_ready      (tag_ready),
+    .tag_candidate  (tag_candidate),
+    .take_bank      (take_bank),
     .take_valid     (take_valid),
     .take_tag       (take_tag),
+    .take_id        (take_id),
     .take_write     (take_write),
     .take_done      (take_done),
     .take_err       (take_err),
@@ -122,8 +127,7 @@ module top_class_port
     .wbuf_write     (wbuf_write),
     .wbuf_tag       (wbuf_tag),
     .wbuf_wdata     (wbuf_wdata),
-    .wait_valid     (wait_valid),
-    .wait_pc        (wait_pc),
+    .waiting_pcs    (waiting_pcs),
     .send_valid     (send_valid),
     .send_pc        (send_pc),
     .send_write     (send_write),
@@ -131,6 +135,28 @@ module top_class_port
     .send_row       (send_row),
     .send_col       (send_col),
     .send_tag       (send_tag)
+  );
+
+  top_tag_pool u_tags (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .take            (take_valid),
+    .take_bank       (take_bank),
+    .release_valid   (release_valid),
+    .release_tag     (release_tag),
+    .candidate_valid (tag_ready),
+    .candidate       (tag_candidate)
+  );
+
+  top_credits u_credits (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .credit_pulse (credit_pulse),
+    .sent_pcs     (sent_pcs),
+    .send_valid   (send_valid),
+    .send_pc      (send_pc),
+    .available    (available),
+    .full         (credit_full)
   );
 
   top_write_buffer u_write_buffer (
@@ -157,16 +183,18 @@ module top_class_port
     .rst_n           (rst_n),
     .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
-    .alloc_ptr       (alloc_ptr),
-    .rsp_ptr         (rsp_ptr),
     .take_valid      (take_valid),
     .take_tag        (take_tag),
-    .take_write      (take_write),
+    .take_id         (take_id),
     .take_done       (take_done),
+    .take_write      (take_write),
     .take_err        (take_err),
     .take_activate   (take_activate),
     .activate_answer (activate_answer),
     .activate_err    (activate_err),
+    .activate_taken  (activate_taken),
+    .release_valid   (release_valid),
+    .release_tag     (release_tag),
     .ack_valid       (ack_valid),
     .ack_tag         (ack_tag),
     .first_valid     (first_valid),
@@ -180,7 +208,8 @@ module top_class_port
     .rsp_ready       (rsp_ready),
     .rsp_write       (rsp_write),
     .rsp_err         (rsp_err),
-    .rsp_rdata       (rsp_rdata)
+    .rsp_rdata       (rsp_rdata),
+    .rsp_id          (rsp_id)
   );
 
 endmodule

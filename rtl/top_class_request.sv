@@ -1,9 +1,9 @@
-// Request side of one class port: input skid, address map, tags, credits and dispatch.
-// A request waits in the head register until it gets a tag and, for a write, a free write-buffer
-// bank, and its PC is not held for an activation. It is then decoded into the dispatch register,
-// which sends it on as soon as the PC's queue has a credit. Errors and configuration packets
-// take a tag in the same way but are answered without being dispatched. From the acceptance of
-// an activate packet until its response has left, class 0 accepts no further configuration packet.
+// Request side of one class port: input skid, address map, tag choice and the dispatch pool.
+// A request waits in the head register until a tag is free in a suitable bank, the pool has room
+// and its PC is not held for an activation. It then takes the tag and is decoded into the pool,
+// which sends it on once the PC's queue has a credit. Errors and configuration packets take a tag
+// in the same way and complete at once. From the acceptance of an activate packet until its
+// response has left, class 0 accepts no further configuration packet.
 module top_class_request
   import hbmc_pkg::*;
 #(
@@ -20,13 +20,12 @@ module top_class_request
   input  logic                          req_cfg,
   input  logic [ADDR_W-1:0]             req_addr,
   input  logic [255:0]                  req_wdata,
+  input  logic [7:0]                    req_id,
 
   input  logic [2:0]                    map_k,
   input  logic [NUM_PC_IDS-1:0][3:0]    map_list,
-  input  logic [NUM_PC_IDS-1:0]         owned_pcs,
   input  logic [NUM_PC_IDS-1:0]         hold_pcs,
-  input  logic [NUM_PC_IDS-1:0]         credit_pulse,
-  output logic [NUM_PC_IDS-1:0]         credit_full,
+  input  logic [NUM_PC_IDS-1:0]         available,
 
   output logic                          cfg_pending,
   output logic [255:0]                  cfg_packet,
@@ -35,11 +34,13 @@ module top_class_request
   input  logic                          cfg_activate,
   output logic                          cfg_take,
 
-  input  logic [TAG_W:0]                rsp_ptr,
-  input  logic                          rsp_transfer,
-  output logic [TAG_W:0]                alloc_ptr,
+  input  logic                          activate_taken,
+  input  logic [1:0]                    tag_ready,
+  input  logic [1:0][TAG_W-1:0]         tag_candidate,
+  output logic                          take_bank,
   output logic                          take_valid,
   output logic [TAG_W-1:0]              take_tag,
+  output logic [7:0]                    take_id,
   output logic                          take_write,
   output logic                          take_done,
   output logic                          take_err,
@@ -50,8 +51,7 @@ module top_class_request
   output logic [TAG_W-1:0]              wbuf_tag,
   output logic [255:0]                  wbuf_wdata,
 
-  output logic                          wait_valid,
-  output logic [3:0]                    wait_pc,
+  output logic [NUM_PC_IDS-1:0]         waiting_pcs,
   output logic                          send_valid,
   output logic [3:0]                    send_pc,
   output logic                          send_write,
@@ -61,18 +61,18 @@ module top_class_request
   output logic [TAG_W-1:0]              send_tag
 );
 
-  localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 1);
-
   logic                 head_valid;
   logic                 head_write;
   logic                 head_cfg;
   logic [ADDR_W-1:0]    head_addr;
   logic [255:0]         head_wdata;
+  logic [7:0]           head_id;
   logic                 skid_valid;
   logic                 skid_write;
   logic                 skid_cfg;
   logic [ADDR_W-1:0]    skid_addr;
   logic [255:0]         skid_wdata;
+  logic [7:0]           skid_id;
   logic                 push;
   logic                 head_free;
   logic                 head_load;
@@ -85,12 +85,8 @@ module top_class_request
   logic                 request_seen;
 
   logic                 activate_push;
-  logic                 activate_take;
-  logic                 activate_answered;
   logic                 config_hold;
   logic                 config_hold_next;
-  logic                 activate_tagged;
-  logic [TAG_W-1:0]     activate_tag;
 
   logic [3:0]           index_mask;
   logic [22:0]          fields;
@@ -99,18 +95,16 @@ module top_class_request
   logic                 config_here;
   logic                 answer_now;
   logic                 dispatch;
-  logic                 tag_free;
   logic                 take;
+  logic                 pool_full;
 
-  logic                 wait_write;
-  logic [3:0]           wait_bank;
-  logic [13:0]          wait_row;
-  logic [4:0]           wait_col;
-  logic [TAG_W-1:0]     wait_tag;
-  logic                 send;
-
-  logic [NUM_PC_IDS-1:0]               credit_pulse_q;
-  logic [NUM_PC_IDS-1:0][CREDIT_W-1:0] credit_count;
+  logic                 last_read_bank;
+  logic                 last_write_bank;
+  logic                 read_bank;
+  logic                 read_tag_free;
+  logic [1:0]           write_bank_free;
+  logic                 write_bank;
+  logic                 write_tag_free;
 
   // input skid
   assign req_ready = ready_q && port_rst_n;
@@ -132,27 +126,13 @@ module top_class_request
 
   // configuration hold, class 0 only
   assign activate_push = CLASS_ID == 0 && push && req_cfg && req_wdata[255:252] == CFG_ACTIVATE;
-  assign activate_take = CLASS_ID == 0 && take && head_cfg && head_wdata[255:252] == CFG_ACTIVATE;
-  assign activate_answered = activate_tagged && rsp_transfer && rsp_ptr[TAG_W-1:0] - 1'b1 == activate_tag;
-  assign config_hold_next = activate_push || (config_hold && !activate_answered);
+  assign config_hold_next = activate_push || (config_hold && !activate_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_hold <= 1'b0;
-      activate_tagged <= 1'b0;
     end else begin
       config_hold <= config_hold_next;
-      if (activate_take) begin
-        activate_tagged <= 1'b1;
-      end else if (activate_answered) begin
-        activate_tagged <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (activate_take) begin
-      activate_tag <= alloc_ptr[TAG_W-1:0];
     end
   end
 
@@ -195,6 +175,7 @@ module top_class_request
     skid_cfg <= req_cfg;
     skid_addr <= req_addr;
     skid_wdata <= req_wdata;
+    skid_id <= req_id;
   end
 
   always_ff @(posedge head_clk) begin
@@ -203,11 +184,13 @@ module top_class_request
       head_cfg <= skid_cfg;
       head_addr <= skid_addr;
       head_wdata <= skid_wdata;
+      head_id <= skid_id;
     end else begin
       head_write <= req_write;
       head_cfg <= req_cfg;
       head_addr <= req_addr;
       head_wdata <= req_wdata;
+      head_id <= req_id;
     end
   end
 
@@ -244,35 +227,49 @@ module top_class_request
 
   assign pc = map_list[head_addr[3:0] & index_mask];
 
+  // tag choice
+  // Reads alternate between the read-buffer banks whatever order they complete in. A write avoids
+  // the write-buffer bank that a fetch reads in this cycle, since its data goes in at once.
+  assign read_bank = tag_ready[!last_read_bank] ? !last_read_bank : last_read_bank;
+  assign read_tag_free = tag_ready != '0;
+  assign write_bank_free = tag_ready & ~wbuf_bank_busy;
+  assign write_bank = write_bank_free[!last_write_bank] ? !last_write_bank : last_write_bank;
+  assign write_tag_free = write_bank_free != '0;
+
   // take a tag
   assign config_here = head_cfg && CLASS_ID == 0;
   assign answer_now = head_cfg ? !config_here : addr_over;
   assign dispatch = !head_cfg && !addr_over;
-  assign tag_free = !(alloc_ptr[TAG_W] != rsp_ptr[TAG_W] && alloc_ptr[TAG_W-1:0] == rsp_ptr[TAG_W-1:0]);
 
   always_comb begin
     take = 1'b0;
-    if (head_valid && tag_free) begin
+    if (head_valid) begin
       if (dispatch) begin
-        take = (!wait_valid || send) && !hold_pcs[pc] && !(head_write && wbuf_bank_busy[alloc_ptr[0]]);
+        take = !pool_full && !hold_pcs[pc] && (head_write ? write_tag_free : read_tag_free);
       end else if (config_here) begin
-        take = cfg_finish;
+        take = cfg_finish && read_tag_free;
       end else begin
-        take = 1'b1;
+        take = read_tag_free;
       end
     end
   end
 
+  assign take_bank = (dispatch && head_write) ? write_bank : read_bank;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_ptr <= '0;
+      last_read_bank <= 1'b1;
+      last_write_bank <= 1'b1;
+    end else if (take && dispatch && head_write) begin
+      last_write_bank <= write_bank;
     end else if (take) begin
-      alloc_ptr <= alloc_ptr + 1'b1;
+      last_read_bank <= read_bank;
     end
   end
 
   assign take_valid = take;
-  assign take_tag = alloc_ptr[TAG_W-1:0];
+  assign take_tag = tag_candidate[take_bank];
+  assign take_id = head_id;
   assign take_write = head_write || head_cfg;
   assign take_done = answer_now || (config_here && !cfg_activate);
   assign take_err = answer_now || (config_here && cfg_err);
@@ -284,78 +281,30 @@ module top_class_request
 
   // write data goes into the buffer as the tag is taken
   assign wbuf_write = take && dispatch && head_write;
-  assign wbuf_tag = alloc_ptr[TAG_W-1:0];
+  assign wbuf_tag = take_tag;
   assign wbuf_wdata = head_wdata;
 
-  // dispatch register, waiting for a queue credit
-  assign send = wait_valid && credit_count[wait_pc] != '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_valid <= 1'b0;
-    end else if (take && dispatch) begin
-      wait_valid <= 1'b1;
-    end else if (send) begin
-      wait_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take && dispatch) begin
-      wait_pc <= pc;
-      wait_write <= head_write;
-      wait_bank <= fields[3:0];
-      wait_col <= fields[8:4];
-      wait_row <= fields[22:9];
-      wait_tag <= alloc_ptr[TAG_W-1:0];
-    end
-  end
-
-  // send register, driving the lanes to the partitions
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      send_valid <= 1'b0;
-    end else begin
-      send_valid <= send;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (send) begin
-      send_pc <= wait_pc;
-      send_write <= wait_write;
-      send_bank <= wait_bank;
-      send_row <= wait_row;
-      send_col <= wait_col;
-      send_tag <= wait_tag;
-    end
-  end
-
-  // queue credits of the PCs this class owns
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_pulse_q <= '0;
-    end else begin
-      credit_pulse_q <= credit_pulse & owned_pcs;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PC_IDS; p++) begin
-      if (!rst_n) begin
-        credit_count[p] <= CREDIT_W'(QUEUE_DEPTH);
-      end else if (credit_pulse_q[p] && !(send && wait_pc == 4'(p))) begin
-        credit_count[p] <= credit_count[p] + 1'b1;
-      end else if (!credit_pulse_q[p] && send && wait_pc == 4'(p)) begin
-        credit_count[p] <= credit_count[p] - 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PC_IDS; p++) begin
-      credit_full[p] <= !rst_n || credit_count[p] == CREDIT_W'(QUEUE_DEPTH);
-    end
-  end
+  // dispatch pool and send register
+  top_dispatch_pool u_pool (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (take && dispatch),
+    .push_pc     (pc),
+    .push_write  (head_write),
+    .push_bank   (fields[3:0]),
+    .push_row    (fields[22:9]),
+    .push_col    (fields[8:4]),
+    .push_tag    (take_tag),
+    .full        (pool_full),
+    .available   (available),
+    .waiting_pcs (waiting_pcs),
+    .send_valid  (send_valid),
+    .send_pc     (send_pc),
+    .send_write  (send_write),
+    .send_bank   (send_bank),
+    .send_row    (send_row),
+    .send_col    (send_col),
+    .send_tag    (send_tag)
+  );
 
 endmodule

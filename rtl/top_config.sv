@@ -33,9 +33,8 @@ module top_config
   output logic                                          map_copy,
 
   output logic [NUM_PC_IDS-1:0]                         hold_pcs,
-  input  logic [NUM_CLASSES-1:0][NUM_PC_IDS-1:0]        credit_full,
-  input  logic [NUM_CLASSES-1:0]                        wait_valid,
-  input  logic [NUM_CLASSES-1:0][3:0]                   wait_pc,
+  input  logic [NUM_PC_IDS-1:0]                         credit_full,
+  input  logic [NUM_PC_IDS-1:0]                         pending_pcs,
 
   output logic                                          table_valid,
   output logic [SLOT_W-1:0]                             table_row,
@@ -236,12 +235,7 @@ module top_config
       affected[p] = owner_valid[p] != claimed[p]
                     || (owner_valid[p] && owner_class[p] != claim_class[p])
                     || (owner_valid[p] && map_changed[owner_class[p]]);
-      busy[p] = 1'b0;
-      for (int c = 0; c < NUM_CLASSES; c++) begin
-        if (!credit_full[c][p] || (wait_valid[c] && wait_pc[c] == 4'(p))) begin
-          busy[p] = 1'b1;
-        end
-      end
+      busy[p] = !credit_full[p] || pending_pcs[p];
     end
   end
 
