@@ -14,15 +14,52 @@ package hbmc_ref_model;
     logic [NUM_CLASSES-1:0][15:0][3:0] list;
   } class_map_t;
 
-  typedef struct packed {
-    logic write;
-    logic cfg;
-    logic err;
-    logic activate;
-    logic dont_care;
-    logic [26:0] key;
+  // One accepted request as the class port must answer it. Completion cycles are at the
+  // PHY pins, and -1 stands for not known yet.
+  typedef struct {
+    int serial;
+    int id;
+    int handle;
+    longint accepted;
+    bit write;
+    bit cfg;
+    bit err;
+    bit activate;
+    bit early;
+    bit located;
+    bit dont_care;
+    dram_key_t key;
     logic [255:0] rdata;
+    longint act;
+    longint column;
+    longint done;
+    longint low_at_accept;
+    longint low_at_done;
+    longint landings_at_done;
+    bit late_reported;
   } expectation_t;
+
+  // completion after the bundle, at the PHY pins
+  localparam int READ_DONE_AFTER_RDA = 27;
+  localparam int WRITE_DONE_AFTER_ACT = 22;
+
+  // completion to rsp_valid of an isolated read, the longer of the two answer paths
+  localparam int ANSWER_PIPELINE = 3;
+
+  localparam int TAGS = 128;
+
+  // A bound we set for the bench, not one the interface states: no request waits longer than
+  // this from acceptance to its response, besides the cycles with rsp_ready low. At most
+  // QUEUE_DEPTH + 10 requests of its PC are ahead of a request, and with alternating
+  // directions to one address each of them can wait most of a frame.
+  localparam int ACCEPT_BOUND = 4000;
+
+  // Requests that take their tag before the activate's table check ends use the old map, and
+  // those held at the head after it the new one. The check streams 128 rows after the 16-cycle
+  // CRC, so a request accepted within 40 cycles of the activate takes the old map and one
+  // accepted 300 or more cycles after it the new map. In between the bench cannot tell.
+  localparam int OLD_MAP_WITHIN = 40;
+  localparam int NEW_MAP_AFTER = 300;
 
   // address fields
   function automatic dram_key_t make_key(int pc_id, int bank, int row, int column);
@@ -281,10 +318,25 @@ package hbmc_ref_model;
     class_map_t shadow_map;
     class_map_t pending_map;
     bit pending;
+    longint pending_accepted;
 
     logic [255:0] memory [dram_key_t];
     bit dont_care [dram_key_t];
+
+    // outstanding requests of each class in acceptance order, and the IDs a reset dropped
     expectation_t expected [NUM_CLASSES][$];
+    int reset_ids [NUM_CLASSES][$];
+    int next_serial;
+
+    // faults found here, taken out and reported by the bench
+    string problems [$];
+
+    // per class: cycles with rsp_ready low, read words landed, responses that passed an
+    // older outstanding request
+    longint low_cycles [NUM_CLASSES];
+    longint landings [NUM_CLASSES];
+    longint last_landing [NUM_CLASSES];
+    longint overtakes [NUM_CLASSES];
 
     function new();
       active_table = reset_table();
@@ -292,16 +344,32 @@ package hbmc_ref_model;
       active_map = reset_map();
       shadow_map = active_map;
       pending = 0;
+      pending_accepted = -1;
+      next_serial = 0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        low_cycles[c] = 0;
+        landings[c] = 0;
+        last_landing[c] = -1000;
+        overtakes[c] = 0;
+      end
+    endfunction
+
+    function void problem(string message);
+      problems.push_back(message);
     endfunction
 
     // A write that was not answered before a core reset may or may not have reached
     // the DRAM, and its burst may have been cut, so its word is unknown until rewritten.
     function void core_reset();
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        foreach (expected[c][i])
-          if (expected[c][i].write && !expected[c][i].cfg && !expected[c][i].err)
+        reset_ids[c].delete();
+        foreach (expected[c][i]) begin
+          reset_ids[c].push_back(expected[c][i].id);
+          if (expected[c][i].write && expected[c][i].located)
             dont_care[expected[c][i].key] = 1;
+        end
         expected[c].delete();
+        last_landing[c] = -1000;
       end
       active_table = reset_table();
       shadow_table = active_table;
@@ -316,14 +384,36 @@ package hbmc_ref_model;
       return initial_word(key);
     endfunction
 
-    function bit decode(int class_id, logic [26:0] addr, output dram_key_t key);
+    function bit decode(class_map_t map, int class_id, logic [26:0] addr, output dram_key_t key);
       int k;
       int index;
-      k = int'(active_map.k[class_id]);
+      k = int'(map.k[class_id]);
       index = int'(addr) & ((1 << k) - 1);
-      key = make_key(int'(active_map.list[class_id][index]), int'((addr >> k) & 27'hF),
+      key = make_key(int'(map.list[class_id][index]), int'((addr >> k) & 27'hF),
                      int'((addr >> (k + 9)) & 27'h3FFF), int'((addr >> (k + 4)) & 27'h1F));
       return (addr >> (k + 23)) == 0;
+    endfunction
+
+    // the map a request takes while an activate is pending
+    function bit translate(int class_id, logic [26:0] addr, longint now, output dram_key_t key);
+      dram_key_t new_key;
+      bit in_range;
+      bit new_in_range;
+      in_range = decode(active_map, class_id, addr, key);
+      if (!pending)
+        return in_range;
+      new_in_range = decode(pending_map, class_id, addr, new_key);
+      if (new_in_range == in_range && (new_key == key || !in_range))
+        return in_range;
+      if (now - pending_accepted <= OLD_MAP_WITHIN)
+        return in_range;
+      if (now - pending_accepted >= NEW_MAP_AFTER) begin
+        key = new_key;
+        return new_in_range;
+      end
+      problem($sformatf("bench: cl%0d request to %h accepted %0d cycles after the activate, when either class map can apply",
+                        class_id, addr, now - pending_accepted));
+      return in_range;
     endfunction
 
     function bit packet_legal(logic [255:0] word);
@@ -365,21 +455,36 @@ package hbmc_ref_model;
       endcase
     endfunction
 
-    // one accepted request, in acceptance order per class
-    function expectation_t accept(int class_id, bit write, bit cfg, logic [26:0] addr, logic [255:0] wdata);
+    function int find_id(int class_id, int id);
+      foreach (expected[class_id][i])
+        if (expected[class_id][i].id == id)
+          return i;
+      return -1;
+    endfunction
+
+    // One accepted request. Data follows acceptance order per location, because requests
+    // of one class to one location reach the DRAM in that order, and a PC that changes
+    // owner is drained first.
+    function expectation_t accept(int class_id, int id, int handle, bit write, bit cfg, logic [26:0] addr,
+                                  logic [255:0] wdata, longint now);
       expectation_t entry;
       dram_key_t key;
-      entry = '0;
-      entry.write = write;
-      entry.cfg = cfg;
+      if (find_id(class_id, id) >= 0)
+        problem($sformatf("bench: cl%0d presented ID %0d while it was outstanding", class_id, id));
+      entry = '{serial: next_serial, id: id, handle: handle, accepted: now, write: write, cfg: cfg, err: 0,
+                activate: 0, early: 0, located: 0, dont_care: 0, key: '0, rdata: '0, act: -1, column: -1, done: -1,
+                low_at_accept: low_cycles[class_id], low_at_done: 0, landings_at_done: 0, late_reported: 0};
+      next_serial++;
       if (cfg) begin
         entry.write = 1;
+        entry.early = wdata[255:252] != CFG_ACTIVATE;
         if (class_id != 0 || !crc_good(wdata) || !packet_legal(wdata)) begin
           entry.err = 1;
         end else if (wdata[255:252] == CFG_ACTIVATE) begin
           if (table_legal(shadow_table, shadow_map)) begin
             entry.activate = 1;
             pending = 1;
+            pending_accepted = now;
             pending_table = shadow_table;
             pending_map = shadow_map;
           end else begin
@@ -388,10 +493,12 @@ package hbmc_ref_model;
         end else begin
           apply_packet(wdata);
         end
-      end else if (!decode(class_id, addr, key)) begin
+      end else if (!translate(class_id, addr, now, key)) begin
         entry.err = 1;
+        entry.early = 1;
       end else begin
         entry.key = key;
+        entry.located = 1;
         if (write) begin
           memory[key] = wdata;
           dont_care.delete(key);
@@ -404,10 +511,103 @@ package hbmc_ref_model;
       return entry;
     endfunction
 
-    function bit retire(int class_id, output expectation_t entry);
-      if (expected[class_id].size() == 0)
+    // the bundle of an outstanding request, seen at its column command
+    function void note_bundle(int class_id, int serial, longint act, longint column, bit write);
+      foreach (expected[class_id][i]) begin
+        if (expected[class_id][i].serial == serial) begin
+          expected[class_id][i].act = act;
+          expected[class_id][i].column = column;
+          expected[class_id][i].done = write ? act + WRITE_DONE_AFTER_ACT : column + READ_DONE_AFTER_RDA;
+          return;
+        end
+      end
+      problem($sformatf("cl%0d bundle at the PHY (write %0d, ACT in cycle %0d) for a request already answered", class_id,
+                        write, act));
+    endfunction
+
+    // Completion order as the rows of the completion table give it: read, write, then a
+    // request answered at its tag. An activate completes at the copy, which we do not see.
+    function int rank(expectation_t entry);
+      if (entry.early)
+        return 2;
+      if (entry.cfg)
+        return 3;
+      return entry.write ? 1 : 0;
+    endfunction
+
+    // whether the completion of first is known to come before that of second
+    function bit completes_before(expectation_t first, expectation_t second);
+      if (first.done >= 0 && second.done >= 0)
+        return first.done < second.done || (first.done == second.done && rank(first) < rank(second));
+
+      // nothing completes before the cycle after its acceptance
+      if (first.done >= 0 && second.done < 0 && (second.early || second.cfg))
+        return first.done <= second.accepted;
+
+      // A request answered at its tag takes the tag ahead of every later request of its class,
+      // and nothing completes before it takes its tag.
+      if (first.early && first.serial < second.serial)
+        return 1;
+      return 0;
+    endfunction
+
+    function string describe(expectation_t entry);
+      string what;
+      string direction;
+      direction = "read";
+      if (entry.write)
+        direction = "write";
+      if (entry.cfg && entry.activate)
+        what = "activate";
+      else if (entry.cfg)
+        what = "packet";
+      else if (entry.err)
+        what = {direction, " out of range"};
+      else
+        what = $sformatf("%s of pc%0d bank %0d row %0h col %0d", direction, key_pc_id(entry.key), entry.key[22:19],
+                         entry.key[18:5], entry.key[4:0]);
+      if (entry.done >= 0)
+        return $sformatf("ID %0d (%s, accepted in cycle %0d, complete in cycle %0d)", entry.id, what, entry.accepted,
+                         entry.done);
+      return $sformatf("ID %0d (%s, accepted in cycle %0d)", entry.id, what, entry.accepted);
+    endfunction
+
+    // One response. It must carry the ID of an outstanding request, and it must not pass an
+    // older request to its location or a request that completed before it.
+    function bit respond(int class_id, int id, longint now, output expectation_t entry);
+      int index;
+      bit passed;
+      bit reported;
+      index = find_id(class_id, id);
+      if (index < 0) begin
+        problem($sformatf("cl%0d response with ID %0d, which is not outstanding", class_id, id));
         return 0;
-      entry = expected[class_id].pop_front();
+      end
+      entry = expected[class_id][index];
+      passed = 0;
+      reported = 0;
+      foreach (expected[class_id][i]) begin
+        expectation_t other;
+        if (i == index)
+          continue;
+        other = expected[class_id][i];
+        if (other.serial < entry.serial)
+          passed = 1;
+        if (reported)
+          continue;
+        if (other.serial < entry.serial && other.located && entry.located && other.key == entry.key) begin
+          problem($sformatf("cl%0d answered %s ahead of the older %s to the same location", class_id, describe(entry),
+                            describe(other)));
+          reported = 1;
+        end else if (completes_before(other, entry)) begin
+          problem($sformatf("cl%0d answered %s ahead of %s, which completed first", class_id, describe(entry),
+                            describe(other)));
+          reported = 1;
+        end
+      end
+      if (passed)
+        overtakes[class_id]++;
+      expected[class_id].delete(index);
       if (entry.activate) begin
         active_table = pending_table;
         active_map = pending_map;
@@ -416,8 +616,76 @@ package hbmc_ref_model;
       return 1;
     endfunction
 
+    // Every cycle out of reset: a completed request is answered after at most the 127 that
+    // completed before it, the cycles with rsp_ready low and one cycle for each word that
+    // landed meanwhile, since a landing can hold the read-ahead of its bank for a cycle.
+    function void watch(int class_id, longint now, bit ready_low);
+      if (ready_low)
+        low_cycles[class_id]++;
+      foreach (expected[class_id][i]) begin
+        if (expected[class_id][i].done == now && !expected[class_id][i].write) begin
+          landings[class_id]++;
+          last_landing[class_id] = now;
+        end
+      end
+      foreach (expected[class_id][i]) begin
+        longint done;
+        longint allowed;
+        done = expected[class_id][i].done;
+        if (done == now) begin
+          expected[class_id][i].low_at_done = low_cycles[class_id];
+          expected[class_id][i].landings_at_done = landings[class_id];
+        end
+        if (expected[class_id][i].late_reported)
+          continue;
+        if (done >= 0 && now > done) begin
+          allowed = ANSWER_PIPELINE + TAGS - 1 + low_cycles[class_id] - expected[class_id][i].low_at_done
+                    + landings[class_id] - expected[class_id][i].landings_at_done;
+          if (now - done > allowed) begin
+            problem($sformatf("cl%0d %s not answered %0d cycles after it completed", class_id,
+                              describe(expected[class_id][i]), now - done));
+            expected[class_id][i].late_reported = 1;
+          end
+        end
+        allowed = ACCEPT_BOUND + low_cycles[class_id] - expected[class_id][i].low_at_accept;
+        if (!expected[class_id][i].late_reported && now - expected[class_id][i].accepted > allowed) begin
+          problem($sformatf("cl%0d %s not answered within %0d cycles", class_id, describe(expected[class_id][i]),
+                            ACCEPT_BOUND));
+          expected[class_id][i].late_reported = 1;
+        end
+      end
+    endfunction
+
+    // the earliest completion of an unanswered request, -1 if none is known
+    function longint first_done(int class_id);
+      longint first;
+      first = -1;
+      foreach (expected[class_id][i])
+        if (expected[class_id][i].done >= 0 && (first < 0 || expected[class_id][i].done < first))
+          first = expected[class_id][i].done;
+      return first;
+    endfunction
+
     function int outstanding(int class_id);
       return expected[class_id].size();
+    endfunction
+
+    function bit activate_outstanding();
+      foreach (expected[0][i])
+        if (expected[0][i].activate)
+          return 1;
+      return 0;
+    endfunction
+
+    // the latest outstanding request of the class to the location, the new one aside
+    function bit older_to(int class_id, dram_key_t key, int serial, output expectation_t older);
+      for (int i = expected[class_id].size() - 1; i >= 0; i--) begin
+        if (expected[class_id][i].located && expected[class_id][i].key == key && expected[class_id][i].serial != serial) begin
+          older = expected[class_id][i];
+          return 1;
+        end
+      end
+      return 0;
     endfunction
   endclass
 

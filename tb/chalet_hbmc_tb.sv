@@ -24,11 +24,13 @@ module chalet_hbmc_tb;
   logic req_cfg [NUM_CLASSES];
   logic [26:0] req_addr [NUM_CLASSES];
   logic [255:0] req_wdata [NUM_CLASSES];
+  logic [7:0] req_id [NUM_CLASSES];
   logic rsp_valid [NUM_CLASSES];
   logic rsp_ready [NUM_CLASSES];
   logic rsp_write [NUM_CLASSES];
   logic rsp_err [NUM_CLASSES];
   logic [255:0] rsp_rdata [NUM_CLASSES];
+  logic [7:0] rsp_id [NUM_CLASSES];
 
   // PHY buses
   logic row_valid [NUM_CHANNELS];
@@ -55,21 +57,21 @@ module chalet_hbmc_tb;
     .ck_core(ck_core), .rst_n(rst_n), .scan_clk(scan_clk), .scan_en(scan_en), .test_mode(test_mode),
     .scan_in(scan_in), .scan_out(scan_out),
     .cl0_req_valid(req_valid[0]), .cl0_req_ready(req_ready[0]), .cl0_req_write(req_write[0]), .cl0_req_cfg(req_cfg[0]),
-    .cl0_req_addr(req_addr[0]), .cl0_req_wdata(req_wdata[0]),
+    .cl0_req_addr(req_addr[0]), .cl0_req_wdata(req_wdata[0]), .cl0_req_id(req_id[0]),
     .cl0_rsp_valid(rsp_valid[0]), .cl0_rsp_ready(rsp_ready[0]), .cl0_rsp_write(rsp_write[0]), .cl0_rsp_err(rsp_err[0]),
-    .cl0_rsp_rdata(rsp_rdata[0]),
+    .cl0_rsp_rdata(rsp_rdata[0]), .cl0_rsp_id(rsp_id[0]),
     .cl1_req_valid(req_valid[1]), .cl1_req_ready(req_ready[1]), .cl1_req_write(req_write[1]), .cl1_req_cfg(req_cfg[1]),
-    .cl1_req_addr(req_addr[1]), .cl1_req_wdata(req_wdata[1]),
+    .cl1_req_addr(req_addr[1]), .cl1_req_wdata(req_wdata[1]), .cl1_req_id(req_id[1]),
     .cl1_rsp_valid(rsp_valid[1]), .cl1_rsp_ready(rsp_ready[1]), .cl1_rsp_write(rsp_write[1]), .cl1_rsp_err(rsp_err[1]),
-    .cl1_rsp_rdata(rsp_rdata[1]),
+    .cl1_rsp_rdata(rsp_rdata[1]), .cl1_rsp_id(rsp_id[1]),
     .cl2_req_valid(req_valid[2]), .cl2_req_ready(req_ready[2]), .cl2_req_write(req_write[2]), .cl2_req_cfg(req_cfg[2]),
-    .cl2_req_addr(req_addr[2]), .cl2_req_wdata(req_wdata[2]),
+    .cl2_req_addr(req_addr[2]), .cl2_req_wdata(req_wdata[2]), .cl2_req_id(req_id[2]),
     .cl2_rsp_valid(rsp_valid[2]), .cl2_rsp_ready(rsp_ready[2]), .cl2_rsp_write(rsp_write[2]), .cl2_rsp_err(rsp_err[2]),
-    .cl2_rsp_rdata(rsp_rdata[2]),
+    .cl2_rsp_rdata(rsp_rdata[2]), .cl2_rsp_id(rsp_id[2]),
     .cl3_req_valid(req_valid[3]), .cl3_req_ready(req_ready[3]), .cl3_req_write(req_write[3]), .cl3_req_cfg(req_cfg[3]),
-    .cl3_req_addr(req_addr[3]), .cl3_req_wdata(req_wdata[3]),
+    .cl3_req_addr(req_addr[3]), .cl3_req_wdata(req_wdata[3]), .cl3_req_id(req_id[3]),
     .cl3_rsp_valid(rsp_valid[3]), .cl3_rsp_ready(rsp_ready[3]), .cl3_rsp_write(rsp_write[3]), .cl3_rsp_err(rsp_err[3]),
-    .cl3_rsp_rdata(rsp_rdata[3]),
+    .cl3_rsp_rdata(rsp_rdata[3]), .cl3_rsp_id(rsp_id[3]),
     .ch0_phy_row_valid(row_valid[0]), .ch0_phy_row_pc(row_pc[0]), .ch0_phy_row_cmd(row_cmd[0]),
     .ch0_phy_row_bank(row_bank[0]), .ch0_phy_row_addr(row_addr[0]),
     .ch0_phy_col_valid(col_valid[0]), .ch0_phy_col_pc(col_pc[0]), .ch0_phy_col_write(col_write[0]),
@@ -193,11 +195,13 @@ module chalet_hbmc_tb;
       .req_cfg(req_cfg[c]),
       .req_addr(req_addr[c]),
       .req_wdata(req_wdata[c]),
+      .req_id(req_id[c]),
       .rsp_valid(rsp_valid[c]),
       .rsp_ready(rsp_ready[c]),
       .rsp_write(rsp_write[c]),
       .rsp_err(rsp_err[c]),
-      .rsp_rdata(rsp_rdata[c])
+      .rsp_rdata(rsp_rdata[c]),
+      .rsp_id(rsp_id[c])
     );
   end
 
@@ -224,14 +228,15 @@ module chalet_hbmc_tb;
     end
     if (rst_n && core_reset_low) begin
       core_reset_low = 0;
-      rda_log.delete();
       for (int p = 0; p < NUM_PC_IDS; p++) begin
         waiting[p].delete();
         queued[p] = 0;
         dispatched_count[p] = 0;
       end
-      for (int c = 0; c < NUM_CLASSES; c++)
+      for (int c = 0; c < NUM_CLASSES; c++) begin
         in_port[c].delete();
+        in_pool[c].delete();
+      end
     end
     if (rst_n && !core_reset_low)
       dispatch_step(cycle);
@@ -248,12 +253,18 @@ module chalet_hbmc_tb;
     finish_test();
   end
 
+  // each pushed request gets a handle, under which its answer is kept
+  int last_handle;
+
   function automatic void push(int class_id, bit write, logic [26:0] addr, logic [255:0] wdata = '0);
     request_t entry;
     entry.write = write;
     entry.cfg = 0;
     entry.addr = addr;
     entry.wdata = write ? wdata : '0;
+    entry.handle = 32'(handle_count);
+    last_handle = handle_count;
+    handle_count++;
     requests[class_id].push_back(entry);
   endfunction
 
@@ -263,16 +274,32 @@ module chalet_hbmc_tb;
     entry.cfg = 1;
     entry.addr = '0;
     entry.wdata = word;
+    entry.handle = 32'(handle_count);
+    last_handle = handle_count;
+    handle_count++;
     requests[class_id].push_back(entry);
   endfunction
+
+  function automatic bit answered_before(int first, int second);
+    return answered.exists(first) && (!answered.exists(second) || answer_cycle[first] < answer_cycle[second]);
+  endfunction
+
+  task automatic wait_answer(int handle, int limit = 3000);
+    longint start;
+    start = cycle;
+    while (!answered.exists(handle) && cycle - start < limit)
+      @(posedge ck_core);
+    if (!answered.exists(handle))
+      fail($sformatf("bench: request %0d not answered within %0d cycles", handle, limit));
+  endtask
 
   // background traffic
   int keep_depth [NUM_CLASSES];
   int read_percent [NUM_CLASSES];
-  int pool [NUM_CLASSES];
+  int address_pool [NUM_CLASSES];
 
   function automatic logic [26:0] traffic_address(int class_id);
-    case (pool[class_id])
+    case (address_pool[class_id])
       1: return address($urandom_range(3), $urandom_range(3), $urandom_range(1), $urandom_range(3));
       2: return address(0, $urandom_range(3), $urandom_range(1), $urandom_range(7));
       3: return address($urandom_range(2), $urandom_range(15), $urandom_range(16383), $urandom_range(31));
@@ -291,10 +318,10 @@ module chalet_hbmc_tb;
     end
   end
 
-  function automatic void traffic(int class_id, int depth, int reads = 50, int address_pool = 0);
+  function automatic void traffic(int class_id, int depth, int reads = 50, int pool_kind = 0);
     keep_depth[class_id] = depth;
     read_percent[class_id] = reads;
-    pool[class_id] = address_pool;
+    address_pool[class_id] = pool_kind;
   endfunction
 
   function automatic void traffic_off();
@@ -408,10 +435,12 @@ module chalet_hbmc_tb;
 
   // configuration
   task automatic send_packet(logic [255:0] word, bit expect_err, string what);
+    int handle;
     push_packet(0, word);
+    handle = last_handle;
     wait_class_idle(0);
-    if (last_rsp_err[0] != expect_err)
-      fail($sformatf("configuration '%s' answered with rsp_err %0d", what, last_rsp_err[0]));
+    if (answered.exists(handle) && answer_err[handle] != expect_err)
+      fail($sformatf("configuration '%s' answered with rsp_err %0d", what, answer_err[handle]));
   endtask
 
   task automatic write_rows(slot_table_t table_value, int first, int count);
@@ -435,6 +464,28 @@ module chalet_hbmc_tb;
     send_packet(activate_packet(), expect_err, {"activate ", what});
   endtask
 
+  function automatic void class_defaults();
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      isolated[c] = 0;
+      keep_depth[c] = 0;
+      read_percent[c] = 50;
+      address_pool[c] = 0;
+      id_count[c] = ID_COUNT;
+      random_ids[c] = 0;
+      ready_mode[c] = READY_RANDOM;
+      hold_ready[c] = 0;
+    end
+    rsp_ready_percent = 100;
+    valid_percent = 100;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      most_outstanding[c] = 0;
+      back_to_back[c] = 0;
+      held_responses[c] = 0;
+      quick_reuse[c] = 0;
+      model.overtakes[c] = 0;
+    end
+  endfunction
+
   // every test starts from a core and read-path reset at the minimum length
   task automatic power_up();
     for (int n = 0; n < NUM_CHANNELS; n++) begin
@@ -448,12 +499,7 @@ module chalet_hbmc_tb;
         end
       end
     end
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      isolated[c] = 0;
-      keep_depth[c] = 0;
-      read_percent[c] = 50;
-      pool[c] = 0;
-    end
+    class_defaults();
     repeat (RESET_MIN_CYCLES) @(negedge ck_core);
     rst_n = 1;
     for (int n = 0; n < NUM_CHANNELS; n++)
@@ -461,7 +507,8 @@ module chalet_hbmc_tb;
   endtask
 
   task automatic finish_test();
-    $display("reads checked %0d, latencies checked %0d, allowed read errors %0d, responses %0d %0d %0d %0d",
+    model_problems();
+    $display("reads checked %0d, answer times checked %0d, allowed read errors %0d, responses %0d %0d %0d %0d",
              reads_checked, latency_checked, errors_allowed, responses[0], responses[1], responses[2], responses[3]);
     $display("FIGURE cycles %0d", cycle);
     if (errors > 0)
@@ -565,6 +612,7 @@ module chalet_hbmc_tb;
     for (int c = 1; c < NUM_CLASSES; c++)
       traffic(c, 3, 50, 1);
     busy_time_pairs();
+    same_address_reads();
     rsp_ready_percent = 80;
     for (int round = 0; round < 6; round++) begin
       logic [26:0] target;
@@ -587,7 +635,57 @@ module chalet_hbmc_tb;
       wait_cycles(150);
     end
     wait_class_idle(0, 4000);
+    pooled_pairs();
     crowded_queues(48);
+    for (int older = 0; older < 2; older++)
+      for (int younger = 0; younger < 2; younger++)
+        if (pooled_pair_count[older][younger] == 0)
+          fail($sformatf("bench: no %s followed by a %s to one location waited in the dispatch pool",
+                         older ? "write" : "read", younger ? "write" : "read"));
+  endtask
+
+  // Two reads to one address back to back. The second ACT waits out the bank busy time, and
+  // the second word lands after the first.
+  task automatic same_address_reads();
+    longint first;
+    longint second;
+    int bank;
+    wait_slot(100);
+    bank = (rotation_bank[0][1] + 7) % 16;
+    push(0, 0, address(1, bank, 21, 6));
+    push(0, 0, address(1, bank, 21, 6));
+    wait_bank_act(0, 1, bank, first);
+    wait_bank_act(0, 1, bank, second);
+    if (first >= 0 && second >= 0 && second - first < BUSY_READ)
+      fail($sformatf("second read to one address of ch0 pc1 bank %0d came %0d cycles after the first", bank,
+                     second - first));
+    wait_class_idle(0);
+  endtask
+
+  // The four pairs to one location, and three reads to another, wait in the dispatch pool
+  // behind a queue of reads in the write half of the frame. The last read in the queue goes
+  // to the second location, so of the three reads one is queued and two are in the pool.
+  task automatic pooled_pairs();
+    for (int round = 0; round < 2; round++) begin
+      logic [26:0] pair_target;
+      logic [26:0] read_target;
+      int index;
+      index = 1 + round;
+      pair_target = address(index, 13, 300 + round, 5);
+      read_target = address(index, 14, 300 + round, 6);
+      wait_slot(58);
+      for (int i = 0; i < QUEUE_DEPTH - 1; i++)
+        push(0, 0, address(index, i, 310 + round, i));
+      push(0, 0, read_target);
+      push(0, 0, pair_target);
+      push(0, 1, pair_target, random_word());
+      push(0, 1, pair_target, random_word());
+      push(0, 0, pair_target);
+      push(0, 0, pair_target);
+      push(0, 0, read_target);
+      push(0, 0, read_target);
+      wait_class_idle(0, 2000);
+    end
   endtask
 
   // Every class floods one of its PCs at a time, so that the queue stays full and requests to
@@ -628,7 +726,9 @@ module chalet_hbmc_tb;
       line = {line, $sformatf(" %0.1f", real'(window_missed[p]) * SLOTS / real'(window_end - window_start))};
     $display("%s", line);
     for (int c = 0; c < NUM_CLASSES; c++)
-      $display("cl%0d request held %0d of %0d cycles", c, window_stalls[c], window_end - window_start);
+      $display("cl%0d request held %0d of %0d cycles, requests outstanding %0.1f on average and %0d at most", c,
+               window_stalls[c], window_end - window_start,
+               real'(window_outstanding[c]) / real'(window_end - window_start), window_most[c]);
   endfunction
 
   task automatic test_workload();
@@ -645,7 +745,7 @@ module chalet_hbmc_tb;
 
   task automatic test_readonly();
     real rate;
-    cycle_limit = 16000;
+    cycle_limit = cycle + 16000;
     per_pc_rules();
     write_rows(readonly_table(), 0, SLOTS);
     activate(0, "of the read-only table");
@@ -669,7 +769,7 @@ module chalet_hbmc_tb;
     logic [255:0] first_word;
     logic [255:0] second_word;
 
-    cycle_limit = 16000;
+    cycle_limit = cycle + 16000;
     base = reset_table();
     map = reset_map();
     for (int c = 1; c < NUM_CLASSES; c++)
@@ -984,8 +1084,88 @@ module chalet_hbmc_tb;
     end
   endtask
 
+  // The activate's order cases. Class 0 and class 1 exchange PCs 3 and 7, so both classes'
+  // PCs are drained. Writes to one location of PC 3 wait in class 0's pool behind a queue of
+  // reads and hold the drain for several frames, since each waits out the bank busy time of
+  // the one before in the write half of a frame. Meanwhile a class 0 read taken just after
+  // the activate is answered before it, a read of each class presented well after the table
+  // check is held at the head and takes the new map, and a second activate waits at the port
+  // until the first one's response has been taken.
+  task automatic activate_order_cases();
+    class_map_t map;
+    class_map_t moved;
+    logic [255:0] first_word;
+    logic [255:0] second_word;
+    logic [26:0] pooled;
+    int first_activate;
+    int second_activate;
+    int early_read;
+    int held [2];
+
+    traffic_off();
+    wait_idle();
+    map = reset_map();
+    first_word = random_word();
+    second_word = random_word();
+    push(0, 1, address(3, 5, 77, 3), first_word);
+    push(1, 1, address(3, 5, 77, 3), second_word);
+    wait_idle();
+    moved = map_with(map_with(map, 0, 0, 1, 2, 7), 1, 4, 5, 6, 3);
+    write_map(moved, 0);
+    write_map(moved, 1);
+
+    wait_slot(60);
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      push(0, 0, address(3, i, 90, i));
+    pooled = address(3, 14, 91, 2);
+    for (int i = 0; i < POOL_ENTRIES - 1; i++)
+      push(0, 1, pooled, random_word());
+    wait_cycles(QUEUE_DEPTH + POOL_ENTRIES + 8);
+    if (queued[3] <= QUEUE_DEPTH)
+      fail("bench: no write for PC 3 waits in the pool at the activate");
+    push_packet(0, activate_packet());
+    first_activate = last_handle;
+    push(0, 0, address(0, 2, 33, 4));
+    early_read = last_handle;
+    wait_answer(early_read);
+    if (!accept_cycle.exists(first_activate))
+      fail("bench: the activate was not taken");
+    while (cycle < accept_cycle[first_activate] + NEW_MAP_AFTER)
+      @(posedge ck_core);
+    if (answered.exists(first_activate))
+      fail("bench: the drain of PC 3 ended before the held requests were presented");
+    push(0, 0, address(3, 5, 77, 3));
+    held[0] = last_handle;
+    push(1, 0, address(3, 5, 77, 3));
+    held[1] = last_handle;
+    while (!accept_cycle.exists(held[0]))
+      @(posedge ck_core);
+    push_packet(0, activate_packet());
+    second_activate = last_handle;
+    wait_answer(first_activate, 2000);
+    wait_answer(second_activate, 1000);
+    wait_idle();
+
+    if (!answered_before(early_read, first_activate))
+      fail("the class 0 read taken after the activate was not answered before it");
+    for (int c = 0; c < 2; c++)
+      if (!answered_before(first_activate, held[c]))
+        fail($sformatf("the cl%0d read held over the copy was answered before the activate", c));
+    if (!answered_before(first_activate, second_activate) || accept_cycle[second_activate] <= answer_cycle[first_activate])
+      fail("the second activate was taken before the first one's response");
+    if (answer_err[first_activate] || answer_err[second_activate])
+      fail("an activate of a legal map was refused");
+
+    // class 1 now reads what the pooled writes left in PC 3
+    push(1, 0, pooled);
+    write_map(map, 0);
+    write_map(map, 1);
+    activate(0, "of the reset map");
+  endtask
+
   task automatic test_activate();
-    cycle_limit = 22000;
+    cycle_limit = cycle + 26000;
+    activate_order_cases();
     for (int c = 1; c < NUM_CLASSES; c++) begin
       isolated[c] = 1;
       traffic(c, 2, 50, 1);
@@ -1009,6 +1189,229 @@ module chalet_hbmc_tb;
     rotate_classes();
     if (latency_checked < 20)
       fail($sformatf("only %0d read latencies checked", latency_checked));
+  endtask
+
+  // Requests of one class in which the older waits and the younger completes first: a read in
+  // the write half of the frame, a write to the bank whose refresh is due, and completions
+  // that queue up behind rsp_ready held low. Then random traffic with back-pressure.
+  task automatic test_out_of_order();
+    int older;
+    int younger;
+    int bank;
+    int handles [3];
+
+    // class 1: the read waits for its PC's read half, the write to the next PC does not
+    wait_slot(64);
+    push(1, 0, address(0, 5, 40, 1));
+    older = last_handle;
+    push(1, 1, address(1, 6, 41, 2), random_word());
+    younger = last_handle;
+    wait_answer(older);
+    if (!answered_before(younger, older))
+      fail("the write of cl1 in its write half was not answered before the older read");
+
+    // class 2: ch5 pc0 refreshes its rotation bank in slot 121, so from slot 77 no ACT goes to it
+    wait_slot(74);
+    bank = rotation_bank[5][0];
+    push(2, 1, address(2, bank, 42, 3), random_word());
+    older = last_handle;
+    push(2, 1, address(2, (bank + 8) % 16, 43, 4), random_word());
+    younger = last_handle;
+    wait_answer(older, 1000);
+    if (!answered_before(younger, older))
+      fail($sformatf("the write of cl2 to ch5 pc0 bank %0d was not answered before the older write to bank %0d",
+                     (bank + 8) % 16, bank));
+
+    // class 3: two reads to one address and a write complete while rsp_ready is low
+    hold_ready[3] = 1;
+    wait_slot(0);
+    push(3, 0, address(0, 9, 44, 5));
+    handles[0] = last_handle;
+    push(3, 0, address(0, 9, 44, 5));
+    handles[1] = last_handle;
+    push(3, 1, address(3, 2, 45, 6), random_word());
+    handles[2] = last_handle;
+    wait_cycles(200);
+    for (int i = 0; i < 3; i++)
+      if (answered.exists(handles[i]))
+        fail("cl3 answered with rsp_ready held low");
+    hold_ready[3] = 0;
+    for (int i = 0; i < 3; i++)
+      wait_answer(handles[i]);
+
+    // random traffic, every class with its own kind of IDs
+    rsp_ready_percent = 60;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      random_ids[c] = c % 2;
+      id_count[c] = c == 3 ? 16 : ID_COUNT;
+      traffic(c, 3, 50, c % 2);
+    end
+    wait_cycles(1500);
+    traffic_off();
+    wait_idle();
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (model.overtakes[c] == 0)
+        fail($sformatf("bench: no response of cl%0d passed an older request", c));
+      if (!random_ids[c] && quick_reuse[c] == 0)
+        fail($sformatf("bench: cl%0d never used an ID again right after its response", c));
+    end
+  endtask
+
+  // req_ready may fall only when every tag is in use or the pool is full
+  int ready_watch = -1;
+  int ready_watch_pc = -1;
+
+  always @(posedge ck_core) begin
+    if (rst_n && ready_watch >= 0 && !req_ready[ready_watch]) begin
+      if (ready_watch_pc >= 0 && queued[ready_watch_pc] < QUEUE_DEPTH + POOL_ENTRIES)
+        fail($sformatf("cl%0d req_ready low with %0d requests of PC %0d before their ACT, so its pool is not full",
+                       ready_watch, queued[ready_watch_pc], ready_watch_pc));
+      if (ready_watch_pc < 0 && model.outstanding(ready_watch) < TAGS + SKID_ENTRIES)
+        fail($sformatf("cl%0d req_ready low with %0d requests outstanding, so a tag is free", ready_watch,
+                       model.outstanding(ready_watch)));
+    end
+  end
+
+  // Three classes hold rsp_ready low until every tag is in use, with reads, address errors
+  // and refused packets, which complete at once while older requests wait. Class 0 also has
+  // an activate refused by its table check, whose response must keep its tag.
+  task automatic test_tags();
+    slot_table_t changed;
+    int refused;
+
+    changed = reset_table();
+    changed[60][0] = {1'b0, KIND_READ};
+    changed[60][1] = {1'b0, KIND_WRITE};
+    write_rows(changed, 60, 1);
+
+    for (int c = 0; c < 3; c++) begin
+      hold_ready[c] = 1;
+      random_ids[c] = 1;
+    end
+    push_packet(0, activate_packet());
+    refused = last_handle;
+    for (int i = 0; i < TAGS + 12; i++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (i % 3 == 0 && i < 120)
+          push(c, 0, address(i % 4, $urandom_range(15), $urandom_range(16383), $urandom_range(31)));
+        else if (c == 1 && i % 3 == 1)
+          push_packet(1, random_word());
+        else
+          push(c, $urandom_range(1), 27'h400_0000 | address(i % 4, 1, i, 1), random_word());
+      end
+    end
+    ready_watch = 2;
+    ready_watch_pc = -1;
+
+    // the hold lasts until the ports stop taking requests
+    begin
+      longint quiet_since;
+      int count;
+      int last_count;
+      quiet_since = cycle;
+      last_count = -1;
+      while (cycle - quiet_since < 100 && cycle < cycle_limit) begin
+        @(posedge ck_core);
+        count = model.outstanding(0) + model.outstanding(1) + model.outstanding(2);
+        if (count != last_count)
+          quiet_since = cycle;
+        last_count = count;
+      end
+    end
+    ready_watch = -1;
+    for (int c = 0; c < 3; c++) begin
+      if (most_outstanding[c] < TAGS + SKID_ENTRIES)
+        fail($sformatf("cl%0d took only %0d requests with rsp_ready low, not every tag", c, most_outstanding[c]));
+      if (most_outstanding[c] > TAGS + SKID_ENTRIES + INPUT_REGISTERS)
+        fail($sformatf("cl%0d took %0d requests with rsp_ready low, more than its tags, skid buffer and input registers",
+                       c, most_outstanding[c]));
+      hold_ready[c] = 0;
+    end
+    wait_idle();
+    if (!answered.exists(refused) || !answer_err[refused])
+      fail("the activate of an illegal table was not refused");
+    write_rows(reset_table(), 60, 1);
+  endtask
+
+  // One PC's queue full of one direction while requests to the class's other PCs go on, first
+  // reads in the write half of the frame, then writes in the read half.
+  task automatic test_full_pc();
+    int pc;
+    int passed;
+    longint full_since;
+
+    pc = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      bit write;
+      int others [$];
+      write = phase == 1;
+      wait_slot(write ? 126 : 58);
+      ready_watch = 0;
+      ready_watch_pc = pc;
+      for (int i = 0; i < QUEUE_DEPTH + POOL_ENTRIES + 4; i++) begin
+        push(0, write, address(0, i % 16, 500 + i + 40 * phase, i % 32), random_word());
+        push(0, !write, address(1 + i % 3, i % 16, 600 + i, 3), random_word());
+        others.push_back(last_handle);
+      end
+
+      // watch until the PC's direction comes round, when the pool starts to drain
+      full_since = -1;
+      while (slot_now() != (write ? 60 : 124)) begin
+        @(posedge ck_core);
+        if (full_since < 0 && queued[pc] >= QUEUE_DEPTH)
+          full_since = cycle;
+      end
+      ready_watch = -1;
+      passed = 0;
+      foreach (others[i])
+        if (accept_cycle.exists(others[i]) && full_since >= 0 && accept_cycle[others[i]] > full_since)
+          passed++;
+      if (most_queued[pc] < QUEUE_DEPTH + POOL_ENTRIES)
+        fail($sformatf("PC %0d had at most %0d requests before their ACT, so its pool never filled", pc,
+                       most_queued[pc]));
+      if (passed < 4)
+        fail($sformatf("cl0 took only %0d requests for other PCs while the queue of PC %0d was full", passed, pc));
+      wait_class_idle(0, 3000);
+      most_queued[pc] = 0;
+    end
+  endtask
+
+  // rsp_ready in every pattern: isolated requests at their fixed times, toggled every cycle,
+  // long spells low, and random
+  task automatic test_response_port();
+    longint checked;
+    checked = latency_checked;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      isolated[c] = 1;
+      for (int index = 0; index < 4; index++) begin
+        push(c, 1, address(index, 2 * index, 50 + c, 3), random_word());
+        push(c, 0, address(index, 2 * index + 1, 51 + c, 4));
+      end
+    end
+    wait_idle();
+    if (latency_checked - checked < 32)
+      fail($sformatf("bench: only %0d isolated answer times checked", latency_checked - checked));
+
+    low_spell = 60;
+    high_spell = 20;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      isolated[c] = 0;
+      ready_mode[c] = c < 2 ? READY_TOGGLE : READY_SPELLS;
+      traffic(c, 3, 50, 0);
+    end
+    wait_cycles(1500);
+    for (int c = 0; c < NUM_CLASSES; c++)
+      ready_mode[c] = READY_RANDOM;
+    rsp_ready_percent = 50;
+    wait_cycles(800);
+    traffic_off();
+    wait_idle();
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (back_to_back[c] < 20)
+        fail($sformatf("bench: cl%0d answered in consecutive cycles only %0d times", c, back_to_back[c]));
+      if (held_responses[c] < 50)
+        fail($sformatf("bench: cl%0d held a response for rsp_ready only %0d times", c, held_responses[c]));
+    end
   endtask
 
   // Core resets land on chosen cycles of a read bundle, from cycle 5 after an ACT to
@@ -1040,6 +1443,80 @@ module chalet_hbmc_tb;
     core_reset();
     wait_cycles(300);
     check_alignment();
+    reset_with_backlog();
+  endtask
+
+  // rst_n while requests wait in the dispatch pool and responses wait in the completion queue
+  // and the skid buffer. Nothing accepted before the reset may be answered. The request
+  // presented when req_ready rises is taken at once, and a read behind it returns the word of
+  // a write answered before the reset.
+  task automatic reset_with_backlog();
+    logic [255:0] words [NUM_CLASSES];
+    int handles [NUM_CLASSES];
+    longint ready_from [NUM_CLASSES];
+    bit settled;
+
+    traffic_off();
+    wait_idle();
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      words[c] = random_word();
+      push(c, 1, address(2, 9, 700 + c, 4), words[c]);
+    end
+    wait_idle();
+
+    wait_slot(58);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      hold_ready[c] = 1;
+      for (int i = 0; i < QUEUE_DEPTH + 4; i++) begin
+        push(c, 0, address(0, i % 16, 710 + i, 1));
+        push(c, 1, address(1 + i % 3, i % 16, 730 + i, 2), random_word());
+      end
+    end
+    wait_cycles(60);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      longint first;
+      first = model.first_done(c);
+      if (first < 0 || first >= cycle - 5)
+        fail($sformatf("bench: cl%0d has no completed response waiting at the reset", c));
+      if (queued[4 * c] <= QUEUE_DEPTH)
+        fail($sformatf("bench: cl%0d has no request for PC %0d waiting in its pool at the reset", c, 4 * c));
+    end
+
+    traffic_off();
+    @(negedge ck_core);
+    rst_n = 0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      requests[c].delete();
+      hold_ready[c] = 0;
+    end
+    wait_cycles(4);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      push(c, 0, address(2, 9, 700 + c, 4));
+      handles[c] = last_handle;
+      ready_from[c] = -1;
+    end
+    repeat (RESET_MIN_CYCLES - 4) @(negedge ck_core);
+    rst_n = 1;
+
+    // the first cycle with req_ready high
+    do begin
+      @(posedge ck_core);
+      settled = 1;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (ready_from[c] < 0 && req_ready[c])
+          ready_from[c] = cycle;
+        if (ready_from[c] < 0)
+          settled = 0;
+      end
+    end while (!settled && cycle < cycle_limit);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      wait_answer(handles[c]);
+      if (first_accept[c] != ready_from[c])
+        fail($sformatf("cl%0d request presented during the reset was not taken in the first cycle of req_ready", c));
+      if (answered.exists(handles[c]) && answer_err[handles[c]])
+        fail($sformatf("cl%0d read taken in the first cycle after the reset answered with rsp_err", c));
+    end
+    wait_cycles(300);
   endtask
 
   // read-path reset on each channel in turn, released at a chosen time
@@ -1050,7 +1527,7 @@ module chalet_hbmc_tb;
   endtask
 
   task automatic test_read_reset();
-    cycle_limit = 8000;
+    cycle_limit = cycle + 8000;
     for (int c = 0; c < NUM_CLASSES; c++)
       traffic(c, 3, 70, 0);
     wait_cycles(300);
@@ -1168,29 +1645,55 @@ module chalet_hbmc_tb;
       fail($sformatf("only %0d read latencies checked", latency_checked));
   endtask
 
+  // A run may name several tests, separated by commas, to keep within the runs that sign-off
+  // allows. Each later test starts from a core reset at the minimum length.
   initial begin
+    string names [$];
+    string list;
+    int from;
     model = new();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "smoke";
+    if (!$value$plusargs("test=%s", list))
+      list = "smoke";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    test_name = list;
     cycle_limit = 12000;
     power_up();
-    case (test_name)
-      "smoke": test_smoke();
-      "random": test_random();
-      "ordering": test_ordering();
-      "workload": test_workload();
-      "readonly": test_readonly();
-      "config": test_config();
-      "activate": test_activate();
-      "core_reset": test_core_reset();
-      "read_reset": test_read_reset();
-      "resets_together": test_resets_together();
-      "drift": test_drift();
-      default: fail({"unknown test ", test_name});
-    endcase
+    foreach (names[i]) begin
+      if (i > 0) begin
+        traffic_off();
+        wait_idle();
+        class_defaults();
+        core_reset();
+        cycle_limit = cycle + 12000;
+      end
+      case (names[i])
+        "smoke": test_smoke();
+        "random": test_random();
+        "ordering": test_ordering();
+        "out_of_order": test_out_of_order();
+        "tags": test_tags();
+        "full_pc": test_full_pc();
+        "response_port": test_response_port();
+        "workload": test_workload();
+        "readonly": test_readonly();
+        "config": test_config();
+        "activate": test_activate();
+        "core_reset": test_core_reset();
+        "read_reset": test_read_reset();
+        "resets_together": test_resets_together();
+        "drift": test_drift();
+        default: fail({"unknown test ", names[i]});
+      endcase
+    end
     traffic_off();
     wait_idle();
     finish_test();

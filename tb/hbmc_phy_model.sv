@@ -358,6 +358,10 @@ module hbmc_phy_model
             fail($sformatf("ACT in cycle %0d on ch%0d pc%0d serves the %s, but the %s accepted in cycle %0d was ready",
                            act_cycle[pc][bank], CHANNEL, pc, request_name(waiting[id][i]), direction(col_write), ready));
         end
+        // a request accepted before a core reset has been dropped with it
+        if (rst_n)
+          model.note_bundle(int'(waiting[id][i].class_id), int'(waiting[id][i].serial), act_cycle[pc][bank], now,
+                            col_write);
         waiting[id].delete(i);
         return;
       end
@@ -575,7 +579,6 @@ module hbmc_phy_model
     logic [255:0] word;
     longint first;
     word = dram_word(key);
-    rda_log[key].push_back(now);
     if (trace)
       $display("cycle %0d: ch%0d pc%0d RDA key %h returns %h", now, CHANNEL, pc, key, word);
     first = now + RL;

@@ -9,7 +9,17 @@ package hbmc_tb_pkg;
     logic cfg;
     logic [26:0] addr;
     logic [255:0] wdata;
+    logic [31:0] handle;
   } request_t;
+
+  // class port sizes and isolated answer times from the interface
+  localparam int POOL_ENTRIES = 8;
+  localparam int INPUT_REGISTERS = 2;
+  localparam int SKID_ENTRIES = 2;
+  localparam int PER_PC_LIMIT = QUEUE_DEPTH + 10;
+  localparam int ISOLATED_READ = 30;
+  localparam int ISOLATED_WRITE = 24;
+  localparam int ID_COUNT = 256;
 
   ref_model model;
 
@@ -22,10 +32,8 @@ package hbmc_tb_pkg;
   // class traffic
   request_t requests [NUM_CLASSES][$];
   bit isolated [NUM_CLASSES];
-  int rsp_ready_percent = 100;
   int valid_percent = 100;
   longint responses [NUM_CLASSES];
-  bit last_rsp_err [NUM_CLASSES];
   longint window_start = -1;
   longint window_end = -1;
   longint window_responses = 0;
@@ -33,10 +41,48 @@ package hbmc_tb_pkg;
   longint window_stalls [NUM_CLASSES];
   longint window_queued [NUM_PC_IDS];
   longint window_missed [NUM_PC_IDS];
+  longint window_outstanding [NUM_CLASSES];
+  int window_most [NUM_CLASSES];
+
+  // IDs: the first id_count of them, reused at once or drawn at random
+  int id_count [NUM_CLASSES];
+  bit random_ids [NUM_CLASSES];
+
+  // rsp_ready: random at a percentage, toggled every cycle, or in spells low and high
+  typedef enum int {
+    READY_RANDOM,
+    READY_TOGGLE,
+    READY_SPELLS
+  } ready_mode_t;
+
+  ready_mode_t ready_mode [NUM_CLASSES];
+  int rsp_ready_percent = 100;
+  int low_spell = 0;
+  int high_spell = 0;
+  bit hold_ready [NUM_CLASSES];
+
+  // answers by the handle given at push
+  int handle_count = 0;
+  bit answered [int];
+  bit answer_err [int];
+  longint answer_cycle [int];
+  longint accept_cycle [int];
+
+  // response port counts
+  longint back_to_back [NUM_CLASSES];
+  longint held_responses [NUM_CLASSES];
+  int most_outstanding [NUM_CLASSES];
+  longint quick_reuse [NUM_CLASSES];
+  longint first_accept [NUM_CLASSES];
+  bit bubble_check = 1;
+
+  // pairs to one location that met in the dispatch pool, by kind of the older and the younger
+  int pooled_pair_count [2][2];
 
   // accepted requests that have not had their ACT yet, per PC in acceptance order
   typedef struct packed {
     logic write;
+    logic [1:0] class_id;
     logic [3:0] bank;
     logic [13:0] row;
     logic [4:0] column;
@@ -47,10 +93,11 @@ package hbmc_tb_pkg;
 
   waiting_t waiting [NUM_PC_IDS][$];
   int queued [NUM_PC_IDS];
+  int most_queued [NUM_PC_IDS];
 
-  // Requests still in a class port or dispatch register, in acceptance order. A request
-  // leaves in the earliest cycle the port rules allow, and counts as surely in its queue
-  // 16 cycles later.
+  // The class port as the bench follows it: requests in the input registers, then with a
+  // tag in the dispatch pool. A request moves on in the earliest cycle the port rules
+  // allow, and counts as surely in its queue 16 cycles after it leaves the pool.
   localparam longint NOT_DISPATCHED = 64'h7FFF_FFFF_FFFF_FFFF;
 
   typedef struct {
@@ -60,15 +107,11 @@ package hbmc_tb_pkg;
   } port_entry_t;
 
   port_entry_t in_port [NUM_CLASSES][$];
+  port_entry_t in_pool [NUM_CLASSES][$];
   int dispatched_count [NUM_PC_IDS];
-  int next_serial = 0;
-  int read_latency = -1;
-  longint latency_checked = 0;
   longint reads_checked = 0;
+  longint latency_checked = 0;
   longint errors_allowed = 0;
-
-  // RDA cycles at the PHY pins, per DRAM word, in issue order
-  longint rda_log [dram_key_t][$];
 
   // an unused slot with a ready request fails the run unless cleared
   bit prompt_check = 1;
@@ -147,15 +190,9 @@ package hbmc_tb_pkg;
       $display("cycle %0d: %s", cycle, message);
   endfunction
 
-  function automatic void note_dispatch(int class_id, longint now);
-    port_entry_t entry;
-    entry = in_port[class_id].pop_front();
-    if (entry.pc < 0)
-      return;
-    dispatched_count[entry.pc]++;
-    foreach (waiting[entry.pc][i])
-      if (int'(waiting[entry.pc][i].serial) == entry.serial)
-        waiting[entry.pc][i].dispatched = now;
+  function automatic void model_problems();
+    while (model.problems.size() > 0)
+      fail(model.problems.pop_front());
   endfunction
 
   // PCs drained by the pending activate: new owner, or a class whose k or list changes
@@ -173,32 +210,67 @@ package hbmc_tb_pkg;
     return 0;
   endfunction
 
-  // one request a cycle leaves each class port
-  function automatic void dispatch_step(longint now);
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      port_entry_t head;
-      if (in_port[c].size() == 0)
-        continue;
-      head = in_port[c][0];
-      if (model.outstanding(c) - in_port[c].size() >= SLOTS)
-        continue;
+  function automatic void send_down(port_entry_t entry, longint now);
+    dispatched_count[entry.pc]++;
+    foreach (waiting[entry.pc][i])
+      if (int'(waiting[entry.pc][i].serial) == entry.serial)
+        waiting[entry.pc][i].dispatched = now;
+  endfunction
 
-      // a packet is answered when its decoder is done, and activates only later
-      if (head.cfg) begin
-        if (model.outstanding(c) < in_port[c].size())
-          note_dispatch(c, now);
-        continue;
+  // the head of the input registers takes its tag
+  function automatic void take_tag(int class_id, longint now);
+    port_entry_t entry;
+    entry = in_port[class_id].pop_front();
+    if (entry.pc >= 0)
+      in_pool[class_id].push_back(entry);
+  endfunction
+
+  // the oldest pool entry whose PC has a credit goes down
+  function automatic void pool_send(int class_id, longint now);
+    foreach (in_pool[class_id][i]) begin
+      if (dispatched_count[in_pool[class_id][i].pc] < QUEUE_DEPTH) begin
+        send_down(in_pool[class_id][i], now);
+        in_pool[class_id].delete(i);
+        return;
       end
-      if (head.pc >= 0 && dispatched_count[head.pc] >= QUEUE_DEPTH)
-        continue;
-      if (head.pc >= 0 && model.pending && drained(head.pc))
-        continue;
-      note_dispatch(c, now);
     end
   endfunction
 
-  // An ACT with no request of its PC dispatched in the model proves that the port let
-  // one go earlier, so the older requests of that class have left as well.
+  // One step of every class port. Tags held by responses in the skid buffer count as in
+  // use, and a packet leaves the input registers only once it is answered or a later
+  // request is seen past it, so the bench never has a request move on early.
+  function automatic void dispatch_step(longint now);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      port_entry_t head;
+      pool_send(c, now);
+      if (in_port[c].size() == 0)
+        continue;
+      head = in_port[c][0];
+      if (model.outstanding(c) - in_port[c].size() >= TAGS)
+        continue;
+      if (head.cfg)
+        continue;
+      if (head.pc >= 0 && in_pool[c].size() >= POOL_ENTRIES)
+        continue;
+      if (head.pc >= 0 && model.pending && drained(head.pc))
+        continue;
+      take_tag(c, now);
+    end
+  endfunction
+
+  // a response shows that its request and every earlier one of the class took a tag
+  function automatic void note_answer(int class_id, int serial, longint now);
+    int found;
+    found = -1;
+    foreach (in_port[class_id][i])
+      if (in_port[class_id][i].serial == serial && found < 0)
+        found = i;
+    for (int i = 0; i <= found; i++)
+      take_tag(class_id, now);
+  endfunction
+
+  // An ACT with no request of its PC sent down in the bench's view proves that the port let
+  // one go earlier: the oldest of that PC, and with it every request that took a tag before.
   function automatic void note_queue_exit(int pc, longint now);
     if (dispatched_count[pc] == 0) begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -208,7 +280,14 @@ package hbmc_tb_pkg;
           if (in_port[c][i].pc == pc && found < 0)
             found = i;
         for (int i = 0; i <= found; i++)
-          note_dispatch(c, now);
+          take_tag(c, now);
+        foreach (in_pool[c][i]) begin
+          if (in_pool[c][i].pc == pc) begin
+            send_down(in_pool[c][i], now);
+            in_pool[c].delete(i);
+            break;
+          end
+        end
       end
     end
     if (dispatched_count[pc] > 0)
