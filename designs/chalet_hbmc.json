@@ -64,16 +64,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke,response_port",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=ordering",
+      "+test=random,tags +seed=2",
+      "+test=ordering,out_of_order",
       "+test=workload",
       "+test=readonly",
       "+test=config",
       "+test=activate",
       "+test=core_reset",
-      "+test=read_reset",
+      "+test=read_reset,full_pc",
       "+test=resets_together",
       "+test=drift"
     ],
