@@ -273,7 +273,9 @@ module top_class_request
   assign take_write = head_write || head_cfg;
   assign take_done = answer_now || (config_here && !cfg_activate);
   assign take_err = answer_now || (config_here && cfg_err);
-  assign take_activate = take && config_here && cfg_activate;
+  // Every packet with the activate opcode, refused ones too, holds further packets until its
+  // response has left, since the hold began when it was accepted.
+  assign take_activate = take && config_here && head_wdata[255:252] == CFG_ACTIVATE;
 
   assign cfg_pending = head_valid && config_here;
   assign cfg_packet = CLASS_ID == 0 ? head_wdata : '0;
