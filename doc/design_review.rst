@@ -167,11 +167,11 @@ case that the run does not contain yet.
        holds more than 128 tags.
      - high
      - The window arithmetic is in the specification (Dispatch pool and queue depth), and
-       ``QUEUE_DEPTH`` can be set from 12 to 24 in the package alone. The runs are measured at 12, 16
-       and 24. One pool of 128 tags is kept: the review's queue model gives the same fill with 256 tags
-       at every depth up to 24, and separate pools would cost about 6,000 cells a class. Queues that
-       show about 20 requests of each direction per PC, beyond the 12 to 24 allowed, need the
-       architects' agreement.
+       ``QUEUE_DEPTH`` can be set from 12 to 24 in the package alone. Measured: ``workload`` 61.2,
+       70.1 and 85.2 B a cycle at 12, 16 and 24, ``readonly`` 89.8, 92.5 and 92.2, so the goal stays
+       missed and the depth stays 12. One pool of 128 tags is kept at 12. At 24 the workload holds
+       110 to 123 requests per class, and read-only is bound by its tags from 16 on. Queues that show
+       about 20 requests of each direction per PC, with more tags, need the architects' agreement.
      - to be covered by ``workload`` (bytes per cycle, fill of the read and write positions, tags in
        use per class)
    * - D2

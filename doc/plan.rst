@@ -154,7 +154,7 @@ straight from the port.
 Out-of-order responses cost registers in every class port. The table counts the flops added to each of
 the four classes against the in-order port, which the top's cell limit of 132,000 can take.
 
-.. list-table:: Flops added per class port (estimate)
+.. list-table:: Flops added per class port, counted in the RTL
    :header-rows: 1
 
    * - Item
@@ -164,22 +164,29 @@ the four classes against the in-order port, which the top's cell limit of 132,00
      - 128 x 8
      - 1,024
    * - Completion queue
-     - 128 x 7, with pointers
-     - 910
+     - 128 entries and a window of 4, each of 10 bits (tag, read, write, error), with pointers
+     - 1,339
    * - Dispatch pool, in place of the dispatch register
-     - 7 more entries of 35
-     - 245
+     - 7 more entries of 35, and their valid bits
+     - 252
    * - Skid buffer, in place of the response register
-     - 2 x 266 against 258
-     - 274
-   * - Free and busy state of the tags
-     - 128 more
-     - 128
+     - 2 x 266 and 7 bits of pointers and flags, against 259
+     - 280
+   * - Tag state
+     - 128 free bits and a candidate per bank, in place of 3 x 128 status bits and two pointers
+     - -258
+   * - Credit counters
+     - one more bit a counter at depth 12 to 24, and the registered compares
+     - 48
    * - Total per class, and for four
      -
-     - 2,581 and 10,324
+     - 2,685 and 10,740
 
-With their multiplexers that is about 20,000 cells more at the top (estimate).
+The completion queue has up to four writers a cycle and is read only at its head. Its four oldest
+entries sit in registers, which the read-ahead and the answer stage read, and the others wait in a FIFO
+of 128 entries behind them. While the FIFO is empty a completion goes straight into these registers, so
+it is seen in the next cycle. The entry carries the flags of the response, so only the ID is held with
+the tag.
 
 Configuration
 -------------
@@ -541,13 +548,13 @@ The way out then is separate pools of 128 read tags and 128 write tags. A read u
 entry and a write only its write-buffer entry, so the buffers already hold that many, and the links need
 no extra bit, because every link message says whether it belongs to a read or a write.
 
-We keep one pool of 128 tags. More tags only help once the sequencer sees more requests, and a PC queue
-of at most 24 entries limits that first (next section). A rough queue model of one class with the reset
-table (a script, not a bench run) gives the same fill with 128 and with 256 tags at every depth up to 24,
-with 107 tags in use on average at 24. Only at about 48 requests visible per PC did 256 tags raise the
-fill, from 84% to 88%. Separate pools would double the IDs held and the completion queue, about 6,000
-cells a class (estimate), which the top's cell limit of 132,000 cannot take together with the rest of the
-out-of-order port.
+We keep one pool of 128 tags with ``QUEUE_DEPTH`` at 12. More tags only help once the sequencer sees
+more requests, and the PC queue limits that first (next section). A rough queue model of one class with
+the reset table (a script, not a bench run) gave the same fill with 128 and with 256 tags at every depth
+up to 24, with 107 tags in use on average at 24. The bench agrees at 12 and 16 but not at 24, where the
+workload keeps 110 to 123 requests outstanding per class on average (measured figures in the next
+section), above the bound of about 100. A queue depth of 24 therefore needs separate pools as well. They
+would double the IDs held and the completion queue, about 6,000 cells a class (estimate).
 
 Dispatch pool and queue depth
 -----------------------------
@@ -594,9 +601,41 @@ The same rough queue model gives these fills of the reset table's positions (est
      - 95
 
 No depth that the requirements allow (12 to 24) is expected to reach 96 B with one queue for both
-directions. The ``workload`` and ``readonly`` runs are measured at ``QUEUE_DEPTH`` 12, 16 and 24, and
-``QUEUE_DEPTH`` stays at 12 unless those counts show that the target needs more, in which case the
-smallest depth that meets it is used.
+directions. The bench confirms it. We ran ``workload`` and ``readonly`` (seed 1) on the RTL of commit
+ed93f1e and on copies of it with ``QUEUE_DEPTH`` set to 16 and 24. Outstanding requests are those
+accepted and not yet answered, at most 128 tags and the two input registers.
+
+.. list-table:: Measured throughput by queue depth (bench, commit ed93f1e, seed 1)
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - ``workload`` (B a cycle)
+     - Outstanding per class, mean
+     - ``readonly`` (B a cycle)
+     - Outstanding per class, mean
+   * - 12
+     - 61.2
+     - 61 to 65
+     - 89.8
+     - 79 to 103
+   * - 16
+     - 70.1
+     - 76 to 84
+     - 92.5
+     - 119 to 128
+   * - 24
+     - 85.2
+     - 110 to 123
+     - 92.2
+     - 127 to 129
+
+The workload follows the queue model, so its limit is the number of requests of each direction that a
+PC queue shows. Read-only stops at about 92 B from depth 16 on, with every class holding nearly all of
+its tags. There the 128 tags, not the queue, bound the requests in flight, and separate pools would not
+help, since every request is a read. No depth up to 24 meets the target, so ``QUEUE_DEPTH`` stays at 12.
+Queues that show about 20 requests of each direction per PC, for example a read and a write queue per
+PC, together with more tags per class, are the next step, and they lie outside the sizes that the
+requirements allow.
 
 The ``workload`` bench run measures the throughput with four classes of four PCs each, random addresses
 and a 50/50 mix. It also prints the mean and maximum tags in use per class, the cycles with a full pool,
