@@ -38,7 +38,10 @@ module top_completion_queue
   logic                       refill;
   logic [3:0]                 lane_valid;
   logic [3:0][WIDTH-1:0]      lane;
-  logic [DEPTH-1:0]           write_onehot;
+  logic [3:0][1:0]            bank_lane;
+  logic [3:0]                 bank_load;
+  logic [3:0][WIDTH-1:0]      bank_data;
+  logic [3:0][TAG_W-3:0]      bank_row;
   logic [3:0][WIDTH-1:0]      window_next;
 
   assign fifo_empty = write_ptr_q == read_ptr_q;
@@ -71,35 +74,33 @@ module top_completion_queue
     end
   end
 
-  // FIFO, one clock gate an entry
-  assign write_onehot = DEPTH'(1) << write_ptr_q[TAG_W-1:0];
+  // FIFO
+  // Entry e sits in bank e mod 4. Four consecutive entries lie in four banks, so each bank takes at
+  // most one lane a cycle and its entries share one data bus instead of a four-way select each.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [TAG_W-1:0] index;
+      bank_lane[b] = 2'(b) - write_ptr_q[1:0];
+      bank_load[b] = lane_valid[bank_lane[b]];
+      bank_data[b] = lane[bank_lane[b]];
+      index = write_ptr_q[TAG_W-1:0] + TAG_W'(bank_lane[b]);
+      bank_row[b] = index[TAG_W-1:2];
+    end
+  end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic             entry_clk;
-    logic             load;
-    logic [WIDTH-1:0] data;
     logic [WIDTH-1:0] entry_q;
-
-    always_comb begin
-      load = 1'b0;
-      data = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (lane_valid[j] && write_onehot[(e - j + DEPTH) % DEPTH]) begin
-          load = 1'b1;
-          data = data | lane[j];
-        end
-      end
-    end
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (bank_load[e % 4] && bank_row[e % 4] == (TAG_W - 2)'(e / 4)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= data;
+      entry_q <= bank_data[e % 4];
     end
 
     assign fifo_q[e] = entry_q;
