@@ -186,7 +186,15 @@ The completion queue has up to four writers a cycle and is read only at its head
 entries sit in registers, which the read-ahead and the answer stage read, and the others wait in a FIFO
 of 128 entries behind them. While the FIFO is empty a completion goes straight into these registers, so
 it is seen in the next cycle. The entry carries the flags of the response, so only the ID is held with
-the tag.
+the tag. The FIFO's entries are interleaved over four banks, and four consecutive entries lie in four
+banks, so each bank takes at most one completion a cycle on a data bus of its own. With a four-way
+select at every entry instead, each queue synthesized to about 16,300 cells, and the top to 155,063
+against its limit of 132,000.
+
+The top synthesized to 110,993 logic cells (``make top-synth`` on commit 6adb8a5), with 23,891 flops and
+1,060 clock gates, against 65,742 cells for the in-order port. The modules of one class port outside the
+write buffer hold about 18,300 of them, of which the completion queue takes 5,300 and the response side
+with its IDs 6,400.
 
 Configuration
 -------------
