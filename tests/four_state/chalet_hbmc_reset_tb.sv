@@ -5,7 +5,7 @@ module chalet_hbmc_reset_tb;
 
   import hbmc_pkg::*;
 
-  localparam int PORTS = 140;
+  localparam int PORTS = 144;
 
   `include "four_state_check.svh"
 
@@ -33,11 +33,13 @@ module chalet_hbmc_reset_tb;
     logic cl``c``_req_cfg = 1'b0; \
     logic [26:0] cl``c``_req_addr = '0; \
     logic [255:0] cl``c``_req_wdata = '0; \
+    logic [7:0] cl``c``_req_id = '0; \
     logic cl``c``_rsp_valid; \
     logic cl``c``_rsp_ready = 1'b1; \
     logic cl``c``_rsp_write; \
     logic cl``c``_rsp_err; \
-    logic [255:0] cl``c``_rsp_rdata;
+    logic [255:0] cl``c``_rsp_rdata; \
+    logic [7:0] cl``c``_rsp_id;
 
   `CLASS_PORTS(0)
   `CLASS_PORTS(1)
@@ -97,7 +99,8 @@ module chalet_hbmc_reset_tb;
   `define CLASS_OTHERS(c) \
     `OTHER(cl``c``_rsp_write) \
     `OTHER(cl``c``_rsp_err) \
-    `OTHER(cl``c``_rsp_rdata)
+    `OTHER(cl``c``_rsp_rdata) \
+    `OTHER(cl``c``_rsp_id)
 
   `define CHANNEL_CONTROLS(n) \
     `CONTROL(ch``n``_phy_row_valid) \
