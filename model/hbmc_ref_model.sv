@@ -25,6 +25,7 @@ package hbmc_ref_model;
     bit cfg;
     bit err;
     bit activate;
+    bit holds_packets;
     bit early;
     bit located;
     bit dont_care;
@@ -46,7 +47,7 @@ package hbmc_ref_model;
   // completion to rsp_valid of an isolated read, the longer of the two answer paths
   localparam int ANSWER_PIPELINE = 3;
 
-  localparam int TAGS = 128;
+  localparam int CLASS_TAGS = 128;
 
   // A bound we set for the bench, not one the interface states: no request waits longer than
   // this from acceptance to its response, besides the cycles with rsp_ready low. At most
@@ -411,7 +412,7 @@ package hbmc_ref_model;
         key = new_key;
         return new_in_range;
       end
-      problem($sformatf("bench: cl%0d request to %h accepted %0d cycles after the activate, when either class map can apply",
+      problem($sformatf("bench: cl%0d request to %h accepted %0d cycles after the activate, when either map can apply",
                         class_id, addr, now - pending_accepted));
       return in_range;
     endfunction
@@ -472,8 +473,9 @@ package hbmc_ref_model;
       if (find_id(class_id, id) >= 0)
         problem($sformatf("bench: cl%0d presented ID %0d while it was outstanding", class_id, id));
       entry = '{serial: next_serial, id: id, handle: handle, accepted: now, write: write, cfg: cfg, err: 0,
-                activate: 0, early: 0, located: 0, dont_care: 0, key: '0, rdata: '0, act: -1, column: -1, done: -1,
-                low_at_accept: low_cycles[class_id], low_at_done: 0, landings_at_done: 0, late_reported: 0};
+                activate: 0, holds_packets: 0, early: 0, located: 0, dont_care: 0, key: '0, rdata: '0,
+                act: -1, column: -1, done: -1, low_at_accept: low_cycles[class_id], low_at_done: 0,
+                landings_at_done: 0, late_reported: 0};
       next_serial++;
       if (cfg) begin
         entry.write = 1;
@@ -481,6 +483,7 @@ package hbmc_ref_model;
         if (class_id != 0 || !crc_good(wdata) || !packet_legal(wdata)) begin
           entry.err = 1;
         end else if (wdata[255:252] == CFG_ACTIVATE) begin
+          entry.holds_packets = 1;
           if (table_legal(shadow_table, shadow_map)) begin
             entry.activate = 1;
             pending = 1;
@@ -623,23 +626,21 @@ package hbmc_ref_model;
       if (ready_low)
         low_cycles[class_id]++;
       foreach (expected[class_id][i]) begin
-        if (expected[class_id][i].done == now && !expected[class_id][i].write) begin
-          landings[class_id]++;
-          last_landing[class_id] = now;
-        end
-      end
-      foreach (expected[class_id][i]) begin
         longint done;
         longint allowed;
         done = expected[class_id][i].done;
         if (done == now) begin
+          if (!expected[class_id][i].write) begin
+            landings[class_id]++;
+            last_landing[class_id] = now;
+          end
           expected[class_id][i].low_at_done = low_cycles[class_id];
           expected[class_id][i].landings_at_done = landings[class_id];
         end
         if (expected[class_id][i].late_reported)
           continue;
         if (done >= 0 && now > done) begin
-          allowed = ANSWER_PIPELINE + TAGS - 1 + low_cycles[class_id] - expected[class_id][i].low_at_done
+          allowed = ANSWER_PIPELINE + CLASS_TAGS - 1 + low_cycles[class_id] - expected[class_id][i].low_at_done
                     + landings[class_id] - expected[class_id][i].landings_at_done;
           if (now - done > allowed) begin
             problem($sformatf("cl%0d %s not answered %0d cycles after it completed", class_id,
@@ -670,9 +671,10 @@ package hbmc_ref_model;
       return expected[class_id].size();
     endfunction
 
+    // an activate that passed its CRC and format, whether its table check passes or not
     function bit activate_outstanding();
       foreach (expected[0][i])
-        if (expected[0][i].activate)
+        if (expected[0][i].holds_packets)
           return 1;
       return 0;
     endfunction
@@ -680,7 +682,8 @@ package hbmc_ref_model;
     // the latest outstanding request of the class to the location, the new one aside
     function bit older_to(int class_id, dram_key_t key, int serial, output expectation_t older);
       for (int i = expected[class_id].size() - 1; i >= 0; i--) begin
-        if (expected[class_id][i].located && expected[class_id][i].key == key && expected[class_id][i].serial != serial) begin
+        if (expected[class_id][i].located && expected[class_id][i].key == key
+            && expected[class_id][i].serial != serial) begin
           older = expected[class_id][i];
           return 1;
         end

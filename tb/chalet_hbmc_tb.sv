@@ -281,15 +281,15 @@ module chalet_hbmc_tb;
   endfunction
 
   function automatic bit answered_before(int first, int second);
-    return answered.exists(first) && (!answered.exists(second) || answer_cycle[first] < answer_cycle[second]);
+    return answer_seen.exists(first) && (!answer_seen.exists(second) || answered_in[first] < answered_in[second]);
   endfunction
 
   task automatic wait_answer(int handle, int limit = 3000);
     longint start;
     start = cycle;
-    while (!answered.exists(handle) && cycle - start < limit)
+    while (!answer_seen.exists(handle) && cycle - start < limit)
       @(posedge ck_core);
-    if (!answered.exists(handle))
+    if (!answer_seen.exists(handle))
       fail($sformatf("bench: request %0d not answered within %0d cycles", handle, limit));
   endtask
 
@@ -439,7 +439,7 @@ module chalet_hbmc_tb;
     push_packet(0, word);
     handle = last_handle;
     wait_class_idle(0);
-    if (answered.exists(handle) && answer_err[handle] != expect_err)
+    if (answer_seen.exists(handle) && answer_err[handle] != expect_err)
       fail($sformatf("configuration '%s' answered with rsp_err %0d", what, answer_err[handle]));
   endtask
 
@@ -1118,9 +1118,9 @@ module chalet_hbmc_tb;
     for (int i = 0; i < QUEUE_DEPTH; i++)
       push(0, 0, address(3, i, 90, i));
     pooled = address(3, 14, 91, 2);
-    for (int i = 0; i < POOL_ENTRIES - 1; i++)
+    for (int i = 0; i < CLASS_POOL_ENTRIES - 1; i++)
       push(0, 1, pooled, random_word());
-    wait_cycles(QUEUE_DEPTH + POOL_ENTRIES + 8);
+    wait_cycles(QUEUE_DEPTH + CLASS_POOL_ENTRIES + 8);
     if (queued[3] <= QUEUE_DEPTH)
       fail("bench: no write for PC 3 waits in the pool at the activate");
     push_packet(0, activate_packet());
@@ -1128,17 +1128,17 @@ module chalet_hbmc_tb;
     push(0, 0, address(0, 2, 33, 4));
     early_read = last_handle;
     wait_answer(early_read);
-    if (!accept_cycle.exists(first_activate))
+    if (!accepted_in.exists(first_activate))
       fail("bench: the activate was not taken");
-    while (cycle < accept_cycle[first_activate] + NEW_MAP_AFTER)
+    while (cycle < accepted_in[first_activate] + NEW_MAP_AFTER)
       @(posedge ck_core);
-    if (answered.exists(first_activate))
+    if (answer_seen.exists(first_activate))
       fail("bench: the drain of PC 3 ended before the held requests were presented");
     push(0, 0, address(3, 5, 77, 3));
     held[0] = last_handle;
     push(1, 0, address(3, 5, 77, 3));
     held[1] = last_handle;
-    while (!accept_cycle.exists(held[0]))
+    while (!accepted_in.exists(held[0]))
       @(posedge ck_core);
     push_packet(0, activate_packet());
     second_activate = last_handle;
@@ -1151,7 +1151,8 @@ module chalet_hbmc_tb;
     for (int c = 0; c < 2; c++)
       if (!answered_before(first_activate, held[c]))
         fail($sformatf("the cl%0d read held over the copy was answered before the activate", c));
-    if (!answered_before(first_activate, second_activate) || accept_cycle[second_activate] <= answer_cycle[first_activate])
+    if (!answered_before(first_activate, second_activate)
+        || accepted_in[second_activate] <= answered_in[first_activate])
       fail("the second activate was taken before the first one's response");
     if (answer_err[first_activate] || answer_err[second_activate])
       fail("an activate of a legal map was refused");
@@ -1233,7 +1234,7 @@ module chalet_hbmc_tb;
     handles[2] = last_handle;
     wait_cycles(200);
     for (int i = 0; i < 3; i++)
-      if (answered.exists(handles[i]))
+      if (answer_seen.exists(handles[i]))
         fail("cl3 answered with rsp_ready held low");
     hold_ready[3] = 0;
     for (int i = 0; i < 3; i++)
@@ -1263,10 +1264,10 @@ module chalet_hbmc_tb;
 
   always @(posedge ck_core) begin
     if (rst_n && ready_watch >= 0 && !req_ready[ready_watch]) begin
-      if (ready_watch_pc >= 0 && queued[ready_watch_pc] < QUEUE_DEPTH + POOL_ENTRIES)
+      if (ready_watch_pc >= 0 && queued[ready_watch_pc] < QUEUE_DEPTH + CLASS_POOL_ENTRIES)
         fail($sformatf("cl%0d req_ready low with %0d requests of PC %0d before their ACT, so its pool is not full",
                        ready_watch, queued[ready_watch_pc], ready_watch_pc));
-      if (ready_watch_pc < 0 && model.outstanding(ready_watch) < TAGS + SKID_ENTRIES)
+      if (ready_watch_pc < 0 && model.outstanding(ready_watch) < CLASS_TAGS + CLASS_SKID_ENTRIES)
         fail($sformatf("cl%0d req_ready low with %0d requests outstanding, so a tag is free", ready_watch,
                        model.outstanding(ready_watch)));
     end
@@ -1290,7 +1291,7 @@ module chalet_hbmc_tb;
     end
     push_packet(0, activate_packet());
     refused = last_handle;
-    for (int i = 0; i < TAGS + 12; i++) begin
+    for (int i = 0; i < CLASS_TAGS + 12; i++) begin
       for (int c = 0; c < 3; c++) begin
         if (i % 3 == 0 && i < 120)
           push(c, 0, address(i % 4, $urandom_range(15), $urandom_range(16383), $urandom_range(31)));
@@ -1320,15 +1321,15 @@ module chalet_hbmc_tb;
     end
     ready_watch = -1;
     for (int c = 0; c < 3; c++) begin
-      if (most_outstanding[c] < TAGS + SKID_ENTRIES)
+      if (most_outstanding[c] < CLASS_TAGS + CLASS_SKID_ENTRIES)
         fail($sformatf("cl%0d took only %0d requests with rsp_ready low, not every tag", c, most_outstanding[c]));
-      if (most_outstanding[c] > TAGS + SKID_ENTRIES + INPUT_REGISTERS)
-        fail($sformatf("cl%0d took %0d requests with rsp_ready low, more than its tags, skid buffer and input registers",
-                       c, most_outstanding[c]));
+      if (most_outstanding[c] > CLASS_TAGS + CLASS_SKID_ENTRIES + CLASS_INPUT_REGISTERS)
+        fail($sformatf("cl%0d took %0d requests with rsp_ready low, more than its tags, skid and input registers", c,
+                       most_outstanding[c]));
       hold_ready[c] = 0;
     end
     wait_idle();
-    if (!answered.exists(refused) || !answer_err[refused])
+    if (!answer_seen.exists(refused) || !answer_err[refused])
       fail("the activate of an illegal table was not refused");
     write_rows(reset_table(), 60, 1);
   endtask
@@ -1348,7 +1349,7 @@ module chalet_hbmc_tb;
       wait_slot(write ? 126 : 58);
       ready_watch = 0;
       ready_watch_pc = pc;
-      for (int i = 0; i < QUEUE_DEPTH + POOL_ENTRIES + 4; i++) begin
+      for (int i = 0; i < QUEUE_DEPTH + CLASS_POOL_ENTRIES + 4; i++) begin
         push(0, write, address(0, i % 16, 500 + i + 40 * phase, i % 32), random_word());
         push(0, !write, address(1 + i % 3, i % 16, 600 + i, 3), random_word());
         others.push_back(last_handle);
@@ -1364,9 +1365,9 @@ module chalet_hbmc_tb;
       ready_watch = -1;
       passed = 0;
       foreach (others[i])
-        if (accept_cycle.exists(others[i]) && full_since >= 0 && accept_cycle[others[i]] > full_since)
+        if (accepted_in.exists(others[i]) && full_since >= 0 && accepted_in[others[i]] > full_since)
           passed++;
-      if (most_queued[pc] < QUEUE_DEPTH + POOL_ENTRIES)
+      if (most_queued[pc] < QUEUE_DEPTH + CLASS_POOL_ENTRIES)
         fail($sformatf("PC %0d had at most %0d requests before their ACT, so its pool never filled", pc,
                        most_queued[pc]));
       if (passed < 4)
@@ -1513,7 +1514,7 @@ module chalet_hbmc_tb;
       wait_answer(handles[c]);
       if (first_accept[c] != ready_from[c])
         fail($sformatf("cl%0d request presented during the reset was not taken in the first cycle of req_ready", c));
-      if (answered.exists(handles[c]) && answer_err[handles[c]])
+      if (answer_seen.exists(handles[c]) && answer_err[handles[c]])
         fail($sformatf("cl%0d read taken in the first cycle after the reset answered with rsp_err", c));
     end
     wait_cycles(300);

@@ -164,9 +164,9 @@ module hbmc_class_agent
     responses[CLASS_ID]++;
     if (now >= window_start && now < window_end)
       window_responses++;
-    answered[entry.handle] = 1;
+    answer_seen[entry.handle] = 1;
     answer_err[entry.handle] = rsp_err;
-    answer_cycle[entry.handle] = now;
+    answered_in[entry.handle] = now;
     note_answer(CLASS_ID, entry.serial, now);
     free_ids.push_front(entry.id);
     freed_at[entry.id] = now;
@@ -309,7 +309,7 @@ module hbmc_class_agent
         if (req_cfg && CLASS_ID == 0 && model.activate_outstanding())
           fail("cl0 accepted a configuration packet while an activate was pending");
         entry = model.accept(CLASS_ID, int'(req_id), presented_handle, req_write, req_cfg, req_addr, req_wdata, now);
-        accept_cycle[presented_handle] = now;
+        accepted_in[presented_handle] = now;
         if (first_accept[CLASS_ID] < 0)
           first_accept[CLASS_ID] = now;
         if (entry.located) begin

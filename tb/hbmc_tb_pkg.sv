@@ -13,9 +13,9 @@ package hbmc_tb_pkg;
   } request_t;
 
   // class port sizes and isolated answer times from the interface
-  localparam int POOL_ENTRIES = 8;
-  localparam int INPUT_REGISTERS = 2;
-  localparam int SKID_ENTRIES = 2;
+  localparam int CLASS_POOL_ENTRIES = 8;
+  localparam int CLASS_INPUT_REGISTERS = 2;
+  localparam int CLASS_SKID_ENTRIES = 2;
   localparam int PER_PC_LIMIT = QUEUE_DEPTH + 10;
   localparam int ISOLATED_READ = 30;
   localparam int ISOLATED_WRITE = 24;
@@ -63,10 +63,10 @@ package hbmc_tb_pkg;
 
   // answers by the handle given at push
   int handle_count = 0;
-  bit answered [int];
+  bit answer_seen [int];
   bit answer_err [int];
-  longint answer_cycle [int];
-  longint accept_cycle [int];
+  longint answered_in [int];
+  longint accepted_in [int];
 
   // response port counts
   longint back_to_back [NUM_CLASSES];
@@ -246,11 +246,11 @@ package hbmc_tb_pkg;
       if (in_port[c].size() == 0)
         continue;
       head = in_port[c][0];
-      if (model.outstanding(c) - in_port[c].size() >= TAGS)
+      if (model.outstanding(c) - in_port[c].size() >= CLASS_TAGS)
         continue;
       if (head.cfg)
         continue;
-      if (head.pc >= 0 && in_pool[c].size() >= POOL_ENTRIES)
+      if (head.pc >= 0 && in_pool[c].size() >= CLASS_POOL_ENTRIES)
         continue;
       if (head.pc >= 0 && model.pending && drained(head.pc))
         continue;

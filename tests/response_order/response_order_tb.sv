@@ -144,9 +144,9 @@ module response_order_tb;
     start();
     accept(1, 1, location(0, 1, 10), 10);
     bundle(1, 20);
-    watch_until(10, 42 + ANSWER_PIPELINE + TAGS - 1);
+    watch_until(10, 42 + ANSWER_PIPELINE + CLASS_TAGS - 1);
     expect_problem("answered_in_time", "");
-    watch_until(42 + ANSWER_PIPELINE + TAGS, 42 + ANSWER_PIPELINE + TAGS);
+    watch_until(42 + ANSWER_PIPELINE + CLASS_TAGS, 42 + ANSWER_PIPELINE + CLASS_TAGS);
     expect_problem("answered_late", "after it completed");
 
     if (failures > 0)
