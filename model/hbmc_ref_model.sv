@@ -671,12 +671,13 @@ package hbmc_ref_model;
       return expected[class_id].size();
     endfunction
 
-    // an activate that passed its CRC and format, whether its table check passes or not
-    function bit activate_outstanding();
+    // acceptance of an unanswered activate that passed its CRC and format, whether its table
+    // check passes or not, -1 if there is none
+    function longint activate_accepted();
       foreach (expected[0][i])
         if (expected[0][i].holds_packets)
-          return 1;
-      return 0;
+          return expected[0][i].accepted;
+      return -1;
     endfunction
 
     // the latest outstanding request of the class to the location, the new one aside

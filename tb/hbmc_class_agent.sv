@@ -39,6 +39,7 @@ module hbmc_class_agent
   logic held_err;
   logic [255:0] held_rdata;
   longint last_taken = -10;
+  longint last_accept = -10;
 
   // rsp_* stay 0 from the end of a reset until the first response
   bit fresh = 1;
@@ -306,8 +307,16 @@ module hbmc_class_agent
                  req_cfg ? "packet" : (req_write ? "write" : "read"), req_cfg ? req_wdata[255:240] : 16'(req_addr),
                  req_id);
       if (req_valid && req_ready) begin
-        if (req_cfg && CLASS_ID == 0 && model.activate_outstanding())
+        longint opened;
+        opened = CLASS_ID == 0 ? model.activate_accepted() : -1;
+        if (req_cfg && opened >= 0)
           fail("cl0 accepted a configuration packet while an activate was pending");
+
+        // The port may see the activate only once it is in the input registers, so the hold on
+        // ordinary requests counts from the second cycle after it.
+        if (opened >= 0 && last_accept == now - 1 && last_accept >= opened + 2)
+          fail("cl0 accepted requests in two cycles running while an activate was pending");
+        last_accept = now;
         entry = model.accept(CLASS_ID, int'(req_id), presented_handle, req_write, req_cfg, req_addr, req_wdata, now);
         accepted_in[presented_handle] = now;
         if (first_accept[CLASS_ID] < 0)
