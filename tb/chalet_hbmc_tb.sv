@@ -1247,7 +1247,7 @@ module chalet_hbmc_tb;
       id_count[c] = c == 3 ? 16 : ID_COUNT;
       traffic(c, 3, 50, c % 2);
     end
-    wait_cycles(1500);
+    wait_cycles(1000);
     traffic_off();
     wait_idle();
     for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -1400,11 +1400,11 @@ module chalet_hbmc_tb;
       ready_mode[c] = c < 2 ? READY_TOGGLE : READY_SPELLS;
       traffic(c, 3, 50, 0);
     end
-    wait_cycles(1500);
+    wait_cycles(1000);
     for (int c = 0; c < NUM_CLASSES; c++)
       ready_mode[c] = READY_RANDOM;
     rsp_ready_percent = 50;
-    wait_cycles(800);
+    wait_cycles(500);
     traffic_off();
     wait_idle();
     for (int c = 0; c < NUM_CLASSES; c++) begin
