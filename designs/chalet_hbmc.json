@@ -20,11 +20,15 @@
     "rtl/top_class_port.sv",
     "rtl/top_class_request.sv",
     "rtl/top_class_response.sv",
+    "rtl/top_completion_queue.sv",
     "rtl/top_config.sv",
+    "rtl/top_credits.sv",
     "rtl/top_crossbar.sv",
+    "rtl/top_dispatch_pool.sv",
     "rtl/top_frame.sv",
     "rtl/top_link.sv",
     "rtl/top_reset.sv",
+    "rtl/top_tag_pool.sv",
     "rtl/top_write_buffer.sv",
     "rtl/chalet_hbmc.sv"
   ],
@@ -64,16 +68,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke,response_port",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=ordering",
+      "+test=random,tags +seed=2",
+      "+test=ordering,out_of_order",
       "+test=workload",
       "+test=readonly",
       "+test=config",
       "+test=activate",
       "+test=core_reset",
-      "+test=read_reset",
+      "+test=read_reset,full_pc",
       "+test=resets_together",
       "+test=drift"
     ],
