@@ -126,7 +126,7 @@ module hbmc_class_agent
       if (!entry.dont_care && rsp_rdata != entry.rdata && $test$plusargs("trace"))
         $display("  returned %h\n  expected %h", rsp_rdata, entry.rdata);
       reads_checked++;
-      if (late_rda >= 0 && rda > late_rda && channel == late_burst_channel)
+      if (late_rda >= 0 && entry.column > late_rda && channel == late_burst_channel)
         reads_after_late++;
     end
   endfunction
