@@ -1016,6 +1016,7 @@ module chalet_hbmc_tb;
   task automatic test_core_reset();
     int offsets [9] = '{-5, 16, 17, 18, 19, 20, 21, 22, 23};
     int channel;
+    cycle_limit = 16000;
     for (int c = 0; c < NUM_CLASSES; c++)
       traffic(c, 3, 60, 0);
     wait_cycles(300 + $urandom_range(200));
@@ -1040,6 +1041,76 @@ module chalet_hbmc_tb;
     core_reset();
     wait_cycles(300);
     check_alignment();
+
+    traffic_off();
+    wait_idle();
+    queue_pairs();
+  endtask
+
+  // Every ordered pair of queue entries, on every PC, once as a read that waits only for an older
+  // write to its address. The queues take requests from the first cycle after a core reset, and no
+  // ACT comes for 141 cycles, so each round lays out all twelve entries in order (a queue fills its
+  // lowest free entry): reads at six entries and writes at the other six. The reads leave in the
+  // first read slots, and each entry they free takes a read of one write's address, since the port
+  // sends it only on that read's credit. The pairs of each round are one matching of the twelve
+  // entries, and the 22 rounds give both orders of each pair. Every round but the last ends in a
+  // core reset during the write slots, before its waiting reads can issue, and the last one
+  // completes and returns the written words.
+  task automatic queue_pairs();
+    int rounds;
+    rounds = 2 * (QUEUE_DEPTH - 1);
+    for (int round = 0; round < rounds; round++) begin
+      int partner [QUEUE_DEPTH];
+      bit reader [QUEUE_DEPTH];
+      int turn;
+      int row;
+
+      // one matching of the entries, each pair with its reader
+      turn = round % (QUEUE_DEPTH - 1);
+      partner[QUEUE_DEPTH - 1] = turn;
+      partner[turn] = QUEUE_DEPTH - 1;
+      reader[QUEUE_DEPTH - 1] = round < QUEUE_DEPTH - 1;
+      reader[turn] = round >= QUEUE_DEPTH - 1;
+      for (int k = 1; k < QUEUE_DEPTH / 2; k++) begin
+        int first;
+        int second;
+        first = (turn + k) % (QUEUE_DEPTH - 1);
+        second = (turn + QUEUE_DEPTH - 1 - k) % (QUEUE_DEPTH - 1);
+        partner[first] = second;
+        partner[second] = first;
+        reader[first] = round < QUEUE_DEPTH - 1;
+        reader[second] = round >= QUEUE_DEPTH - 1;
+      end
+
+      // layout, entry e on bank e + 1, pushed during the reset
+      row = 200 + round;
+      @(negedge ck_core);
+      rst_n = 0;
+      for (int e = 0; e < QUEUE_DEPTH; e++)
+        for (int c = 0; c < NUM_CLASSES; c++)
+          for (int index = 0; index < 4; index++)
+            if (reader[e])
+              push(c, 0, address(index, e + 1, row, 1));
+            else
+              push(c, 1, address(index, e + 1, row, 2), random_word());
+      for (int e = 0; e < QUEUE_DEPTH; e++)
+        for (int c = 0; c < NUM_CLASSES; c++)
+          for (int index = 0; index < 4; index++)
+            if (reader[e])
+              push(c, 0, address(index, partner[e] + 1, row, 2));
+      repeat (RESET_MIN_CYCLES) @(negedge ck_core);
+      rst_n = 1;
+      if (round == rounds - 1)
+        break;
+
+      // The reset waits for the column commands of the last read slots (slot 67 of the second
+      // frame), since a read is told from a write only there. The writes issue meanwhile.
+      wait_cycles(SLOTS + 100);
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (requests[c].size() > 0)
+          fail($sformatf("bench: cl%0d still holds %0d requests of queue round %0d", c, requests[c].size(), round));
+    end
+    wait_idle();
   endtask
 
   // read-path reset on each channel in turn, released at a chosen time
