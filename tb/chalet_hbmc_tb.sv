@@ -590,16 +590,51 @@ module chalet_hbmc_tb;
     crowded_queues(48);
   endtask
 
+  // first row of the active table that reads a PC after a row of another kind for it
+  function automatic int first_read_slot(int pc_id);
+    logic [2:0] read_entry;
+    int previous;
+    read_entry = {pc_id[0], KIND_READ};
+    previous = -1;
+    for (int row = SLOTS - 1; row >= 0 && previous < 0; row--)
+      if (model.active_table[row][pc_id / 2][2] == pc_id[0] && model.active_table[row][pc_id / 2][1:0] != KIND_IDLE)
+        previous = row;
+    for (int row = 0; row < SLOTS; row++) begin
+      logic [2:0] entry;
+      entry = model.active_table[row][pc_id / 2];
+      if (entry[2] == pc_id[0] && entry[1:0] != KIND_IDLE) begin
+        if (entry == read_entry && model.active_table[previous][pc_id / 2] != read_entry)
+          return row;
+        previous = row;
+      end
+    end
+    fail($sformatf("bench: no read slot for PC %0d", pc_id));
+    return 0;
+  endfunction
+
   // Every class floods one of its PCs at a time, so that the queue stays full and requests to
   // four hot addresses wait behind older ones at many entry positions. A write to an address and
   // a later read of it wait for different halves of the frame, which holds the dependency long.
-  // The burst at the start of each flood also sends in cycles in which credits come back.
+  // Each flood starts with reads to all sixteen banks at the first of a run of the PC's read slots,
+  // so that those slots send credits back while its class still sends to it. A credit counter that
+  // loses a send made in the cycle of a credit then lets the queue overflow later in the flood.
   task automatic crowded_queues(int count);
+    int start [NUM_CLASSES];
     traffic_off();
     wait_idle();
     for (int c = 0; c < NUM_CLASSES; c++)
       isolated[c] = 0;
     for (int index = 0; index < 4; index++) begin
+      for (int c = 0; c < NUM_CLASSES; c++)
+        start[c] = first_read_slot(int'(model.active_map.list[c][index]));
+      wait_slot(0);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int c = 0; c < NUM_CLASSES; c++)
+          if (start[c] == slot)
+            for (int bank = 0; bank < 16; bank++)
+              push(c, 0, address(index, bank, $urandom_range(16383), $urandom_range(31)));
+        @(posedge ck_core);
+      end
       for (int c = 0; c < NUM_CLASSES; c++) begin
         for (int i = 0; i < count; i++) begin
           if ($urandom_range(3) != 0)
@@ -985,7 +1020,7 @@ module chalet_hbmc_tb;
   endtask
 
   task automatic test_activate();
-    cycle_limit = 22000;
+    cycle_limit = 24000;
     for (int c = 1; c < NUM_CLASSES; c++) begin
       isolated[c] = 1;
       traffic(c, 2, 50, 1);
