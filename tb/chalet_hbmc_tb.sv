@@ -692,6 +692,18 @@ module chalet_hbmc_tb;
     rate = real'(window_responses) * 32.0 / real'(window_end - window_start);
     report_window();
     $display("read-only bytes per cycle %0.1f, at most 120 with 30 bundles per PC a frame", rate);
+
+    // One burst on every channel held back past its release, from a read in the first slots of a
+    // frame, with the queues full of reads. The last read before the stop is then in the first
+    // 46 rows, so the row 68 later is a read slot of the same PC, which a read path that resumes
+    // a cycle early can use.
+    wait_slot(11);
+    for (int n = 0; n < NUM_CHANNELS; n++)
+      hold_from[n] = cycle + 1;
+    wait_cycles(2 * SLOTS);
+    for (int n = 0; n < NUM_CHANNELS; n++)
+      if (hold_from[n] >= 0)
+        fail($sformatf("bench: no burst held back on ch%0d", n));
   endtask
 
   task automatic test_config();

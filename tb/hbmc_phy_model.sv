@@ -89,6 +89,17 @@ module hbmc_phy_model
   longint read_reset_fall = -1000;
   longint read_reset_rise = -1000;
 
+  // Read resynchronization after a burst that came too late. Reads already decided when its
+  // first beat is found missing at release (ACT + 34) still issue, up to ACT + 35. The last of
+  // them leaves the release pipeline after ACT + 35, the core then waits 32 cycles with no read
+  // due, sets its read pointers at the end of the last one, and decides a read in the next cycle
+  // at the earliest, for an ACT 69 cycles after the last read's ACT.
+  localparam int LAST_READ_AFTER_MISS = T_RCD + RELEASE + 1;
+  localparam int RESUME_AFTER = T_RCD + RELEASE + BURST - 1 + 32 + 2;
+
+  longint missed_act = -1;
+  longint last_read_before = -1;
+
   // frame alignment, learned from the first REFSB after a core reset
   bit aligned = 0;
   longint held_cycle [$];
@@ -559,6 +570,7 @@ module hbmc_phy_model
         beat_wra[pc].push_back(now);
       end
     end else begin
+      resume_check(pc, act_cycle[pc][bank]);
       precharge_at[pc][bank] = act_cycle[pc][bank] + T_RAS;
       if (now + T_RTP > precharge_at[pc][bank])
         precharge_at[pc][bank] = now + T_RTP;
@@ -570,6 +582,24 @@ module hbmc_phy_model
     schedule_check(act_cycle[pc][bank], 0, pc[0], col_write,
                    act_view_valid[pc][bank] ? act_view[pc][bank] : view_of(act_cycle[pc][bank]));
   endtask
+
+  // first read after a burst that came too late
+  function automatic void resume_check(int pc, longint act);
+    if (missed_act < 0)
+      return;
+    if (act <= missed_act + LAST_READ_AFTER_MISS) begin
+      if (act > last_read_before)
+        last_read_before = act;
+      return;
+    end
+    if (act < last_read_before + RESUME_AFTER)
+      fail($sformatf("read ACT on ch%0d pc%0d %0d cycles after the last read before the resynchronization, not %0d or more",
+                     CHANNEL, pc, act - last_read_before, RESUME_AFTER));
+    else
+      note($sformatf("reads resume on ch%0d %0d cycles after the last read before the resynchronization", CHANNEL,
+                     act - last_read_before));
+    missed_act = -1;
+  endfunction
 
   task automatic read_burst(longint now, int pc, dram_key_t key);
     logic [255:0] word;
@@ -585,7 +615,20 @@ module hbmc_phy_model
       late_key = key;
       late_channel = -1;
       reads_held_until[CHANNEL] = now + 200;
+      missed_act = now - T_RCD;
+      last_read_before = missed_act;
       note($sformatf("burst of the RDA on ch%0d pc%0d held back %0d cycles", CHANNEL, pc, late_slots));
+    end else if (hold_from[CHANNEL] >= 0 && now >= hold_from[CHANNEL]) begin
+
+      // Six cycles late, so that the burst lands between those of the PC's reads 4 cycles
+      // before and after it. Every read in flight on the channel may then end in rsp_err.
+      first = first + 6;
+      hold_from[CHANNEL] = -1;
+      allow_loss(CHANNEL, now, now + LAST_READ_AFTER_MISS);
+      reads_held_until[CHANNEL] = now + 200;
+      missed_act = now - T_RCD;
+      last_read_before = missed_act;
+      note($sformatf("burst of the RDA on ch%0d pc%0d held back 6 cycles", CHANNEL, pc));
     end
     for (int beat = 0; beat < 2; beat++) begin
       for (int d = 0; d < NUM_DWORDS; d++) begin
@@ -650,6 +693,7 @@ module hbmc_phy_model
       reset_low = 1;
       reset_fall = now;
       aligned = 0;
+      missed_act = -1;
       frame_known[CHANNEL] = 0;
       held_cycle.delete();
       held_refresh.delete();

@@ -94,6 +94,9 @@ package hbmc_tb_pkg;
   dram_key_t late_key;
   longint stray_slot [NUM_CHANNELS];
 
+  // the first burst of a channel whose RDA comes in this cycle or later is held back, -1 for none
+  longint hold_from [NUM_CHANNELS] = '{default: -1};
+
   // schedule bookkeeping
   bit refresh_check = 1;
   bit frame_known [NUM_CHANNELS];
