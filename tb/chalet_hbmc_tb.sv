@@ -716,7 +716,7 @@ module chalet_hbmc_tb;
     logic [255:0] first_word;
     logic [255:0] second_word;
 
-    cycle_limit = 16000;
+    cycle_limit = 26000;
     base = reset_table();
     map = reset_map();
     for (int c = 1; c < NUM_CLASSES; c++)
@@ -834,6 +834,24 @@ module chalet_hbmc_tb;
     // configuration on the other classes
     for (int c = 1; c < NUM_CLASSES; c++)
       push_packet(c, activate_packet());
+
+    // The reset table moved by one to three rows, with every class busy. Each PC then has
+    // entries in the rows of the other PC and of the other channel parity, which the reset
+    // table leaves idle, so a wrong bit in any of those shadow or active entries moves a bundle
+    // or leaves a waiting request behind.
+    for (int turn = 1; turn < 4; turn++) begin
+      write_rows(turned_table(turn), 0, SLOTS);
+      activate(0, $sformatf("of the reset table moved by %0d rows", turn));
+      for (int c = 0; c < NUM_CLASSES; c++)
+        traffic(c, 4, 50, 0);
+      wait_cycles(6 * SLOTS);
+      traffic(0, 0);
+      wait_class_idle(0, 3000);
+    end
+    for (int c = 1; c < NUM_CLASSES; c++)
+      traffic(c, 2, 50, 0);
+    write_rows(base, 0, SLOTS);
+    activate(0, "of the reset table again");
 
     // Two refresh entries 8 rows apart, the nearest access 4 rows ahead of each, is legal.
     // Class 0 traffic then shows that none of the refused tables took effect.

@@ -279,6 +279,17 @@ package hbmc_tb_pkg;
     return table_value;
   endfunction
 
+  // the reset table moved down by a few rows, which its idle rows 124 to 127 allow
+  function automatic slot_table_t turned_table(int turn);
+    /* verilator no_inline_task */
+    slot_table_t base;
+    slot_table_t table_value;
+    base = reset_table();
+    for (int row = 0; row < SLOTS; row++)
+      table_value[(row + turn) % SLOTS] = base[row];
+    return table_value;
+  endfunction
+
   function automatic slot_table_t readonly_table();
     /* verilator no_inline_task */
     slot_table_t table_value;
