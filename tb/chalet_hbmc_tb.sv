@@ -707,16 +707,51 @@ module chalet_hbmc_tb;
     end
   endtask
 
+  // first row of the active table that reads a PC after a row of another kind for it
+  function automatic int first_read_slot(int pc_id);
+    logic [2:0] read_entry;
+    int previous;
+    read_entry = {pc_id[0], KIND_READ};
+    previous = -1;
+    for (int row = SLOTS - 1; row >= 0 && previous < 0; row--)
+      if (model.active_table[row][pc_id / 2][2] == pc_id[0] && model.active_table[row][pc_id / 2][1:0] != KIND_IDLE)
+        previous = row;
+    for (int row = 0; row < SLOTS; row++) begin
+      logic [2:0] entry;
+      entry = model.active_table[row][pc_id / 2];
+      if (entry[2] == pc_id[0] && entry[1:0] != KIND_IDLE) begin
+        if (entry == read_entry && model.active_table[previous][pc_id / 2] != read_entry)
+          return row;
+        previous = row;
+      end
+    end
+    fail($sformatf("bench: no read slot for PC %0d", pc_id));
+    return 0;
+  endfunction
+
   // Every class floods one of its PCs at a time, so that the queue stays full and requests to
   // four hot addresses wait behind older ones at many entry positions. A write to an address and
   // a later read of it wait for different halves of the frame, which holds the dependency long.
-  // The burst at the start of each flood also sends in cycles in which credits come back.
+  // Each flood starts with reads to all sixteen banks at the first of a run of the PC's read slots,
+  // so that those slots send credits back while its class still sends to it. A credit counter that
+  // loses a send made in the cycle of a credit then lets the queue overflow later in the flood.
   task automatic crowded_queues(int count);
+    int start [NUM_CLASSES];
     traffic_off();
     wait_idle();
     for (int c = 0; c < NUM_CLASSES; c++)
       isolated[c] = 0;
     for (int index = 0; index < 4; index++) begin
+      for (int c = 0; c < NUM_CLASSES; c++)
+        start[c] = first_read_slot(int'(model.active_map.list[c][index]));
+      wait_slot(0);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int c = 0; c < NUM_CLASSES; c++)
+          if (start[c] == slot)
+            for (int bank = 0; bank < 16; bank++)
+              push(c, 0, address(index, bank, $urandom_range(16383), $urandom_range(31)));
+        @(posedge ck_core);
+      end
       for (int c = 0; c < NUM_CLASSES; c++) begin
         for (int i = 0; i < count; i++) begin
           if ($urandom_range(3) != 0)
@@ -776,6 +811,18 @@ module chalet_hbmc_tb;
     rate = real'(window_responses) * 32.0 / real'(window_end - window_start);
     report_window();
     $display("read-only bytes per cycle %0.1f, at most 120 with 30 bundles per PC a frame", rate);
+
+    // One burst on every channel held back past its release, from a read in the first slots of a
+    // frame, with the queues full of reads. The last read before the stop is then in the first
+    // 46 rows, so the row 68 later is a read slot of the same PC, which a read path that resumes
+    // a cycle early can use.
+    wait_slot(11);
+    for (int n = 0; n < NUM_CHANNELS; n++)
+      hold_from[n] = cycle + 1;
+    wait_cycles(2 * SLOTS);
+    for (int n = 0; n < NUM_CHANNELS; n++)
+      if (hold_from[n] >= 0)
+        fail($sformatf("bench: no burst held back on ch%0d", n));
   endtask
 
   task automatic test_config();
@@ -788,7 +835,7 @@ module chalet_hbmc_tb;
     logic [255:0] first_word;
     logic [255:0] second_word;
 
-    cycle_limit = cycle + 16000;
+    cycle_limit = cycle + 26000;
     base = reset_table();
     map = reset_map();
     for (int c = 1; c < NUM_CLASSES; c++)
@@ -906,6 +953,24 @@ module chalet_hbmc_tb;
     // configuration on the other classes
     for (int c = 1; c < NUM_CLASSES; c++)
       push_packet(c, activate_packet());
+
+    // The reset table moved by one to three rows, with every class busy. Each PC then has
+    // entries in the rows of the other PC and of the other channel parity, which the reset
+    // table leaves idle, so a wrong bit in any of those shadow or active entries moves a bundle
+    // or leaves a waiting request behind.
+    for (int turn = 1; turn < 4; turn++) begin
+      write_rows(turned_table(turn), 0, SLOTS);
+      activate(0, $sformatf("of the reset table moved by %0d rows", turn));
+      for (int c = 0; c < NUM_CLASSES; c++)
+        traffic(c, 4, 50, 0);
+      wait_cycles(6 * SLOTS);
+      traffic(0, 0);
+      wait_class_idle(0, 3000);
+    end
+    for (int c = 1; c < NUM_CLASSES; c++)
+      traffic(c, 2, 50, 0);
+    write_rows(base, 0, SLOTS);
+    activate(0, "of the reset table again");
 
     // Two refresh entries 8 rows apart, the nearest access 4 rows ahead of each, is legal.
     // Class 0 traffic then shows that none of the refused tables took effect.
@@ -1439,6 +1504,7 @@ module chalet_hbmc_tb;
   task automatic test_core_reset();
     int offsets [9] = '{-5, 16, 17, 18, 19, 20, 21, 22, 23};
     int channel;
+    cycle_limit = 16000;
     for (int c = 0; c < NUM_CLASSES; c++)
       traffic(c, 3, 60, 0);
     wait_cycles(300 + $urandom_range(200));
@@ -1464,6 +1530,10 @@ module chalet_hbmc_tb;
     wait_cycles(300);
     check_alignment();
     reset_with_backlog();
+
+    traffic_off();
+    wait_idle();
+    queue_pairs();
   endtask
 
   // rst_n while requests wait in the dispatch pool and responses wait in the completion queue
@@ -1537,6 +1607,72 @@ module chalet_hbmc_tb;
         fail($sformatf("cl%0d read taken in the first cycle after the reset answered with rsp_err", c));
     end
     wait_cycles(300);
+  endtask
+
+  // Every ordered pair of queue entries, on every PC, once as a read that waits only for an older
+  // write to its address. The queues take requests from the first cycle after a core reset, and no
+  // ACT comes for 141 cycles, so each round lays out all twelve entries in order (a queue fills its
+  // lowest free entry): reads at six entries and writes at the other six. The reads leave in the
+  // first read slots, and each entry they free takes a read of one write's address, since the port
+  // sends it only on that read's credit. The pairs of each round are one matching of the twelve
+  // entries, and the 22 rounds give both orders of each pair. Every round but the last ends in a
+  // core reset during the write slots, before its waiting reads can issue, and the last one
+  // completes and returns the written words.
+  task automatic queue_pairs();
+    int rounds;
+    rounds = 2 * (QUEUE_DEPTH - 1);
+    for (int round = 0; round < rounds; round++) begin
+      int partner [QUEUE_DEPTH];
+      bit reader [QUEUE_DEPTH];
+      int turn;
+      int row;
+
+      // one matching of the entries, each pair with its reader
+      turn = round % (QUEUE_DEPTH - 1);
+      partner[QUEUE_DEPTH - 1] = turn;
+      partner[turn] = QUEUE_DEPTH - 1;
+      reader[QUEUE_DEPTH - 1] = round < QUEUE_DEPTH - 1;
+      reader[turn] = round >= QUEUE_DEPTH - 1;
+      for (int k = 1; k < QUEUE_DEPTH / 2; k++) begin
+        int first;
+        int second;
+        first = (turn + k) % (QUEUE_DEPTH - 1);
+        second = (turn + QUEUE_DEPTH - 1 - k) % (QUEUE_DEPTH - 1);
+        partner[first] = second;
+        partner[second] = first;
+        reader[first] = round < QUEUE_DEPTH - 1;
+        reader[second] = round >= QUEUE_DEPTH - 1;
+      end
+
+      // layout, entry e on bank e + 1, pushed during the reset
+      row = 200 + round;
+      @(negedge ck_core);
+      rst_n = 0;
+      for (int e = 0; e < QUEUE_DEPTH; e++)
+        for (int c = 0; c < NUM_CLASSES; c++)
+          for (int index = 0; index < 4; index++)
+            if (reader[e])
+              push(c, 0, address(index, e + 1, row, 1));
+            else
+              push(c, 1, address(index, e + 1, row, 2), random_word());
+      for (int e = 0; e < QUEUE_DEPTH; e++)
+        for (int c = 0; c < NUM_CLASSES; c++)
+          for (int index = 0; index < 4; index++)
+            if (reader[e])
+              push(c, 0, address(index, partner[e] + 1, row, 2));
+      repeat (RESET_MIN_CYCLES) @(negedge ck_core);
+      rst_n = 1;
+      if (round == rounds - 1)
+        break;
+
+      // The reset waits for the column commands of the last read slots (slot 67 of the second
+      // frame), since a read is told from a write only there. The writes issue meanwhile.
+      wait_cycles(SLOTS + 100);
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (requests[c].size() > 0)
+          fail($sformatf("bench: cl%0d still holds %0d requests of queue round %0d", c, requests[c].size(), round));
+    end
+    wait_idle();
   endtask
 
   // read-path reset on each channel in turn, released at a chosen time

@@ -147,6 +147,9 @@ package hbmc_tb_pkg;
   longint reads_after_late = 0;
   longint stray_slot [NUM_CHANNELS];
 
+  // the first burst of a channel whose RDA comes in this cycle or later is held back, -1 for none
+  longint hold_from [NUM_CHANNELS] = '{default: -1};
+
   // schedule bookkeeping
   bit refresh_check = 1;
   bit frame_known [NUM_CHANNELS];
@@ -362,6 +365,17 @@ package hbmc_tb_pkg;
         end
       end
     end
+    return table_value;
+  endfunction
+
+  // the reset table moved down by a few rows, which its idle rows 124 to 127 allow
+  function automatic slot_table_t turned_table(int turn);
+    /* verilator no_inline_task */
+    slot_table_t base;
+    slot_table_t table_value;
+    base = reset_table();
+    for (int row = 0; row < SLOTS; row++)
+      table_value[(row + turn) % SLOTS] = base[row];
     return table_value;
   endfunction
 
