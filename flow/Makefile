@@ -150,6 +150,17 @@ top-check:
 		$(call results,chalet_hbmc)/3_6_place_repair_timing.odb \
 		$(PROJECT_ROOT)/flow/chalet_hbmc/config.mk
 
+# The top's floorplan check must refuse partitions that abut the die edge.
+.PHONY: top-floorplan-cases
+
+top-floorplan-cases:
+	mkdir -p $(BUILD_ROOT)/cases
+	! openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/flow/check_floorplan.py \
+		$(call results,chalet_hbmc)/3_6_place_repair_timing.odb \
+		$(PROJECT_ROOT)/tests/cases/floorplan_abutted.mk > $(BUILD_ROOT)/cases/floorplan_abutted.log 2>&1
+	grep -q "FAIL u_ch0 stands 0.384 um off the south edge, not 0.000" $(BUILD_ROOT)/cases/floorplan_abutted.log
+	@echo "floorplan_abutted: refused as expected"
+
 # Worst paths of the placed levels at the slow corner alone
 .PHONY: channel-paths top-paths
 

@@ -214,15 +214,24 @@ if not partition:
     names = [name for x, name, inst in copies]
     if names != [f"u_ch{channel}" for channel in range(len(copies))] or len(copies) != 8:
         fail(f"partitions west to east are {names}")
+    try:
+        standoff = round(float(settings["PARTITION_STANDOFF"]) * block.getDefUnits())
+    except (KeyError, ValueError):
+        standoff = None
+        fail("PARTITION_STANDOFF is not set to a number of microns")
     for x, name, inst in copies:
-        if inst.getBBox().yMin() != die.yMin() or inst.getOrient() != "R0":
-            fail(f"{name} does not abut the south edge upright")
+        if inst.getOrient() != "R0":
+            fail(f"{name} is not upright")
+        if standoff is not None and inst.getBBox().yMin() - die.yMin() != standoff:
+            fail(f"{name} stands {microns(inst.getBBox().yMin() - die.yMin()):.3f} um off the south edge, "
+                 f"not {microns(standoff):.3f}")
     gaps = [copies[index + 1][2].getBBox().xMin() - copies[index][2].getBBox().xMax()
             for index in range(len(copies) - 1)]
     if gaps and not 0 <= min(gaps) <= max(gaps) <= CHANNEL_WIDTH_MAX_UM * block.getDefUnits():
         fail(f"channels between partitions are {microns(min(gaps)):.2f} to {microns(max(gaps)):.2f} um")
-    elif gaps:
-        passed(f"partitions ch0 to ch7 on the south edge, channels {microns(max(gaps)):.2f} um")
+    elif gaps and standoff is not None:
+        passed(f"partitions ch0 to ch7 {microns(standoff):.3f} um off the south edge, "
+               f"channels {microns(max(gaps)):.2f} um")
 
 # SRAMs by class along the north edge, each pair's pins facing the logic between
 if not partition:
@@ -265,6 +274,9 @@ if not partition:
         if bterm.getName().startswith("ch"):
             if box.yMin() != die.yMin():
                 fail(f"PHY port {bterm.getName()} is not on the south edge")
+            partition_box = block.findInst(f"u_ch{bterm.getName()[2]}").getBBox()
+            if box.yMax() >= partition_box.yMin():
+                fail(f"PHY port {bterm.getName()} touches its partition, so its net gets no wire")
         elif box.yMax() != die.yMax():
             fail(f"port {bterm.getName()} is not on the north edge")
         elif bterm.getName().startswith("cl"):

@@ -55,6 +55,13 @@ export SETUP_SLACK_MARGIN = 0
 # horizontal tracks across every cut.
 export DIE_AREA = 0 0 960 240
 export CORE_AREA = 1.08 1.08 958.92 238.92
+# Each PHY port is a 0.192 um M5 pin at the die edge on its partition pin's
+# track. Abutted, the two touched and the net got no wire. The partitions
+# stand off the edge by two pin lengths, which leaves a 0.192 um M5 wire (M5's
+# minimum area needs 0.083 um at its 0.024 um width) and keeps each partition
+# on the M4 and M6 tracks (4 and 3 pitches). One pin length would touch again.
+# The gap lies below the first row, so it holds no cells, rails or straps.
+export PARTITION_STANDOFF = 0.384
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2

@@ -18,7 +18,7 @@ proc common_pitch {first second} {
   return $pitch
 }
 
-# partitions ch0 to ch7, west to east, abutting the south edge
+# partitions ch0 to ch7, west to east, just off the south edge
 # Their signal pins are on M5 and the top joins their supply from M7.
 set partitions {}
 foreach inst [$block getInsts] {
@@ -35,15 +35,17 @@ set channel_width [expr {10 * $dbu}]
 set pitch [expr {int(ceil(double($partition_width + $channel_width) / $grid)) * $grid}]
 set row_width [expr {7 * $pitch + $partition_width}]
 set x [expr {[$die xMin] + ([$die dx] - $row_width) / 2 / $grid * $grid}]
+set y [expr {[$die yMin] + round($::env(PARTITION_STANDOFF) * $dbu)}]
 foreach entry [lsort -integer -index 0 $partitions] {
   set inst [lindex $entry 1]
   $inst setOrient R0
-  $inst setLocation $x [$die yMin]
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   incr x $pitch
 }
-puts [format "Partitions every %.3f um, channels %.3f um" \
-  [expr {double($pitch) / $dbu}] [expr {double($pitch - $partition_width) / $dbu}]]
+puts [format "Partitions every %.3f um, channels %.3f um, %.3f um off the south edge" \
+  [expr {double($pitch) / $dbu}] [expr {double($pitch - $partition_width) / $dbu}] \
+  [expr {double($y - [$die yMin]) / $dbu}]]
 
 # SRAMs by class, write buffer then read buffer
 # Each buffer's two banks face each other with their pins (on the macro's west

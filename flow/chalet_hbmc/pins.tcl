@@ -8,8 +8,9 @@ set pin_width [expr {double([$m5 getWidth]) / $dbu}]
 set pin_length 0.192
 
 # PHY ports
-# Each partition abuts the south edge with its PHY pins on M5 at the edge, so
-# the top port sits on the same track and the two join by abutment.
+# Each partition's PHY pins are on M5 at its south edge, a stand-off above the
+# die edge. The top port sits at the die edge on the same track, and a short M5
+# wire joins the two.
 foreach bterm [$block getBTerms] {
   if {![regexp {^ch([0-7])_(.*)$} [$bterm getName] -> channel pin]} {
     continue
