@@ -174,6 +174,20 @@ top-paths:
 	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/worst_paths.tcl \
 		RUN_LOG_NAME_STEM=paths_slow_$(PATHS_STAGE) CORNERS=slow PATHS_STAGE=$(PATHS_STAGE)
 
+# Clock figures of a top database at the slow corner, one session a mode, the
+# shift mode with the partition's shift view
+.PHONY: top-clocks
+
+CLOCK_STAGE ?= 4_cts
+
+top-clocks:
+	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock/report_tree.tcl \
+		RUN_LOG_NAME_STEM=clocks_func_$(CLOCK_STAGE) CORNERS=slow \
+		CLOCK_DATABASE=$(call results,chalet_hbmc)/$(CLOCK_STAGE).odb CLOCK_SDC=flow/chalet_hbmc/func.sdc
+	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock/report_tree.tcl \
+		RUN_LOG_NAME_STEM=clocks_shift_$(CLOCK_STAGE) CORNERS=slow CHANNEL_VIEW_MODE=_shift \
+		CLOCK_DATABASE=$(call results,chalet_hbmc)/$(CLOCK_STAGE).odb CLOCK_SDC=flow/chalet_hbmc/shift.sdc
+
 # Pictures of the placed levels, captioned with their run stamps, and of the
 # routed ones
 .PHONY: pictures pictures-routed

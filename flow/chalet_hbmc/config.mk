@@ -36,8 +36,10 @@ export ADDITIONAL_GDS = $(CHANNEL_RESULTS)/6_final.gds
 # timing corners
 # The SRAM has a typical view only, which serves both corners with its derate.
 export CORNERS = slow fast
+# A clock report of the shift mode takes the shift view (CHANNEL_VIEW_MODE=_shift).
+CHANNEL_VIEW_MODE ?=
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                        $(CHANNEL_VIEWS)/hbmc_channel_slow.lib
+                        $(CHANNEL_VIEWS)/hbmc_channel$(CHANNEL_VIEW_MODE)_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                         $(CHANNEL_VIEWS)/hbmc_channel_fast.lib
 # Hold read 4 to 6 ps worse inside a block in flat timing than alone, so the
@@ -81,26 +83,40 @@ export TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
+# The trunks are built by cts_pre.tcl, and the tree builder works only below
+# them (its arguments are set there).
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # The builder's own choice put a BUFx12f every 43 um along the trunk, 27 to 36
 # ps each, eleven levels from the clock mux to a flop. On M5 a BUFx12f drives
 # 100 um in about 40 ps.
 export CTS_BUF_DISTANCE = 100
+# Longest wire that one trunk buffer drives toward one child. A BUFx16f then
+# drives two 120 um arms (about 45 fF) at the spine's first level.
+export CLOCK_MAX_ARM = 120
+# Largest group of the top's registers below one feed, for the tree builder
+export CLOCK_GROUP_SINKS = 200
+# The SRAM needs 55 ps of hold on every input (its 50 ps with the 10% derate)
+# plus 10 ps of uncertainty. Its clock runs about 60 ps ahead of the
+# registers that drive it at FF, which is about 120 ps at SS, where the tree
+# is balanced.
+export CLOCK_SRAM_ADVANCE = 120
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
+export SETUP_MOVE_SEQUENCE = sizeup,swap,vt_swap
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 
 # global route
-# The stock repair after global routing sat in its first pass at this size
-# after placement (repair.tcl); sign-off's timing on the routed top decides
-# what an ECO must mend instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing runs as in the stock flow (design, then setup and
+# hold), with the setup moves that finish at this size.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_LAST_GASP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_post.tcl
 
 # detailed route
 # The router stops after six passes. On 13 threads the first three took

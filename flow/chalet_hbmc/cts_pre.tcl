@@ -1,29 +1,33 @@
-# Clock tree settings, SRAM clock pins held off the tree
+# Clock trunks of the top: ck_core and scan_clk to the partitions, ck_core to the strip
 
 source $::env(PROJECT_ROOT)/flow/clock/wire_rc.tcl
 source $::env(PROJECT_ROOT)/flow/clock/clock_muxes.tcl
+source $::env(PROJECT_ROOT)/flow/clock/htree.tcl
+source $::env(PROJECT_ROOT)/flow/odb_util.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDefUnits]
+set row [expr {round(0.27 * $units)}]
+set node_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set leaf_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set max_arm [expr {round($::env(CLOCK_MAX_ARM) * $units)}]
 
-# The tree builder would put the 16 SRAMs on a macro tree of their own, clocked
-# well ahead of the registers that feed them. Their clock pins are taken off
-# here and hung on the register tree once it is built.
+# SRAM clock pins
+# They get a branch of their own below, so the tree builder never puts them
+# on a macro tree clocked far ahead of their registers.
 set ::sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     set pin [$inst findITerm clk]
-    lappend ::sram_clock_pins [list $pin [[$pin getNet] getName]]
+    lappend ::sram_clock_pins $pin
     $pin disconnect
   }
 }
-puts "[llength $::sram_clock_pins] SRAM clock pins held off the tree"
 
 # Clock roots
-# Placement's repair buffers long nets, the clock ports' nets too. The tree
-# builder then took the first such buffer on ck_core (at x = 289 um, 190 um west
-# of the pin) for a sink, and reached the clock mux and the partitions' pins
-# through it: 428 ps from the pin to the mux. Those buffers are removed, so the
-# builder sees the port's real sinks. The port's own input buffer stays.
-source $::env(PROJECT_ROOT)/flow/odb_util.tcl
-set block [ord::get_db_block]
+# Placement's repair buffers long nets, the clock ports' nets too, and the tree
+# builder then took the first such buffer for a sink (428 ps from the pin to
+# the mux). Those buffers are removed. The ports' own input buffers stay.
 proc ::root_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -45,37 +49,39 @@ proc ::root_buffers {net} {
   }
   return $found
 }
-set removed {}
-foreach port {ck_core scan_clk} {
-  lappend removed {*}[::root_buffers [[$block findBTerm $port] getNet]]
-}
-# remove_buffers with no names strips every buffer in the design.
-if {[llength $removed]} {
-  remove_buffers {*}$removed
-}
-puts "[llength $removed] buffers removed from the clock ports' nets: $removed"
 
-# The clock mux and the gates that select its inputs go beside the ck_core
-# pin, in the gap between the middle SRAM pairs, so the register tree starts
-# at the pin.
-set pin_box [[lindex [[$block findBTerm ck_core] getBPins] 0] getBBox]
-set mux_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set mux_y [expr {[[$block getCoreArea] yMax] - 4 * 270}]
-set clock_net [[$block findBTerm ck_core] getNet]
+set core_net [[$block findBTerm ck_core] getNet]
 set mux {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {![[$inst getMaster] isBlock]} {
-    lappend mux $inst
+foreach iterm [$core_net getITerms] {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend mux [$iterm getInst]
   }
 }
 if {[llength $mux] != 1} {
   error "ck_core feeds [llength $mux] cells outside the partitions, not the clock mux alone"
 }
 set mux [lindex $mux 0]
+set mux_net [[$mux findITerm Y] getNet]
+
+set removed {}
+foreach net [list $core_net [[$block findBTerm scan_clk] getNet] $mux_net] {
+  lappend removed {*}[::root_buffers $net]
+}
+# remove_buffers with no names strips every buffer in the design.
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+puts "[llength $removed] buffers removed from the clock roots: $removed"
+set mux_net [[$mux findITerm Y] getNet]
+
+# The clock mux and the gates that select its inputs go beside the ck_core
+# pin, in the gap between the middle SRAM pairs.
+set pin_box [[lindex [[$block findBTerm ck_core] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set top_y [expr {[[$block getCoreArea] yMax] - 4 * $row}]
 set moved [list $mux]
 foreach iterm [$mux getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getNet] ne $clock_net && [$iterm getNet] ne "NULL"} {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne $core_net && [$iterm getNet] ne "NULL"} {
     set driver [::net_driver [$iterm getNet]]
     if {$driver ne "NULL"} {
       lappend moved [$driver getInst]
@@ -84,33 +90,217 @@ foreach iterm [$mux getITerms] {
 }
 set offset 0
 foreach inst $moved {
-  $inst setLocation [expr {$mux_x - 2000 + $offset}] $mux_y
+  $inst setLocation [expr {$pin_x - 2 * $units + $offset}] $top_y
   $inst setPlacementStatus PLACED
-  incr offset 1000
+  incr offset $units
   puts "clock root cell [$inst getName] ([[$inst getMaster] getName]) beside the ck_core pin"
 }
 
-# The tree builder took the mux for the ninth sink of the ck_core net beside
-# the eight partition pins, and reached it through the H-tree that spans the
-# partitions (417 ps after the pin at FF). A buffer beside the pin now carries
-# the partitions' pins on a net of their own, so the port's net holds only the
-# mux and that buffer.
-set partition_net [odb::dbNet_create $block ck_core_partitions]
-set partition_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
-  ck_core_partition_root]
-[$partition_root findITerm A] connect $clock_net
-[$partition_root findITerm Y] connect $partition_net
-set moved_pins 0
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    $iterm disconnect
-    $iterm connect $partition_net
-    incr moved_pins
+# Partition pins
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ch([0-7])$} [$inst getName] -> channel]} {
+    lappend partitions [list $channel $inst]
   }
 }
-if {$moved_pins != 8} {
-  error "ck_core reaches $moved_pins partition pins, not 8"
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+set core_pins [lmap inst $partitions {$inst findITerm ck_core}]
+set scan_pins [lmap inst $partitions {$inst findITerm scan_clk}]
+set pin_top [[lindex $core_pins 0] getBBox]
+set spine_y [expr {[$pin_top yMax] + 3 * $units}]
+
+# ck_core to the partitions
+# The partitions take the port itself (each has its own clock mux). A root
+# buffer beside the pin drives the drop to the spine, which runs just above
+# the partitions' pins as a binary tree with one leaf over each pin.
+foreach iterm $core_pins {
+  $iterm disconnect
 }
-$partition_root setLocation [expr {$mux_x + 3000}] [expr {$mux_y - 4 * 270}]
-$partition_root setPlacementStatus PLACED
+set core_root [::clock_buffer $block $node_master ck_core_root $core_net \
+  [expr {$pin_x + 3 * $units}] [expr {$top_y - 4 * $row}]]
+set xs [lmap iterm $core_pins {::box_middle [$iterm getBBox]}]
+set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+set drop [::clock_run $block $node_master ck_core_drop $core_root \
+  [expr {$pin_x + 3 * $units}] [expr {$top_y - 4 * $row}] $middle $spine_y $max_arm]
+foreach leaf [::clock_htree $block ck_core_spine $drop $xs $spine_y $node_master $leaf_master $max_arm] \
+    iterm $core_pins {
+  $iterm connect $leaf
+}
+
+# scan_clk to the partitions
+# Same buffers and wires as the ck_core spine, one row above it, so in shift
+# a partition's domains see scan_clk when its ck_core pin would see ck_core.
+set scan_buffer {}
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    lappend scan_buffer [$iterm getInst]
+  }
+}
+if {[llength $scan_buffer] != 1} {
+  error "scan_clk has [llength $scan_buffer] port buffers, not one"
+}
+set scan_buffer [lindex $scan_buffer 0]
+set scan_net [[$scan_buffer findITerm Y] getNet]
+set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_x [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]
+$scan_buffer setLocation $scan_x [expr {$top_y - 2 * $row}]
+$scan_buffer setPlacementStatus PLACED
+foreach iterm $scan_pins {
+  $iterm disconnect
+}
+set scan_y [expr {$spine_y + 2 * $row}]
+set scan_root [::clock_buffer $block $node_master scan_clk_root $scan_net \
+  [expr {$scan_x + 3 * $units}] [expr {$top_y - 4 * $row}]]
+set xs [lmap iterm $scan_pins {::box_middle [$iterm getBBox]}]
+set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+set drop [::clock_run $block $node_master scan_clk_drop $scan_root \
+  [expr {$scan_x + 3 * $units}] [expr {$top_y - 4 * $row}] $middle $scan_y $max_arm]
+foreach leaf [::clock_htree $block scan_clk_spine $drop $xs $scan_y $node_master $leaf_master $max_arm] \
+    iterm $scan_pins {
+  $iterm connect $leaf
+}
+
+# The scan tree is no clock in the functional constraints, so repair would
+# treat it as data. It is kept as built.
+foreach inst [$block getInsts] {
+  if {[string match scan_clk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+
+# The top's own sinks, in columns over the partitions
+# Every register, latch and clock gate on the mux output goes to the column
+# whose centre is nearest. Clock gates are moved to the middle of their
+# registers, so each sits low in the tree beside what it drives.
+set columns [lmap inst $partitions {::box_middle [$inst getBBox]}]
+proc ::nearest_column {columns x} {
+  set best 0
+  set index 0
+  foreach column $columns {
+    if {abs($column - $x) < abs([lindex $columns $best] - $x)} {
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
+
+set registers [dict create]
+set gates {}
+set heights {}
+foreach iterm [$mux_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    set loads [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+      expr {[$load isInputSignal] ? $load : [continue]}
+    }]
+    lassign [::load_centroid $loads] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend gates $iterm
+  } elseif {[$master isSequential]} {
+    dict lappend registers [::nearest_column $columns [lindex [$inst getLocation] 0]] $iterm
+  } else {
+    error "ck_core mux drives [$inst getName] ([$master getName]), neither a register nor a clock gate"
+  }
+  lappend heights [lindex [$inst getLocation] 1]
+  $iterm disconnect
+}
+set heights [lsort -integer $heights]
+set strip_y [lindex $heights [expr {[llength $heights] / 2}]]
+
+# ck_core to the strip
+# From the mux, a tree of the same shape runs along the strip at the sinks'
+# median height, with one leaf over each column.
+set strip_root [::clock_buffer $block $node_master ck_core_strip_root $mux_net \
+  [expr {$pin_x - 3 * $units}] [expr {$top_y - 4 * $row}]]
+set drop [::clock_run $block $node_master ck_core_strip_drop $strip_root \
+  [expr {$pin_x - 3 * $units}] [expr {$top_y - 4 * $row}] \
+  [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}] $strip_y $max_arm]
+set column_nets [::clock_htree $block ck_core_strip $drop $columns $strip_y $node_master $leaf_master $max_arm]
+
+# Groups of sinks, each with a feed buffer ahead of which the balancing after
+# the tree adds delay: the column's registers in pieces of at most
+# CLOCK_GROUP_SINKS (in the first trial a column of 2,323 registers got a tree
+# 260 ps deep, against about 130 ps for the small groups), each clock gate and
+# each SRAM. A gate's registers lie behind the gate and its own tree, so its
+# feed taps the node one level above the column leaf (about 60 ps earlier).
+# An SRAM must run ahead of its registers, so its feed taps the node two
+# levels above.
+proc ::node_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set net [[[[::net_driver $net] getInst] findITerm A] getNet]
+  }
+  return $net
+}
+proc ::node_feed {block master name net} {
+  lassign [[[::net_driver $net] getInst] getLocation] x y
+  return [::clock_buffer $block $master $name $net $x $y]
+}
+proc ::split_sinks {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {concat [[$iterm getInst] getLocation] [list $iterm]}]
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [::split_sinks [lrange $sorted 0 $half-1] $limit] [::split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set groups {}
+set tree_nets {}
+set index 0
+dict for {column iterms} $registers {
+  foreach part [::split_sinks $iterms $::env(CLOCK_GROUP_SINKS)] {
+    set name ck_core_registers_$index
+    set net [::clock_buffer $block $leaf_master $name [lindex $column_nets $column] [lindex $columns $column] $strip_y]
+    foreach iterm $part {
+      $iterm connect $net
+    }
+    lappend tree_nets [$net getName]
+    lappend groups [list $name registers]
+    incr index
+  }
+}
+set index 0
+foreach iterm $gates {
+  set inst [$iterm getInst]
+  set column [::nearest_column $columns [lindex [$inst getLocation] 0]]
+  set name ck_core_gate_$index
+  set net [::node_feed $block $leaf_master $name [::node_above [lindex $column_nets $column] 1]]
+  $iterm connect $net
+  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  lappend groups [list $name registers]
+  incr index
+}
+
+# SRAMs, each with a buffer beside its clock pin
+set index 0
+foreach pin $::sram_clock_pins {
+  set sram [$pin getInst]
+  set box [$sram getBBox]
+  set sram_x [expr {[$sram getOrient] eq "MY" ? [$box xMax] + 2 * $units : [$box xMin] - 4 * $units}]
+  set sram_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set column [::nearest_column $columns $sram_x]
+  set name ck_core_sram_$index
+  set net [::node_feed $block $leaf_master $name [::node_above [lindex $column_nets $column] 2]]
+  $pin connect [::clock_buffer $block $leaf_master ${name}_pin $net $sram_x $sram_y]
+  lappend groups [list $name sram]
+  incr index
+}
+puts "clock groups: [llength $groups] in all, [llength $gates] of them clock gates and $index SRAMs"
+
+# The tree builder works below the group feeds and the clock gates only. The
+# spines above are left as they are. It splits its net list at spaces, so the
+# names go as one string, not a Tcl list, whose braces it would keep.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets [join $tree_nets " "]]
 detailed_placement

@@ -176,6 +176,16 @@ dict for {chain entry} $chains {
   $latch setLocation {*}[::scan_position $last]
   $latch setPlacementStatus PLACED
 
+  # At the top the tail runs to ch0 at the west end, up to 900 um from the
+  # last flop of an eastern strip (the link from scan_lockup_3 missed setup by
+  # 429 ps). The latch is placed beside ch0's scan input instead, so the long
+  # wire lies ahead of it, where it has until the latch opens, and the latch
+  # drives only a short link into the partition.
+  if {$level ne "hbmc_channel"} {
+    set pin_box [$partition_pin getBBox]
+    $latch setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * [$block getDefUnits]}]
+  }
+
   lappend report [format "chain %d %-12s %5d flops  first %s  last %s" \
     $chain $domain [llength $ordered] [[lindex $ordered 0] getName] [$last getName]]
 }

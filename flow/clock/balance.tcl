@@ -1,0 +1,161 @@
+# Clock groups of the top padded to one arrival
+
+source $::env(PROJECT_ROOT)/flow/clock/htree.tcl
+source $::env(PROJECT_ROOT)/flow/clock/view.tcl
+set block [ord::get_db_block]
+set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+# Clock sinks below a net, through buffers and clock gates
+proc ::clock_sinks {net} {
+  set sinks {}
+  # the tree builder's dummy loads drive nothing
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend sinks {*}[::clock_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master]} {
+      lappend sinks {*}[::clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+proc ::group_arrival {feed} {
+  set arrivals [lmap pin [::clock_sinks [[$feed findITerm Y] getNet]] {::clock_arrival $pin}]
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list [expr {$sum / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+}
+
+# count buffers ahead of a feed, placed at the feed
+# A feed kept from repair (the scan spine) passes that on to its pads.
+proc ::clock_pad {block master feed count} {
+  set kept [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  set input [[$feed findITerm A] getNet]
+  $input setDoNotTouch 0
+  lassign [$feed getLocation] x y
+  set made {}
+  for {set step 0} {$step < $count} {incr step} {
+    dict incr ::clock_pads [$feed getName]
+    set name [$feed getName]_pad_[dict get $::clock_pads [$feed getName]]
+    set input [::clock_buffer $block $master $name $input $x $y]
+    lappend made [$block findInst $name] $input
+  }
+  [$feed findITerm A] disconnect
+  [$feed findITerm A] connect $input
+  foreach object [concat [list $feed] $made] {
+    $object setDoNotTouch $kept
+  }
+}
+
+# group feeds, as cts_pre.tcl named them
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ck_core_(registers|gate|sram)_[0-9]+$} [$inst getName] -> kind]} {
+    lappend groups [list [$inst getName] [expr {$kind eq "sram" ? "sram" : "registers"}]]
+  }
+}
+set groups [lsort -index 0 -dictionary $groups]
+
+# The flow's constraints leave test_mode free, so the clock mux's select would
+# add data arrivals to every pin below it (the mux output read 127 ps for a
+# 50 ps clock path). The functional clock alone is measured.
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+
+# The partitions count as one group, with the flops' arrival taken as their
+# pin's plus the mean of the view's insertion. Their pads go ahead of the
+# ck_core and scan_clk roots alike, so the two spines stay mirrored.
+lassign [::view_insertion ck_core] view_min view_max
+set partition_pins [lsort [lmap inst [$block getInsts] {
+  expr {[regexp {^u_ch[0-7]$} [$inst getName]] ? "[$inst getName]/ck_core" : [continue]}
+}]]
+lappend groups [list ck_core_root partitions]
+
+# Arrival that a group's registers see: an SRAM counts its advance
+proc ::effective_arrival {block group} {
+  lassign $group name kind
+  if {$kind eq "partitions"} {
+    set arrivals [lmap pin $::partition_pins {::clock_arrival $pin}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + ($::view_min + $::view_max) / 2.0}]
+  }
+  set mean [lindex [::group_arrival [$block findInst $name]] 0]
+  return [expr {$kind eq "sram" ? $mean + $::env(CLOCK_SRAM_ADVANCE) : $mean}]
+}
+set ::partition_pins $partition_pins
+set ::view_min $view_min
+set ::view_max $view_max
+
+# Every group is padded up to the latest one's arrival before padding. The
+# first pass takes a generous guess of a pad's delay, so it never overshoots,
+# the others the median delay of a pad in the chains so far.
+set ::clock_pads [dict create]
+set pad_delay 30.0
+set target {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set arrivals [dict create]
+  foreach group $groups {
+    dict set arrivals [lindex $group 0] [::effective_arrival $block $group]
+  }
+  if {$target eq {}} {
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0 9]
+    puts "clock balance: latest groups before padding: $latest"
+  }
+  set added [dict create]
+  foreach group $groups {
+    lassign $group name kind
+    set deficit [expr {$target - [dict get $arrivals $name]}]
+    set count [expr {$pass == 1 ? int($deficit / $pad_delay) : int(floor($deficit / $pad_delay + 0.3))}]
+    if {$count <= 0} {
+      continue
+    }
+    ::clock_pad $block $pad_master [$block findInst $name] $count
+    if {$kind eq "partitions"} {
+      ::clock_pad $block $pad_master [$block findInst scan_clk_root] $count
+    }
+    dict set added $name $count
+  }
+  puts [format "clock balance pass %d: target %.1f ps, %d groups padded with %d buffers" \
+    $pass $target [dict size $added] [tcl::mathop::+ 0 {*}[dict values $added]]]
+  if {![dict size $added]} {
+    break
+  }
+  estimate_parasitics -placement
+  set steps {}
+  dict for {name count} $::clock_pads {
+    set chain [expr {[::clock_arrival $name/A] - [::clock_arrival ${name}_pad_1/A]}]
+    lappend steps [expr {$chain / $count}]
+  }
+  set pad_delay [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+  puts [format "clock balance: %.1f ps a pad" $pad_delay]
+}
+
+set pins [lmap pin $partition_pins {format %.1f [::clock_arrival $pin]}]
+puts [format "clock balance: partition pins at %s ps, flops %.1f to %.1f by the view" \
+  [join $pins " "] [expr {[tcl::mathfunc::min {*}$pins] + $view_min}] [expr {[tcl::mathfunc::max {*}$pins] + $view_max}]]
+foreach group $groups {
+  lassign $group name kind
+  if {$kind eq "partitions"} {
+    continue
+  }
+  lassign [::group_arrival [$block findInst $name]] mean low high count
+  set pads [expr {[dict exists $::clock_pads $name] ? [dict get $::clock_pads $name] : 0}]
+  puts [format "clock group %-22s %-9s %5d sinks  mean %6.1f  %6.1f to %6.1f ps  %2d pads" \
+    $name $kind $count $mean $low $high $pads]
+}
+unset_case_analysis [get_ports test_mode]
