@@ -22,6 +22,14 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
   gui::set_display_controls "Layers/*" visible true
 }
 
+# clock trunks, once built
+if {[info exists ::env(PICTURE_CLOCK)]} {
+  select -type Net -name ck_core_spine* -highlight 0
+  select -type Net -name ck_core_drop* -highlight 0
+  select -type Net -name scan_clk_* -highlight 1
+  select -type Net -name ck_core_strip* -highlight 2
+}
+
 gui::add_label [expr {$width / 2}] [expr {-2 * $margin}] $::env(PICTURE_CAPTION)
 save_image -width 1000 -area [list [expr {-$margin}] [expr {-4 * $margin}] \
   [expr {$width + $margin}] [expr {$height + $margin}]] $::env(PICTURE_FILE)
