@@ -39,8 +39,8 @@ three parts by ``cts_pre.tcl``:
 * ``ck_core`` along the strip, from the clock mux, a tree of the same shape at the sinks' median
   height with a leaf over each partition. Below each leaf the top's registers form groups of at most
   200, each clock gate is moved to the middle of its registers, and each SRAM gets a buffer beside its
-  clock pin. Gates tap the node one level above the leaf and SRAMs two levels above, so that both can
-  be padded to their arrival instead of lying behind it.
+  clock pin. Gates tap the node one level above the leaf and SRAMs two levels above, so that both start
+  early enough to be padded to their targets.
 
 The tree builder works only below the group feeds and the gates (``-clk_nets``). After it,
 ``balance.tcl`` reads the partition's insertion from its slow view (252.0 to 304.4 ps now, taken as
@@ -220,4 +220,8 @@ Not done or not checked
   used.
 * Register clock-pin slew reads 140 ps at SS at the global route. Sign-off's limit is 60 ps at TT,
   which was not measured.
-* Early sign-off on ``5_1_grt.odb``: EARLY_RESULT
+* Early sign-off on the global-routed database (``signoff run signoff/chalet_hbmc.toml --early
+  .../5_1_grt.odb -j 3``, own ``--out``, 23 minutes) ended SIGNOFF PARTIAL. Placement, exceptions and
+  sdc passed, so the flow now adds no exception of its own that sign-off would refuse. Constrained
+  is open only on the two ``tool:`` items of the shift mode already listed as pending (33 inputs and
+  40 clock pins of the partitions' functional view).
