@@ -163,6 +163,17 @@ top-check:
 		$(call results,chalet_hbmc)/3_6_place_repair_timing.odb \
 		$(PROJECT_ROOT)/flow/chalet_hbmc/config.mk
 
+# The top's floorplan check must refuse partitions that abut the die edge.
+.PHONY: top-floorplan-cases
+
+top-floorplan-cases:
+	mkdir -p $(BUILD_ROOT)/cases
+	! openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/flow/check_floorplan.py \
+		$(call results,chalet_hbmc)/3_6_place_repair_timing.odb \
+		$(PROJECT_ROOT)/tests/cases/floorplan_abutted.mk > $(BUILD_ROOT)/cases/floorplan_abutted.log 2>&1
+	grep -q "FAIL u_ch0 stands 0.384 um off the south edge, not 0.000" $(BUILD_ROOT)/cases/floorplan_abutted.log
+	@echo "floorplan_abutted: refused as expected"
+
 # Worst paths of the placed levels at the slow corner alone
 .PHONY: channel-paths top-paths
 
@@ -175,6 +186,20 @@ channel-paths:
 top-paths:
 	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/worst_paths.tcl \
 		RUN_LOG_NAME_STEM=paths_slow_$(PATHS_STAGE) CORNERS=slow PATHS_STAGE=$(PATHS_STAGE)
+
+# Clock figures of a top database at the slow corner, one session a mode, the
+# shift mode with the partition's shift view
+.PHONY: top-clocks
+
+CLOCK_STAGE ?= 4_cts
+
+top-clocks:
+	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock/report_tree.tcl \
+		RUN_LOG_NAME_STEM=clocks_func_$(CLOCK_STAGE) CORNERS=slow \
+		CLOCK_DATABASE=$(call results,chalet_hbmc)/$(CLOCK_STAGE).odb CLOCK_SDC=flow/chalet_hbmc/func.sdc
+	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock/report_tree.tcl \
+		RUN_LOG_NAME_STEM=clocks_shift_$(CLOCK_STAGE) CORNERS=slow CHANNEL_VIEW_MODE=_shift \
+		CLOCK_DATABASE=$(call results,chalet_hbmc)/$(CLOCK_STAGE).odb CLOCK_SDC=flow/chalet_hbmc/shift.sdc
 
 # Pictures of the placed levels, captioned with their run stamps, and of the
 # routed ones
