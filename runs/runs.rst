@@ -32,6 +32,8 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-route``       958dc5e, flow cce81da        droute                                                    0 router violations after 4 passes (2:13:41 on 12 threads), GDS streamed
 ``signoff run``     958dc5e, flow cce81da        final   -429 ps    -10 ns   -167 ps (SS)             0    top's first whole run: 85,286 cells, 11,801 um2
 ``channel-finish``  958dc5e, flow d1c3210        routed  +60.4 ps   0        +3.2 ps (FF)   0         0    29,044 cells; clocks open
+``top-cts``         958dc5e, flow 3d0ec41        tree    -328 ps    -66 ns   +5.6 ps                       own spines, 7,610 hold buffers, stand-off
+``top-grt``         958dc5e, flow 3d0ec41        groute  -254 ps    -46 ns   -30.9 ps       0              93,710 cells, repair after global route stopped
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -54,3 +56,10 @@ Records:
   from its exports, and the configuration changes that followed.
 - ``hbmc_channel_reroute.rst``: the partition built again with scan port buffers, a slew margin
   and the reset synchronizers' own clock buffer, and its sign-off run.
+- ``throughput_counts.rst``: where the slots of the 50/50 workload go, counted per position and PC.
+- ``chalet_hbmc_rtl_match.rst``: the top's netlist against its RTL, the fsm pass and the folded reset
+  copies.
+- ``drift_bench.rst``: the drift run with independent phases, pointer flight and a synchronizer
+  aperture.
+- ``gray_buses.rst``, ``handoff.rst``: the Gray-bus report and the first hand-off views.
+- ``chalet_hbmc_tree.rst``: the top's stand-off, its own clock spines and repair to global route.
