@@ -30,11 +30,12 @@ CLOCK_OFFSET_MAX_UM = 5.0
 CLASSES = 4
 
 # Registers that the specification keeps out of the scan chains: the two-flop
-# reset synchronizers (rst_n at the top, the read-path ones in each dword of a
-# partition), by name, and how many each level holds. Synthesis joins the
-# hierarchy with "/" where it keeps a module and with "." where it flattens.
+# reset synchronizers (rst_n at the top, and in each dword of a partition the
+# read-path one and the write pointer's), by name, and how many each level
+# holds. Synthesis joins the hierarchy with "/" where it keeps a module and
+# with "." where it flattens.
 PLAIN_REGISTERS = {
-    "hbmc_channel": (r"g_dword\\\[[0-3]\\\]\.u_elastic_buffer[./]u_reset_sync\.stage[12](\$.*)?", 8),
+    "hbmc_channel": (r"g_dword\\\[[0-3]\\\]\.u_elastic_buffer[./]u_(pointer_)?reset_sync\.stage[12](\$.*)?", 16),
     "chalet_hbmc": (r"u_reset[./]u_sync\.stage[12](\$.*)?", 2),
 }
 

@@ -2,12 +2,14 @@
 // dword's read clock, which advances a Gray write pointer for every captured beat. The core side sees
 // that pointer through two flops, reads the entry at its own read pointer, and sends its Gray read
 // pointer back the same way so that the write side drops beats instead of overrunning a full buffer.
+// A read-path reset only drops beats, so the pointer that the core sees always counts written entries.
 module ch_elastic_buffer (
   input  logic        read_clock,
   input  logic        scan_clk,
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic        clear_n,
+  input  logic        pointer_clear_n,
   input  logic        rd_valid,
   input  logic [63:0] rd_data,
 
@@ -35,6 +37,7 @@ module ch_elastic_buffer (
 
   logic        read_clk;
   logic        read_reset_n;
+  logic        pointer_reset_n;
 
   logic        capture_valid_q;
   logic [63:0] capture_data_q;
@@ -66,6 +69,16 @@ module ch_elastic_buffer (
     .reset_n_out(read_reset_n)
   );
 
+  // The write pointer has a reset of its own, from the core reset alone. Clearing it on a read-path
+  // reset would show the core written entries that were never written, in the cycles before the
+  // core sees that reset.
+  reset_sync u_pointer_reset_sync (
+    .clk        (read_clk),
+    .clear_n    (pointer_clear_n),
+    .test_mode  (test_mode),
+    .reset_n_out(pointer_reset_n)
+  );
+
   // capture at the pins
   always_ff @(posedge read_clk) begin
     if (!read_reset_n) begin
@@ -90,7 +103,7 @@ module ch_elastic_buffer (
   assign write_binary_next = write_binary_q + 4'd1;
 
   always_ff @(posedge read_clk) begin
-    if (!read_reset_n) begin
+    if (!pointer_reset_n) begin
       write_binary_q <= '0;
       write_gray_q <= '0;
     end else if (write_entry) begin

@@ -129,6 +129,7 @@ module hbmc_channel
   logic [TAG_W-1:0]                 issue_tag;
 
   logic                             read_clear_n;
+  logic                             pointer_clear_n;
   logic [READ_DWORDS-1:0]           read_clock;
   logic [READ_DWORDS-1:0]           read_valid;
   logic [READ_DWORDS-1:0][63:0]     read_data;
@@ -288,8 +289,9 @@ module hbmc_channel
   );
 
   // elastic buffers, dword index 2 * pc + dword
-  // A core reset also clears every read-clock domain.
+  // Both resets drop read beats, and only the core reset clears the write pointers.
   assign read_clear_n = rck_rst_n && !reset_q;
+  assign pointer_clear_n = !reset_q;
 
   assign read_clock = {rck_pc1_dw1, rck_pc1_dw0, rck_pc0_dw1, rck_pc0_dw0};
   assign read_valid = {rd_pc1_dw1_valid, rd_pc1_dw0_valid, rd_pc0_dw1_valid, rd_pc0_dw0_valid};
@@ -302,6 +304,7 @@ module hbmc_channel
       .scan_en   (scan_en),
       .test_mode (test_mode),
       .clear_n   (read_clear_n),
+      .pointer_clear_n(pointer_clear_n),
       .rd_valid  (read_valid[d]),
       .rd_data   (read_data[d]),
       .clk       (clk),

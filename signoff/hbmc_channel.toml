@@ -116,7 +116,7 @@ reason = "the PHY's read-path reset clears each dword's reset synchronizer at on
 [[crossing]]
 scheme = "reset"
 from = ["g_dword[*].u_elastic_buffer.u_reset_sync.stage2", "reset_q"]
-reason = "the core reset (reset_q) also clears the read-path reset synchronizers, whose second stage resets the read-clock registers"
+reason = "the core reset (reset_q) also clears the read-path reset synchronizers, whose second stage resets the read-clock registers, and alone clears the reset synchronizers of the write pointers"
 
 [[crossing]]
 scheme = "qualified"
