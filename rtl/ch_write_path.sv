@@ -47,16 +47,22 @@ module ch_write_path
   logic         beat_pc;
 
   // write bundles in flight
+  // A reset drops a bundle only while its WRA is still ahead. Once the WRA is on the column bus the
+  // DRAM writes the location whatever we drive, so its beats still leave, up to 8 cycles into the
+  // reset, and only the acknowledge is held back.
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int k = 1; k <= ACK_STAGE; k++) begin
+      for (int k = 1; k <= T_RCD; k++) begin
         bundle_q[k].valid <= 1'b0;
       end
     end else begin
       bundle_q[1].valid <= issue_valid && issue_write;
-      for (int k = 2; k <= ACK_STAGE; k++) begin
+      for (int k = 2; k <= T_RCD; k++) begin
         bundle_q[k].valid <= bundle_q[k-1].valid;
       end
+    end
+    for (int k = T_RCD + 1; k <= ACK_STAGE; k++) begin
+      bundle_q[k].valid <= bundle_q[k-1].valid;
     end
     bundle_q[1].pc <= issue_pc;
     bundle_q[1].class_id <= issue_class;
@@ -69,16 +75,12 @@ module ch_write_path
   end
 
   // beat delay line
+  // No reset, because the beats of a WRA already issued must pass through it. The link register
+  // ahead of it is cleared instead, so the line empties within DATA_DELAY cycles of a reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int k = 0; k < DATA_DELAY; k++) begin
-        data_valid_q[k] <= 1'b0;
-      end
-    end else begin
-      data_valid_q[0] <= wd_valid;
-      for (int k = 1; k < DATA_DELAY; k++) begin
-        data_valid_q[k] <= data_valid_q[k-1];
-      end
+    data_valid_q[0] <= wd_valid;
+    for (int k = 1; k < DATA_DELAY; k++) begin
+      data_valid_q[k] <= data_valid_q[k-1];
     end
     data_q[0] <= wd_data;
     for (int k = 1; k < DATA_DELAY; k++) begin
@@ -92,13 +94,8 @@ module ch_write_path
                 && data_valid_q[DATA_DELAY-1];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      phy_wd_pc0_valid <= 1'b0;
-      phy_wd_pc1_valid <= 1'b0;
-    end else begin
-      phy_wd_pc0_valid <= beat && !beat_pc;
-      phy_wd_pc1_valid <= beat && beat_pc;
-    end
+    phy_wd_pc0_valid <= beat && !beat_pc;
+    phy_wd_pc1_valid <= beat && beat_pc;
     if (beat && !beat_pc) begin
       phy_wd_pc0_data <= data_q[DATA_DELAY-1];
     end
