@@ -7,7 +7,8 @@ and the changes that followed were reviewed again. Each finding below is a fault
 case. Findings R1 to R12 come from the first review and C1 to C6 from the second. M1 was found by the
 sequencer protocol model, and F1 by the top's first global route. For these the fix is in the
 specification. D1 to D7 come from the review of the out-of-order class ports and are graded high,
-medium or low. Their fixes are proposed and not yet in the specification. The last column names the
+medium or low. The fixes of D2 and D4 are in the specification and the RTL, and the others are proposed
+and not yet in the specification. The last column names the
 bench run (by its plusargs name) or the flow run that covers a finding, and "to be covered by" marks a
 case that the run does not contain yet.
 
@@ -184,15 +185,15 @@ case that the run does not contain yet.
        pointer) then finds data present for any v but 0, and the read is answered with the word of an
        earlier read, or 0, without ``rsp_err``.
      - high
-     - A read-path reset only holds the capture register's valid low, so its beats are dropped. The
-       write pointer keeps its value and is cleared only while the core reset is asserted (through a
-       synchronizer of its own), when the core releases nothing. The core already sets each read
-       pointer to its synchronized write pointer before reads resume, so R8 stays fixed. The
-       specification also states the first cycle whose release is marked once the core has seen a
-       read-path reset.
-     - to be covered by ``read_reset``, with the reset asserted in each read-clock cycle from C + 16 to
-       C + 20 of a burst at its latest arrival, and every read answered with its own word or with
-       ``rsp_err``
+     - A read-path reset only holds the capture registers' valid low, so its beats are dropped. The
+       write pointer keeps its value and has a reset synchronizer of its own, which only the core reset
+       clears, when the core releases nothing. A release that finds data therefore takes its own
+       beats. The core still sets each read pointer to its synchronized write pointer before reads
+       resume, so R8 stays fixed. The interface states the cycle from which every read is answered
+       with ``rsp_err``. The RTL before the fix marked the release in C + 22 only because the SDC holds
+       the reset's path to 1,000 ps, with no stated margin.
+     - to be covered by ``read_reset`` (the D2 case in the specification's bench runs for the reset
+       fixes)
    * - D3
      - Class 0 sends an activate that changes its k from 2 to 1, then a write A and a read B to address
        0x10. A takes its tag during the check and goes to bank 4 of PC list entry 0 under the old map.
@@ -217,12 +218,14 @@ case that the run does not contain yet.
        first half if the reset comes between the beats. The interface says only that an unanswered
        write may or may not have reached the DRAM.
      - medium
-     - Either send the beats of every WRA already on the column bus, at most WL + 2 = 8 cycles into the
-       reset, or state that the location of such a write holds an undefined word until it is written
-       again, so that the reference model treats it as unknown. The testbench's PHY model already
-       writes an inverted half in this case.
-     - to be covered by ``core_reset`` (the reset in each cycle from the WRA to its second beat, then a
-       read of the location)
+     - The partition sends the beats of every WRA already on the column bus, at most WL + 2 = 8 cycles
+       into the reset, and holds back only the acknowledge. A bundle whose WRA is still ahead is
+       dropped with it. An unanswered write has therefore written its whole word or nothing, which is
+       what a requester expects of a memory controller. It costs no logic, since the later write-path
+       stages only lose their reset, and the beats are those that the WRA on the bus asked for. An
+       undefined location, the other way out, was refused for that reason.
+     - to be covered by ``core_reset`` (the D4 case in the specification's bench runs for the reset
+       fixes)
    * - D5
      - The budget says a read to the bank under refresh waits up to 44 + 128 cycles, and the tag table
        takes 8.4% of requests waiting 86 cycles on average, which adds 7 cycles to the mean hold time.

@@ -726,11 +726,13 @@ complete in the order of their ACTs, and responses leave in completion order.
      - Rules 4 and 5 make any legal table safe after any other. The per-PC timers carry across the
        switch, so the first frame of the new table may skip slots but never breaks a DRAM rule.
    * - Reads on a channel whose read path is in reset or resynchronizing
-     - No new read bundle issues on the channel. Reads already issued are answered with ``rsp_err`` at
-       their fixed time. Writes and refreshes go on.
+     - No new read bundle issues on the channel. Reads already issued are answered at their fixed time,
+       with ``rsp_err`` or, for some issued before a read-path reset, with their own word (see Resets).
+       Writes and refreshes go on.
    * - Requests across a core reset
      - Requests accepted before the reset get no response. An answered write is in the DRAM. An
-       unanswered write may or may not have reached it.
+       unanswered write has written its whole word if its WRA was on the column bus before the
+       registered reset reached the partition, and has left the location unchanged otherwise.
 
 
 Resets
@@ -753,18 +755,20 @@ behind it is in reset.
        table and class map are loaded into the active and shadow copies. Every request accepted before
        the reset is dropped, and every ID is free again.
      - ``cl<c>_req_ready`` and ``cl<c>_rsp_valid`` low from the cycle in which ``rst_n`` is asserted,
-       since they are gated by the top's reset synchronizer, which clears asynchronously. Every
-       ``phy_*_valid`` low once the registered reset has reached the partitions. Read beats dropped.
+       since they are gated by the top's reset synchronizer, which clears asynchronously.
+       ``phy_row_valid`` and ``phy_col_valid`` low once the registered reset has reached the partitions,
+       and ``phy_wd_pc<p>_valid`` 8 cycles later, after the beats of the WRAs already issued. Read
+       beats dropped.
      - The top's logic and the partitions leave reset in the same cycle, which is slot 0.
        ``req_ready`` rises in the next cycle. ``rsp_id``, ``rsp_write``, ``rsp_err`` and
        ``rsp_rdata`` are 0 until the first response. The sequencer waits 128 cycles, sends PREA to pc0 and
        then pc1 in the next cycle, and issues no ACT or REFSB to a PC until tRP after its PREA. Reads
        wait for the read paths to resynchronize.
    * - ``ch<n>_rck_rst_n``
-     - The four read-clock domains of channel n (capture registers and the write side of the elastic
-       buffers).
+     - Nothing. The capture registers of channel n drop every beat, and its elastic buffers keep their
+       entries and write pointers.
      - Read beats of channel n dropped. The class ports stay open, and no read bundle issues on
-       channel n. Reads already issued there are answered with ``rsp_err``.
+       channel n. Reads already issued there are answered as given below.
      - The channel resynchronizes, then issues reads again. Writes and refreshes never stop. Other
        channels are not affected.
    * - ``scan_clk``
@@ -780,6 +784,11 @@ and reads resume. After an error alone that is about 67 cycles after the last re
 sees each domain's reset through a two-flop synchronizer. A domain leaves reset two read-clock edges
 after both resets are released, so a domain whose clock is stopped stays in reset until its clock runs.
 
+Let ``ch<n>_rck_rst_n`` fall at the partition pin in cycle R. Every read on channel n with its RDA in
+R - 18 or later is answered with ``rsp_err``. A read with its RDA in R - 19 or earlier is answered with
+its own word or with ``rsp_err``, and never with another word. The specification derives the cycle
+(Read return and its margins, read-path reset).
+
 Minimum lengths
 ---------------
 
@@ -789,14 +798,17 @@ reset. The specification derives the figure (Resets, minimum reset length).
 
 In the partition, ``core_rst_n`` is synchronous and active low and is registered again at the input. The
 first cycle in which the registered reset is inactive is slot 0. While it is active the partition ignores
-every ``dn_*`` input and holds every ``up_*`` valid and every ``phy_*`` valid low.
+every ``dn_*`` input and holds every ``up_*`` valid, ``phy_row_valid`` and ``phy_col_valid`` low. A WRA
+that was on the column bus in the first cycle of the registered reset or earlier still gets its two
+beats on ``phy_wd_pc<p>_*`` in WRA + 6 and WRA + 7, but no ``up_ack``, so ``phy_wd_pc<p>_valid`` can be
+high in the first 8 cycles of the registered reset and is low from the ninth.
 
 
 Test ports
 ==========
 
 In ``func`` mode ``test_mode`` and ``scan_en`` must be 0. With ``test_mode`` at 1 every clock is
-``scan_clk``, and the outputs of every reset synchronizer (the top's one for ``rst_n`` and the read-path
-ones) are forced inactive. These synchronizers are plain flops outside the scan chains. ``scan_in[k]``
-enters chain k, which runs through the top's own ``ck_core`` segment (chains 0 to 3 only) and then
-through partitions ch0 to ch7, and leaves on ``scan_out[k]``.
+``scan_clk``, and the outputs of every reset synchronizer (the top's one for ``rst_n`` and the two in
+each read-clock domain) are forced inactive. These synchronizers are plain flops outside the scan
+chains. ``scan_in[k]`` enters chain k, which runs through the top's own ``ck_core`` segment (chains 0 to 3
+only) and then through partitions ch0 to ch7, and leaves on ``scan_out[k]``.

@@ -657,14 +657,59 @@ holds for any real read clock.
 Resynchronization
 -----------------
 
-A missing beat or a read-path reset stops the channel's reads from the next cycle. Every read that has
-already issued stays in the release pipeline and is released at its fixed time, with ``up_rd_err``. The
-last one leaves the pipeline 35 cycles after its ACT (its second beat at C + 23). The core then waits
-for 32 cycles in which no read is due and all four read-clock domains are out of reset, so that a late
-beat has landed and its pointer has crossed the synchronizer, and sets every read pointer equal to its
-synchronized write pointer. With an error alone that is about 67 cycles after the last read decision,
-and reads can issue again from the next slot. After a read-path reset the 32 cycles start once the last
-domain has left reset.
+A missing beat, or a read-path reset once the core has seen it, stops the channel's reads from the next
+cycle. Every read that has already issued stays in the release pipeline and is released at its fixed
+time, with ``up_rd_err``. The last one leaves the pipeline 35 cycles after its ACT (its second beat at
+C + 23). The core then waits for 32 cycles in which no read is due and all four read-clock domains are
+out of reset, so that a late beat has landed and its pointer has crossed the synchronizer, and sets every
+read pointer equal to its synchronized write pointer. With an error alone that is about 67 cycles after
+the last read decision, and reads can issue again from the next slot. After a read-path reset the 32
+cycles start once the last domain has left reset.
+
+Read-path reset
+---------------
+
+A read-path reset drops beats and does nothing else. It holds the valid bit of the capture registers low
+in the channel's four read-clock domains, so no entry is written, but the entries and the write pointers
+keep their values. The write pointer of each dword has a reset synchronizer of its own, which only the
+core reset clears, and during a core reset nothing is released. The pointer that the core sees therefore
+counts only entries that have been written, and a release that finds both dwords present takes the
+beats of its own read. Beats written before the reset and never released stay in the buffer until the
+alignment at the end of the resynchronization steps over them.
+
+Our first design also cleared the write pointer on a read-path reset, and that returned wrong data
+without an error. Take a read whose dw0 beats arrive at their latest, with the read-clock edge just
+before C + 18, and ``rck_rst_n`` falling just before that edge. The beat is dropped, and the same edge
+clears the pointer from v to 0 instead of advancing it. The cleared pointer crosses the Gray
+synchronizer, the core finds it unequal to its read pointer v and takes entry v, which still holds a beat
+of a read eight entries earlier. Whether that release was already marked depended only on whether the
+reset crossed its own synchronizer faster than the pointer crossed the Gray one. The 1,000 ps bound on
+the reset's path and the 250 ps capture branch made it just about true, with no margin that the design
+stated.
+
+The core sees the reset through each domain's two-flop synchronizer (``ready``), and the release logic
+marks every release from the cycle after ``ready`` falls, through its running register. Let R be the
+``ck_core`` cycle in which ``rck_rst_n`` falls at the partition pin.
+
+.. list-table:: Latest cycle from which releases are marked
+   :header-rows: 1
+
+   * - Step
+     - Latest
+   * - ``rck_rst_n`` falls at the pin
+     - cycle R
+   * - Reaches the first synchronizer stage (1,000 ps in the SDC)
+     - before the edge that starts R + 2
+   * - First stage, with one more cycle after a metastable sample
+     - loaded at the edge that starts R + 3
+   * - Second stage, ``ready`` low, no read selected for a later slot
+     - cycle R + 4
+   * - Running register low, every release marked
+     - cycle R + 5
+
+A read whose second beat is released in R + 4 or earlier, which means its RDA is in R - 19 or earlier,
+returns its own word if all four of its dword beats were written before the reset took effect, and is
+marked otherwise. Every read with its RDA in R - 18 or later is marked.
 
 Read return cycle table
 -----------------------
@@ -724,13 +769,29 @@ response, and the four-state check finds no unknown there. The IDs held with the
 since a free tag's ID is never read. A request accepted before the reset gets no response, and the
 requester may use every ID again after it.
 
-Each read-clock domain has its own reset synchronizer. It combines the channel's ``rck_rst_n`` from the
-PHY with the partition's registered core reset, asserts at once, even with the read clock stopped, and
-releases after two read-clock edges. Both kinds of synchronizer, the top's one for ``rst_n`` and the four
-read-path ones in each partition, are two plain flops with an asynchronous clear. They are not scan flops
-and stay outside the chains, and in ``test_mode`` their outputs are forced inactive so that a reset cannot
-disturb scan shift. Every other register has a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one.
+Each read-clock domain has two reset synchronizers. The read-path one combines the channel's
+``rck_rst_n`` from the PHY with the partition's registered core reset and holds the capture registers'
+valid bit low, so either reset drops beats. The write pointer's one takes the core reset alone and
+clears the write pointer (Read-path reset). Both assert at once, even with the read clock stopped, and
+release after two read-clock edges. All these synchronizers, the top's one for ``rst_n`` and the eight
+in each partition, are two plain flops with an asynchronous clear. They are not scan flops and stay
+outside the chains, and in ``test_mode`` their outputs are forced inactive so that a reset cannot disturb
+scan shift. Every other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one.
+
+A core reset drops a write bundle only while its WRA is still ahead of it. Once the WRA is on the column
+bus, the DRAM will write the location whatever the PHY drives, so the partition still sends the two
+beats at WRA + 6 and WRA + 7 and holds back only the acknowledge. For example, with a WRA in cycle C and
+the registered reset first active in C + 3, the beats leave in C + 6 and C + 7 and no acknowledge
+follows. With the registered reset first active in C - 1 the WRA never reaches the bus, and neither do
+its beats. The PREA after the reset closes the bank that such a bundle left open. The beats of a WRA in
+cycle C reach the partition in C - 6 and C - 5, and the top's class logic enters reset in the same cycle
+as the partitions, so they are always there when the WRA issues. A write that was not answered before a
+core reset has therefore written either its whole word or nothing. The other way out, leaving the
+location undefined until it is written again, would hand the requester a word that is neither its old
+value nor its new one, which nobody expects of a memory controller. Sending the beats costs no logic,
+since the later stages of the write path only lose their reset, and the beats are exactly the ones that
+the WRA on the bus asked for.
 
 What each reset does at the ports, and how the block recovers, is given in the interface specification.
 Here we derive the lengths and the recovery time.
@@ -739,8 +800,9 @@ Minimum reset length
 --------------------
 
 A read-path reset must stay asserted until every beat of the reads already on their way has been
-dropped. Otherwise stale data would fill the buffer after the reset. The worst case is a read bundle
-whose ACT the sequencer issued just before it saw the reset.
+dropped. Otherwise beats of reads issued before the reset would be written after it, and a read released
+before the core marks releases could take a later read's beat. The worst case is a read bundle whose slot
+the sequencer decided just before it saw the reset.
 
 .. list-table:: Read-path reset, ``ck_core`` cycles after assertion
    :header-rows: 1
@@ -748,30 +810,31 @@ whose ACT the sequencer issued just before it saw the reset.
    * - Stage
      - Cycles
      - Total
-   * - Core sees the domain's reset through its two-flop synchronizer, one cycle of uncertainty included
-     - 3
-     - 3
-   * - Last read ACT, decided before the sequencer saw it
-     - 0
-     - 3
+   * - Core sees the domain's reset, ``ready`` low (Read-path reset)
+     - 4
+     - 4
+   * - Last read ACT, from the slot decided in that cycle
+     - 1
+     - 5
    * - Its RDA (tRCD)
      - 12
-     - 15
+     - 17
    * - First beat at the pins, RL plus start phase and drift
      - 16 + 2
-     - 33
+     - 35
    * - Second beat
      - 1
-     - 34
+     - 36
    * - Capture, then entry write on the next read-clock edge
      - 1
-     - 35
+     - 37
 
-The reset must therefore last at least 35 cycles. We set ``RESET_MIN_CYCLES`` to 48, which leaves 13 cycles
+The reset must therefore last at least 37 cycles. We set ``RESET_MIN_CYCLES`` to 48, which leaves 11 cycles
 for a deeper sequencer pipeline and a read clock that runs somewhat fast. A core reset needs less,
 because the read domains enter reset in the same cycle in which the sequencer stops, and column commands
-waiting behind their ACT are dropped. The same 48 cycles apply to ``rst_n`` so that one figure serves
-both, and ``ck_core`` must run during ``rst_n``.
+waiting behind their ACT are dropped. The write beats that a core reset lets through leave within its
+first 8 cycles. The same 48 cycles apply to ``rst_n`` so that one figure serves both, and ``ck_core`` must
+run during ``rst_n``.
 
 Recovery after a core reset
 ---------------------------
@@ -913,6 +976,33 @@ in that order.
        queue and the skid buffer. No response for a request accepted before the reset, ``rsp_*`` 0 after
        it, and a request in the first cycle after it answered normally.
      - Resets
+
+Two faults of the design review, a read-path reset that returned an old word as good data and a core
+reset that cut a write in the DRAM, extend two more runs.
+
+.. list-table:: Bench runs for the reset fixes
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What it does and checks
+     - Fault
+   * - ``read_reset``
+     - Steady reads on both PCs of the channel, with the first beat of dw0 at its latest (read-clock
+       edge 50 ps before C + 18) and of dw1 early (C + 16.3). For one read with its RDA in cycle C,
+       ``rck_rst_n`` falls at C + 15 + k / 4 periods, k = 0 to 27, one value of k per reset, and stays
+       low for ``RESET_MIN_CYCLES``. With R the cycle of the fall, every read with its RDA in R - 18 or
+       later is answered with ``rsp_err``, every earlier read with its own word or ``rsp_err``, and no
+       read with another word. Reads after the resynchronization return their own words.
+     - D2
+   * - ``core_reset``
+     - Writes on both PCs, with ``rst_n`` timed so that the partition's registered reset is first active
+       in cycle C + j of a WRA in cycle C, j = -1 to 7, one value of j per reset. The PHY model requires
+       two beats with the written word in C + 6 and C + 7 whenever the WRA was on the column bus
+       (j >= 0) and write data in no other cycle, and no response comes for the write. After the
+       reset a read of the location returns the new word for j >= 0 and the word from before for
+       j = -1.
+     - D4
 
 Clocking
 ========
