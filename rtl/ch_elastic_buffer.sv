@@ -69,9 +69,8 @@ module ch_elastic_buffer (
     .reset_n_out(read_reset_n)
   );
 
-  // The write pointer has a reset of its own, from the core reset alone. Clearing it on a read-path
-  // reset would show the core written entries that were never written, in the cycles before the
-  // core sees that reset.
+  // The write pointer has a reset of its own, from the core reset alone. If a read-path reset cleared
+  // it, the core could take entries that no beat had written in the cycles before it sees that reset.
   reset_sync u_pointer_reset_sync (
     .clk        (read_clk),
     .clear_n    (pointer_clear_n),
