@@ -988,10 +988,10 @@ reset that cut a write in the DRAM, extend two more runs.
      - What it does and checks
      - Fault
    * - ``read_reset``
-     - Steady reads on both PCs of the channel, with the first beat of dw0 at its latest (read-clock
-       edge 50 ps before C + 18) and of dw1 early (C + 16.3). For one read with its RDA in cycle C,
-       ``rck_rst_n`` falls at C + 15 + k / 4 periods, k = 0 to 27, one value of k per reset, and stays
-       low for ``RESET_MIN_CYCLES``. With R the cycle of the fall, every read with its RDA in R - 18 or
+     - Steady reads on every channel, with the first beat of dw0 at its latest (read-clock edge 50 ps
+       before C + 18) and of dw1 early (C + 16.3). For one read on channel k mod 8 with its RDA in
+       cycle C, that channel's ``rck_rst_n`` falls at C + 15 + k / 4 periods, k = 0 to 27, one value of
+       k per reset, and stays low for ``RESET_MIN_CYCLES``. With R the cycle of the fall, every read with its RDA in R - 18 or
        later is answered with ``rsp_err``, every earlier read with its own word or ``rsp_err``, and no
        read with another word. Reads after the resynchronization return their own words.
      - D2
