@@ -190,8 +190,9 @@ case that the run does not contain yet.
        clears, when the core releases nothing. A release that finds data therefore takes its own
        beats. The core still sets each read pointer to its synchronized write pointer before reads
        resume, so R8 stays fixed. The interface states the cycle from which every read is answered
-       with ``rsp_err``. The RTL before the fix marked the release in C + 22 only because the SDC holds
-       the reset's path to 1,000 ps, with no stated margin.
+       with ``rsp_err``. The RTL before the fix marked the release in C + 22 only while the reset
+       reached the core less than about one period after the pointer, which the constraints did not
+       ensure.
      - to be covered by ``read_reset`` (the D2 case in the specification's bench runs for the reset
        fixes)
    * - D3

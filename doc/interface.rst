@@ -785,7 +785,7 @@ sees each domain's reset through a two-flop synchronizer. A domain leaves reset 
 after both resets are released, so a domain whose clock is stopped stays in reset until its clock runs.
 
 Let ``ch<n>_rck_rst_n`` fall at the partition pin in cycle R. Every read on channel n with its RDA in
-R - 18 or later is answered with ``rsp_err``. A read with its RDA in R - 19 or earlier is answered with
+R - 17 or later is answered with ``rsp_err``. A read with its RDA in R - 18 or earlier is answered with
 its own word or with ``rsp_err``, and never with another word. The specification derives the cycle
 (Read return and its margins, read-path reset).
 

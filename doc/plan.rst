@@ -682,10 +682,9 @@ without an error. Take a read whose dw0 beats arrive at their latest, with the r
 before C + 18, and ``rck_rst_n`` falling just before that edge. The beat is dropped, and the same edge
 clears the pointer from v to 0 instead of advancing it. The cleared pointer crosses the Gray
 synchronizer, the core finds it unequal to its read pointer v and takes entry v, which still holds a beat
-of a read eight entries earlier. Whether that release was already marked depended only on whether the
-reset crossed its own synchronizer faster than the pointer crossed the Gray one. The 1,000 ps bound on
-the reset's path and the 250 ps capture branch made it just about true, with no margin that the design
-stated.
+of a read eight entries earlier. Whether that release was already marked depended on whether the reset
+reached the core less than about one period after the pointer, and nothing in the constraints held it
+there.
 
 The core sees the reset through each domain's two-flop synchronizer (``ready``), and the release logic
 marks every release from the cycle after ``ready`` falls, through its running register. Let R be the
@@ -698,18 +697,21 @@ marks every release from the cycle after ``ready`` falls, through its running re
      - Latest
    * - ``rck_rst_n`` falls at the pin
      - cycle R
-   * - Reaches the first synchronizer stage (1,000 ps in the SDC)
-     - before the edge that starts R + 2
+   * - Reaches the first synchronizer stage, in under two periods
+     - before the edge that starts R + 3
    * - First stage, with one more cycle after a metastable sample
-     - loaded at the edge that starts R + 3
+     - loaded at the edge that starts R + 4
    * - Second stage, ``ready`` low, no read selected for a later slot
-     - cycle R + 4
-   * - Running register low, every release marked
      - cycle R + 5
+   * - Running register low, every release marked
+     - cycle R + 6
 
-A read whose second beat is released in R + 4 or earlier, which means its RDA is in R - 19 or earlier,
-returns its own word if all four of its dword beats were written before the reset took effect, and is
-marked otherwise. Every read with its RDA in R - 18 or later is marked.
+The SDC bounds the path from the pin to the synchronizer's clear at 1,000 ps and the path from the
+synchronizer's output to the core at 1,000 ps, and the clear-to-output time of the flop lies between
+them, so two periods cover the whole way. A read whose second beat is released in R + 5 or earlier,
+which means its RDA is in R - 18 or earlier, returns its own word if all four of its dword beats were
+written before the reset took effect, and is marked otherwise. Every read with its RDA in R - 17 or later
+is marked.
 
 Read return cycle table
 -----------------------
@@ -811,25 +813,25 @@ the sequencer decided just before it saw the reset.
      - Cycles
      - Total
    * - Core sees the domain's reset, ``ready`` low (Read-path reset)
-     - 4
-     - 4
+     - 5
+     - 5
    * - Last read ACT, from the slot decided in that cycle
      - 1
-     - 5
+     - 6
    * - Its RDA (tRCD)
      - 12
-     - 17
+     - 18
    * - First beat at the pins, RL plus start phase and drift
      - 16 + 2
-     - 35
+     - 36
    * - Second beat
      - 1
-     - 36
+     - 37
    * - Capture, then entry write on the next read-clock edge
      - 1
-     - 37
+     - 38
 
-The reset must therefore last at least 37 cycles. We set ``RESET_MIN_CYCLES`` to 48, which leaves 11 cycles
+The reset must therefore last at least 38 cycles. We set ``RESET_MIN_CYCLES`` to 48, which leaves 10 cycles
 for a deeper sequencer pipeline and a read clock that runs somewhat fast. A core reset needs less,
 because the read domains enter reset in the same cycle in which the sequencer stops, and column commands
 waiting behind their ACT are dropped. The write beats that a core reset lets through leave within its
@@ -991,9 +993,9 @@ reset that cut a write in the DRAM, extend two more runs.
      - Steady reads on every channel, with the first beat of dw0 at its latest (read-clock edge 50 ps
        before C + 18) and of dw1 early (C + 16.3). For one read on channel k mod 8 with its RDA in
        cycle C, that channel's ``rck_rst_n`` falls at C + 15 + k / 4 periods, k = 0 to 27, one value of
-       k per reset, and stays low for ``RESET_MIN_CYCLES``. With R the cycle of the fall, every read with its RDA in R - 18 or
-       later is answered with ``rsp_err``, every earlier read with its own word or ``rsp_err``, and no
-       read with another word. Reads after the resynchronization return their own words.
+       k per reset, and stays low for ``RESET_MIN_CYCLES``. Every read is answered as the interface
+       specification gives for a read-path reset (Resets), with ``rsp_err`` from the stated RDA on and
+       never with another read's word. Reads after the resynchronization return their own words.
      - D2
    * - ``core_reset``
      - Writes on both PCs, with ``rst_n`` timed so that the partition's registered reset is first active
