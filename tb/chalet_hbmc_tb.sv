@@ -1534,6 +1534,7 @@ module chalet_hbmc_tb;
     traffic_off();
     wait_idle();
     queue_pairs();
+    write_reset_sweep();
   endtask
 
   // rst_n while requests wait in the dispatch pool and responses wait in the completion queue
@@ -1675,6 +1676,94 @@ module chalet_hbmc_tb;
     wait_idle();
   endtask
 
+  // One write per core reset, with the partition's registered reset first active in cycle
+  // WRA + j, j = -1 to 7, on pc0 and pc1 in turn. The top's synchronizer, its root and
+  // distribution registers and the partition's input register put that cycle three after the
+  // one in which rst_n is sampled low. The PHY model fails any WRA on the bus that misses a beat.
+  // The write is never answered, and a read after the reset finds the new word whenever the WRA
+  // was on the bus and the old one otherwise.
+  localparam int PARTITION_RESET_DELAY = 3;
+
+  task automatic write_reset_sweep();
+    cycle_limit = cycle + 4000;
+    for (int j = -1; j <= 7; j++) begin
+      int class_id;
+      int index;
+      int pc_id;
+      int channel;
+      int pc;
+      int bank;
+      int row;
+      logic [26:0] addr;
+      logic [255:0] old_word;
+      logic [255:0] new_word;
+      logic [255:0] expected;
+      int write_handle;
+      int read_handle;
+      longint act;
+      longint wra;
+      longint fall;
+      bit on_bus;
+
+      class_id = (j + 1) % NUM_CLASSES;
+      index = (j + 1) % 2;
+      pc_id = int'(model.active_map.list[class_id][index]);
+      channel = pc_id / 2;
+      pc = pc_id % 2;
+      bank = j + 2;
+      row = 901 + j;
+      addr = address(index, bank, row, 3);
+
+      // old word, answered before the reset
+      old_word = random_word();
+      push(class_id, 1, addr, old_word);
+      wait_answer(last_handle);
+      new_word = random_word();
+      push(class_id, 1, addr, new_word);
+      write_handle = last_handle;
+      wait_bank_act(channel, pc, bank, act);
+      if (act < 0)
+        continue;
+
+      // reset fall and WRA sample, in whichever order they come
+      wra = act + T_RCD;
+      fall = wra + j - PARTITION_RESET_DELAY;
+      on_bus = 0;
+      fork
+        begin
+          wait (cycle == fall);
+          rst_n = 0;
+        end
+        begin
+          do
+            @(posedge ck_core);
+          while (cycle < wra);
+          on_bus = col_valid[channel] && col_write[channel] && int'(col_pc[channel]) == pc
+                   && int'(col_bank[channel]) == bank;
+        end
+      join
+      wait (cycle == fall + RESET_MIN_CYCLES);
+      rst_n = 1;
+      note($sformatf("core reset registered in the partition %0d cycles after a WRA on ch%0d pc%0d, WRA %s", j, channel,
+                     pc, on_bus ? "on the bus" : "not issued"));
+      if (on_bus != (j >= 0))
+        fail($sformatf("WRA on ch%0d pc%0d %s with the partition's reset from %0d cycles after it", channel, pc,
+                       on_bus ? "issued" : "missing", j));
+
+      // read back
+      push(class_id, 0, addr);
+      read_handle = last_handle;
+      wait_answer(read_handle);
+      if (answer_seen.exists(write_handle))
+        fail($sformatf("cl%0d write cut by a core reset %0d cycles after its WRA was answered", class_id, j));
+      expected = on_bus ? new_word : old_word;
+      if (answer_seen.exists(read_handle) && (answer_err[read_handle] || answer_rdata[read_handle] != expected))
+        fail($sformatf("cl%0d read after a core reset %0d cycles after the WRA on ch%0d pc%0d returned %h..., not the %s word %h...",
+                       class_id, j, channel, pc, answer_rdata[read_handle][63:0], on_bus ? "new" : "old",
+                       expected[63:0]));
+    end
+  endtask
+
   // read-path reset on each channel in turn, released at a chosen time
   task automatic release_read_reset(int channel, real at);
     if (at > $realtime)
@@ -1734,6 +1823,70 @@ module chalet_hbmc_tb;
       endcase
       wait_cycles(150);
     end
+    read_reset_sweep();
+  endtask
+
+  // A read-path reset for one read per value of k, on channel k mod 8, falling k / 4 periods
+  // after the edge that starts RDA + 15, k = 0 to 27. The first beat of dw0 is moved to its
+  // latest, 50 ps before RDA + 18, and that of dw1 early to RDA + 16.3, so the falls land before,
+  // between and after the beats of both dwords. Reads with their RDA in R - 17 or later, where R
+  // is the cycle of the fall, must end in rsp_err, and reads after the resynchronization must
+  // return their own words.
+  int sweeps_running;
+
+  task automatic read_reset_at(int channel, int k);
+    longint rda;
+    longint fall;
+    real at;
+    do
+      @(posedge ck_core);
+    while (!(col_valid[channel] && !col_write[channel]));
+    rda = cycle;
+    fall = rda + 15 + k / 4;
+    at = period_ns * (0.5 + real'(rda) + 15.0 + real'(k) / 4.0);
+    #(at - $realtime);
+    rck_rst_n[channel] = 0;
+    allow_loss(channel, fall - 30, fall - 18);
+    require_loss(channel, fall - 17, fall + RESET_MIN_CYCLES);
+    reads_held_until[channel] = fall + RESET_MIN_CYCLES + 140;
+    note($sformatf("read-path reset on ch%0d %0.2f periods after the RDA in cycle %0d", channel, 15.0 + real'(k) / 4.0,
+                   rda));
+    #(period_ns * real'(RESET_MIN_CYCLES));
+    rck_rst_n[channel] = 1;
+    wait_cycles(120);
+    sweeps_running--;
+  endtask
+
+  task automatic read_reset_sweep();
+    traffic_off();
+    wait_idle();
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      for (int p = 0; p < NUM_PCS; p++) begin
+        rck_phase[n][p][0] = 0.0;
+        rck_flight[n][p][0] = 2.0 * period_ns - 0.050;
+        rck_phase[n][p][1] = 0.3;
+        rck_flight[n][p][1] = 0.0;
+      end
+    end
+    for (int c = 0; c < NUM_CLASSES; c++)
+      traffic(c, 3, 70, 0);
+    wait_cycles(100);
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        automatic int channel = n;
+        automatic int k = 8 * round + n;
+        if (k < 28) begin
+          sweeps_running++;
+          fork
+            read_reset_at(channel, k);
+          join_none
+        end
+      end
+      wait (sweeps_running == 0);
+    end
+    $display("read-path reset sweep: %0d reads answered with the rsp_err they must carry", errors_required);
+    if (errors_required == 0)
+      fail("no read answered in the cycles that must end in rsp_err");
   endtask
 
   task automatic test_resets_together();

@@ -110,7 +110,9 @@ module hbmc_class_agent
     channel = key_channel(entry.key);
     late = entry.column == late_rda && entry.key == late_key;
     if (rsp_err) begin
-      if (late || loss_allowed(channel, entry.column))
+      if (loss_required(channel, entry.column))
+        errors_required++;
+      else if (late || loss_allowed(channel, entry.column))
         errors_allowed++;
       else
         fail($sformatf("cl%0d read on ch%0d (RDA in cycle %0d) answered with rsp_err", CLASS_ID, channel, entry.column));
@@ -120,6 +122,9 @@ module hbmc_class_agent
       if (late)
         fail($sformatf("cl%0d read whose burst came late (RDA in cycle %0d) answered without rsp_err", CLASS_ID,
                        entry.column));
+      else if (loss_required(channel, entry.column))
+        fail($sformatf("cl%0d read on ch%0d (RDA in cycle %0d) answered without rsp_err after its read-path reset",
+                       CLASS_ID, channel, entry.column));
       else if (!entry.dont_care && rsp_rdata != entry.rdata)
         fail($sformatf("cl%0d %s (RDA in cycle %0d) returned %h..., expected %h...", CLASS_ID, model.describe(entry),
                        entry.column, rsp_rdata[63:0], entry.rdata[63:0]));
@@ -170,6 +175,7 @@ module hbmc_class_agent
     answer_seen[entry.handle] = 1;
     answer_err[entry.handle] = rsp_err;
     answered_in[entry.handle] = now;
+    answer_rdata[entry.handle] = rsp_rdata;
     note_answer(CLASS_ID, entry.serial, now);
     free_ids.push_front(entry.id);
     freed_at[entry.id] = now;

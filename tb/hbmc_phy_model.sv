@@ -656,9 +656,9 @@ module hbmc_phy_model
         if (wd_valid[pc]) begin
           word[128 * beat_index[pc][0] +: 128] = wd_data[pc];
         end else begin
-          if (!(reset_fall >= beat_wra[pc][0] - 8 && reset_fall <= now))
-            fail($sformatf("no write data on ch%0d pc%0d for beat %0d of the WRA in cycle %0d", CHANNEL, pc,
-                           beat_index[pc][0] + 1, beat_wra[pc][0]));
+          // A core reset excuses no beat, because the DRAM performs every WRA it was given.
+          fail($sformatf("no write data on ch%0d pc%0d for beat %0d of the WRA in cycle %0d%s", CHANNEL, pc,
+                         beat_index[pc][0] + 1, beat_wra[pc][0], reset_low ? ", during a core reset" : ""));
           word[128 * beat_index[pc][0] +: 128] = ~word[128 * beat_index[pc][0] +: 128];
         end
         dram[key] = word;

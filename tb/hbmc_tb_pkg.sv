@@ -66,6 +66,7 @@ package hbmc_tb_pkg;
   bit answer_seen [int];
   bit answer_err [int];
   longint answered_in [int];
+  logic [255:0] answer_rdata [int];
   longint accepted_in [int];
 
   // response port counts
@@ -112,6 +113,7 @@ package hbmc_tb_pkg;
   longint reads_checked = 0;
   longint latency_checked = 0;
   longint errors_allowed = 0;
+  longint errors_required = 0;
 
   // an unused slot with a ready request fails the run unless cleared
   bit prompt_check = 1;
@@ -119,9 +121,11 @@ package hbmc_tb_pkg;
   // reads may stop on a channel until this cycle (read path resynchronizing)
   longint reads_held_until [NUM_CHANNELS];
 
-  // cycles in which a read on a channel may end in rsp_err
+  // cycles in which a read on a channel may end in rsp_err, and those in which it must
   longint loss_from [NUM_CHANNELS][$];
   longint loss_to [NUM_CHANNELS][$];
+  longint must_fail_from [NUM_CHANNELS][$];
+  longint must_fail_to [NUM_CHANNELS][$];
 
   // read clocks, phases in periods and delays in ns
   bit rck_running [NUM_CHANNELS][NUM_PCS][NUM_DWORDS];
@@ -315,6 +319,18 @@ package hbmc_tb_pkg;
   function automatic bit loss_allowed(int channel, longint rda);
     foreach (loss_from[channel][i])
       if (rda >= loss_from[channel][i] && rda <= loss_to[channel][i])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void require_loss(int channel, longint from_cycle, longint to_cycle);
+    must_fail_from[channel].push_back(from_cycle);
+    must_fail_to[channel].push_back(to_cycle);
+  endfunction
+
+  function automatic bit loss_required(int channel, longint rda);
+    foreach (must_fail_from[channel][i])
+      if (rda >= must_fail_from[channel][i] && rda <= must_fail_to[channel][i])
         return 1;
     return 0;
   endfunction
