@@ -223,8 +223,9 @@ case that the run does not contain yet.
        what a requester expects of a memory controller. It costs no logic, since the later write-path
        stages only lose their reset, and the beats are those that the WRA on the bus asked for. An
        undefined location, the other way out, was refused for that reason.
-     - to be covered by ``core_reset`` (the D4 case in the specification's bench runs for the reset
-       fixes)
+     - ``core_reset`` (nine core resets registered in the partition from one cycle before a write's WRA
+       to seven after it, each followed by a read of the location). The run fails on the RTL before the
+       fix, with write beats missing and old words read back.
    * - D5
      - The budget says a read to the bank under refresh waits up to 44 + 128 cycles, and the tag table
        takes 8.4% of requests waiting 86 cycles on average, which adds 7 cycles to the mean hold time.
