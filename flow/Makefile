@@ -133,14 +133,16 @@ endef
 $(eval $(call finish_stages,channel,hbmc_channel))
 $(eval $(call finish_stages,top,chalet_hbmc))
 
-# Port buffers, the slow select net and the reset synchronizers' clock are
-# mended on the routed database, so the two-hour route is not run again. The
-# result stands in for the route's database, which the final stage reads.
+# Hold misses that only sign-off's extraction shows are mended on the routed
+# database, with the parasitics of a sign-off run of that database, so the
+# route is not run again. The result stands in for the route's database, which
+# the final stage reads.
+ECO_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/hbmc_channel/parasitics
 .PHONY: channel-eco
 
 channel-eco:
 	$(call orfs,hbmc_channel) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hbmc_channel/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco
+		RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 	cp $(call results,hbmc_channel)/5_4_eco.odb $(call results,hbmc_channel)/5_route.odb
 	cp $(call results,hbmc_channel)/5_4_eco.sdc $(call results,hbmc_channel)/5_route.sdc
 

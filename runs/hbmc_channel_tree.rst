@@ -1,0 +1,81 @@
+=================================
+Partition clock tree by levels
+=================================
+
+The partition routed with the flow of d1c3210 met setup and hold but missed two clock targets. Its
+stock ``ck_core`` tree reached the registers 264.3 to 347.6 ps after the pin at SS (routed
+parasitics, OpenSTA on ``6_final``), against the revised budget of 270 ps, because the builder
+delays the ungated registers by three buffers to match its gated branches. And one read-clock leaf,
+a BUFx12f under entry 0 of dword 2, drove 35 registers spread over 12 x 22 um, which read 102.8 ps of
+clock-pin slew at TT against 60.
+
+Fix
+===
+
+``flow/clock/core_clock_tree.tcl`` replaces the stock ``ck_core`` tree after the builder has run.
+It moves the clock mux to the pin and builds mux, root, upper, branch and leaf levels, so every
+register sits at the same depth. Each group of loads is halved across the longer side of its
+bounding box until it fits its level (8 upper loads, 16 branch loads, 24 registers a leaf), and
+each buffer is placed at its group's centroid. A clock gate stands in for one of these buffers,
+chosen by the fanout its registers need. The read-clock entry gates now drive leaves of at most
+18 registers, formed the same way (``flow/clock/read_clock_tree.tcl``).
+
+Three trials led there, all on the placement of d1c3210 (RTL e1efeef, whose partition files are
+those of 958dc5e):
+
+* The first tree left the gates' registers on the old stock nets. Sign-off's ``structure`` and
+  ``equiv`` checks of the routed result failed on 1,354 undriven pins and 1,176 registers whose
+  clock differed from the netlist: the registers of the 24 request-queue entry gates had lost their
+  clock with the stock buffers below their gates, and the stock tree's 611 dummy inverters
+  (``clkload*``) hung on our leaves or were left undriven. The registers are now connected again,
+  the dummy loads are removed, and ``cts.tcl`` stops when any register, latch or gate has no clock
+  net (``::tree_check_clock_pins``, which refuses that first database with 1,176 pins).
+* With the registers connected, each entry gate (ICGx4) drove its 33 registers directly and took
+  104 ps with 140 ps of slew, 90 ps behind the rest. A gate with more than 8 registers now drives
+  leaves of its own and moves up a level, and the slot table's 384-register gate moves up two.
+* The third tree was routed (detailed route 1 h 41 min on 6 threads while the machine ran other
+  jobs, 0 violations after 6 passes) and signed off.
+
+Results
+=======
+
+Clock figures are OpenSTA's ``report_clock_latency`` at SS on ``6_final`` with the flow's SPEF,
+``func`` constraints, propagated clocks. The register spread is the range of the late arrival at
+the registers' clock pins alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow of d1c3210 (stock tree)
+     - Flow of 24b0775 (own tree)
+   * - ``ck_core`` pin to registers and gates, SS
+     - 264.3 to 347.6 ps
+     - 158.8 to 225.4 ps
+   * - ``ck_core`` skew (early against late)
+     - 83.3 ps
+     - 66.6 ps
+   * - Spread of late arrivals at the registers
+     - 42 ps
+     - 33 ps
+   * - Read clocks, pin to registers, SS
+     - 113.9 to 246.0 ps
+     - 114.3 to 234.3 ps
+   * - Hold buffers after the tree, after global route
+     - 1,049, 78
+     - 673, 20
+   * - Cells after global route
+     - 28,784
+     - 26,975
+   * - Sign-off
+     - OPEN on ``clocks`` (102.8 ps at 22 pins)
+     - SIGNOFF_RESULT
+
+SIGNOFF_TEXT
+
+Not done
+========
+
+The partition was built on the RTL of 958dc5e. The RTL has since changed in the partition (the
+read-path reset and write-beat fixes of the design review), so it must be built again, with this
+flow, before the top uses it. The top has not yet read this partition's views.
