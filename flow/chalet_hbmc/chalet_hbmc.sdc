@@ -40,16 +40,16 @@ if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
-set_load 10 [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_write cl*_rsp_err cl*_rsp_rdata*}]
+set_load 10 [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_id* cl*_rsp_write cl*_rsp_err cl*_rsp_rdata*}]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival ck_core]
 
 # class ports, facing the NoC router
-set class_inputs [get_ports {cl*_req_valid cl*_req_write cl*_req_cfg cl*_req_addr* cl*_req_wdata* cl*_rsp_ready}]
+set class_inputs [get_ports {cl*_req_valid cl*_req_id* cl*_req_write cl*_req_cfg cl*_req_addr* cl*_req_wdata* cl*_rsp_ready}]
 set_input_delay {*}$core -max 680 $class_inputs
 set_input_delay {*}$core -min 0 $class_inputs
-set class_outputs [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_write cl*_rsp_err cl*_rsp_rdata*}]
+set class_outputs [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_id* cl*_rsp_write cl*_rsp_err cl*_rsp_rdata*}]
 set_output_delay {*}$core -max 680 $class_outputs
 set_output_delay {*}$core -min 0 $class_outputs
 

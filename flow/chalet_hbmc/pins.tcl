@@ -85,7 +85,7 @@ set middle_high [lindex $tracks [expr {$middle_track + 4 * ([llength $middle_pin
 set region_width [expr {[$die dx] / 4}]
 foreach class {0 1 2 3} {
   set class_pins {}
-  foreach field {req_valid req_ready req_write req_cfg req_addr req_wdata rsp_valid rsp_ready rsp_write rsp_err rsp_rdata} {
+  foreach field {req_valid req_ready req_id req_write req_cfg req_addr req_wdata rsp_valid rsp_ready rsp_id rsp_write rsp_err rsp_rdata} {
     lappend class_pins {*}[port_bits cl${class}_$field]
   }
   set low [expr {[$die xMin] + $class * $region_width}]

@@ -33,7 +33,7 @@ if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
-set_load 10 [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_write cl*_rsp_err cl*_rsp_rdata*}]
+set_load 10 [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_id* cl*_rsp_write cl*_rsp_err cl*_rsp_rdata*}]
 
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
@@ -48,9 +48,9 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
 # Functional ports are held to the scan clock while shifting, so every port
 # has a budget. Their registers only shift, which the 10 ns period covers.
-set functional_inputs [get_ports {rst_n cl*_req_valid cl*_req_write cl*_req_cfg cl*_req_addr* cl*_req_wdata* cl*_rsp_ready ch*_rck_rst_n ch*_rd_*}]
+set functional_inputs [get_ports {rst_n cl*_req_valid cl*_req_id* cl*_req_write cl*_req_cfg cl*_req_addr* cl*_req_wdata* cl*_rsp_ready ch*_rck_rst_n ch*_rd_*}]
 set_input_delay {*}$scan -max 4000 $functional_inputs
 set_input_delay {*}$scan -min 1000 $functional_inputs
-set functional_outputs [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_write cl*_rsp_err cl*_rsp_rdata* ch*_phy_*}]
+set functional_outputs [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_id* cl*_rsp_write cl*_rsp_err cl*_rsp_rdata* ch*_phy_*}]
 set_output_delay {*}$scan -max 4000 $functional_outputs
 set_output_delay {*}$scan -min 0 $functional_outputs

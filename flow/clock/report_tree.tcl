@@ -79,7 +79,7 @@ set slew_high [tcl::mathfunc::max {*}$slews]
 # capture the PHY ports, against their mean
 set port_registers [dict create]
 set class_inputs [get_ports {cl*_req_* cl*_rsp_ready}]
-set class_outputs [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_write cl*_rsp_err cl*_rsp_rdata*}]
+set class_outputs [get_ports {cl*_req_ready cl*_rsp_valid cl*_rsp_id* cl*_rsp_write cl*_rsp_err cl*_rsp_rdata*}]
 foreach cell [concat [get_fanout -from $class_inputs -flat -endpoints_only -only_cells] \
     [get_fanin -to $class_outputs -flat -startpoints_only -only_cells]] {
   set name [get_full_name $cell]
