@@ -67,11 +67,44 @@ the registers' clock pins alone.
    * - Cells after global route
      - 28,784
      - 26,975
-   * - Sign-off
-     - OPEN on ``clocks`` (102.8 ps at 22 pins)
-     - SIGNOFF_RESULT
+   * - Sign-off's clock-pin slew at TT, port skew
+     - 102.8 ps at 22 pins (missed), within limit
+     - 32.3 ps, 52.2 ps
+   * - Setup at SS, ``func`` / ``shift``; hold at FF
+     - +60.4 ps; +3.2 ps
+     - +71.6 ps / +734 ps; -1.2 ps at 14 link inputs
+   * - Static IR drop
+     - 0.65%
+     - 0.60%
 
-SIGNOFF_TEXT
+``signoff run`` on a copy of ``signoff/hbmc_channel.toml`` whose ``[files]`` name this build, with
+six jobs, passed 23 checks, ``clocks``, ``electrical``, ``structure``, ``equiv``, ``crossings``,
+``drc``, ``lvs``, ``ir``, ``gatesim``, ``coverage`` and ``mutants`` among them, and failed three:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 353 s
+           fail hold/func/FF: -0.001231 ns (at least 0), dn_tbl_row[5] to table_row_q[5]$_DFF_P_/D; 14 of 15559 endpoints miss, by 0.007232 ns in all
+   FAIL  rtl          3 of 5 items passed, 1192 s
+           fail registers: 2748 of 7580 registers' next states differ from the RTL: ...
+   FAIL  record       13 of 17 items passed, 0 s
+
+The hold misses sit on link inputs from the top, whose capture registers hang on a later branch
+than the reference pin of the port budget. The flow's global-route estimate had met them with its
+8 ps margin, and the extraction took 9 ps of that. ``rtl`` compares the netlist with the present
+RTL, which gained the review's read-path reset and write-beat fixes after this build, so it cannot
+pass before the partition is built again. ``record`` reports that the figures differ from the run
+recorded before (throughput, cell area, power). Sign-off's own ``clock_skew_ns`` figure for the run
+is 83.5 ps, over every clock of both modes; the ``ck_core`` figure above is 66.6 ps.
+
+The hold misses went to the ECO stage (``make channel-eco`` with ``ECO_SPEF_DIR`` naming this run's
+parasitics, ``flow/hbmc_channel/eco.tcl``). With sign-off's SPEF and a 10 ps margin it found 119
+endpoints and inserted 118 hold buffers. Its incremental detailed route of the 236 changed nets
+started with 841 violations after its first pass and still held 1,323 at 70% of its second, 50
+minutes in on four threads, when this record was written, so no database or sign-off of the ECO
+exists yet. That many violations for 118 buffers suggests that the buffers went into the crowded
+rows where the fillers had stood; legalizing them with a wider search, or hold buffers placed by
+the flow with a larger margin before routing, is the next thing to try.
 
 Not done
 ========

@@ -34,6 +34,8 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``channel-finish``  958dc5e, flow d1c3210        routed  +60.4 ps   0        +3.2 ps (FF)   0         0    29,044 cells; clocks open
 ``top-cts``         958dc5e, flow 3d0ec41        tree    -328 ps    -66 ns   +5.6 ps                       own spines, 7,610 hold buffers, stand-off
 ``top-grt``         958dc5e, flow 3d0ec41        groute  -254 ps    -46 ns   -30.9 ps       0              93,710 cells, repair after global route stopped
+``channel-finish``  958dc5e, flow 24b0775        routed  +71.6 ps   0        -1.2 ps (FF)   0         0    27,235 cells; own ck_core tree, clocks pass
+``channel-eco``     958dc5e, flow 24b0775        eco                         118 buffers                   route of the ECO not finished in this round
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -63,3 +65,5 @@ Records:
   aperture.
 - ``gray_buses.rst``, ``handoff.rst``: the Gray-bus report and the first hand-off views.
 - ``chalet_hbmc_tree.rst``: the top's stand-off, its own clock spines and repair to global route.
+- ``hbmc_channel_tree.rst``: the partition's own ``ck_core`` tree by levels, its read-clock leaves,
+  its sign-off run and the hold ECO.
