@@ -90,7 +90,7 @@ pins are the M9 straps of the top's mesh.
      - Placement
    * - Class ports ``cl0_*`` to ``cl3_*``
      - north, M5
-     - 4 x 547
+     - 4 x 563 (547 on the routed top of flow cce81da, before the request and response IDs)
      - in NoC order from west to east, each class over its own quarter of the edge (cl0 from x = 2.2
        to 238.1 um, cl3 from 720.2 to 956.1 um)
    * - ``ck_core``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
@@ -339,8 +339,9 @@ partition's own ``shift`` run passes. In the SoC, the partition's shift views
 What is not signed off
 ======================
 
-The partition's last sign-off run is open on clock-pin slew (102.8 ps at TT against 60, at 22 pins on
-one read-clock leaf). The top's first whole run fails on setup and hold (hold is not repaired at the
+The partition's last sign-off run, with its own ``ck_core`` tree, passes clock-pin slew and every
+check but hold at FF (1.2 ps short on 14 link inputs) and the RTL comparison, since its RTL changed
+after it was built. The top's first whole run fails on setup and hold (hold is not repaired at the
 top), slew, parasitics on the 4,456 PHY nets, ``ck_core`` port skew, clock-pin slew, and the RTL
 comparison of class 0's configuration path, and it was built on an older partition. Flat timing misses
 the ``ck_core`` insertion and skew targets. Every miss stands in ``signoff/pending`` with its figure and
