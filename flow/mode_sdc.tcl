@@ -6,7 +6,7 @@ read_db $::env(VIEW_DATABASE)
 read_spef $::env(VIEW_SPEF)
 
 # The mode files source the shared constraints from the project's root and
-# the sign-off helper that places port delays at the mean clock arrival, so
+# the sign-off procedure that places port delays at the mean clock arrival, so
 # only the written copy stands alone.
 set ::clock_tree_built 1
 cd $::env(PROJECT_ROOT)
