@@ -1,16 +1,6 @@
 # Flat timing of chalet_hbmc and its eight partitions, one corner and one mode a session (OpenSTA, ps)
 
-proc quit {message} {
-  puts "ERROR $message"
-  exit 2
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    quit "$name is not set"
-  }
-  return [string trim $::env($name)]
-}
+source [file join [file dirname [info script]] check_procs.tcl]
 
 set corner [setting FLAT_CORNER]
 set mode [setting FLAT_MODE]
@@ -131,18 +121,6 @@ if {[regexp -line {^(Warning|Error).*} $messages line]} { quit "parasitics: $lin
 
 # Every loaded net must have parasitics. The tree's dummy loads and some tie
 # cells drive nets without a load, which carry none.
-proc load_count {pin} {
-  set net [$pin net]
-  if {$net eq "NULL"} { return 0 }
-  set pins [$net connected_pin_iterator]
-  set loads 0
-  while {[$pins has_next]} {
-    if {[[$pins next] is_load]} { incr loads }
-  }
-  $pins finish
-  return $loads
-}
-
 with_output_to_variable messages {
   report_parasitic_annotation -report_unannotated
 }

@@ -1,9 +1,6 @@
 # Gray pointer buses at SS and FF, from the tables of flat timing's functional runs
 
-proc quit {message} {
-  puts "ERROR $message"
-  exit 2
-}
+source [file join [file dirname [info script]] check_procs.tcl]
 
 if {[llength $argv] != 2} {
   quit "usage: tclsh gray_report.tcl SLOW_TABLE FAST_TABLE"

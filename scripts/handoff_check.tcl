@@ -1,16 +1,6 @@
 # Read-back of one level's hand-off views in one mode, with their ports compared (OpenROAD)
 
-proc quit {message} {
-  puts "ERROR $message"
-  exit 2
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    quit "$name is not set"
-  }
-  return [string trim $::env($name)]
-}
+source [file join [file dirname [info script]] check_procs.tcl]
 
 proc readable {file} {
   if {![file isfile $file] || [file size $file] == 0} { quit "can't read $file" }
@@ -128,18 +118,6 @@ foreach view $views {
 
 # Every net with a load must have parasitics, except where the tree's dummy
 # loads and tie cells drive nets without one.
-proc load_count {pin} {
-  set net [$pin net]
-  if {$net eq "NULL"} { return 0 }
-  set pins [$net connected_pin_iterator]
-  set loads 0
-  while {[$pins has_next]} {
-    if {[[$pins next] is_load]} { incr loads }
-  }
-  $pins finish
-  return $loads
-}
-
 # parasitics, one corner at a time
 foreach spef $spefs {
   read_spef $spef
