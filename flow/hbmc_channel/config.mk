@@ -29,10 +29,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # only for the typical timing view, which sign-off reads at its typical corner
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
-# Hold read 4 to 6 ps worse inside a block in flat timing than alone, so the
-# margin is 8 ps. At 15 ps, the partition's shift paths within one clock leaf
-# took 4,394 hold buffers (559 at 8 ps).
-export HOLD_SLACK_MARGIN = 8
+# Hold read 4 to 6 ps worse inside a block in flat timing than alone. At a
+# margin of 8 ps, the routed partition with its own tree still missed hold at
+# FF by 1.2 ps on 14 link inputs in sign-off, so the margin is 12 ps. At 15 ps,
+# on the stock tree, the partition's shift paths within one clock leaf took
+# 4,394 hold buffers (559 at 8 ps).
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan
