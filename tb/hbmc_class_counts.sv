@@ -1,6 +1,8 @@
 // Stalls, tags in use and latency of one class port, bound into top_class_port
 `define HBMC_REQUEST top_class_port.u_request
 `define HBMC_RESPONSE top_class_port.u_response
+`define HBMC_POOL top_class_port.u_request.u_pool
+`define HBMC_COMPLETION top_class_port.u_response.u_completion
 
 module hbmc_class_counts
   import hbmc_pkg::*;
@@ -12,9 +14,9 @@ module hbmc_class_counts
 
   int class_id = -1;
 
-  // acceptance cycles of requests that have no tag yet, and the tag on the response port
+  // acceptance cycles of requests that have no tag yet, and the tags in the response skid buffer
   longint waiting_tag [$];
-  int shown_tag = -1;
+  int shown_tag [$];
 
   initial begin
     string path;
@@ -28,49 +30,48 @@ module hbmc_class_counts
 
   function automatic void count_head(int c);
     int cause;
+    bit write;
     if (!`HBMC_REQUEST.head_valid || `HBMC_REQUEST.take)
       return;
-    cause = HEAD_CONFIG;
-    if (!`HBMC_REQUEST.tag_free) begin
+    write = `HBMC_REQUEST.head_write;
+    if (write ? `HBMC_REQUEST.tag_ready == '0 : !`HBMC_REQUEST.read_tag_free)
       cause = HEAD_TAG;
-    end else if (`HBMC_REQUEST.dispatch) begin
-      if (`HBMC_REQUEST.wait_valid && !`HBMC_REQUEST.send)
-        cause = HEAD_CREDIT;
-      else if (top_class_port.hold_pcs[`HBMC_REQUEST.pc])
-        cause = HEAD_HOLD;
-      else
-        cause = HEAD_WRITE_BUFFER;
-    end
+    else if (!`HBMC_REQUEST.dispatch)
+      cause = HEAD_CONFIG;
+    else if (`HBMC_REQUEST.pool_full)
+      cause = HEAD_CREDIT;
+    else if (top_class_port.hold_pcs[`HBMC_REQUEST.pc])
+      cause = HEAD_HOLD;
+    else
+      cause = HEAD_WRITE_BUFFER;
     head_held[c][cause]++;
   endfunction
 
-  // the dispatch register waits on one PC's queue while another PC of the class has room
+  // the pool is full and sends nothing, while some PC of the class has room
   function automatic void count_dispatch(int c);
-    if (!`HBMC_REQUEST.wait_valid || `HBMC_REQUEST.send)
+    int owned;
+    if (!`HBMC_POOL.full || `HBMC_POOL.send)
       return;
     dispatch_held[c]++;
-    for (int p = 0; p < NUM_PC_IDS; p++) begin
-      if (top_class_port.owned_pcs[p] && p != int'(`HBMC_REQUEST.wait_pc) && `HBMC_REQUEST.credit_count[p] != '0) begin
+    owned = 1 << (top_class_port.map_k > 3'd4 ? 4 : int'(top_class_port.map_k));
+    for (int k = 0; k < owned; k++) begin
+      if (`HBMC_POOL.available[top_class_port.map_list[k]]) begin
         credit_elsewhere[c]++;
         return;
       end
     end
   endfunction
 
-  // finished requests behind an unfinished head
+  // completed requests waiting behind a head read whose word is not at its bank's output yet
   function automatic void count_order(int c);
-    int head;
-    int finished;
-    head = int'(`HBMC_RESPONSE.head);
-    if (`HBMC_RESPONSE.outstanding == '0 || `HBMC_RESPONSE.tag_done[head])
+    int waiting;
+    if (!`HBMC_RESPONSE.window_valid[0] || `HBMC_RESPONSE.head_ready)
       return;
-    finished = 0;
-    for (int k = 1; k < int'(`HBMC_RESPONSE.outstanding); k++)
-      if (`HBMC_RESPONSE.tag_done[(head + k) % TAGS])
-        finished++;
-    if (finished > 0) begin
+    waiting = $countones(`HBMC_RESPONSE.window_valid) - 1;
+    waiting += int'(`HBMC_COMPLETION.write_ptr_q - `HBMC_COMPLETION.read_ptr_q);
+    if (waiting > 0) begin
       response_held[c]++;
-      held_done_sum[c] += finished;
+      held_done_sum[c] += waiting;
     end
   endfunction
 
@@ -104,7 +105,7 @@ module hbmc_class_counts
 
     if (!top_class_port.rst_n) begin
       waiting_tag.delete();
-      shown_tag = -1;
+      shown_tag.delete();
     end else begin
 
       // port handshakes
@@ -113,10 +114,10 @@ module hbmc_class_counts
         if (counting)
           accepted[c]++;
       end
-      if (top_class_port.rsp_valid && top_class_port.rsp_ready && shown_tag >= 0) begin
+      if (top_class_port.rsp_valid && top_class_port.rsp_ready && shown_tag.size() > 0) begin
+        tag = shown_tag.pop_front();
         if (counting)
-          record_response(c, shown_tag, now);
-        shown_tag = -1;
+          record_response(c, tag, now);
       end
       if (counting) begin
         if (top_class_port.req_valid && !top_class_port.req_ready)
@@ -126,12 +127,12 @@ module hbmc_class_counts
         count_head(c);
         count_dispatch(c);
         count_order(c);
-        tags_in_use[c][`HBMC_RESPONSE.outstanding]++;
+        tags_in_use[c][TAGS - $countones(top_class_port.u_tags.free_q)]++;
       end
 
       // tag taken, finished and answered
       if (`HBMC_REQUEST.take) begin
-        tag = int'(`HBMC_REQUEST.alloc_ptr[TAG_W-1:0]);
+        tag = int'(`HBMC_REQUEST.take_tag);
         accept_cycle[c][tag] = waiting_tag.size() > 0 ? waiting_tag.pop_front() : now;
         take_cycle[c][tag] = now;
         act_cycle[c][tag] = -1;
@@ -145,7 +146,7 @@ module hbmc_class_counts
       if (`HBMC_RESPONSE.activate_answer)
         done_cycle[c][`HBMC_RESPONSE.activate_tag_q] = now;
       if (`HBMC_RESPONSE.answer)
-        shown_tag = int'(`HBMC_RESPONSE.head);
+        shown_tag.push_back(int'(`HBMC_RESPONSE.head.tag));
     end
   end
 
@@ -153,3 +154,5 @@ endmodule
 
 `undef HBMC_REQUEST
 `undef HBMC_RESPONSE
+`undef HBMC_POOL
+`undef HBMC_COMPLETION

@@ -91,7 +91,7 @@ module hbmc_counts_report
     end
 
     // class ports
-    $display("PORT  cl accepted answered stalled | head held: tag credit hold wbuf cfg | dispatch held, other PC free | rsp not taken | finished behind head: cycles, mean");
+    $display("PORT  cl accepted answered stalled | head held: tag pool hold wbuf cfg | pool full, other PC free | rsp not taken | completed behind head read: cycles, mean");
     for (int c = 0; c < NUM_CLASSES; c++)
       $display("PORT  cl%0d %8d %8d %7d | %14d %6d %4d %4d %3d | %13d %15d | %13d | %23d %5.1f", c, accepted[c], answered[c],
                port_stalled[c], head_held[c][HEAD_TAG], head_held[c][HEAD_CREDIT], head_held[c][HEAD_HOLD],
