@@ -176,7 +176,7 @@ second request waits behind the first. The older one moves on when it takes a ta
 holds the later ones. A request waits in the input registers while:
 
 * all 128 tags of the class are in use,
-* it is a read or write for a PC and all eight entries of the class's dispatch pool are full,
+* it is a read or write for a PC and all sixteen entries of the class's dispatch pool are full,
 * it is a write and every free tag lies in the write-buffer bank that a fetch reads in that cycle,
 * its PC is being drained for an activation (see Activation),
 * it is a configuration packet that the decoder is still checking (16 cycles for the CRC, then a few
@@ -185,8 +185,8 @@ holds the later ones. A request waits in the input registers while:
 A request that takes its tag is decoded into the dispatch pool. The pool sends one request a cycle, its
 oldest whose PC has a credit, so a request for a PC whose queue is full waits there while requests for
 other PCs pass it. Requests for one PC leave the pool in the order in which they were accepted. At most
-``QUEUE_DEPTH`` + 10 requests of one PC are accepted and not yet activated: the queue's entries (whose
-credits also cover requests on their way down), the eight pool entries and the two input registers.
+``QUEUE_DEPTH`` + 18 requests of one PC are accepted and not yet activated: the queue's entries (whose
+credits also cover requests on their way down), the sixteen pool entries and the two input registers.
 
 A read or write with an address out of range and a configuration packet take a tag but need no pool
 entry or credit. ``req_ready`` is also low while the top is in reset (see Resets), and

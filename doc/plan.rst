@@ -60,7 +60,7 @@ The request waits in one of two input registers until it can take a tag. A class
 request may take any free one. The tag selects the request's entry in the class write buffer or read
 buffer, and it holds the request's ID until the response moves on to the skid buffer. In the cycle in which the request takes
 its tag, the class map turns its address into a PC, bank, row and column, a write's data goes into the
-write buffer, and the request enters the class's dispatch pool of eight entries.
+write buffer, and the request enters the class's dispatch pool of sixteen entries.
 
 The top keeps one credit counter for every PC queue. Every credit pulse for the PC raises it, whatever
 class owns the PC, and every request sent to the PC lowers it. Each class port holds its own copy of all
@@ -70,7 +70,7 @@ register, which drives the request down to the queue of its PC in the owning
 channel partition. A request for a PC whose queue is full therefore waits in the pool while requests for
 the class's other PCs pass it. Requests for one PC still leave the pool in the order in which they took
 their tags. The input registers are in order, so the class stops taking requests only when all 128
-tags are in use or all eight pool entries wait for credits (and in the configuration cases below).
+tags are in use or all sixteen pool entries wait for credits (and in the configuration cases below).
 
 Slots and bundles
 -----------------
@@ -167,8 +167,8 @@ the four classes against the in-order port, which the top's cell limit of 132,00
      - 128 entries and a window of 4, each of 10 bits (tag, read, write, error), with pointers
      - 1,339
    * - Dispatch pool, in place of the dispatch register
-     - 7 more entries of 35, and their valid bits
-     - 252
+     - 15 more entries of 35, and their valid bits
+     - 540
    * - Skid buffer, in place of the response register
      - 2 x 266 and 7 bits of pointers and flags, against 259
      - 280
@@ -180,7 +180,7 @@ the four classes against the in-order port, which the top's cell limit of 132,00
      - 48
    * - Total per class, and for four
      -
-     - 2,685 and 10,740
+     - 2,973 and 11,892
 
 The completion queue has up to four writers a cycle and is read only at its head. Its four oldest
 entries sit in registers, which the read-ahead and the answer stage read, and the others wait in a FIFO
@@ -195,6 +195,8 @@ The top synthesized to 110,993 logic cells (``make top-synth`` on commit 6adb8a5
 1,060 clock gates, against 65,742 cells for the in-order port. The modules of one class port outside the
 write buffer hold about 18,300 of them, of which the completion queue takes 5,300 and the response side
 with its IDs 6,400.
+That run had a pool of eight entries. The second eight add 1,152 flops to the top, and the top has not
+been synthesized with them.
 
 Configuration
 -------------
@@ -567,14 +569,21 @@ would double the IDs held and the completion queue, about 6,000 cells a class (e
 Dispatch pool and queue depth
 -----------------------------
 
-The pool lets a class go on while one of its PCs has no credit. At the target a PC gets 0.19 requests a
-cycle, so the eight entries cover one PC without credit for about 43 cycles, or two for about 21, before
-the class stops. A queue that holds requests of the direction being served regains a credit every 4
-cycles, faster than requests arrive, so the pool empties again. The case that the pool cannot cover is a
-queue full of the direction that is not being served, which can last up to 76 cycles with the reset
-table. At the window boundary the queue holds on average about 7 requests of the waiting direction and 1
-of the other, so 12 entries leave room for about four more, and together with the pool a PC can take 20
-requests before its class stops.
+The pool lets a class go on while one of its PCs has no credit. A queue that holds requests of the
+direction being served regains a credit every 4 cycles, faster than requests arrive, so the pool empties
+again. The long case is a queue full of the direction that is not being served, which can last up to 76
+cycles with the reset table. At the target a PC gets 0.19 requests a cycle, or about 14 in those 76
+cycles, so the pool has sixteen entries. They cover one PC without credit for about 84 cycles, or two
+for about 42, before the class stops. At the window boundary the queue holds on average about 7 requests
+of the waiting direction and 1 of the other, so 12 entries leave room for about four more, and together
+with the pool a PC can take 28 requests before its class stops.
+
+The pool first had eight entries, which covered one PC for about 43 cycles. The slot counts on that RTL
+(run record Throughput, a third change) found the pool full and sending nothing in 336 to 386 of 1,024
+cycles of the workload, while another PC of the class had a credit in almost all of them. Sixteen
+entries raised the workload from 62.9 to 64.5 B a cycle and the read-only run from 89.4 to 91.8, as means
+over six seeds. The class still stops about as often, because a queue that waits for its direction's
+half of the frame fills any pool of this size, so the pool is not the limit either.
 
 The pool does not make the queue deep enough, though. With the reset table a PC must fill 12 of its 13
 write positions to carry 96 B a cycle. The positions lie 4 cycles apart, and a write keeps its bank busy
@@ -1069,7 +1078,7 @@ in that order.
      - O5
    * - ``full_pc``
      - One PC's queue kept full while requests to the class's other PCs go on. The class keeps accepting
-       until eight requests wait in its pool, and no PC ever has more than ``QUEUE_DEPTH`` + 10 requests
+       until sixteen requests wait in its pool, and no PC ever has more than ``QUEUE_DEPTH`` + 18 requests
        accepted and not yet activated.
      - dispatch pool
    * - ``response_port``

@@ -51,7 +51,7 @@ package hbmc_ref_model;
 
   // A bound we set for the bench, not one the interface states: no request waits longer than
   // this from acceptance to its response, besides the cycles with rsp_ready low. At most
-  // QUEUE_DEPTH + 10 requests of its PC are ahead of a request, and with alternating
+  // QUEUE_DEPTH + 18 requests of its PC are ahead of a request, and with alternating
   // directions to one address each of them can wait most of a frame.
   localparam int ACCEPT_BOUND = 4000;
 

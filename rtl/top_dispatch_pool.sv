@@ -1,4 +1,4 @@
-// Dispatch pool of one class port: eight decoded requests waiting for a queue credit.
+// Dispatch pool of one class port: sixteen decoded requests waiting for a queue credit.
 // Entries are kept in the order in which they took their tags, the oldest at entry 0. Each cycle the
 // oldest entry whose PC has a credit moves to the send register, the younger ones close the gap, and
 // a new request joins behind the last valid entry.
@@ -29,7 +29,7 @@ module top_dispatch_pool
   output logic [TAG_W-1:0]           send_tag
 );
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 16;
 
   typedef struct packed {
     logic [3:0]       pc;

@@ -13,10 +13,10 @@ package hbmc_tb_pkg;
   } request_t;
 
   // class port sizes and isolated answer times from the interface
-  localparam int CLASS_POOL_ENTRIES = 8;
+  localparam int CLASS_POOL_ENTRIES = 16;
   localparam int CLASS_INPUT_REGISTERS = 2;
   localparam int CLASS_SKID_ENTRIES = 2;
-  localparam int PER_PC_LIMIT = QUEUE_DEPTH + 10;
+  localparam int PER_PC_LIMIT = QUEUE_DEPTH + CLASS_POOL_ENTRIES + CLASS_INPUT_REGISTERS;
   localparam int ISOLATED_READ = 30;
   localparam int ISOLATED_WRITE = 24;
   localparam int ID_COUNT = 256;
