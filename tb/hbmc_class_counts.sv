@@ -39,7 +39,7 @@ module hbmc_class_counts
     else if (!`HBMC_REQUEST.dispatch)
       cause = HEAD_CONFIG;
     else if (`HBMC_REQUEST.pool_full)
-      cause = HEAD_CREDIT;
+      cause = HEAD_POOL;
     else if (top_class_port.hold_pcs[`HBMC_REQUEST.pc])
       cause = HEAD_HOLD;
     else
@@ -52,7 +52,7 @@ module hbmc_class_counts
     int owned;
     if (!`HBMC_POOL.full || `HBMC_POOL.send)
       return;
-    dispatch_held[c]++;
+    pool_stopped[c]++;
     owned = 1 << (top_class_port.map_k > 3'd4 ? 4 : int'(top_class_port.map_k));
     for (int k = 0; k < owned; k++) begin
       if (`HBMC_POOL.available[top_class_port.map_list[k]]) begin

@@ -20,7 +20,7 @@ package hbmc_counts_pkg;
 
   // why the head register of a class port kept its request
   localparam int HEAD_TAG = 0;
-  localparam int HEAD_CREDIT = 1;
+  localparam int HEAD_POOL = 1;
   localparam int HEAD_HOLD = 2;
   localparam int HEAD_WRITE_BUFFER = 3;
   localparam int HEAD_CONFIG = 4;
@@ -49,7 +49,7 @@ package hbmc_counts_pkg;
   longint port_stalled [NUM_CLASSES];
   longint head_held [NUM_CLASSES][HEAD_CAUSES];
   longint credit_elsewhere [NUM_CLASSES];
-  longint dispatch_held [NUM_CLASSES];
+  longint pool_stopped [NUM_CLASSES];
   longint response_not_taken [NUM_CLASSES];
   longint response_held [NUM_CLASSES];
   longint held_done_sum [NUM_CLASSES];

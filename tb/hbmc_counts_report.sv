@@ -94,8 +94,8 @@ module hbmc_counts_report
     $display("PORT  cl accepted answered stalled | head held: tag pool hold wbuf cfg | pool full, other PC free | rsp not taken | completed behind head read: cycles, mean");
     for (int c = 0; c < NUM_CLASSES; c++)
       $display("PORT  cl%0d %8d %8d %7d | %14d %6d %4d %4d %3d | %13d %15d | %13d | %23d %5.1f", c, accepted[c], answered[c],
-               port_stalled[c], head_held[c][HEAD_TAG], head_held[c][HEAD_CREDIT], head_held[c][HEAD_HOLD],
-               head_held[c][HEAD_WRITE_BUFFER], head_held[c][HEAD_CONFIG], dispatch_held[c], credit_elsewhere[c],
+               port_stalled[c], head_held[c][HEAD_TAG], head_held[c][HEAD_POOL], head_held[c][HEAD_HOLD],
+               head_held[c][HEAD_WRITE_BUFFER], head_held[c][HEAD_CONFIG], pool_stopped[c], credit_elsewhere[c],
                response_not_taken[c], response_held[c], response_held[c] == 0 ? 0.0 : real'(held_done_sum[c]) / real'(response_held[c]));
 
     // tags in use, cycles of the window
