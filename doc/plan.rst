@@ -582,8 +582,9 @@ The pool first had eight entries, which covered one PC for about 43 cycles. The 
 (run record Throughput, a third change) found the pool full and sending nothing in 336 to 386 of 1,024
 cycles of the workload, while another PC of the class had a credit in almost all of them. Sixteen
 entries raised the workload from 62.9 to 64.5 B a cycle and the read-only run from 89.4 to 91.8, as means
-over six seeds. The class still stops about as often, because a queue that waits for its direction's
-half of the frame fills any pool of this size, so the pool is not the limit either.
+over six seeds (commit 5de2a3e against 1275672). The class still stops about as often, because a queue
+that waits for its direction's half of the frame fills a pool of any such size. The limit lies in the
+queue, as follows.
 
 The pool does not make the queue deep enough, though. With the reset table a PC must fill 12 of its 13
 write positions to carry 96 B a cycle. The positions lie 4 cycles apart, and a write keeps its bank busy
