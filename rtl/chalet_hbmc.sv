@@ -352,8 +352,6 @@ module chalet_hbmc
   logic [NUM_CHANNELS-1:0]                             up_tbl_pc;
 
   // class maps
-  logic [NUM_CLASSES-1:0][2:0]                         active_k;
-  logic [NUM_CLASSES-1:0][NUM_PC_IDS-1:0][3:0]         active_list;
   logic [NUM_CLASSES-1:0][2:0]                         shadow_k;
   logic [NUM_CLASSES-1:0][NUM_PC_IDS-1:0][3:0]         shadow_list;
   logic [NUM_PC_IDS-1:0]                               owner_valid;
@@ -457,8 +455,6 @@ module chalet_hbmc
     .map_copy        (map_copy),
     .new_owner_valid (new_owner_valid),
     .new_owner_class (new_owner_class),
-    .active_k        (active_k),
-    .active_list     (active_list),
     .shadow_k        (shadow_k),
     .shadow_list     (shadow_list),
     .owner_valid     (owner_valid),
@@ -525,8 +521,9 @@ module chalet_hbmc
       .rsp_err         (rsp_err[c]),
       .rsp_rdata       (rsp_rdata[c]),
       .rsp_id          (rsp_id[c]),
-      .map_k           (active_k[c]),
-      .map_list        (active_list[c]),
+      .map_copy        (map_copy),
+      .shadow_k        (shadow_k[c]),
+      .shadow_list     (shadow_list[c]),
       .hold_pcs        (hold_pcs),
       .credit_pulse    (credit_pulse),
       .sent_pcs        (sent_pcs),

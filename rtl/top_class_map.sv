@@ -14,14 +14,15 @@ module top_class_map
   input  logic [NUM_PC_IDS-1:0]                         new_owner_valid,
   input  logic [NUM_PC_IDS-1:0][1:0]                    new_owner_class,
 
-  output logic [NUM_CLASSES-1:0][2:0]                   active_k,
-  output logic [NUM_CLASSES-1:0][NUM_PC_IDS-1:0][3:0]   active_list,
   output logic [NUM_CLASSES-1:0][2:0]                   shadow_k,
   output logic [NUM_CLASSES-1:0][NUM_PC_IDS-1:0][3:0]   shadow_list,
   output logic [NUM_PC_IDS-1:0]                         owner_valid,
   output logic [NUM_PC_IDS-1:0][1:0]                    owner_class,
   output logic [NUM_CLASSES-1:0]                        map_changed
 );
+
+  logic [NUM_CLASSES-1:0][2:0]                 active_k;
+  logic [NUM_CLASSES-1:0][NUM_PC_IDS-1:0][3:0] active_list;
 
   // reset map: class c owns PCs 4c to 4c+3 (channels 2c and 2c+1)
   function automatic logic [NUM_PC_IDS-1:0][3:0] reset_list(input int class_index);

@@ -1,4 +1,4 @@
-// One class port with its tags, credit counters, write buffer and read buffer
+// One class port with its copy of the class map, tags, credit counters, write buffer and read buffer
 module top_class_port
   import hbmc_pkg::*;
 #(
@@ -23,8 +23,9 @@ module top_class_port
   output logic [255:0]                  rsp_rdata,
   output logic [7:0]                    rsp_id,
 
-  input  logic [2:0]                    map_k,
-  input  logic [NUM_PC_IDS-1:0][3:0]    map_list,
+  input  logic                          map_copy,
+  input  logic [2:0]                    shadow_k,
+  input  logic [NUM_PC_IDS-1:0][3:0]    shadow_list,
   input  logic [NUM_PC_IDS-1:0]         hold_pcs,
   input  logic [NUM_PC_IDS-1:0]         credit_pulse,
   input  logic [NUM_PC_IDS-1:0]         sent_pcs,
@@ -69,6 +70,9 @@ module top_class_port
   input  logic [127:0]                  second_data
 );
 
+  logic [2:0]                   map_k;
+  logic [NUM_PC_IDS-1:0][3:0]   map_list;
+
   logic                   take_valid;
   logic                   take_bank;
   logic [TAG_W-1:0]       take_tag;
@@ -87,6 +91,22 @@ module top_class_port
   logic                   wbuf_write;
   logic [TAG_W-1:0]       wbuf_tag;
   logic [255:0]           wbuf_wdata;
+
+  // Own copy of the class's active map, loaded by the same copy pulse as the central one and reset
+  // in the same cycle. The address decode feeds the head gate's enable, and the wire from the
+  // central map to the far classes took over half the cycle. Kept so that synthesis never shares it.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_k <= 3'd2;
+      map_list <= '0;
+      for (int j = 0; j < 4; j++) begin
+        map_list[j] <= 4'(4 * CLASS_ID + j);
+      end
+    end else if (map_copy) begin
+      map_k <= shadow_k;
+      map_list <= shadow_list;
+    end
+  end
 
   top_class_request #(
     .CLASS_ID (CLASS_ID)
