@@ -221,6 +221,12 @@ bundle's ACT, and a read word lands 40 cycles after the ACT, so the 42 cycles co
 few to spare. The copy pulse then meets slot 125 at the partition pins, and the new table and map take
 effect together at the next frame boundary.
 
+Each class port keeps its own copy of its k and list, which the same copy pulse loads from the shadow
+map, so the port decodes addresses from registers beside it. The decode feeds the enable of the port's
+head clock gate, which is clocked well ahead of its registers and leaves no time for a wire from the
+central map to the far end of the strip. The central active map stays for the drain check, which
+compares it with the shadow.
+
 While an activate is pending, class 0 accepts no further configuration packet, because one that changed
 the shadow would be copied unchecked. To tell a packet from an ordinary request the port needs
 ``req_cfg``, but a path from ``req_cfg`` to ``req_ready`` in the same cycle is impossible, because the
