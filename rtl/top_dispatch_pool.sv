@@ -40,7 +40,7 @@ module top_dispatch_pool
     logic [TAG_W-1:0] tag;
   } entry_t;
 
-  entry_t                 entry_q [ENTRIES];
+  entry_t [ENTRIES-1:0]   entry_q;
   logic [ENTRIES-1:0]     valid_q;
   entry_t                 push_entry;
   logic [ENTRIES-1:0]     ready;
