@@ -106,9 +106,48 @@ exists yet. That many violations for 118 buffers suggests that the buffers went 
 rows where the fillers had stood; legalizing them with a wider search, or hold buffers placed by
 the flow with a larger margin before routing, is the next thing to try.
 
+Rebuilt on the present RTL
+==========================
+
+The partition was built again on the present RTL (partition files of 84edca7, with the read-path reset
+and write-beat fixes) with the flow of c26b633, which raises the hold margin from 8 to 12 ps
+(``make -C flow channel channel-cts channel-grt channel-route channel-final``, six threads, then
+``make -C flow channel-views CHANNEL_VIEW_SOURCE=6_final``). The ECO stage was not needed. The
+margin cost hold buffers but no timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Margin 8 ps (above)
+     - Margin 12 ps, present RTL
+   * - Hold buffers after the tree, after global route
+     - 673, 20
+     - 1,545, 65
+   * - Global route overflow, router violations
+     - 0, 0
+     - 0, 0 (detailed route 98 minutes)
+   * - Setup at SS, ``func`` / ``shift``
+     - +71.6 ps / +734 ps
+     - +133.4 ps / +720.9 ps
+   * - Hold at SS, TT, FF
+     - +20.5, +9.9, -1.2 ps
+     - +25.6, +15.4, +7.5 ps
+   * - Clock-pin slew at TT, port skew, clock skew
+     - 32.3 ps, 52.2 ps, 83.5 ps
+     - 37.5 ps, 50.8 ps, 84.1 ps
+   * - Placed cells, utilization, IR drop
+     - 26,975 (after global route), 0.60%
+     - 28,175, 57.2%, 0.71%
+
+``signoff run signoff/hbmc_channel.toml -j 6 --record`` on this build gave SIGNOFF PASS, with 26 checks
+passed and the rest not applicable (``runs/signoff.csv``). A first run the same way failed only
+because the pending rows for slack, rtl and record had nothing under them any more. The run's bench
+is the whole block's, so its throughput (63.3 B a cycle) is the top's figure. Its mutant check
+passed, with three survivors (the elastic buffer's pointer reset synchronizer with ``test_mode``
+stuck at 1, twice, and the read return's ``reset_q`` stuck at 0).
+
 Not done
 ========
 
-The partition was built on the RTL of 958dc5e. The RTL has since changed in the partition (the
-read-path reset and write-beat fixes of the design review), so it must be built again, with this
-flow, before the top uses it. The top has not yet read this partition's views.
+The top has not yet been built on these views.

@@ -14,18 +14,18 @@ chalet_hbmc,setup_slack_ns,-0.42927
 chalet_hbmc,synth_cells,73640
 chalet_hbmc,timed_endpoints,68121
 chalet_hbmc,wire_length_um,2.26067e+06
-hbmc_channel,bench_bytes_per_cycle,52
-hbmc_channel,bench_cycles,2070
-hbmc_channel,cell_area_um2,4796.78
+hbmc_channel,bench_bytes_per_cycle,63.3
+hbmc_channel,bench_cycles,2113
+hbmc_channel,cell_area_um2,4699.41
 hbmc_channel,core_area_um2,8269.02
 hbmc_channel,die_area_um2,8672.4
-hbmc_channel,excepted_endpoints,804
+hbmc_channel,excepted_endpoints,820
 hbmc_channel,exceptions,11
-hbmc_channel,hold_slack_ns,0.00319
+hbmc_channel,hold_slack_ns,0.007491
 hbmc_channel,max_delays_ns,1
 hbmc_channel,period_ns,1.25
-hbmc_channel,power_mw,10.883
-hbmc_channel,setup_slack_ns,0.060364
-hbmc_channel,synth_cells,25882
-hbmc_channel,timed_endpoints,32142
-hbmc_channel,wire_length_um,171820
+hbmc_channel,power_mw,10.4897
+hbmc_channel,setup_slack_ns,0.13342
+hbmc_channel,synth_cells,25928
+hbmc_channel,timed_endpoints,32166
+hbmc_channel,wire_length_um,172891
