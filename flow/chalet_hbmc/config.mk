@@ -92,9 +92,10 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # ps each, eleven levels from the clock mux to a flop. On M5 a BUFx12f drives
 # 100 um in about 40 ps.
 export CTS_BUF_DISTANCE = 100
-# Longest wire that one trunk buffer drives toward one child. A BUFx16f then
-# drives two 120 um arms (about 45 fF) at the spine's first level.
-export CLOCK_MAX_ARM = 120
+# Longest wire that one spine buffer drives toward one child. With SLVT
+# BUFx16f on M6 and M7, arms of 180 um reached the partition pins about 15 ps
+# sooner than arms of 120 um (one stage fewer on the drop and the first arms).
+export CLOCK_MAX_ARM = 180
 # Largest group of the top's registers below one feed, for the tree builder
 export CLOCK_GROUP_SINKS = 200
 # The SRAM needs 55 ps of hold on every input (its 50 ps with the 10% derate)
@@ -102,6 +103,10 @@ export CLOCK_GROUP_SINKS = 200
 # registers that drive it at FF, which is about 120 ps at SS, where the tree
 # is balanced.
 export CLOCK_SRAM_ADVANCE = 120
+# Hold slack that the balancing leaves at the partitions' link inputs. The
+# last global route moved the partition pins 25 to 55 ps later than the tree
+# step's estimate.
+export CLOCK_LINK_HOLD_MARGIN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export LEVEL_SDC = $(SDC_FILE)

@@ -1,6 +1,5 @@
 # Clock trunks of the top: ck_core and scan_clk to the partitions, ck_core to the strip
 
-source $::env(PROJECT_ROOT)/flow/clock/wire_rc.tcl
 source $::env(PROJECT_ROOT)/flow/clock/clock_muxes.tcl
 source $::env(PROJECT_ROOT)/flow/clock/htree.tcl
 source $::env(PROJECT_ROOT)/flow/odb_util.tcl
@@ -8,9 +7,25 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDefUnits]
 set row [expr {round(0.27 * $units)}]
-set node_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set leaf_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set max_arm [expr {round($::env(CLOCK_MAX_ARM) * $units)}]
+
+# Spine cells and wire
+# The spines are SLVT, which took the partition pins from 343 to 294 ps at SS
+# with the same wire. Their nets are routed on M6 and M7 (grt_pre.tcl) at
+# three times the minimum spacing. The rule keeps minimum width, because the
+# kit's extraction rules hold one width a layer and give a 0.288 um M6 wire the
+# resistance of a 0.032 um one (1,191 against 1,188 ohm for 100 um), while the
+# global route's estimate divides it by the width.
+set node_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set spine_rule [$block findNonDefaultRule clock_spine]
+if {$spine_rule eq "NULL"} {
+  create_ndr -name clock_spine -width {M6:M7 0.032} -spacing {M6:M7 0.096}
+  set spine_rule [$block findNonDefaultRule clock_spine]
+}
+# The tree builder sizes the tree below the spines, whose nets now run on M6
+# and M7 as well.
+set_wire_rc -clock -layer M6
 
 # SRAM clock pins
 # They get a branch of their own below, so the tree builder never puts them
@@ -113,17 +128,12 @@ set spine_y [expr {[$pin_top yMax] + 3 * $units}]
 # The partitions take the port itself (each has its own clock mux). A root
 # buffer beside the pin drives the drop to the spine, which runs just above
 # the partitions' pins as a binary tree with one leaf over each pin.
+set xs [lmap iterm $core_pins {::box_middle [$iterm getBBox]}]
 foreach iterm $core_pins {
   $iterm disconnect
 }
-set core_root [::clock_buffer $block $node_master ck_core_root $core_net \
-  [expr {$pin_x + 3 * $units}] [expr {$top_y - 4 * $row}]]
-set xs [lmap iterm $core_pins {::box_middle [$iterm getBBox]}]
-set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
-set drop [::clock_run $block $node_master ck_core_drop $core_root \
-  [expr {$pin_x + 3 * $units}] [expr {$top_y - 4 * $row}] $middle $spine_y $max_arm]
-foreach leaf [::clock_htree $block ck_core_spine $drop $xs $spine_y $node_master $leaf_master $max_arm] \
-    iterm $core_pins {
+foreach leaf [::clock_spine $block ck_core $core_net [expr {$pin_x + 3 * $units}] [expr {$top_y - 4 * $row}] \
+    $xs $spine_y $node_master $leaf_master $max_arm $spine_rule] iterm $core_pins {
   $iterm connect $leaf
 }
 
@@ -149,14 +159,9 @@ foreach iterm $scan_pins {
   $iterm disconnect
 }
 set scan_y [expr {$spine_y + 2 * $row}]
-set scan_root [::clock_buffer $block $node_master scan_clk_root $scan_net \
-  [expr {$scan_x + 3 * $units}] [expr {$top_y - 4 * $row}]]
 set xs [lmap iterm $scan_pins {::box_middle [$iterm getBBox]}]
-set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
-set drop [::clock_run $block $node_master scan_clk_drop $scan_root \
-  [expr {$scan_x + 3 * $units}] [expr {$top_y - 4 * $row}] $middle $scan_y $max_arm]
-foreach leaf [::clock_htree $block scan_clk_spine $drop $xs $scan_y $node_master $leaf_master $max_arm] \
-    iterm $scan_pins {
+foreach leaf [::clock_spine $block scan_clk $scan_net [expr {$scan_x + 3 * $units}] [expr {$top_y - 4 * $row}] \
+    $xs $scan_y $node_master $leaf_master $max_arm $spine_rule] iterm $scan_pins {
   $iterm connect $leaf
 }
 
@@ -186,7 +191,18 @@ proc ::nearest_column {columns x} {
   return $best
 }
 
+# Registers that launch the partitions' link inputs, by their database name,
+# with the partition pins that each one drives. They get groups of their own,
+# which the balancing holds to the partitions' link ports.
+set link_launch [dict create]
+foreach pin [get_pins u_ch*/dn_*] {
+  foreach cell [get_fanin -to $pin -flat -startpoints_only -only_cells] {
+    dict lappend link_launch [get_full_name $cell] [get_full_name $pin]
+  }
+}
+
 set registers [dict create]
+set links [dict create]
 set gates {}
 set heights {}
 foreach iterm [$mux_net getITerms] {
@@ -204,7 +220,12 @@ foreach iterm [$mux_net getITerms] {
     $inst setPlacementStatus PLACED
     lappend gates $iterm
   } elseif {[$master isSequential]} {
-    dict lappend registers [::nearest_column $columns [lindex [$inst getLocation] 0]] $iterm
+    set column [::nearest_column $columns [lindex [$inst getLocation] 0]]
+    if {[dict exists $link_launch [string map {\\ {}} [$inst getName]]]} {
+      dict lappend links $column $iterm
+    } else {
+      dict lappend registers $column $iterm
+    }
   } else {
     error "ck_core mux drives [$inst getName] ([$master getName]), neither a register nor a clock gate"
   }
@@ -215,14 +236,10 @@ set heights [lsort -integer $heights]
 set strip_y [lindex $heights [expr {[llength $heights] / 2}]]
 
 # ck_core to the strip
-# From the mux, a tree of the same shape runs along the strip at the sinks'
+# From the mux, a spine of the same kind runs along the strip at the sinks'
 # median height, with one leaf over each column.
-set strip_root [::clock_buffer $block $node_master ck_core_strip_root $mux_net \
-  [expr {$pin_x - 3 * $units}] [expr {$top_y - 4 * $row}]]
-set drop [::clock_run $block $node_master ck_core_strip_drop $strip_root \
-  [expr {$pin_x - 3 * $units}] [expr {$top_y - 4 * $row}] \
-  [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}] $strip_y $max_arm]
-set column_nets [::clock_htree $block ck_core_strip $drop $columns $strip_y $node_master $leaf_master $max_arm]
+set column_nets [::clock_spine $block ck_core_strip $mux_net [expr {$pin_x - 3 * $units}] [expr {$top_y - 4 * $row}] \
+  $columns $strip_y $node_master [$db findMaster BUFx16f_ASAP7_75t_SL] $max_arm $spine_rule]
 
 # Groups of sinks, each with a feed buffer ahead of which the balancing after
 # the tree adds delay: the column's registers in pieces of at most
@@ -270,6 +287,22 @@ dict for {column iterms} $registers {
     incr index
   }
 }
+set ::link_pins [dict create]
+set index 0
+dict for {column iterms} $links {
+  foreach part [::split_sinks $iterms $::env(CLOCK_GROUP_SINKS)] {
+    set name ck_core_link_$index
+    set net [::clock_buffer $block $leaf_master $name [lindex $column_nets $column] [lindex $columns $column] $strip_y]
+    foreach iterm $part {
+      $iterm connect $net
+      dict lappend ::link_pins $name {*}[dict get $link_launch [string map {\\ {}} [[$iterm getInst] getName]]]
+    }
+    lappend tree_nets [$net getName]
+    lappend groups [list $name link]
+    incr index
+  }
+}
+puts "link groups: $index, [dict size $link_launch] registers launching [llength [get_pins u_ch*/dn_*]] partition link inputs"
 set index 0
 foreach iterm $gates {
   set inst [$iterm getInst]

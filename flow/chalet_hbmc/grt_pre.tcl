@@ -9,3 +9,10 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
+
+# Clock spines
+# Every clock net that drives no register or block is held to M6 and M7, so
+# the mirrored arms of a spine get the same layers and the same length (the
+# first route gave them different detours and layers and spread the partition
+# pins over 32 ps). The tree builder's own nets below the spines go there too.
+set_routing_layers -clock M6-M7

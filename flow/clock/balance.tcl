@@ -64,8 +64,8 @@ proc ::clock_pad {block master feed count} {
 # group feeds, as cts_pre.tcl named them
 set groups {}
 foreach inst [$block getInsts] {
-  if {[regexp {^ck_core_(registers|gate|sram)_[0-9]+$} [$inst getName] -> kind]} {
-    lappend groups [list [$inst getName] [expr {$kind eq "sram" ? "sram" : "registers"}]]
+  if {[regexp {^ck_core_(registers|gate|sram|link)_[0-9]+$} [$inst getName] -> kind]} {
+    lappend groups [list [$inst getName] [expr {$kind in {sram link} ? $kind : "registers"}]]
   }
 }
 set groups [lsort -index 0 -dictionary $groups]
@@ -143,6 +143,46 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   set pad_delay [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
   puts [format "clock balance: %.1f ps a pad" $pad_delay]
+}
+
+# Link groups against the partitions' link inputs
+# The view's hold arcs put a partition's link registers at about its pin plus
+# 170 ps at SS and 115 ps at FF, ahead of its mean insertion, and the spine's
+# wire delay shrinks less from SS to FF than the cells of the top's branches.
+# Balanced to the mean at SS, the top's link registers missed hold at these
+# inputs at FF by up to 31 ps at the global route. Each link group is padded
+# until the worst hold slack at its partition inputs, at either corner, clears
+# CLOCK_LINK_HOLD_MARGIN. Their setup slack there was over 900 ps.
+proc ::link_slack {name} {
+  return [tcl::mathfunc::min {*}[lmap pin [dict get $::link_pins $name] {
+    get_property [get_pins $pin] slack_min
+  }]]
+}
+if {[info exists ::link_pins]} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set added 0
+    foreach group $groups {
+      lassign $group name kind
+      if {$kind ne "link"} {
+        continue
+      }
+      set slack [::link_slack $name]
+      set deficit [expr {$::env(CLOCK_LINK_HOLD_MARGIN) - $slack}]
+      puts [format "clock balance: link group %s hold %.1f ps at its partition inputs" $name $slack]
+      if {$deficit <= 0} {
+        continue
+      }
+      # A pad takes about 9 ps at FF, so 12 never overshoots.
+      set count [expr {max(1, int($deficit / 12.0))}]
+      ::clock_pad $block $pad_master [$block findInst $name] $count
+      incr added $count
+    }
+    puts "clock balance link pass $pass: $added pads"
+    if {!$added} {
+      break
+    }
+    estimate_parasitics -placement
+  }
 }
 
 set pins [lmap pin $partition_pins {format %.1f [::clock_arrival $pin]}]

@@ -29,11 +29,14 @@ proc ::clock_run {block master name input x0 y0 x1 y1 max_arm} {
 # Binary tree along one row at height y over leaf positions xs (a power of
 # two, west to east). Every node sits halfway between its two children, so
 # each leaf sees the same buffers and the same wire. Returns the leaf nets in
-# the order of xs.
+# the order of xs. Without a leaf master the last nodes' arms are the leaves.
 proc ::clock_htree {block name input xs y node_master leaf_master max_arm} {
   set count [llength $xs]
   set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
   if {$count == 1} {
+    if {$leaf_master eq ""} {
+      return [list $input]
+    }
     return [list [::clock_buffer $block $leaf_master ${name} $input $x $y]]
   }
   if {$count % 2} {
@@ -46,6 +49,32 @@ proc ::clock_htree {block name input xs y node_master leaf_master max_arm} {
     set child_x [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
     set arm [::clock_run $block $node_master ${name}_${side}_repeater $node $x $y $child_x $y $max_arm]
     lappend leaves {*}[::clock_htree $block ${name}_$side $arm $part $y $node_master $leaf_master $max_arm]
+  }
+  return $leaves
+}
+
+# A spine: a root buffer at (x, y) on input, a drop of repeaters to the
+# middle of xs at height spine_y, and the binary tree over xs. Every net from
+# the root to the leaves takes the rule. Returns the leaf nets.
+proc ::clock_spine {block name input x y xs spine_y node_master leaf_master max_arm rule} {
+  set root [::clock_buffer $block $node_master ${name}_root $input $x $y]
+  set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  set drop [::clock_run $block $node_master ${name}_drop $root $x $y $middle $spine_y $max_arm]
+  set leaves [::clock_htree $block ${name}_spine $drop $xs $spine_y $node_master $leaf_master $max_arm]
+
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    $net setNonDefaultRule $rule
+    if {$net in $leaves} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
   }
   return $leaves
 }

@@ -8,8 +8,12 @@ if {![info exists ::clock_report_in_flow]} {
   cd $::env(PROJECT_ROOT)
   read_sdc $::env(CLOCK_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
-  source $::env(PROJECT_ROOT)/flow/clock/wire_rc.tcl
-  estimate_parasitics -placement
+  set_wire_rc -clock -layer M6
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 source $::env(PROJECT_ROOT)/flow/clock/htree.tcl
 source $::env(PROJECT_ROOT)/flow/clock/view.tcl
