@@ -117,11 +117,10 @@ export SETUP_MOVE_SEQUENCE = sizeup,swap,vt_swap
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 
 # global route
-# Repair after global routing runs as in the stock flow (design, then setup and
-# hold), with the setup moves that finish at this size. Its hold pass is slow
-# here: on the first tree it placed about 20 buffers a minute for 1,155
-# endpoints up to 31 ps short, and was stopped after 20 minutes.
-export SKIP_INCREMENTAL_REPAIR = 0
+# The stock repair after global routing placed about 20 hold buffers a minute
+# here and did not finish. grt_post.tcl repairs instead, without routing
+# again after every move.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_LAST_GASP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_post.tcl

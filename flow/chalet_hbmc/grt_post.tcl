@@ -1,6 +1,40 @@
-# Timing and clock figures on the global route's parasitics
+# Repair on the global route's parasitics, then timing and clock figures
 
-# The database is written first, so a report that stops leaves the route.
+# The database is written first, so a repair or report that stops leaves the route.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+# Repair without incremental routing
+# The stock repair here routes the changed nets again after every move, and
+# each such route allocates and clears the router's whole grid: in a profile
+# of its hold pass, 63% of the time was in FastRouteCore::run, mostly page
+# faults and memset, and it placed about 100 buffers a minute on one thread
+# (20 a minute in the flow). Here every net keeps its global route's
+# parasitics, the nets that the repair changes are estimated from their
+# Steiner trees while it runs, and they are routed once at the end.
+# A second round mends the few hold misses that the routed nets' own
+# parasitics show (on the first tree, 1,810 buffers left one endpoint at -2.1 ps).
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  if {$round == 1} {
+    est::set_parasitics_src placement
+    repair_design -verbose
+    est::set_parasitics_src placement
+    repair_timing -setup -sequence $::env(SETUP_MOVE_SEQUENCE) -repair_tns $::env(TNS_END_PERCENT) \
+      -skip_last_gasp -verbose
+  }
+  est::set_parasitics_src placement
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt
+  estimate_parasitics -global_routing
+  puts "repair round $round: hold endpoints [sta::endpoint_violation_count min] on the global route"
+  if {![sta::endpoint_violation_count min]} {
+    break
+  }
+}
+write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
 report_worst_slack -max -digits 1
