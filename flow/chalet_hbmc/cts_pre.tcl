@@ -138,8 +138,10 @@ foreach leaf [::clock_spine $block ck_core $core_net [expr {$pin_x + 3 * $units}
 }
 
 # scan_clk to the partitions
-# Same buffers and wires as the ck_core spine, one row above it, so in shift
+# Same buffers and wires as the ck_core spine, ten rows above it, so in shift
 # a partition's domains see scan_clk when its ck_core pin would see ck_core.
+# Two rows apart, both spines fell into the same routing cells on M6, and the
+# global route kept them overflowed for 25 rounds.
 set scan_buffer {}
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
   if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -158,7 +160,7 @@ $scan_buffer setPlacementStatus PLACED
 foreach iterm $scan_pins {
   $iterm disconnect
 }
-set scan_y [expr {$spine_y + 2 * $row}]
+set scan_y [expr {$spine_y + 10 * $row}]
 set xs [lmap iterm $scan_pins {::box_middle [$iterm getBBox]}]
 foreach leaf [::clock_spine $block scan_clk $scan_net [expr {$scan_x + 3 * $units}] [expr {$top_y - 4 * $row}] \
     $xs $scan_y $node_master $leaf_master $max_arm $spine_rule] iterm $scan_pins {

@@ -1,5 +1,9 @@
 # Repair on the global route's parasitics, then timing and clock figures
 
+foreach net $::routed_as_signal {
+  $net setSigType CLOCK
+}
+
 # The database is written first, so a repair or report that stops leaves the route.
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 

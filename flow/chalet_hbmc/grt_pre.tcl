@@ -11,8 +11,22 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
 # Clock spines
-# Every clock net that drives no register or block is held to M6 and M7, so
-# the mirrored arms of a spine get the same layers and the same length (the
-# first route gave them different detours and layers and spread the partition
-# pins over 32 ps). The tree builder's own nets below the spines go there too.
+# The spines' nets are held to M6 and M7, so the mirrored arms of a spine get
+# the same layers and the same length (the first route gave them different
+# detours and layers and spread the partition pins over 32 ps). The router
+# holds every clock net that drives no register or block to the clock layers,
+# and with the tree builder's nets there too, its root nets among them with
+# their own spacing rule, the route had not converged after 27 rounds. Every
+# other clock net is therefore routed as a signal, and grt_post.tcl marks it
+# as a clock again.
+set ::routed_as_signal {}
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {[$net getSigType] ne "CLOCK" || ($rule ne "NULL" && [$rule getName] eq "clock_spine")} {
+    continue
+  }
+  $net setSigType SIGNAL
+  lappend ::routed_as_signal $net
+}
+puts "clock nets routed as signals: [llength $::routed_as_signal]"
 set_routing_layers -clock M6-M7
