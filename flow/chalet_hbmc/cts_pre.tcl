@@ -12,19 +12,14 @@ set max_arm [expr {round($::env(CLOCK_MAX_ARM) * $units)}]
 # Spine cells and wire
 # The spines are SLVT, which took the partition pins from 343 to 294 ps at SS
 # with the same wire. Their nets are routed on M6 and M7 (grt_pre.tcl) at
-# three times the minimum spacing. The rule keeps minimum width, because the
-# kit's extraction rules hold one width a layer and give a 0.288 um M6 wire the
-# resistance of a 0.032 um one (1,191 against 1,188 ohm for 100 um), while the
-# global route's estimate divides it by the width.
+# minimum width and spacing. A wider wire gains nothing at sign-off, because
+# the kit's extraction rules hold one width a layer and give a 0.288 um M6 wire
+# the resistance of a 0.032 um one (1,191 against 1,188 ohm for 100 um), while
+# the global route's estimate divides it by the width. A spacing rule alone
+# made the global router count each such net as 200 tracks in every routing
+# cell it crossed, and the route did not converge.
 set node_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set spine_rule [$block findNonDefaultRule clock_spine]
-if {$spine_rule eq "NULL"} {
-  create_ndr -name clock_spine -width {M6:M7 0.032} -spacing {M6:M7 0.096}
-  set spine_rule [$block findNonDefaultRule clock_spine]
-}
-# The tree builder sizes the tree below the spines, whose nets now run on M6
-# and M7 as well.
 set_wire_rc -clock -layer M6
 
 # SRAM clock pins
@@ -133,7 +128,7 @@ foreach iterm $core_pins {
   $iterm disconnect
 }
 foreach leaf [::clock_spine $block ck_core $core_net [expr {$pin_x + 3 * $units}] [expr {$top_y - 4 * $row}] \
-    $xs $spine_y $node_master $leaf_master $max_arm $spine_rule] iterm $core_pins {
+    $xs $spine_y $node_master $leaf_master $max_arm] iterm $core_pins {
   $iterm connect $leaf
 }
 
@@ -163,7 +158,7 @@ foreach iterm $scan_pins {
 set scan_y [expr {$spine_y + 10 * $row}]
 set xs [lmap iterm $scan_pins {::box_middle [$iterm getBBox]}]
 foreach leaf [::clock_spine $block scan_clk $scan_net [expr {$scan_x + 3 * $units}] [expr {$top_y - 4 * $row}] \
-    $xs $scan_y $node_master $leaf_master $max_arm $spine_rule] iterm $scan_pins {
+    $xs $scan_y $node_master $leaf_master $max_arm] iterm $scan_pins {
   $iterm connect $leaf
 }
 
@@ -241,7 +236,7 @@ set strip_y [lindex $heights [expr {[llength $heights] / 2}]]
 # From the mux, a spine of the same kind runs along the strip at the sinks'
 # median height, with one leaf over each column.
 set column_nets [::clock_spine $block ck_core_strip $mux_net [expr {$pin_x - 3 * $units}] [expr {$top_y - 4 * $row}] \
-  $columns $strip_y $node_master [$db findMaster BUFx16f_ASAP7_75t_SL] $max_arm $spine_rule]
+  $columns $strip_y $node_master [$db findMaster BUFx16f_ASAP7_75t_SL] $max_arm]
 
 # Groups of sinks, each with a feed buffer ahead of which the balancing after
 # the tree adds delay: the column's registers in pieces of at most
@@ -335,7 +330,8 @@ puts "clock groups: [llength $groups] in all, [llength $gates] of them clock gat
 
 # The tree builder works below the group feeds and the clock gates only. The
 # spines above are left as they are. It splits its net list at spaces, so the
-# names go as one string, not a Tcl list, whose braces it would keep.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
+# names go as one string, not a Tcl list, whose braces it would keep. Its
+# spacing rule on the root nets is left off, for the global router's sake.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none -buf_list $::env(CTS_BUF_LIST) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets [join $tree_nets " "]]
 detailed_placement

@@ -15,14 +15,12 @@ set_global_routing_layer_adjustment M5-M7 0.15
 # the same layers and the same length (the first route gave them different
 # detours and layers and spread the partition pins over 32 ps). The router
 # holds every clock net that drives no register or block to the clock layers,
-# and with the tree builder's nets there too, its root nets among them with
-# their own spacing rule, the route had not converged after 27 rounds. Every
-# other clock net is therefore routed as a signal, and grt_post.tcl marks it
-# as a clock again.
+# but only the spines need that. Every other clock net is therefore routed as
+# a signal, on the layers it had before, and grt_post.tcl marks it as a clock
+# again.
 set ::routed_as_signal {}
 foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {[$net getSigType] ne "CLOCK" || ($rule ne "NULL" && [$rule getName] eq "clock_spine")} {
+  if {[$net getSigType] ne "CLOCK" || [odb::dbBoolProperty_find $net clock_spine] ne "NULL"} {
     continue
   }
   $net setSigType SIGNAL

@@ -55,8 +55,9 @@ proc ::clock_htree {block name input xs y node_master leaf_master max_arm} {
 
 # A spine: a root buffer at (x, y) on input, a drop of repeaters to the
 # middle of xs at height spine_y, and the binary tree over xs. Every net from
-# the root to the leaves takes the rule. Returns the leaf nets.
-proc ::clock_spine {block name input x y xs spine_y node_master leaf_master max_arm rule} {
+# the root to the leaves is marked with the property clock_spine, by which the
+# global route finds them. Returns the leaf nets.
+proc ::clock_spine {block name input x y xs spine_y node_master leaf_master max_arm} {
   set root [::clock_buffer $block $node_master ${name}_root $input $x $y]
   set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
   set drop [::clock_run $block $node_master ${name}_drop $root $x $y $middle $spine_y $max_arm]
@@ -66,7 +67,7 @@ proc ::clock_spine {block name input x y xs spine_y node_master leaf_master max_
   while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
-    $net setNonDefaultRule $rule
+    odb::dbBoolProperty_create $net clock_spine 1
     if {$net in $leaves} {
       continue
     }
