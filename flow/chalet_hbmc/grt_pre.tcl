@@ -11,6 +11,7 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
 # Clock spines
+source $::env(PROJECT_ROOT)/flow/odb_util.tcl
 # The spines' nets are held to M6 and M7, so the mirrored arms of a spine get
 # the same layers and the same length (the first route gave them different
 # detours and layers and spread the partition pins over 32 ps). The router
@@ -18,9 +19,17 @@ set_global_routing_layer_adjustment M5-M7 0.15
 # but only the spines need that. Every other clock net is therefore routed as
 # a signal, on the layers it had before, and grt_post.tcl marks it as a clock
 # again.
+# The spines' buffers are held in place, so that detailed placement after the
+# repair moves none of them and the incremental route leaves their nets as
+# first routed. In the route of 85603d8 the west half of the ck_core spine
+# ended on M2 to M4, 75 ps later than the east half.
 set ::routed_as_signal {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK" || [odb::dbBoolProperty_find $net clock_spine] ne "NULL"} {
+  if {[odb::dbBoolProperty_find $net clock_spine] ne "NULL"} {
+    [[::net_driver $net] getInst] setPlacementStatus FIRM
+    continue
+  }
+  if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   $net setSigType SIGNAL
