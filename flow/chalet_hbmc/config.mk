@@ -93,8 +93,8 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # 100 um in about 40 ps.
 export CTS_BUF_DISTANCE = 100
 # Longest wire that one spine buffer drives toward one child. With SLVT
-# BUFx16f on M6 and M7, arms of 180 um reached the partition pins about 15 ps
-# sooner than arms of 120 um (one stage fewer on the drop and the first arms).
+# BUFx16f at M6's resistance, arms of 180 um reached the partition pins at
+# 287 to 289 ps at SS, arms of 120 um at 293 to 295 and of 240 um at 295 to 297.
 export CLOCK_MAX_ARM = 180
 # Largest group of the top's registers below one feed, for the tree builder
 export CLOCK_GROUP_SINKS = 200
