@@ -6,11 +6,6 @@ foreach net $::routed_as_signal {
 
 # The database is written first, so a repair or report that stops leaves the route.
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-set_case_analysis 0 [get_ports test_mode]
-puts "partition ck_core pins before repair: [lmap channel {0 1 2 3 4 5 6 7} {
-  format %.1f [get_property [get_pins u_ch$channel/ck_core] arrival_max_rise]
-}]"
-unset_case_analysis [get_ports test_mode]
 
 # Repair without incremental routing
 # The stock repair here routes the changed nets again after every move, and
