@@ -225,3 +225,252 @@ Not done or not checked
   sdc passed, so the flow now adds no exception of its own that sign-off would refuse. Constrained
   is open only on the two ``tool:`` items of the shift mode already listed as pending (33 inputs and
   40 clock pins of the partitions' functional view).
+
+Spines on M6 and M7, link groups and repair after global routing
+=================================================================
+
+The tree and global route of the same placement were built again with the flow of commits 639bab1 to
+4500bc9 (``make -C flow top-cts top-grt BUILD_ROOT=$PWD/build/flow NUM_CORES=4``). The partition
+views are unchanged (insertion 252.0 to 304.4 ps at SS). The figures below come from the tree step of
+85603d8 and the global route of 4500bc9 on that tree. No detailed route was run.
+
+Spines
+------
+
+A stage of the old spine was a BUFx16f in LVT with 120 um of minimum-width wire, and the tree step
+estimated that wire at M5's 19.3 ohm/um. We swept the spine in one session on the placed database
+(placement estimate, SS) before changing the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine
+     - Partition pins
+   * - BUFx16f LVT, 120 um arms, M5 resistance (as built before)
+     - 384 to 386 ps
+   * - the same at M6 resistance (11.9 ohm/um)
+     - 341 to 343 ps
+   * - BUFx16f SLVT, 120 um arms, M6
+     - 293 to 295 ps
+   * - BUFx16f SLVT, 180 um arms, leaf buffers removed, M6
+     - 277 to 279 ps
+   * - BUFx24 SLVT, 240 um arms, M6
+     - 312 to 314 ps
+
+The threshold voltage gave most of it. BUFx24 is slower than BUFx16f here, because its input load
+slows the stage before it. One procedure (``::clock_spine`` in ``htree.tcl``) now builds the root
+buffer, the drop and the binary tree of all three spines (``ck_core`` and ``scan_clk`` to the
+partitions, ``ck_core`` along the strip) from SLVT BUFx16f with arms of up to 180 um
+(``CLOCK_MAX_ARM``). The leaf buffers over the partition pins stay, because a leaf net that reaches
+a block's clock pin is not held to the clock layers by the router. The ``scan_clk`` spine runs ten
+rows above the ``ck_core`` spine and is built alike, so the partitions see their shift clock when
+they would see their functional one.
+
+The spines' nets are marked with the property ``clock_spine``, and the global route holds only
+them to M6 and M7 (``set_routing_layers -clock M6-M7``), so mirrored arms get the same layers. The
+other clock nets are routed as signals, as before, and marked as clocks again after the route.
+
+Wire width
+----------
+
+We did not widen the spine wire, because sign-off would not see it. Sign-off extracts with OpenRCX
+and the kit's rules, which hold one width per layer. Hand-drawn 100 um wires on M6, extracted by
+OpenRCX with the kit's rules as sign-off extracts, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire
+     - Resistance
+   * - M6, 0.032 um (minimum)
+     - 1,188 ohm
+   * - M6, 0.288 um (nine times)
+     - 1,191 ohm
+   * - M6, 0.544 um
+     - 1,194 ohm
+
+OpenROAD's estimates differ from this and from each other. After placement the estimate ignores a
+non-default rule altogether (the old spine read 386.8 ps at ``u_ch0`` with and without a 0.288 um
+rule). After global routing it divides the resistance by the width ratio and keeps the minimum-width
+capacitance, so the same rule on the old spine's arms took ``u_ch0`` from 424.5 to 322.9 ps. A wide
+rule would therefore have shown a figure at global route that sign-off does not reproduce.
+
+A spacing rule alone did no better. The global router counted each net with a spacing rule as 200
+tracks in every routing cell it crossed (capacity 13 to 16). After five extra rounds 1,807 of the
+1,868 congested cells held one such net alone, the spines and the tree builder's root nets, and two
+routes were stopped after 10 and 27 rounds. The spines and the tree builder's roots (``-apply_ndr
+none``) now have no rule. The global route's estimate takes the kit's resistance of M6 and M7 (11.9
+and 12.5 ohm/um, the same as OpenRCX's) and a capacitance for dense wiring, so a routed spine with
+free neighbours should extract no slower. That was not measured, since no detailed route was run.
+
+Link registers
+--------------
+
+The hold misses at the partitions' link inputs were at FF. On ``u_ch3/dn_req_pc0_row[7]`` in the
+old global route:
+
+.. code-block:: text
+
+                         SS        FF
+   top link register     559.0     361.3 ps (clock, early)
+   partition pin         441.0     312.7 ps (clock, late)
+   hold arc of the view  172.5     116.1 ps
+   slack                 +26.5     -30.9 ps
+
+The view's hold arcs (146 to 188 ps at SS, 102 to 121 ps at FF on the ``dn_*`` inputs) place a
+partition's link registers well ahead of its mean insertion of 278 ps. The top balanced its link
+registers to that mean at SS, which left hold margin there. The spine's delay is mostly wire and
+shrank by 29% from SS to FF, while the top register's branch is mostly cells and shrank by 35%, so
+the margin was gone at FF. The registers that launch the partitions' link inputs (1,680 of them,
+found from the ``dn_*`` pins by the timer) now form groups of their own, and the balancing pads
+each such group until the worst hold slack at its partition inputs, at either corner, is 25 ps
+(``CLOCK_LINK_HOLD_MARGIN``). In the tree step of 85603d8 the 14 link groups read 11.6 to 58.5 ps
+before and 27.1 to 58.5 ps after 12 pads.
+
+Repair after global routing
+---------------------------
+
+A profile of the stock hold repair on the old global route (``perf`` for 90 s, one thread) put 63%
+of the time in ``FastRouteCore::run``, most of it in page faults and ``memset``. The resizer routes
+the changed nets again after every buffer, and each such route allocates and clears the router's
+whole grid. It placed 357 buffers in 205 s there (20 a minute in the flow, which repaired setup
+first). ``grt_post.tcl`` now keeps the global route's parasitics for the nets that the repair does
+not touch, estimates the changed nets from their Steiner trees while it runs
+(``est::set_parasitics_src placement``), and routes them once at the end
+(``global_route -start_incremental`` and ``-end_incremental``). A second round repairs what the
+routed parasitics still show. On the old route this hold repair took 154 s for 1,810 buffers, and
+the routed result had one endpoint left at -2.1 ps.
+
+Global route of the new spines
+------------------------------
+
+The route converged after three extra rounds with no overflow, and the repair finished in the
+flow: 98 slew misses, sizing and Vt swaps on 235 cells for setup, then 1,842 hold buffers for 815
+endpoints (-45.0 ps at ``u_ch3/dn_tbl_row[4]``), and 414 more in the second round. The stage of
+4500bc9 stopped on a report line after it had written the route. The repair and reports of
+``grt_post.tcl`` (6e2d3ca) were then run on that database in a session of their own
+(``load_design``, ``estimate_parasitics -global_routing``, then the script), with the same result
+as the flow's repair of 85603d8 on the same tree.
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 1842 hold buffers.
+   repair round 1: hold endpoints 3 on the global route
+   [INFO RSZ-0032] Inserted 414 hold buffers.
+   repair round 2: hold endpoints 0 on the global route
+   worst slack max -214.6
+   tns max -42237.4
+   worst slack min 7.2
+   failing endpoints: setup 552, hold 0
+   slew violations 264, capacitance 0
+
+The spines are not yet what they should be. The router did not hold every spine net to M6 and M7.
+The middle net of the ``ck_core`` spine and its west arm came out with 53 and 72 um on M2 and 86
+and 166 um on M4, while the east arm stayed on M6 (240 um). So the partition pins read 388 to 396
+ps for ch0 to ch3 and 311 to 315 ps for ch4 to ch7. The picture (``chalet_hbmc_spines.png``) shows
+the ``ck_core`` spine (yellow) stepping up and down between ch0 and ch4. Holding the spine buffers
+in place did not change it, so the first route itself chose those layers. Why the router did not
+hold these nets to the clock layer range was not found. The spines therefore need wires the router cannot
+move, such as pre-routed M6 and M7 trunks. We did not get to that. The ``scan_clk`` spine came out
+at 328.4 to 359.5 ps, so in shift the partitions no longer see their clock when they would see
+``ck_core`` in function (up to 60 ps apart on ch0 to ch3).
+
+.. image:: chalet_hbmc_spines.png
+   :width: 800
+
+Before and after
+----------------
+
+Figures are at SS. "Tree" is the tree step's database with placement parasitics (``make -C flow
+top-clocks``), "global route" the global route's own session after its repair. The old figures are
+the run of 3d0ec41 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree, 3d0ec41
+     - Tree, 85603d8
+     - Global route, 3d0ec41
+     - Global route, 4500bc9 and 6e2d3ca
+   * - ``ck_core`` pin to partition pins
+     - 384.3 to 386.8 ps
+     - 287.3 to 289.0 ps
+     - 409.4 to 441.0 ps
+     - 311.2 to 395.8 ps
+   * - ``scan_clk`` pin to partition pins
+     - 390.8 to 393.6 ps
+     - 295.7 to 297.5 ps
+     -
+     - 328.4 to 359.5 ps
+   * - Partition flops by the view
+     - 636.4 to 691.2 ps
+     - 539.3 to 593.4 ps
+     - 661.5 to 745.3 ps
+     - 563.2 to 700.2 ps
+   * - Top registers
+     - 577.5 to 696.5 ps
+     - 518.4 to 610.2 ps
+     - 595.5 to 689.6 ps
+     - 519.8 to 631.8 ps
+   * - Block insertion and skew
+     - 696.5 ps, 119.0 ps
+     - 610.2 ps, 91.8 ps
+     - 745.3 ps, 149.8 ps
+     - 700.2 ps, 180.3 ps
+   * - Port registers from their mean
+     - 70.0 ps
+     - 29.6 ps
+     - 86.0 ps
+     - 117.5 ps
+   * - SRAM clock ahead of its registers
+     - 66.2 to 118.9 ps
+     - 89.2 to 114.6 ps
+     - 69.7 to 153.2 ps
+     - 68.6 to 118.7 ps
+   * - Register clock slew
+     - 115.4 ps
+     - 102.4 ps
+     - 140.1 ps
+     - 113.3 ps
+   * - Setup WNS, TNS
+     - -328.0 ps, -65.9 ns
+     - -250.5 ps, -36.0 ns
+     - -254.4 ps, -46.3 ns, 723 endpoints
+     - -214.6 ps, -42.2 ns, 552 endpoints
+   * - Hold, SS and FF
+     - +5.6 ps after 7,610 buffers
+     - +6.6 ps after 6,516 buffers
+     - -30.9 ps, 552 endpoints, not repaired
+     - +16.6 ps and +7.2 ps, none failing, after 2,256 more buffers
+   * - Slew misses
+     - 22
+     -
+     - 306
+     - 264
+   * - Overflow
+     -
+     -
+     - none
+     - none
+
+The worst setup endpoints at the global route are the reset synchronizer (-162 ps, ``rst_n``),
+``scan_out[1]`` (-214.6 ps), class 3's head gate (-182 ps) and class 3's response data (-145 ps),
+as before. ``u_ch0/scan_in[6]`` now misses by 15.7 ps, since ch0's pin is late.
+
+Not done or not checked
+-----------------------
+
+* The west half of the ``ck_core`` spine misses the 300 ps budget at the global route, and the
+  block's insertion (700.2 ps), skew (180.3 ps) and port-register skew (117.5 ps) miss with it.
+  The tree step met the pin budget and port skew on placement parasitics only.
+* No detailed route or extraction was run, so the spine's routed delay at sign-off is not known.
+  The wire-width figures come from OpenRCX on hand-drawn probe wires, not on the design's routes.
+* The register clock slew was read at SS only. Sign-off's 60 ps limit is at TT.
+* The link groups were padded on placement parasitics. At the global route the late west pins
+  brought the misses at the link inputs back to -45 ps before repair, which hold buffers mended.
+* The new partition's views (insertion 159 to 225 ps) were not tried. The balancing reads the view
+  at run time. With a mean insertion 86 ps lower, the top's own groups rather than the partitions
+  will set the target, and the partition spines will then be padded ahead of their roots.
+* Antenna repair runs before the hook's repair, so the repair's new nets were not checked for
+  antennas.
