@@ -21,8 +21,7 @@ source $::env(PROJECT_ROOT)/flow/odb_util.tcl
 # again.
 # The spines' buffers are held in place, so that detailed placement after the
 # repair moves none of them and the incremental route leaves their nets as
-# first routed. In the route of 85603d8 the west half of the ck_core spine
-# ended on M2 to M4, 75 ps later than the east half.
+# first routed.
 set ::routed_as_signal {}
 foreach net [[ord::get_db_block] getNets] {
   if {[odb::dbBoolProperty_find $net clock_spine] ne "NULL"} {
