@@ -92,9 +92,10 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # ps each, eleven levels from the clock mux to a flop. On M5 a BUFx12f drives
 # 100 um in about 40 ps.
 export CTS_BUF_DISTANCE = 100
-# Longest wire that one trunk buffer drives toward one child. A BUFx16f then
-# drives two 120 um arms (about 45 fF) at the spine's first level.
-export CLOCK_MAX_ARM = 120
+# Longest wire that one spine buffer drives toward one child. With SLVT
+# BUFx16f at M6's resistance, arms of 180 um reached the partition pins at
+# 287 to 289 ps at SS, arms of 120 um at 293 to 295 and of 240 um at 295 to 297.
+export CLOCK_MAX_ARM = 180
 # Largest group of the top's registers below one feed, for the tree builder
 export CLOCK_GROUP_SINKS = 200
 # The SRAM needs 55 ps of hold on every input (its 50 ps with the 10% derate)
@@ -102,6 +103,10 @@ export CLOCK_GROUP_SINKS = 200
 # registers that drive it at FF, which is about 120 ps at SS, where the tree
 # is balanced.
 export CLOCK_SRAM_ADVANCE = 120
+# Hold slack that the balancing leaves at the partitions' link inputs. The
+# last global route moved the partition pins 25 to 55 ps later than the tree
+# step's estimate.
+export CLOCK_LINK_HOLD_MARGIN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
@@ -112,11 +117,10 @@ export SETUP_MOVE_SEQUENCE = sizeup,swap,vt_swap
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 
 # global route
-# Repair after global routing runs as in the stock flow (design, then setup and
-# hold), with the setup moves that finish at this size. Its hold pass is slow
-# here: on the first tree it placed about 20 buffers a minute for 1,155
-# endpoints up to 31 ps short, and was stopped after 20 minutes.
-export SKIP_INCREMENTAL_REPAIR = 0
+# The stock repair after global routing placed about 20 hold buffers a minute
+# here and did not finish. grt_post.tcl repairs instead, without routing
+# again after every move.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_LAST_GASP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_post.tcl

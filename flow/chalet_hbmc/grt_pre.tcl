@@ -9,3 +9,30 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
+
+# Clock spines
+source $::env(PROJECT_ROOT)/flow/odb_util.tcl
+# The spines' nets are held to M6 and M7, so the mirrored arms of a spine get
+# the same layers and the same length (the first route gave them different
+# detours and layers and spread the partition pins over 32 ps). The router
+# holds every clock net that drives no register or block to the clock layers,
+# but only the spines need that. Every other clock net is therefore routed as
+# a signal, on the layers it had before, and grt_post.tcl marks it as a clock
+# again.
+# The spines' buffers are held in place, so that detailed placement after the
+# repair moves none of them and the incremental route leaves their nets as
+# first routed.
+set ::routed_as_signal {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[odb::dbBoolProperty_find $net clock_spine] ne "NULL"} {
+    [[::net_driver $net] getInst] setPlacementStatus FIRM
+    continue
+  }
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  $net setSigType SIGNAL
+  lappend ::routed_as_signal $net
+}
+puts "clock nets routed as signals: [llength $::routed_as_signal]"
+set_routing_layers -clock M6-M7
