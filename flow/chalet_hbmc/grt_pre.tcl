@@ -20,12 +20,16 @@ source $::env(PROJECT_ROOT)/flow/odb_util.tcl
 # a signal, on the layers it had before, and grt_post.tcl marks it as a clock
 # again.
 # The spines' buffers are held in place, so that detailed placement after the
-# repair moves none of them and the incremental route leaves their nets as
-# first routed.
+# repair moves none of them. The repair leaves their nets and buffers alone
+# too, since the spines are sized and balanced by construction and a net that
+# the repair changes is routed again at the end.
 set ::routed_as_signal {}
 foreach net [[ord::get_db_block] getNets] {
   if {[odb::dbBoolProperty_find $net clock_spine] ne "NULL"} {
-    [[::net_driver $net] getInst] setPlacementStatus FIRM
+    set spine_buffer [[::net_driver $net] getInst]
+    $spine_buffer setPlacementStatus FIRM
+    $spine_buffer setDoNotTouch 1
+    $net setDoNotTouch 1
     continue
   }
   if {[$net getSigType] ne "CLOCK"} {
