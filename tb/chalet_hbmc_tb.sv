@@ -1823,7 +1823,50 @@ module chalet_hbmc_tb;
       endcase
       wait_cycles(150);
     end
+    stopped_clock_resets();
     read_reset_sweep();
+  endtask
+
+  // A read-path reset on every channel at once, each with one read clock stopped from just
+  // before the fall until 200 cycles after the release: dword n mod 4 on channel n, so every
+  // dword of both PCs is left in reset on two channels. The stop outlasts a frame, so read
+  // slots come while that domain is still in reset. The PHY model fails a read bundle that
+  // comes before all four domains have left reset and 32 more cycles have passed.
+  localparam int STOPPED_AFTER_RELEASE = 200;
+
+  int stopped_running;
+
+  task automatic stopped_clock_reset(int channel);
+    int pc;
+    int d;
+    longint fall;
+    pc = channel / 2 % 2;
+    d = channel % 2;
+    #(period_ns * real'($urandom_range(999)) / 1000.0);
+    fall = cycle;
+    allow_loss(channel, fall - 30, fall + RESET_MIN_CYCLES + STOPPED_AFTER_RELEASE + 140);
+    rck_running[channel][pc][d] = 0;
+    #(period_ns * 3.3);
+    rck_rst_n[channel] = 0;
+    wait_cycles(RESET_MIN_CYCLES);
+    rck_rst_n[channel] = 1;
+    wait_cycles(STOPPED_AFTER_RELEASE);
+    rck_running[channel][pc][d] = 1;
+    note($sformatf("read-path reset on ch%0d with the read clock of pc%0d dw%0d stopped until %0d cycles after the release",
+                   channel, pc, d, STOPPED_AFTER_RELEASE));
+    wait_cycles(150);
+    stopped_running--;
+  endtask
+
+  task automatic stopped_clock_resets();
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      automatic int channel = n;
+      stopped_running++;
+      fork
+        stopped_clock_reset(channel);
+      join_none
+    end
+    wait (stopped_running == 0);
   endtask
 
   // A read-path reset for one read per value of k, on channel k mod 8, falling k / 4 periods

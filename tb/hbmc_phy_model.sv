@@ -89,6 +89,14 @@ module hbmc_phy_model
   longint read_reset_fall = -1000;
   longint read_reset_rise = -1000;
 
+  // A read-clock domain leaves the read-path reset at the second edge of its own clock after
+  // the release, so one whose clock is stopped stays in reset until the clock runs again.
+  localparam longint STILL_IN_RESET = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  int edges_since_release [NUM_PCS][NUM_DWORDS];
+  longint domain_out [NUM_PCS][NUM_DWORDS];
+  bit resume_reported = 1;
+
   // Read resynchronization after a burst that came too late. Reads already decided when its
   // first beat is found missing at release (ACT + 34) still issue, up to ACT + 35. The last of
   // them leaves the release pipeline after ACT + 35, the core then waits 32 cycles with no read
@@ -150,9 +158,12 @@ module hbmc_phy_model
       prea_at[p] = -1000;
       refresh_bank[p] = 0;
       refresh_deadline[p] = 0;
-      for (int d = 0; d < NUM_DWORDS; d++)
+      for (int d = 0; d < NUM_DWORDS; d++) begin
+        edges_since_release[p][d] = 2;
+        domain_out[p][d] = -1000;
         for (int i = 0; i < SLOT_RING; i++)
           slot_tag[p][d][i] = -1;
+      end
     end
   end
 
@@ -580,12 +591,45 @@ module hbmc_phy_model
         precharge_at[pc][bank] = now + T_RTP;
       if (read_reset_low && act_cycle[pc][bank] >= read_reset_fall + 6 || act_cycle[pc][bank] > read_reset_fall + 6 && act_cycle[pc][bank] <= read_reset_rise)
         fail($sformatf("read bundle on ch%0d pc%0d activated while the read path is in reset", CHANNEL, pc));
+      else
+        read_after_reset(pc, act_cycle[pc][bank]);
       read_burst(now, pc, key);
     end
     bank_ready[pc][bank] = precharge_at[pc][bank] + T_RP;
     schedule_check(act_cycle[pc][bank], 0, pc[0], col_write,
                    act_view_valid[pc][bank] ? act_view[pc][bank] : view_of(act_cycle[pc][bank]));
   endtask
+
+  function automatic longint domains_out();
+    longint last;
+    last = -1000;
+    for (int p = 0; p < NUM_PCS; p++) begin
+      for (int d = 0; d < NUM_DWORDS; d++) begin
+        if (edges_since_release[p][d] < 2)
+          return STILL_IN_RESET;
+        if (domain_out[p][d] > last)
+          last = domain_out[p][d];
+      end
+    end
+    return last;
+  endfunction
+
+  // Reads resume only after all four domains have left reset and 32 more cycles have passed.
+  function automatic void read_after_reset(int pc, longint act);
+    longint out;
+    if (act <= read_reset_fall + 6)
+      return;
+    out = domains_out();
+    if (out == STILL_IN_RESET) begin
+      fail($sformatf("read bundle on ch%0d pc%0d activated while a read-clock domain is still in reset", CHANNEL, pc));
+    end else if (act <= out + 32) begin
+      fail($sformatf("read bundle on ch%0d pc%0d activated %0d cycles after the last read-clock domain left reset (needs more than 32)",
+                     CHANNEL, pc, act - out));
+    end else if (!resume_reported) begin
+      note($sformatf("reads resume on ch%0d %0d cycles after the last read-clock domain left reset", CHANNEL, act - out));
+      resume_reported = 1;
+    end
+  endfunction
 
   // first read after a burst that came too late
   function automatic void resume_check(int pc, longint act);
@@ -762,6 +806,13 @@ module hbmc_phy_model
     end
   endtask
 
+  always @(posedge rck_rst_n) begin
+    for (int p = 0; p < NUM_PCS; p++)
+      for (int d = 0; d < NUM_DWORDS; d++)
+        edges_since_release[p][d] = 0;
+    resume_reported = reset_low;
+  end
+
   always @(posedge ck_core) begin
     longint now;
     now = cycle;
@@ -911,6 +962,10 @@ module hbmc_phy_model
           if (rck_running[CHANNEL][p][d]) begin
             clock_level = 1;
             captured = valid_level;
+            if (edges_since_release[p][d] < 2) begin
+              edges_since_release[p][d]++;
+              domain_out[p][d] = cycle;
+            end
           end
           m++;
         end
