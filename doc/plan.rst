@@ -1121,6 +1121,10 @@ reset that cut a write in the DRAM, extend two more runs.
        k per reset, and stays low for ``RESET_MIN_CYCLES``. Every read is answered as the interface
        specification gives for a read-path reset (Resets), with ``rsp_err`` from the stated RDA on and
        never with another read's word. Reads after the resynchronization return their own words.
+       Then every channel takes a read-path reset at once, with the read clock of dword n mod 4 on
+       channel n stopped from just before the reset until 200 cycles after its release. No read
+       bundle may issue until all four read-clock domains of the channel have left reset and 32 more
+       cycles have passed.
      - D2
    * - ``core_reset``
      - Writes on both PCs, with ``rst_n`` timed so that the partition's registered reset is first active
