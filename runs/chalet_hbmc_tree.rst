@@ -474,3 +474,31 @@ Not done or not checked
   will set the target, and the partition spines will then be padded ahead of their roots.
 * Antenna repair runs before the hook's repair, so the repair's new nets were not checked for
   antennas.
+
+Tree on the present RTL
+=======================
+
+The top was placed again on the present RTL (commit 1d38c32, with the out-of-order class ports, the
+ports' own class-map copies and the dispatch pool of sixteen) and the signed-off partition's views
+(``make -C flow top-place``, four threads, 112,101 cells at synthesis). Placement with ideal clocks
+misses setup by 179.3 ps at SS. Every failing cone starts at a class port's own class-map copy and
+runs through the request's address decode and take decision into the tag pool, the completion queue
+and the write buffer in the same cycle, across a port whose registers span 263 um. That is an RTL
+pipeline matter, not a flow one.
+
+The tree step with the flow of de2ef40 (``make -C flow top-cts``, six threads) was stopped in its
+balancing pass. The out-of-order ports brought many more clock gates (a gate for each completion
+queue entry and each ID register among them), and the groups' own trees cannot reach them early:
+
+.. code-block:: text
+
+   clock groups: 1142 in all, 1060 of them clock gates and 16 SRAMs
+   clock balance: latest groups before padding: ck_core_gate_529 1094.5 ck_core_link_3 953.3 ck_core_registers_12 949.7 ...
+   clock balance pass 1: target 1094.5 ps, 1142 groups padded with 10738 buffers
+   clock balance: partition pins at 894.7 ... 892.9 ps, flops 1054.9 to 1109.9 by the view
+
+On the placement of 958dc5e the same flow had 104 groups, 32 of them gates, and its latest group at
+610.2 ps. Before padding, the register groups themselves now end near 950 ps, so the way gates are
+fed has to change (gates driven as leaves within their registers' group rather than as groups of
+their own on the strip spine), and the padding must not chase one late group. Neither was tried in
+this round, and no global route was run on the present RTL.
