@@ -36,6 +36,10 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-grt``         958dc5e, flow 3d0ec41        groute  -254 ps    -46 ns   -30.9 ps       0              93,710 cells, repair after global route stopped
 ``channel-finish``  958dc5e, flow 24b0775        routed  +71.6 ps   0        -1.2 ps (FF)   0         0    27,235 cells; own ck_core tree, clocks pass
 ``channel-eco``     958dc5e, flow 24b0775        eco                         118 buffers                   route of the ECO not finished in this round
+``top-grt``         958dc5e, flow 6e2d3ca        groute  -215 ps    -42 ns   +7.2 ps (FF)   0              spines 311 to 396 ps, repair after global route finishes
+``channel-finish``  84edca7, flow c26b633        routed  +133.4 ps  0        +7.5 ps (FF)   0         0    28,175 cells; SIGNOFF PASS, hold margin 12 ps
+``make top-place``  1d38c32, flow 1d38c32        placed  -179 ps             not repaired                  class ports' take path; 112,101 cells at synthesis
+``top-cts``         1d38c32, flow de2ef40        tree                                                      stopped: 1,060 gate groups, latest 1,094.5 ps before padding
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -67,3 +71,5 @@ Records:
 - ``chalet_hbmc_tree.rst``: the top's stand-off, its own clock spines and repair to global route.
 - ``hbmc_channel_tree.rst``: the partition's own ``ck_core`` tree by levels, its read-clock leaves,
   its sign-off run and the hold ECO.
+- ``throughput_third_change.rst``: the slot counts on the out-of-order ports and the dispatch pool of
+  sixteen.
