@@ -10,9 +10,9 @@ covers what the SoC needs in order to place, connect, time and test the block.
 
 .. note::
 
-   The design is not signed off. The views described here can be built today from the routed databases
-   for trial integration. The views that go to the SoC must come from a build whose sign-off run at both
-   levels says SIGNOFF PASS, and each view's manifest names that run.
+   The partition is signed off, the top is not. The views described here can be built today from the
+   routed databases for trial integration. The views that go to the SoC must come from a build whose
+   sign-off run at both levels says SIGNOFF PASS, and each view's manifest names that run.
 
 Views
 =====
@@ -314,7 +314,7 @@ Power
 The top is fed at the SoC's bump sites on M9, over its own M8 and M9 mesh. The M7 straps join each
 partition's M6 straps from above. The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add. The partition gets 1.0% and the top 2.0%, with an ideal supply at the M9
-feed points. Sign-off read 0.65% in the partition (flow of d1c3210) and 1.24% in the top (flow of
+feed points. Sign-off read 0.71% in the partition (flow of c26b633) and 1.24% in the top (flow of
 cce81da).
 
 SRAM model
@@ -339,9 +339,9 @@ partition's own ``shift`` run passes. In the SoC, the partition's shift views
 What is not signed off
 ======================
 
-The partition's last sign-off run, with its own ``ck_core`` tree, passes clock-pin slew and every
-check but hold at FF (1.2 ps short on 14 link inputs) and the RTL comparison, since its RTL changed
-after it was built. The top's first whole run fails on setup and hold (hold is not repaired at the
+The partition is signed off: its run on the present RTL (flow of c26b633) gives SIGNOFF PASS, with
++133.4 ps of setup slack at SS and +7.5 ps of hold slack at FF. The top has not been routed on the
+present RTL. Its first whole run, on the RTL of 958dc5e, fails on setup and hold (hold is not repaired at the
 top), slew, parasitics on the 4,456 PHY nets, ``ck_core`` port skew, clock-pin slew, and the RTL
 comparison of class 0's configuration path, and it was built on an older partition. Flat timing misses
 the ``ck_core`` insertion and skew targets. Every miss stands in ``signoff/pending`` with its figure and
