@@ -71,3 +71,24 @@ annotation check counts nets by their driver, so a net driven by a top input por
 flat timing script reports 4,456 bare PHY nets where this check reports 2,336). The GDS is copied and
 checksummed but not read back here, since DRC and LVS are sign-off's. The top's views were made on the
 partition's hand-off views, but its layout holds the older partition.
+
+Signed-off partition
+====================
+
+``make handoff-hbmc_channel`` on commit 2b6393d took the signed-off partition (partition files of
+84edca7, flow c26b633) and its sign-off run (SIGNOFF PASS) in 7 minutes 44 seconds. Its manifest reads
+"Status: signed off". Both modes read back with nothing missed:
+
+.. code-block:: text
+
+   LEF hbmc_channel.lef: hbmc_channel, 110.000 x 78.840 um, 955 signal pins
+   netlist hbmc_channel.v: 28175 instances, 955 ports
+   SPEF hbmc_channel_SS.spef: 0 loaded nets without parasitics
+   SDC hbmc_channel_func.sdc: worst setup slack 133.4 ps
+   SDC hbmc_channel_func.sdc: worst hold slack 25.6 ps
+   SDC hbmc_channel_shift.sdc: worst setup slack 710.9 ps
+   SDC hbmc_channel_shift.sdc: worst hold slack 35.1 ps
+   0 missed
+
+The setup slack equals sign-off's. The hold slack is the SS figure of the netlist's own SDC (25.6 ps
+at SS in sign-off too). The top's views were not built, since no top is routed on the present RTL.
