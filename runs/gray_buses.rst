@@ -83,3 +83,23 @@ Both flat runs fail on their own misses, which are not Gray figures: 4,456 PHY n
 parasitics, setup and hold, and the ``ck_core`` insertion and skew targets (``signoff/pending``,
 ``flat-timing``). None of the bare nets lies on a Gray bus, which the tables record for each bus. The
 report has not run on a signed-off build.
+
+Signed-off partition
+====================
+
+``make gray-report FLAT_OUT=build/flat_s8`` on commit 2b6393d read the signed-off partition's exports
+(partition files of 84edca7, flow c26b633) inside the old top's exports (RTL 958dc5e, flow cce81da),
+since no top is routed on the present RTL. Every Gray bus lies inside the partition, from a register
+on one clock to the first synchronizer stage on the other, so its spread and delay come from the
+partition's own netlist and parasitics. Flat timing of that mixed hierarchy fails, as the old top
+does alone, but the bus table is complete:
+
+.. code-block:: text
+
+   SS: 64 of 64 buses in the table
+       worst spread 20.9 ps, ch0_rck_pc0_dw0 read
+       worst delay 118.1 ps, ch0_rck_pc1_dw1 read
+   FF: 64 of 64 buses in the table
+       worst spread 16.7 ps, ch0_rck_pc0_dw0 read
+       worst delay 60.6 ps, ch0_rck_pc1_dw0 write
+   0 missed
