@@ -2,8 +2,10 @@
 // A request waits in the head register until a tag is free in a suitable bank, the pool has room
 // and its PC is not held for an activation. It then takes the tag and is decoded into the pool,
 // which sends it on once the PC's queue has a credit. Errors and configuration packets take a tag
-// in the same way and complete at once. From the acceptance of an activate packet until its
-// response has left, class 0 accepts no further configuration packet.
+// in the same way and complete at once. The take's effects outside the request side (tag pool,
+// IDs, completion queue, write buffer) are registered and land one cycle later, because the take
+// decision cannot also cross the port to them within a cycle. From the acceptance of an activate
+// packet until its response has left, class 0 accepts no further configuration packet.
 module top_class_request
   import hbmc_pkg::*;
 #(
@@ -97,6 +99,14 @@ module top_class_request
   logic                 dispatch;
   logic                 take;
   logic                 pool_full;
+
+  logic [1:0]           tag_usable;
+  logic                 bank;
+  logic [TAG_W-1:0]     tag;
+  logic                 done;
+  logic                 err;
+  logic                 write_take;
+  logic                 wdata_clk;
 
   logic                 last_read_bank;
   logic                 last_write_bank;
@@ -228,11 +238,14 @@ module top_class_request
   assign pc = map_list[head_addr[3:0] & index_mask];
 
   // tag choice
-  // Reads alternate between the read-buffer banks whatever order they complete in. A write avoids
-  // the write-buffer bank that a fetch reads in this cycle, since its data goes in at once.
-  assign read_bank = tag_ready[!last_read_bank] ? !last_read_bank : last_read_bank;
-  assign read_tag_free = tag_ready != '0;
-  assign write_bank_free = tag_ready & ~wbuf_bank_busy;
+  // The bank that gave a tag in the previous cycle still shows that tag as its candidate, since the
+  // pool only hears of the take now, so it is passed over for one cycle. Reads alternate between the
+  // read-buffer banks whatever order they complete in. A write avoids the write-buffer bank that a
+  // fetch reads in the next cycle, when its data goes in.
+  assign tag_usable = tag_ready & ~({take_bank, !take_bank} & {2{take_valid}});
+  assign read_bank = tag_usable[!last_read_bank] ? !last_read_bank : last_read_bank;
+  assign read_tag_free = tag_usable != '0;
+  assign write_bank_free = tag_usable & ~wbuf_bank_busy;
   assign write_bank = write_bank_free[!last_write_bank] ? !last_write_bank : last_write_bank;
   assign write_tag_free = write_bank_free != '0;
 
@@ -240,6 +253,7 @@ module top_class_request
   assign config_here = head_cfg && CLASS_ID == 0;
   assign answer_now = head_cfg ? !config_here : addr_over;
   assign dispatch = !head_cfg && !addr_over;
+  assign write_take = take && dispatch && head_write;
 
   always_comb begin
     take = 1'b0;
@@ -254,37 +268,64 @@ module top_class_request
     end
   end
 
-  assign take_bank = (dispatch && head_write) ? write_bank : read_bank;
+  assign bank = (dispatch && head_write) ? write_bank : read_bank;
+  assign tag = tag_candidate[bank];
+  assign done = answer_now || (config_here && !cfg_activate);
+  assign err = answer_now || (config_here && cfg_err);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_read_bank <= 1'b1;
       last_write_bank <= 1'b1;
-    end else if (take && dispatch && head_write) begin
+    end else if (write_take) begin
       last_write_bank <= write_bank;
     end else if (take) begin
       last_read_bank <= read_bank;
     end
   end
 
-  assign take_valid = take;
-  assign take_tag = tag_candidate[take_bank];
-  assign take_id = head_id;
-  assign take_write = head_write || head_cfg;
-  assign take_done = answer_now || (config_here && !cfg_activate);
-  assign take_err = answer_now || (config_here && cfg_err);
-  // Every packet with the activate opcode, refused ones too, holds further packets until its
-  // response has left, since the hold began when it was accepted.
-  assign take_activate = take && config_here && head_wdata[255:252] == CFG_ACTIVATE;
-
   assign cfg_pending = head_valid && config_here;
   assign cfg_packet = CLASS_ID == 0 ? head_wdata : '0;
   assign cfg_take = take && config_here;
 
-  // write data goes into the buffer as the tag is taken
-  assign wbuf_write = take && dispatch && head_write;
+  // registered take
+  // Every packet with the activate opcode, refused ones too, holds further packets until its
+  // response has left, since the hold began when it was accepted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+      take_activate <= 1'b0;
+      wbuf_write <= 1'b0;
+    end else begin
+      take_valid <= take;
+      take_activate <= take && config_here && head_wdata[255:252] == CFG_ACTIVATE;
+      wbuf_write <= write_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      take_bank <= bank;
+      take_tag <= tag;
+      take_id <= head_id;
+      take_write <= head_write || head_cfg;
+      take_done <= done;
+      take_err <= err;
+    end
+  end
+
   assign wbuf_tag = take_tag;
-  assign wbuf_wdata = head_wdata;
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (write_take),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    wbuf_wdata <= head_wdata;
+  end
 
   // dispatch pool and send register
   top_dispatch_pool u_pool (
@@ -296,7 +337,7 @@ module top_class_request
     .push_bank   (fields[3:0]),
     .push_row    (fields[22:9]),
     .push_col    (fields[8:4]),
-    .push_tag    (take_tag),
+    .push_tag    (tag),
     .full        (pool_full),
     .available   (available),
     .waiting_pcs (waiting_pcs),

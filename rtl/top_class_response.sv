@@ -179,7 +179,7 @@ module top_class_response
 
   assign land_err = second_err_q || held_err_q;
 
-  // IDs, written as the tag is taken
+  // IDs of taken tags
   for (genvar t = 0; t < TAGS; t++) begin : g_id
     logic       id_clk;
     logic [7:0] id_entry_q;

@@ -66,13 +66,15 @@ module top_write_buffer
   end
 
   // banks
+  // A port write arrives a cycle after its tag was chosen, so the port is told which bank the
+  // fetch pipeline will read in the next cycle.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic fetch_hit;
     logic port_hit;
 
     assign fetch_hit = read_valid_q && read_tag_q[0] == b[0];
     assign port_hit = port_write && port_tag[0] == b[0];
-    assign bank_busy[b] = fetch_hit;
+    assign bank_busy[b] = fetch_valid_q && fetch_tag_q[0] == b[0];
 
     sram_64x256 u_sram (
       .clk   (clk),

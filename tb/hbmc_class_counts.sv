@@ -34,7 +34,7 @@ module hbmc_class_counts
     if (!`HBMC_REQUEST.head_valid || `HBMC_REQUEST.take)
       return;
     write = `HBMC_REQUEST.head_write;
-    if (write ? `HBMC_REQUEST.tag_ready == '0 : !`HBMC_REQUEST.read_tag_free)
+    if (write ? `HBMC_REQUEST.tag_usable == '0 : !`HBMC_REQUEST.read_tag_free)
       cause = HEAD_TAG;
     else if (!`HBMC_REQUEST.dispatch)
       cause = HEAD_CONFIG;
@@ -132,12 +132,12 @@ module hbmc_class_counts
 
       // tag taken, finished and answered
       if (`HBMC_REQUEST.take) begin
-        tag = int'(`HBMC_REQUEST.take_tag);
+        tag = int'(`HBMC_REQUEST.tag);
         accept_cycle[c][tag] = waiting_tag.size() > 0 ? waiting_tag.pop_front() : now;
         take_cycle[c][tag] = now;
         act_cycle[c][tag] = -1;
         refresh_held[c][tag] = 0;
-        done_cycle[c][tag] = `HBMC_RESPONSE.take_done ? now : -1;
+        done_cycle[c][tag] = `HBMC_REQUEST.done ? now + 1 : -1;
       end
       if (`HBMC_RESPONSE.ack_valid_q)
         done_cycle[c][`HBMC_RESPONSE.ack_tag_q] = now;
