@@ -162,6 +162,7 @@ module top_class_port
     .rst_n           (rst_n),
     .take            (take_valid),
     .take_bank       (take_bank),
+    .take_tag        (take_tag),
     .release_valid   (release_valid),
     .release_tag     (release_tag),
     .candidate_valid (tag_ready),

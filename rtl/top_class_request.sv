@@ -100,7 +100,6 @@ module top_class_request
   logic                 take;
   logic                 pool_full;
 
-  logic [1:0]           tag_usable;
   logic                 bank;
   logic [TAG_W-1:0]     tag;
   logic                 done;
@@ -238,14 +237,11 @@ module top_class_request
   assign pc = map_list[head_addr[3:0] & index_mask];
 
   // tag choice
-  // The bank that gave a tag in the previous cycle still shows that tag as its candidate, since the
-  // pool only hears of the take now, so it is passed over for one cycle. Reads alternate between the
-  // read-buffer banks whatever order they complete in. A write avoids the write-buffer bank that a
-  // fetch reads in the next cycle, when its data goes in.
-  assign tag_usable = tag_ready & ~({take_bank, !take_bank} & {2{take_valid}});
-  assign read_bank = tag_usable[!last_read_bank] ? !last_read_bank : last_read_bank;
-  assign read_tag_free = tag_usable != '0;
-  assign write_bank_free = tag_usable & ~wbuf_bank_busy;
+  // Reads alternate between the read-buffer banks whatever order they complete in. A write avoids
+  // the write-buffer bank that a fetch reads in the next cycle, when its data goes in.
+  assign read_bank = tag_ready[!last_read_bank] ? !last_read_bank : last_read_bank;
+  assign read_tag_free = tag_ready != '0;
+  assign write_bank_free = tag_ready & ~wbuf_bank_busy;
   assign write_bank = write_bank_free[!last_write_bank] ? !last_write_bank : last_write_bank;
   assign write_tag_free = write_bank_free != '0;
 

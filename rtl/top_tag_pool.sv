@@ -1,4 +1,7 @@
-// Free tags of one class port, with a candidate ready in each buffer bank
+// Free tags of one class port, with a candidate ready in each buffer bank.
+// Takes arrive registered, a cycle after the port chose the tag. A bank that gave a tag in the
+// previous cycle therefore offers the search's result, the first free tag other than the one
+// just taken, in place of its register, which still holds that tag.
 module top_tag_pool
   import hbmc_pkg::*;
 (
@@ -7,6 +10,7 @@ module top_tag_pool
 
   input  logic                       take,
   input  logic                       take_bank,
+  input  logic [TAG_W-1:0]           take_tag,
   input  logic                       release_valid,
   input  logic [TAG_W-1:0]           release_tag,
 
@@ -18,7 +22,6 @@ module top_tag_pool
   localparam int BANK_TAGS = TAGS / 2;
 
   logic [TAGS-1:0]                   free_q;
-  logic [TAG_W-1:0]                  taken_tag;
   logic [1:0]                        index_valid_q;
   logic [1:0][TAG_W-2:0]             index_q;
   logic [1:0][BANK_TAGS-1:0]         bank_free;
@@ -26,15 +29,13 @@ module top_tag_pool
   logic [1:0]                        next_valid;
   logic [1:0][TAG_W-2:0]             next_index;
 
-  assign taken_tag = candidate[take_bank];
-
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (!rst_n) begin
         free_q[t] <= 1'b1;
       end else if (release_valid && release_tag == TAG_W'(t)) begin
         free_q[t] <= 1'b1;
-      end else if (take && taken_tag == TAG_W'(t)) begin
+      end else if (take && take_tag == TAG_W'(t)) begin
         free_q[t] <= 1'b0;
       end
     end
@@ -79,10 +80,12 @@ module top_tag_pool
     end
   end
 
-  assign candidate_valid = index_valid_q;
-
   for (genvar b = 0; b < 2; b++) begin : g_candidate
-    assign candidate[b] = {index_q[b], b[0]};
+    logic taken;
+
+    assign taken = take && take_bank == b[0];
+    assign candidate_valid[b] = taken ? next_valid[b] : index_valid_q[b];
+    assign candidate[b] = {taken ? next_index[b] : index_q[b], b[0]};
   end
 
 endmodule

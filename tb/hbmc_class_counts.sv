@@ -34,7 +34,7 @@ module hbmc_class_counts
     if (!`HBMC_REQUEST.head_valid || `HBMC_REQUEST.take)
       return;
     write = `HBMC_REQUEST.head_write;
-    if (write ? `HBMC_REQUEST.tag_usable == '0 : !`HBMC_REQUEST.read_tag_free)
+    if (write ? `HBMC_REQUEST.tag_ready == '0 : !`HBMC_REQUEST.read_tag_free)
       cause = HEAD_TAG;
     else if (!`HBMC_REQUEST.dispatch)
       cause = HEAD_CONFIG;
