@@ -177,7 +177,7 @@ holds the later ones. A request waits in the input registers while:
 
 * all 128 tags of the class are in use,
 * it is a read or write for a PC and all sixteen entries of the class's dispatch pool are full,
-* it is a write and every free tag lies in the write-buffer bank that a fetch reads in that cycle,
+* it is a write and every free tag lies in the write-buffer bank that a fetch reads in the next cycle,
 * its PC is being drained for an activation (see Activation),
 * it is a configuration packet that the decoder is still checking (16 cycles for the CRC, then a few
   more to decode it and write its rows).
@@ -197,11 +197,11 @@ Tags and responses
 
 Every accepted request takes one of the class's 128 tags, any that is free, when it leaves the input
 registers. The tag selects the write-buffer or read-buffer entry (bank = tag[0], SRAM address =
-tag[6:1]). A write takes a tag in the write-buffer bank that no fetch reads in that cycle, and
-alternates between the banks when neither is fetched. Every other request takes a tag in the read-buffer
-bank opposite to that of the last read, or in the other bank when that one has no free tag. The tag is
-free again once its response has moved into the skid buffer. Tags are internal, and nothing at the class
-port depends on which one a request takes.
+tag[6:1]). A write takes a tag in the write-buffer bank that no fetch reads in the next cycle, when its
+data is written, and alternates between the banks when neither is fetched. Every other request takes a
+tag in the read-buffer bank opposite to that of the last read, or in the other bank when that one has no
+free tag. The tag is free again once its response has moved into the skid buffer. Tags are internal, and
+nothing at the class port depends on which one a request takes.
 
 Responses transfer when ``rsp_valid`` and ``rsp_ready`` are both high, and the block holds a response
 unchanged until then. A class answers its requests in the order in which they complete. A request
@@ -217,7 +217,7 @@ completes at the class as follows.
    * - write
      - when the partition's acknowledge reaches the class, 22 cycles after its ACT at the PHY
    * - read or write answered with an error, configuration packet other than activate
-     - in the cycle in which it takes its tag (for a packet, once the decoder is done)
+     - in the cycle after it takes its tag (for a packet, once the decoder is done)
    * - activate
      - in the cycle in which the copy takes effect or the activation is refused
 
@@ -699,8 +699,8 @@ complete in the order of their ACTs, and responses leave in completion order.
        may be answered first.
    * - A request answered with an error (address out of range, packet refused or on class 1 to 3) and
        earlier requests
-     - It completes when it takes its tag and can be answered before every earlier request. It makes no
-       access.
+     - It completes in the cycle after it takes its tag and can be answered before every earlier request.
+       It makes no access.
    * - One PC's queue at a read or write slot
      - The oldest request of the slot's direction whose bank is ready and that has no older request to
        the same address issues. If there is none, the slot is skipped.
@@ -710,8 +710,8 @@ complete in the order of their ACTs, and responses leave in completion order.
    * - Two classes and one PC
      - Cannot occur, since a PC belongs to at most one class, and a PC that changes owner drains first.
    * - A class's buffers
-     - A fetch or a landing word wins the SRAM bank. A write takes a tag in the bank not being fetched,
-       and the read-ahead waits a cycle for a landing.
+     - A fetch or a landing word wins the SRAM bank. A write takes a tag in a bank not fetched in the next
+       cycle, and the read-ahead waits a cycle for a landing.
    * - Requests at one class port
      - Accepted in order. A request that waits for a tag, a full pool, a drain or the decoder holds the
        later ones.

@@ -59,8 +59,16 @@ read that waits for a bank under refresh delays only itself.
 The request waits in one of two input registers until it can take a tag. A class has 128 tags, and a
 request may take any free one. The tag selects the request's entry in the class write buffer or read
 buffer, and it holds the request's ID until the response moves on to the skid buffer. In the cycle in which the request takes
-its tag, the class map turns its address into a PC, bank, row and column, a write's data goes into the
-write buffer, and the request enters the class's dispatch pool of sixteen entries.
+its tag, the class map turns its address into a PC, bank, row and column, and the request enters the
+class's dispatch pool of sixteen entries.
+
+The rest of the port sees the take one cycle later, from a register: the tag leaves the free list, the
+ID is stored, a write's data goes into the write buffer, and a request answered at its tag enters the
+completion queue. We register it because the decision already starts from the class map and the
+address decode, and the port's logic is too wide for it to reach the tag pool, completion queue and
+write buffer in the same cycle as well. A bank that gave a tag in the previous cycle offers the next free
+tag straight from its search, since its candidate register still holds the tag just taken, so a request
+can still take a tag in every cycle.
 
 The top keeps one credit counter for every PC queue. Every credit pulse for the PC raises it, whatever
 class owns the PC, and every request sent to the PC lowers it. Each class port holds its own copy of all
@@ -327,8 +335,8 @@ with the same table (Where requests meet).
      - A, then B
 
 Requests to different locations complete in any order, and their responses follow that order. A
-request answered at its tag (an address out of range, a configuration packet) completes at once and can
-overtake every earlier request.
+request answered at its tag (an address out of range, a configuration packet) completes in the cycle after
+the take and can overtake every earlier request.
 
 
 DRAM timing
@@ -685,9 +693,9 @@ of the tag and the SRAM address bits 6 to 1. A fetch and a landing word have fix
 bank against the port. The buffers stay as they were, and out-of-order completion changes only how the
 banks are chosen, which is at the take.
 
-A write takes a free tag in the write-buffer bank that no fetch reads in that cycle, so its data goes
-into the buffer at once. When no fetch is due, writes alternate between the banks. A write waits at the
-head only when every free tag lies in the bank being fetched. At a 50/50 mix and 96 B a class fetches
+A write takes a free tag in the write-buffer bank that no fetch reads in the next cycle, when its data
+goes into the buffer. When no fetch is due, writes alternate between the banks. A write waits at the
+head only when every free tag lies in the bank to be fetched. At a 50/50 mix and 96 B a class fetches
 0.375 words a cycle and writes as many, so each bank is about 38% busy.
 
 A read takes a free tag in the read-buffer bank opposite to the last read's, or in the other bank when
