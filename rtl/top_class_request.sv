@@ -2,10 +2,9 @@
 // A request waits in the head register until a tag is free in a suitable bank, the pool has room
 // and its PC is not held for an activation. It then takes the tag and is decoded into the pool,
 // which sends it on once the PC's queue has a credit. Errors and configuration packets take a tag
-// in the same way and complete at once. The take's effects outside the request side (tag pool,
-// IDs, completion queue, write buffer) are registered and land one cycle later, because the take
-// decision cannot also cross the port to them within a cycle. From the acceptance of an activate
-// packet until its response has left, class 0 accepts no further configuration packet.
+// in the same way and complete a cycle later, when the registered take reaches the tag pool, IDs,
+// completion queue and write buffer. From the acceptance of an activate packet until its response
+// has left, class 0 accepts no further configuration packet.
 module top_class_request
   import hbmc_pkg::*;
 #(
@@ -285,8 +284,8 @@ module top_class_request
   assign cfg_take = take && config_here;
 
   // registered take
-  // Every packet with the activate opcode, refused ones too, holds further packets until its
-  // response has left, since the hold began when it was accepted.
+  // The take crosses the whole port to its consumers, which cannot follow the decode in one cycle,
+  // so everything outside the head and the dispatch pool acts on it a cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_valid <= 1'b0;
@@ -294,6 +293,8 @@ module top_class_request
       wbuf_write <= 1'b0;
     end else begin
       take_valid <= take;
+      // Every packet with the activate opcode, refused ones too, holds further packets until its
+      // response has left, since the hold began when it was accepted.
       take_activate <= take && config_here && head_wdata[255:252] == CFG_ACTIVATE;
       wbuf_write <= write_take;
     end

@@ -1,7 +1,4 @@
-// Free tags of one class port, with a candidate ready in each buffer bank.
-// Takes arrive registered, a cycle after the port chose the tag. A bank that gave a tag in the
-// previous cycle therefore offers the search's result, the first free tag other than the one
-// just taken, in place of its register, which still holds that tag.
+// Free tags of one class port, with a candidate ready in each buffer bank
 module top_tag_pool
   import hbmc_pkg::*;
 (
@@ -80,6 +77,8 @@ module top_tag_pool
     end
   end
 
+  // A take arrives here a cycle after the port chose its tag, which the candidate register still
+  // holds. That bank therefore offers the search's result, the next free tag, for one cycle.
   for (genvar b = 0; b < 2; b++) begin : g_candidate
     logic taken;
 
