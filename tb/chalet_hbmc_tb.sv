@@ -474,6 +474,7 @@ module chalet_hbmc_tb;
       random_ids[c] = 0;
       ready_mode[c] = READY_RANDOM;
       hold_ready[c] = 0;
+      prompt_accept[c] = 0;
     end
     rsp_ready_percent = 100;
     valid_percent = 100;
@@ -1248,6 +1249,56 @@ module chalet_hbmc_tb;
     activate(0, "of the reset map");
   endtask
 
+  // activate with every class sending a request every few cycles, each to be taken at once
+  task automatic activate_with_requests(string what);
+    int handle;
+    push_packet(0, activate_packet());
+    handle = last_handle;
+    while (!accepted_in.exists(handle))
+      @(posedge ck_core);
+    wait_cycles(OLD_MAP_WITHIN);
+    for (int c = 0; c < NUM_CLASSES; c++)
+      prompt_accept[c] = 1;
+    while (!answer_seen.exists(handle) && cycle - accepted_in[handle] < 600) begin
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (requests[c].size() == 0)
+          push(c, $urandom_range(1), address($urandom_range(3), $urandom_range(15), $urandom_range(4095),
+                                             $urandom_range(31)), random_word());
+      wait_cycles(6);
+    end
+    for (int c = 0; c < NUM_CLASSES; c++)
+      prompt_accept[c] = 0;
+    wait_answer(handle, 100);
+    if (answer_seen.exists(handle) && answer_err[handle])
+      fail({"activate ", what, " refused"});
+    wait_idle();
+  endtask
+
+  // Maps that change only list entries past 2^k - 1 drain no PC, so no class may hold a request
+  // at its port while their activate is pending. Every class has k = 2 in the first round and
+  // k = 1 in the second, which covers a compare that reaches one or two entries too far.
+  task automatic uncounted_entries();
+    class_map_t map;
+    traffic_off();
+    wait_idle();
+    for (int round = 0; round < 2; round++) begin
+      map = model.active_map;
+      if (round == 1) begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          map.k[c] = 3'd1;
+          write_map(map, c);
+        end
+        activate(0, "with every class down to two PCs");
+      end
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        for (int j = 1 << map.k[c]; j < 16; j++)
+          map.list[c][j] = ~model.active_map.list[c][j];
+        write_map(map, c);
+      end
+      activate_with_requests($sformatf("changing only list entries past 2^k - 1, k = %0d", map.k[0]));
+    end
+  endtask
+
   task automatic test_activate();
     cycle_limit = cycle + 26000;
     activate_order_cases();
@@ -1272,6 +1323,7 @@ module chalet_hbmc_tb;
       wait_cycles(600);
     end
     rotate_classes();
+    uncounted_entries();
     if (latency_checked < 20)
       fail($sformatf("only %0d read latencies checked", latency_checked));
   endtask

@@ -49,6 +49,7 @@ module hbmc_class_agent
   longint freed_at [int];
   bit stale [int];
   int presented_handle = -1;
+  longint presented_at = -1;
   int spell_left = 0;
   bit spell_low = 0;
 
@@ -278,6 +279,9 @@ module hbmc_class_agent
       ports_quiet = 0;
       if (req_valid && !req_ready && now >= window_start && now < window_end)
         window_stalls[CLASS_ID]++;
+      if (prompt_accept[CLASS_ID] && req_valid && !req_ready && now - presented_at == ACCEPT_WITHIN)
+        fail($sformatf("cl%0d request waited %0d cycles at the port with %0d outstanding", CLASS_ID, ACCEPT_WITHIN,
+                       model.outstanding(CLASS_ID)));
 
       // responses
       check_held();
@@ -379,6 +383,7 @@ module hbmc_class_agent
         req_wdata <= next.wdata;
         req_id <= 8'(id);
         presented_handle = int'(next.handle);
+        presented_at = now + 1;
       end else begin
         req_valid <= 0;
       end

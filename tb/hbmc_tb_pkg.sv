@@ -118,6 +118,12 @@ package hbmc_tb_pkg;
   // an unused slot with a ready request fails the run unless cleared
   bit prompt_check = 1;
 
+  // While set, a request presented at the class port must be taken within this many cycles.
+  // Class 0 needs one cycle during a pending activate, since its req_ready then rises only
+  // after a request was seen waiting.
+  localparam int ACCEPT_WITHIN = 3;
+  bit prompt_accept [NUM_CLASSES];
+
   // reads may stop on a channel until this cycle (read path resynchronizing)
   longint reads_held_until [NUM_CHANNELS];
 
@@ -212,7 +218,17 @@ package hbmc_tb_pkg;
       fail(model.problems.pop_front());
   endfunction
 
-  // PCs drained by the pending activate: new owner, or a class whose k or list changes
+  // whether the pending map changes the class's k or a list entry that counts (0 to 2^k - 1)
+  function automatic bit map_changes(int class_id);
+    if (model.active_map.k[class_id] != model.pending_map.k[class_id])
+      return 1;
+    for (int j = 0; j < (1 << model.active_map.k[class_id]) && j < 16; j++)
+      if (model.active_map.list[class_id][j] != model.pending_map.list[class_id][j])
+        return 1;
+    return 0;
+  endfunction
+
+  // PCs drained by the pending activate: new owner, or a class whose map changes
   function automatic bit drained(int pc);
     int old_owner [NUM_PC_IDS];
     int new_owner [NUM_PC_IDS];
@@ -221,8 +237,7 @@ package hbmc_tb_pkg;
     if (old_owner[pc] != new_owner[pc])
       return 1;
     for (int c = 0; c < NUM_CLASSES; c++)
-      if ((old_owner[pc] == c || new_owner[pc] == c)
-          && (model.active_map.k[c] != model.pending_map.k[c] || model.active_map.list[c] != model.pending_map.list[c]))
+      if ((old_owner[pc] == c || new_owner[pc] == c) && map_changes(c))
         return 1;
     return 0;
   endfunction
