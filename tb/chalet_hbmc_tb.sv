@@ -1468,6 +1468,55 @@ module chalet_hbmc_tb;
     if (!answer_seen.exists(refused) || !answer_err[refused])
       fail("the activate of an illegal table was not refused");
     write_rows(reset_table(), 60, 1);
+    single_tag_steps();
+  endtask
+
+  // Every class holds rsp_ready low until its tags are in use, by writes and by address errors
+  // that are writes, in random order. The responses then go one at a time, a random 3 to 6 cycles
+  // apart for four frames, and each freed tag goes to the next request. In the write halves a
+  // fetch reads a write-buffer bank in most cycles, so an address error often takes the only free
+  // tag while its bank is being fetched. It must still take that tag, by the read rule.
+  localparam int STEP_FRAMES = 4;
+
+  task automatic single_tag_steps();
+    longint start;
+    bit filled;
+    traffic_off();
+    wait_idle();
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      hold_ready[c] = 1;
+      most_outstanding[c] = 0;
+      for (int i = 0; i < 300; i++)
+        if ($urandom_range(1))
+          push(c, 1, address(i % 4, $urandom_range(15), 900 + i, 3), random_word());
+        else
+          push(c, 1, 27'h400_0000 | address(i % 4, 2, i, 1), random_word());
+    end
+
+    start = cycle;
+    do begin
+      @(posedge ck_core);
+      filled = 1;
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (most_outstanding[c] < CLASS_TAGS + CLASS_SKID_ENTRIES)
+          filled = 0;
+    end while (!filled && cycle - start < 1000);
+    if (!filled)
+      fail("bench: a class did not take a request for every tag with rsp_ready low");
+
+    start = cycle;
+    while (cycle - start < STEP_FRAMES * SLOTS) begin
+      @(negedge ck_core);
+      for (int c = 0; c < NUM_CLASSES; c++)
+        hold_ready[c] = 0;
+      @(negedge ck_core);
+      for (int c = 0; c < NUM_CLASSES; c++)
+        hold_ready[c] = 1;
+      wait_cycles($urandom_range(1, 4));
+    end
+    for (int c = 0; c < NUM_CLASSES; c++)
+      hold_ready[c] = 0;
+    wait_idle();
   endtask
 
   // One PC's queue full of one direction while requests to the class's other PCs go on, first
