@@ -1275,20 +1275,20 @@ module chalet_hbmc_tb;
   endtask
 
   // Maps that change only list entries past 2^k - 1 drain no PC, so no class may hold a request
-  // at its port while their activate is pending. Every class has k = 2 in the first round and
-  // k = 1 in the second, which covers a compare that reaches one or two entries too far.
+  // at its port while their activate is pending. Every class has k = 2, then 1, then 0, so that a
+  // compare that also counts entries past 2^k - 1 is seen, whichever entry from 1 to 15 it takes.
   task automatic uncounted_entries();
     class_map_t map;
     traffic_off();
     wait_idle();
-    for (int round = 0; round < 2; round++) begin
+    for (int k = 2; k >= 0; k--) begin
       map = model.active_map;
-      if (round == 1) begin
+      if (k < 2) begin
         for (int c = 0; c < NUM_CLASSES; c++) begin
-          map.k[c] = 3'd1;
+          map.k[c] = 3'(k);
           write_map(map, c);
         end
-        activate(0, "with every class down to two PCs");
+        activate(0, $sformatf("with every class down to %0d PCs", 1 << k));
       end
       for (int c = 0; c < NUM_CLASSES; c++) begin
         for (int j = 1 << map.k[c]; j < 16; j++)
