@@ -474,6 +474,7 @@ module chalet_hbmc_tb;
       random_ids[c] = 0;
       ready_mode[c] = READY_RANDOM;
       hold_ready[c] = 0;
+      prompt_accept[c] = 0;
     end
     rsp_ready_percent = 100;
     valid_percent = 100;
@@ -1248,6 +1249,56 @@ module chalet_hbmc_tb;
     activate(0, "of the reset map");
   endtask
 
+  // activate with every class sending a request every few cycles, each to be taken at once
+  task automatic activate_with_requests(string what);
+    int handle;
+    push_packet(0, activate_packet());
+    handle = last_handle;
+    while (!accepted_in.exists(handle))
+      @(posedge ck_core);
+    wait_cycles(OLD_MAP_WITHIN);
+    for (int c = 0; c < NUM_CLASSES; c++)
+      prompt_accept[c] = 1;
+    while (!answer_seen.exists(handle) && cycle - accepted_in[handle] < 600) begin
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (requests[c].size() == 0)
+          push(c, $urandom_range(1), address($urandom_range(3), $urandom_range(15), $urandom_range(4095),
+                                             $urandom_range(31)), random_word());
+      wait_cycles(6);
+    end
+    for (int c = 0; c < NUM_CLASSES; c++)
+      prompt_accept[c] = 0;
+    wait_answer(handle, 100);
+    if (answer_seen.exists(handle) && answer_err[handle])
+      fail({"activate ", what, " refused"});
+    wait_idle();
+  endtask
+
+  // Maps that change only list entries past 2^k - 1 drain no PC, so no class may hold a request
+  // at its port while their activate is pending. Every class has k = 2, then 1, then 0, so that a
+  // compare that also counts entries past 2^k - 1 is seen, whichever entry from 1 to 15 it takes.
+  task automatic uncounted_entries();
+    class_map_t map;
+    traffic_off();
+    wait_idle();
+    for (int k = 2; k >= 0; k--) begin
+      map = model.active_map;
+      if (k < 2) begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          map.k[c] = 3'(k);
+          write_map(map, c);
+        end
+        activate(0, $sformatf("with every class down to %0d PCs", 1 << k));
+      end
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        for (int j = 1 << map.k[c]; j < 16; j++)
+          map.list[c][j] = ~model.active_map.list[c][j];
+        write_map(map, c);
+      end
+      activate_with_requests($sformatf("changing only list entries past 2^k - 1, k = %0d", map.k[0]));
+    end
+  endtask
+
   task automatic test_activate();
     cycle_limit = cycle + 26000;
     activate_order_cases();
@@ -1272,6 +1323,7 @@ module chalet_hbmc_tb;
       wait_cycles(600);
     end
     rotate_classes();
+    uncounted_entries();
     if (latency_checked < 20)
       fail($sformatf("only %0d read latencies checked", latency_checked));
   endtask
@@ -1416,6 +1468,55 @@ module chalet_hbmc_tb;
     if (!answer_seen.exists(refused) || !answer_err[refused])
       fail("the activate of an illegal table was not refused");
     write_rows(reset_table(), 60, 1);
+    single_tag_steps();
+  endtask
+
+  // Every class holds rsp_ready low until its tags are in use, by writes and by address errors
+  // that are writes, in random order. The responses then go one at a time, a random 3 to 6 cycles
+  // apart for four frames, and each freed tag goes to the next request. In the write halves a
+  // fetch reads a write-buffer bank in most cycles, so an address error often takes the only free
+  // tag while its bank is being fetched. It must still take that tag, by the read rule.
+  localparam int STEP_FRAMES = 4;
+
+  task automatic single_tag_steps();
+    longint start;
+    bit filled;
+    traffic_off();
+    wait_idle();
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      hold_ready[c] = 1;
+      most_outstanding[c] = 0;
+      for (int i = 0; i < 300; i++)
+        if ($urandom_range(1))
+          push(c, 1, address(i % 4, $urandom_range(15), 900 + i, 3), random_word());
+        else
+          push(c, 1, 27'h400_0000 | address(i % 4, 2, i, 1), random_word());
+    end
+
+    start = cycle;
+    do begin
+      @(posedge ck_core);
+      filled = 1;
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (most_outstanding[c] < CLASS_TAGS + CLASS_SKID_ENTRIES)
+          filled = 0;
+    end while (!filled && cycle - start < 1000);
+    if (!filled)
+      fail("bench: a class did not take a request for every tag with rsp_ready low");
+
+    start = cycle;
+    while (cycle - start < STEP_FRAMES * SLOTS) begin
+      @(negedge ck_core);
+      for (int c = 0; c < NUM_CLASSES; c++)
+        hold_ready[c] = 0;
+      @(negedge ck_core);
+      for (int c = 0; c < NUM_CLASSES; c++)
+        hold_ready[c] = 1;
+      wait_cycles($urandom_range(1, 4));
+    end
+    for (int c = 0; c < NUM_CLASSES; c++)
+      hold_ready[c] = 0;
+    wait_idle();
   endtask
 
   // One PC's queue full of one direction while requests to the class's other PCs go on, first
