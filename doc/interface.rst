@@ -369,7 +369,7 @@ shadow keeps its contents after a copy, so a later change starts from the active
 If the check passes, these PCs are drained:
 
 * every PC that changes owner,
-* every PC of a class whose k or list changes, even if it keeps its owner.
+* every PC of a class whose k or counted list entries (0 to 2^k - 1) change, even if it keeps its owner.
 
 From then until the copy, a request whose address the active map gives to one of these PCs waits in the
 input registers of its class port without taking a tag, and holds the requests behind it. A PC counts as

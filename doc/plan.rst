@@ -214,7 +214,7 @@ a shadow slot table and entries of a shadow class map. An activate packet checks
 the six table rules of the interface specification and, if it passes, copies it into the active table
 and map at a frame boundary once the PCs concerned have drained.
 
-Two groups of PCs are drained: those that change owner, and every PC of a class whose k or list changes.
+Two groups of PCs are drained: those that change owner, and every PC of a class whose k or counted list entries (0 to 2^k - 1) change.
 A PC of the second group keeps its owner, but the class's addresses move between PCs. Without the drain,
 a write translated with the old map could still wait in the queue of its old PC while a read of the same
 address, translated with the new map, completes on its new PC. From the end of the check until the copy,
