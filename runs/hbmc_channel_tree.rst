@@ -147,6 +147,11 @@ is the whole block's, so its throughput (63.3 B a cycle) is the top's figure. It
 passed, with three survivors (the elastic buffer's pointer reset synchronizer with ``test_mode``
 stuck at 1, twice, and the read return's ``reset_q`` stuck at 0).
 
+``signoff run signoff/hbmc_channel.toml -j 14 --release`` on commit efa61c9, whose merged bench holds
+the stopped-clock read_reset case and the new tags and activate checks, gave SIGNOFF PASS under the
+release bars on the same build, with 27 checks passed, ``record`` among them (every figure within 2%
+of the recorded run). It took 20 minutes.
+
 Not done
 ========
 
