@@ -67,7 +67,7 @@ set y [expr {double([$die yMax]) / $dbu - $pin_length / 2}]
 # ck_core takes the track nearest the middle, so its trunk splits evenly both
 # ways, and the other pins sit four tracks apart on either side of it.
 set middle_pins [concat [port_bits scan_in] [port_bits scan_en] [port_bits test_mode] \
-  [port_bits ck_core] [port_bits scan_clk] [port_bits rst_n] [port_bits scan_out]]
+  [port_bits ck_core] [port_bits scan_clk] [port_bits rst_n]]
 set clock_index [lsearch $middle_pins ck_core]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set middle_track [lsearch -sorted -integer -bisect $tracks $middle]
@@ -80,6 +80,21 @@ foreach pin $middle_pins {
 }
 set middle_low [lindex $tracks [expr {$middle_track - 4 * $clock_index - 8}]]
 set middle_high [lindex $tracks [expr {$middle_track + 4 * ([llength $middle_pins] - $clock_index) + 8}]]
+
+# scan outputs at the east end, above ch7
+# Chains 0 to 3 leave ch7 from a lockup latch at the falling edge, which
+# leaves them half a cycle. From the middle of the edge they missed setup by
+# 120 ps at placement, with five repeaters on the wire.
+set scan_pins [port_bits scan_out]
+set east_track [lsearch -sorted -integer -bisect $tracks [expr {[$die xMax] - 4 * $dbu}]]
+set index 0
+foreach pin [lreverse $scan_pins] {
+  set x [lindex $tracks [expr {$east_track - 4 * $index}]]
+  place_pin -pin_name $pin -layer M5 -location [list [expr {double($x) / $dbu}] $y] \
+    -pin_size [list $pin_width $pin_length]
+  incr index
+}
+set east_low [lindex $tracks [expr {$east_track - 4 * [llength $scan_pins] - 8}]]
 
 # class ports in NoC order, each class over its own region of the strip
 set region_width [expr {[$die dx] / 4}]
@@ -94,6 +109,8 @@ foreach class {0 1 2 3} {
     set high $middle_low
   } elseif {$class == 2} {
     set low $middle_high
+  } elseif {$class == 3} {
+    set high $east_low
   }
   place_row $class_pins $low $high
 }
