@@ -4,11 +4,16 @@ include flow/Makefile
 
 SIGNOFF ?= signoff
 
-.PHONY: test bench mutants model counts doc signoff four-state four-state-cases scan-shift scan-shift-cases drift-long drift-cases
+.PHONY: test top-early bench mutants model counts doc signoff four-state four-state-cases scan-shift scan-shift-cases drift-long drift-cases
 
 # what CI runs on every landing
 test:
 	bash scripts/ci_checks.sh
+
+# Early sign-off of the top's synthesized netlist: its constraints and exceptions (outside CI,
+# about 15 minutes)
+top-early:
+	$(SIGNOFF) run signoff/chalet_hbmc.toml --early $(call results,chalet_hbmc)/1_2_yosys.v --out build/signoff/chalet_hbmc_early
 
 bench:
 	$(SIGNOFF) run signoff/chalet_hbmc.toml --only lock,design,bench
@@ -260,15 +265,19 @@ handoff-cases:
 
 # Every level from its sources to GDS, the partition's views from its routed
 # database, sign-off of each level, then the project's own checks and the
-# hand-off views. The partition is signed off before the top is built, so a
-# top that fails to route still leaves the partition's run. The target fails
-# at the end if any step failed.
+# hand-off views. The partition's sign-off runs beside the top's flow, on six
+# threads, and the top's waits for it, since its levels check reads that run.
+# The target fails at the end if any step failed.
 signoff:
 	$(MAKE) channel channel-finish
 	$(MAKE) channel-views CHANNEL_VIEW_SOURCE=6_final
 	status=0; \
-	$(SIGNOFF) run signoff/hbmc_channel.toml || status=1; \
-	{ $(MAKE) top-place top-finish && $(SIGNOFF) run signoff/chalet_hbmc.toml; } || status=1; \
+	mkdir -p build/signoff; \
+	$(SIGNOFF) run signoff/hbmc_channel.toml -j 6 > build/signoff/hbmc_channel.log 2>&1 & channel_signoff=$$!; \
+	top=0; $(MAKE) top-place top-finish NUM_CORES=8 || top=1; \
+	wait $$channel_signoff || status=1; \
+	tail -1 build/signoff/hbmc_channel.log; \
+	{ test $$top = 0 && $(SIGNOFF) run signoff/chalet_hbmc.toml; } || status=1; \
 	for check in four-state four-state-cases drift-long drift-cases scan-shift scan-shift-cases flat-timing gray-report vt-share flat-cases floorplan-cases handoff handoff-cases; do \
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \

@@ -8,23 +8,22 @@ mkdir -p $log
 # bench rules, the bench, the throughput goal, coverage and mutants
 # and the four-state reset check's bad case
 (set -e
- signoff run signoff/chalet_hbmc.toml -j 6 --only lock,design,bench,goals,coverage,mutants --out build/signoff/ci_bench > $log/bench.log 2>&1
+ signoff run signoff/chalet_hbmc.toml -j 10 --only lock,design,bench,goals,coverage,mutants --out build/signoff/ci_bench > $log/bench.log 2>&1
  make four-state-cases > $log/four_state_cases.log 2>&1
 ) &
 bench=$!
 
-# The partition through global placement, then two jobs side by side: its views, the top's
-# synthesis and early sign-off, which take longest; and the partition's floorplan check, the bad
-# inputs of that check and of the scan shift check, and its early sign-off
+# The partition through global placement, then two jobs side by side: its views and the top's
+# synthesis; and the partition's floorplan check, the bad inputs of that check and of the scan
+# shift check, and its early sign-off. The top's early sign-off (make top-early) takes 15 minutes
+# and runs outside CI.
 channel_dir=build/flow/hbmc_channel/results/asap7/hbmc_channel/base
-top_dir=build/flow/chalet_hbmc/results/asap7/chalet_hbmc/base
-make channel NUM_CORES=8 > $log/channel.log 2>&1 &
+make channel NUM_CORES=4 > $log/channel.log 2>&1 &
 channel=$!
 if wait $channel; then
   (set -e
    make channel-views NUM_CORES=4 > $log/channel_views.log 2>&1
    make top-synth NUM_CORES=4 > $log/top_synth.log 2>&1
-   signoff run signoff/chalet_hbmc.toml --early $top_dir/1_2_yosys.v --out build/signoff/ci_top_early > $log/top_early.log 2>&1
   ) &
   top=$!
   (set -e
