@@ -98,6 +98,10 @@ export CTS_BUF_DISTANCE = 100
 export CLOCK_MAX_ARM = 180
 # Largest group of the top's registers below one feed, for the tree builder
 export CLOCK_GROUP_SINKS = 200
+# Largest group of small clock gates below one feed, and the most registers
+# that a small gate drives
+export CLOCK_GATE_SINKS = 64
+export CLOCK_SMALL_GATE_LOADS = 32
 # The SRAM needs 55 ps of hold on every input (its 50 ps with the 10% derate)
 # plus 10 ps of uncertainty. Its clock runs about 60 ps ahead of the
 # registers that drive it at FF, which is about 120 ps at SS, where the tree

@@ -198,9 +198,43 @@ foreach pin [get_pins u_ch*/dn_*] {
   }
 }
 
+# Large gates, one copy for each column that their registers reach
+# Class 3's head gate drives 293 registers over 485 um, and its tree spread
+# them over 165 ps. Each copy takes the gate's enable and test enable and the
+# registers nearest one column, and gets a feed of its own below.
+proc ::clone_gate {block inst loads columns} {
+  set clusters [dict create]
+  foreach load $loads {
+    dict lappend clusters [::nearest_column $columns [lindex [[$load getInst] getLocation] 0]] $load
+  }
+  set clusters [lsort -decreasing -stride 2 -index 1 -command {apply {{a b} {
+    expr {[llength $a] - [llength $b]}
+  }}} $clusters]
+  set parts [list [list $inst [lindex $clusters 1]]]
+  foreach {column part_loads} [lrange $clusters 2 end] {
+    set name clone_icg_$::clone_count
+    incr ::clone_count
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach load $part_loads {
+      $load disconnect
+      $load connect $net
+    }
+    lappend parts [list $clone $part_loads]
+  }
+  return $parts
+}
+set ::clone_count 0
+
 set registers [dict create]
 set links [dict create]
 set gates {}
+set large_gates {}
 set heights {}
 foreach iterm [$mux_net getITerms] {
   if {![$iterm isInputSignal]} {
@@ -212,10 +246,20 @@ foreach iterm [$mux_net getITerms] {
     set loads [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
       expr {[$load isInputSignal] ? $load : [continue]}
     }]
-    lassign [::load_centroid $loads] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend gates $iterm
+    if {[llength $loads] > $::env(CLOCK_SMALL_GATE_LOADS)} {
+      foreach part [::clone_gate $block $inst $loads $columns] {
+        lassign $part gate part_loads
+        lassign [::load_centroid $part_loads] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        lappend large_gates [$gate findITerm CLK]
+      }
+    } else {
+      lassign [::load_centroid $loads] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict lappend gates [::nearest_column $columns $x] $iterm
+    }
   } elseif {[$master isSequential]} {
     set column [::nearest_column $columns [lindex [$inst getLocation] 0]]
     if {[dict exists $link_launch [string map {\\ {}} [$inst getName]]]} {
@@ -241,9 +285,10 @@ set column_nets [::clock_spine $block ck_core_strip $mux_net [expr {$pin_x - 3 *
 # Groups of sinks, each with a feed buffer ahead of which the balancing after
 # the tree adds delay: the column's registers in pieces of at most
 # CLOCK_GROUP_SINKS (in the first trial a column of 2,323 registers got a tree
-# 260 ps deep, against about 130 ps for the small groups), each clock gate and
-# each SRAM. A gate's registers lie behind the gate and its own tree, so its
-# feed taps the node one level above the column leaf (about 60 ps earlier).
+# 260 ps deep, against about 130 ps for the small groups), the column's clock
+# gates in pieces of CLOCK_GATE_SINKS, and each SRAM. A gate's registers lie
+# behind the gate and its own tree, so a gate group's feed taps the node one
+# level above the column leaf (about 60 ps earlier).
 # An SRAM must run ahead of its registers, so its feed taps the node two
 # levels above.
 proc ::node_above {net levels} {
@@ -300,8 +345,20 @@ dict for {column iterms} $links {
   }
 }
 puts "link groups: $index, [dict size $link_launch] registers launching [llength [get_pins u_ch*/dn_*]] partition link inputs"
+
+# Clock gates
+# The class ports gate each tag's ID and each completion entry on its own
+# (1,024 gates of 8 registers). With a feed each, the column nodes drove
+# about 130 feeds apiece and every group of the top arrived at about 950 ps
+# before padding. Small gates therefore share a feed with up to
+# CLOCK_GATE_SINKS nearby gates. The 40 large gates (128 to 293 registers,
+# spread over up to 485 um) have deep trees below them: in groups of 64
+# gates, their registers arrived up to 325 ps after the small gates' in the
+# same group. Each, and each of its copies, keeps a feed of its own, one
+# level above the column leaf.
+set gate_count 0
 set index 0
-foreach iterm $gates {
+foreach iterm $large_gates {
   set inst [$iterm getInst]
   set column [::nearest_column $columns [lindex [$inst getLocation] 0]]
   set name ck_core_gate_$index
@@ -310,6 +367,21 @@ foreach iterm $gates {
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   lappend groups [list $name registers]
   incr index
+  incr gate_count
+}
+dict for {column iterms} $gates {
+  foreach part [::split_sinks $iterms $::env(CLOCK_GATE_SINKS)] {
+    set name ck_core_gate_$index
+    set net [::node_feed $block $leaf_master $name [::node_above [lindex $column_nets $column] 1]]
+    foreach iterm $part {
+      $iterm connect $net
+      lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+    lappend tree_nets [$net getName]
+    lappend groups [list $name registers]
+    incr index
+    incr gate_count [llength $part]
+  }
 }
 
 # SRAMs, each with a buffer beside its clock pin
@@ -326,7 +398,7 @@ foreach pin $::sram_clock_pins {
   lappend groups [list $name sram]
   incr index
 }
-puts "clock groups: [llength $groups] in all, [llength $gates] of them clock gates and $index SRAMs"
+puts "clock groups: [llength $groups] in all, $gate_count clock gates in the gate groups, $index SRAMs"
 
 # The tree builder works below the group feeds and the clock gates only. The
 # spines above are left as they are. It splits its net list at spaces, so the

@@ -20,6 +20,11 @@ proc ::clock_sinks {net} {
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master]} {
       lappend sinks {*}[::clock_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match *INV* $master] && [[$inst findITerm Y] getNet] eq "NULL"} {
+      # the tree builder's dummy loads, mostly inverters (1,446 of 2,031 in the first
+      # tree on the present RTL), which put a small group's lowest sink
+      # 100 ps ahead of its registers
+      continue
     } elseif {[string match ICG* $master]} {
       lappend sinks {*}[::clock_sinks [[$inst findITerm GCLK] getNet]]
     } else {
@@ -99,6 +104,65 @@ proc ::effective_arrival {block group} {
 set ::partition_pins $partition_pins
 set ::view_min $view_min
 set ::view_max $view_max
+
+# Late groups tap the spine earlier
+# A gate whose registers spread wide has a deep tree below it (class 3's head
+# gate drives 293 registers over 485 um), and padding every other group up to
+# it cost 100 ps of insertion. Each group later than the latest register,
+# link or partition group moves its feed up the strip's spine one buffer at a
+# time instead, as far as the spine's root. The feed moves beside the new
+# node's buffer: left where it was, the long wires to the moved feeds loaded
+# the upper nodes, every group below them came later, and more groups moved
+# in each pass.
+proc ::spine_input {net} {
+  set driver [::net_driver $net]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return NULL
+  }
+  set above [$input getNet]
+  if {[odb::dbBoolProperty_find $above clock_spine] eq "NULL"} {
+    return NULL
+  }
+  return $above
+}
+set arrivals [dict create]
+foreach group $groups {
+  dict set arrivals [lindex $group 0] [::effective_arrival $block $group]
+}
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set bulk [tcl::mathfunc::max {*}[lmap group $groups {
+    expr {[string match ck_core_gate_* [lindex $group 0]] ? [continue] : [dict get $arrivals [lindex $group 0]]}
+  }]]
+  set moved {}
+  foreach group $groups {
+    lassign $group name kind
+    if {$kind eq "partitions" || [dict get $arrivals $name] <= $bulk + 5.0} {
+      continue
+    }
+    set feed [$block findInst $name]
+    set above [::spine_input [[$feed findITerm A] getNet]]
+    if {$above eq "NULL"} {
+      continue
+    }
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect $above
+    $feed setLocation {*}[[[::net_driver $above] getInst] getLocation]
+    lappend moved [list $name [format %.1f [dict get $arrivals $name]]]
+  }
+  puts [format "clock balance: latest register, link or partition group %.1f ps; pass %d moved up %s" \
+    $bulk $pass $moved]
+  if {![llength $moved]} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach group $groups {
+    dict set arrivals [lindex $group 0] [::effective_arrival $block $group]
+  }
+}
 
 # Every group is padded up to the latest one's arrival before padding. The
 # first pass takes a generous guess of a pad's delay, so it never overshoots,
