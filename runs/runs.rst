@@ -40,6 +40,9 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``channel-finish``  84edca7, flow c26b633        routed  +133.4 ps  0        +7.5 ps (FF)   0         0    28,175 cells; SIGNOFF PASS, hold margin 12 ps
 ``make top-place``  1d38c32, flow 1d38c32        placed  -179 ps             not repaired                  class ports' take path; 112,101 cells at synthesis
 ``top-cts``         1d38c32, flow de2ef40        tree                                                      stopped: 1,060 gate groups, latest 1,094.5 ps before padding
+``make top-place``  6e63743, flow 638f9a4        placed  +0.7 ps    0        not repaired                  ``scan_out`` above ch7
+``top-cts``         6e63743, flow 70759da        tree    -249 ps    -0.8 ns  +6.3 ps                       169 groups at 550 ps, 8,625 hold buffers
+``top-grt``         6e63743, flow 70759da        groute  -271 ps    -1.1 ns  +2.5 ps        0              gate enables of class 3; spines off M6/M7
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -73,3 +76,5 @@ Records:
   its sign-off run and the hold ECO.
 - ``throughput_third_change.rst``: the slot counts on the out-of-order ports and the dispatch pool of
   sixteen.
+- ``chalet_hbmc_gates.rst``: the top on the present RTL, ``scan_out`` above ch7, the clock gate groups
+  and copies, the spine taps of late groups, and the gate enables and spines at global route.
