@@ -227,7 +227,7 @@ data, which is timed against its own read clock at the pin. Every input is drive
      - 
    * - ``rst_n``
      - ``func``
-     - 0, 600 ps, and at most 1,000 ps to the synchronizer
+     - 0, 300 ps, and at most 1,000 ps from the ``ck_core`` edge at the pin to the synchronizer
      - 
      - 
    * - ``ch*_rck_rst_n``

@@ -30,7 +30,7 @@ lib = { slow = "build/flow/hbmc_channel/views/hbmc_channel_slow.lib", typical = 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -74,7 +74,11 @@ for {set channel 0} {$channel < 8} {incr channel} {
 # synchronizer's two stages, so its release is bounded like the read-path
 # resets' below and has no removal check (sign-off's removal check at the first
 # stage read -129 ps at SS with the reset timed as a ck_core input).
-set_input_delay {*}$core -max 600 [get_ports rst_n]
+# The bound counts from the ck_core edge at the pin and the port budget from
+# the registers' mean clock arrival, about 600 ps at the top, so the budget is
+# 300 ps. With 600 ps the reset reached the synchronizer at 1,248 ps at the
+# global route, 53 ps of it inside the block.
+set_input_delay {*}$core -max 300 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # Same reset, asynchronous to ck_core.
