@@ -91,17 +91,22 @@ pins are the M9 straps of the top's mesh.
    * - Class ports ``cl0_*`` to ``cl3_*``
      - north, M5
      - 4 x 563 (547 on the routed top of flow cce81da, before the request and response IDs)
-     - in NoC order from west to east, each class over its own quarter of the edge (cl0 from x = 2.2
-       to 238.1 um, cl3 from 720.2 to 956.1 um)
-   * - ``ck_core``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - in NoC order from west to east, each class over its own quarter of the edge (cl0 from x = 6.2
+       to 222.0 um, cl3 from 720.2 to 936.0 um, on the floorplan of the flow of this release)
+   * - ``ck_core``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``
      - north, M5
-     - 14
+     - 5
      - at the middle of the edge, four tracks apart, ``ck_core`` at x = 479.964 um
+   * - ``scan_in[7:0]``
+     - north, M5
+     - 8
+     - at the west end of the edge above ch0, where chains 4 to 7 enter ch0, four tracks apart (from
+       x = 4.044 um)
    * - ``scan_out[7:0]``
      - north, M5
      - 8
      - at the east end of the edge above ch7, where the chains leave the block, four tracks apart
-       (flow of this release; the routed top of cce81da had them at the middle)
+       (to x = 955.980 um)
    * - PHY ports of channel n (``ch<n>_phy_*``, ``ch<n>_rd_*``, ``ch<n>_rck_*``, ``ch<n>_rck_rst_n``)
      - south, M5
      - 8 x 557

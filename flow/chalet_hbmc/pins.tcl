@@ -66,7 +66,7 @@ set y [expr {double([$die yMax]) / $dbu - $pin_length / 2}]
 # clock, reset and test at the middle of the north edge
 # ck_core takes the track nearest the middle, so its trunk splits evenly both
 # ways, and the other pins sit four tracks apart on either side of it.
-set middle_pins [concat [port_bits scan_in] [port_bits scan_en] [port_bits test_mode] \
+set middle_pins [concat [port_bits scan_en] [port_bits test_mode] \
   [port_bits ck_core] [port_bits scan_clk] [port_bits rst_n]]
 set clock_index [lsearch $middle_pins ck_core]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -96,6 +96,21 @@ foreach pin [lreverse $scan_pins] {
 }
 set east_low [lindex $tracks [expr {$east_track - 4 * [llength $scan_pins] - 8}]]
 
+# scan inputs at the west end, above ch0
+# Chains 4 to 7 enter ch0's read-clock domains straight from their pins. From
+# the middle of the edge the link into ch0's scan_in[5] missed its 1 ns bound
+# by 35.5 ps at the global route, over 480 um.
+set scan_pins [port_bits scan_in]
+set west_track [lsearch -sorted -integer -bisect $tracks [expr {[$die xMin] + 4 * $dbu}]]
+set index 0
+foreach pin $scan_pins {
+  set x [lindex $tracks [expr {$west_track + 1 + 4 * $index}]]
+  place_pin -pin_name $pin -layer M5 -location [list [expr {double($x) / $dbu}] $y] \
+    -pin_size [list $pin_width $pin_length]
+  incr index
+}
+set west_high [lindex $tracks [expr {$west_track + 1 + 4 * [llength $scan_pins] + 8}]]
+
 # class ports in NoC order, each class over its own region of the strip
 set region_width [expr {[$die dx] / 4}]
 foreach class {0 1 2 3} {
@@ -105,7 +120,9 @@ foreach class {0 1 2 3} {
   }
   set low [expr {[$die xMin] + $class * $region_width}]
   set high [expr {$low + $region_width}]
-  if {$class == 1} {
+  if {$class == 0} {
+    set low $west_high
+  } elseif {$class == 1} {
     set high $middle_low
   } elseif {$class == 2} {
     set low $middle_high
