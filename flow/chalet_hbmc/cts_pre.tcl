@@ -199,9 +199,11 @@ foreach pin [get_pins u_ch*/dn_*] {
 }
 
 # Large gates, one copy for each column that their registers reach
-# Class 3's head gate drives 293 registers over 485 um, and its tree spread
-# them over 165 ps. Each copy takes the gate's enable and test enable and the
-# registers nearest one column, and gets a feed of its own below.
+# Class 3's head gate drives 293 registers over 485 um, and without copies the
+# trees of two large gates spread their registers over 165 and 171 ps. Each
+# copy takes the gate's enable and test enable and the registers nearest one
+# column, and gets a feed of its own below. A copy lengthens the enable's wire
+# (seven repeaters to the head gate's copy 475 um west of class 3).
 proc ::clone_gate {block inst loads columns} {
   set clusters [dict create]
   foreach load $loads {
@@ -348,7 +350,7 @@ puts "link groups: $index, [dict size $link_launch] registers launching [llength
 
 # Clock gates
 # The class ports gate each tag's ID and each completion entry on its own
-# (1,024 gates of 8 registers). With a feed each, the column nodes drove
+# (1,024 gates of 8 to 15 registers). With a feed each, the column nodes drove
 # about 130 feeds apiece and every group of the top arrived at about 950 ps
 # before padding. Small gates therefore share a feed with up to
 # CLOCK_GATE_SINKS nearby gates. The 40 large gates (128 to 293 registers,
