@@ -70,6 +70,14 @@ write buffer in the same cycle as well. A bank that gave a tag in the previous c
 tag straight from its search, since its candidate register still holds the tag just taken, so a request
 can still take a tag in every cycle.
 
+The two input registers are filled in turn. A write pointer selects the register that the next accepted
+request goes into, and a read pointer selects the older request, which is the one that tries to take a
+tag. The take only clears that register's valid bit and moves the read pointer. The register keeps its
+word through the next cycle, when a write's data goes from it straight into the write buffer, and it can
+be loaded again at the end of that cycle. For example, with requests A, B and C accepted in cycles 0, 1
+and 2 and a tag free in every cycle, A is in register 0 and takes its tag in cycle 1, B takes its tag
+from register 1 in cycle 2, and C goes into register 0 at the end of cycle 2, while A's word is written.
+
 The top keeps one credit counter for every PC queue. Every credit pulse for the PC raises it, whatever
 class owns the PC, and every request sent to the PC lowers it. Each class port holds its own copy of all
 16 counters, and every copy counts the sends of all four classes, so the copies always agree and the pool
@@ -232,9 +240,8 @@ few to spare. The copy pulse then meets slot 125 at the partition pins, and the 
 effect together at the next frame boundary.
 
 Each class port keeps its own copy of its k and list, which the same copy pulse loads from the shadow
-map, so the port decodes addresses from registers beside it. The decode feeds the enable of the port's
-head clock gate, which is clocked well ahead of its registers and leaves no time for a wire from the
-central map to the far end of the strip. The central active map stays for the drain check, which
+map, so the port decodes addresses from registers beside it. The decode starts the take, which leaves
+no time for a wire from the central map to the far end of the strip. The central active map stays for the drain check, which
 compares it with the shadow.
 
 While an activate is pending, class 0 accepts no further configuration packet, because one that changed
@@ -1172,10 +1179,12 @@ Uncertainty is 40 ps for setup and 10 ps for hold on every clock. Every clock en
 mapped to ICGx1_ASAP7_75t_R, with its test enable on ``scan_en``) sit on the queue entries, slot tables,
 elastic-buffer entries and class port data registers.
 
-A clock gate is clocked about 250 ps ahead of its registers at the top, so no port may drive its enable
-straight through logic. The class ports' input register gates therefore open on conditions made of
-registers that cover every load (the second input register opens whenever ``req_ready`` is set), and a
-register opened without a load is left invalid. On the response side the gates of the two skid buffer
+A clock gate is clocked about 250 ps ahead of its registers at the top, so neither a port nor a late
+decision such as the take may drive its enable through logic. Each input register of a class port opens
+while the registered ``req_ready`` is set and the write pointer selects it, which covers every load, and
+a register opened without a load is left invalid. A register that gives up its request is loaded again
+one cycle later at the earliest, so no gate waits for the take, and the write buffer reads a write's
+data from that register without a gate of its own. On the response side the gates of the two skid buffer
 entries open on the answer stage's fill, which depends only on registers, and ``rsp_ready`` drives no
 gate at all.
 

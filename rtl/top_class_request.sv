@@ -1,10 +1,10 @@
-// Request side of one class port: input skid, address map, tag choice and the dispatch pool.
-// A request waits in the head register until a tag is free in a suitable bank, the pool has room
-// and its PC is not held for an activation. It then takes the tag and is decoded into the pool,
-// which sends it on once the PC's queue has a credit. Errors and configuration packets take a tag
-// in the same way and complete a cycle later, when the registered take reaches the tag pool, IDs,
-// completion queue and write buffer. From the acceptance of an activate packet until its response
-// has left, class 0 accepts no further configuration packet.
+// Request side of one class port: two input slots, address map, tag choice and the dispatch pool.
+// Accepted requests fill the two slots in turn, and the older one waits until a tag is free in a
+// suitable bank, the pool has room and its PC is not held for an activation. It then takes the tag and
+// is decoded into the pool, which sends it on once the PC's queue has a credit. Errors and
+// configuration packets take a tag in the same way and complete a cycle later, when the registered
+// take reaches the tag pool, IDs, completion queue and write buffer. From the acceptance of an activate
+// packet until its response has left, class 0 accepts no further configuration packet.
 module top_class_request
   import hbmc_pkg::*;
 #(
@@ -62,28 +62,29 @@ module top_class_request
   output logic [TAG_W-1:0]              send_tag
 );
 
-  logic                 head_valid;
-  logic                 head_write;
-  logic                 head_cfg;
-  logic [ADDR_W-1:0]    head_addr;
-  logic [255:0]         head_wdata;
-  logic [7:0]           head_id;
-  logic                 skid_valid;
-  logic                 skid_write;
-  logic                 skid_cfg;
-  logic [ADDR_W-1:0]    skid_addr;
-  logic [255:0]         skid_wdata;
-  logic [7:0]           skid_id;
-  logic                 push;
-  logic                 head_free;
-  logic                 head_load;
-  logic                 skid_load;
-  logic                 head_open;
-  logic                 skid_valid_next;
-  logic                 head_clk;
-  logic                 skid_clk;
-  logic                 ready_q;
-  logic                 request_seen;
+  logic [1:0]               slot_valid;
+  logic [1:0]               slot_write;
+  logic [1:0]               slot_cfg;
+  logic [1:0][ADDR_W-1:0]   slot_addr;
+  logic [1:0][255:0]        slot_wdata;
+  logic [1:0][7:0]          slot_id;
+  logic [1:0]               slot_load;
+  logic [1:0]               slot_clear;
+  logic [1:0]               slot_valid_next;
+  logic [1:0]               slot_open;
+  logic [1:0]               slot_clk;
+  logic                     read_slot;
+  logic                     write_slot;
+  logic                     wdata_slot;
+  logic                     head_valid;
+  logic                     head_write;
+  logic                     head_cfg;
+  logic [ADDR_W-1:0]        head_addr;
+  logic [255:0]             head_wdata;
+  logic [7:0]               head_id;
+  logic                     push;
+  logic                     ready_q;
+  logic                     request_seen;
 
   logic                 activate_push;
   logic                 config_hold;
@@ -104,7 +105,6 @@ module top_class_request
   logic                 done;
   logic                 err;
   logic                 write_take;
-  logic                 wdata_clk;
 
   logic                 last_read_bank;
   logic                 last_write_bank;
@@ -114,21 +114,25 @@ module top_class_request
   logic                 write_bank;
   logic                 write_tag_free;
 
-  // input skid
+  // input slots
   assign req_ready = ready_q && port_rst_n;
   assign push = req_valid && req_ready;
-  assign head_free = !head_valid || take;
-  assign head_load = head_free && (skid_valid || push);
-  assign skid_load = push && !head_free;
-  assign skid_valid_next = skid_load || (skid_valid && !head_free);
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot_state
+    assign slot_load[i] = push && write_slot == i[0];
+    assign slot_clear[i] = take && read_slot == i[0];
+    assign slot_valid_next[i] = slot_load[i] || (slot_valid[i] && !slot_clear[i]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      slot_valid <= '0;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
     end else begin
-      head_valid <= head_load || (head_valid && !take);
-      skid_valid <= skid_valid_next;
+      slot_valid <= slot_valid_next;
+      read_slot <= read_slot ^ take;
+      write_slot <= write_slot ^ push;
     end
   end
 
@@ -153,53 +157,69 @@ module top_class_request
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !skid_valid_next && (!config_hold_next || request_seen);
+      ready_q <= slot_valid_next != 2'b11 && (!config_hold_next || request_seen);
     end
   end
 
-  // The gates open on registered conditions that cover every load, because
-  // req_valid comes from the port too late for a gate, which is clocked well
-  // ahead of its registers. A register opened without a load is left invalid.
-  // The skid loads only while ready_q is set, and the head only while the skid
-  // holds a request or ready_q is set.
-  assign head_open = head_free && (skid_valid || ready_q);
+  // A slot's gate opens while ready_q is set and the port writes that slot next, a registered
+  // condition that covers every load. Neither req_valid nor the take can reach a gate in time,
+  // since a gate is clocked well ahead of its registers. A slot opened without a load stays invalid.
+  // ready_q is set only while the slot at write_slot is free, so a taken slot keeps its word through
+  // the next cycle, when the write buffer stores it.
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    assign slot_open[i] = ready_q && write_slot == i[0];
 
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_open),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_open[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[i])
+    );
 
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (ready_q),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+    logic                write_q;
+    logic                cfg_q;
+    logic [ADDR_W-1:0]   addr_q;
+    logic [255:0]        wdata_q;
+    logic [7:0]          id_q;
 
-  always_ff @(posedge skid_clk) begin
-    skid_write <= req_write;
-    skid_cfg <= req_cfg;
-    skid_addr <= req_addr;
-    skid_wdata <= req_wdata;
-    skid_id <= req_id;
+    always_ff @(posedge slot_clk[i]) begin
+      write_q <= req_write;
+      cfg_q <= req_cfg;
+      addr_q <= req_addr;
+      wdata_q <= req_wdata;
+      id_q <= req_id;
+    end
+
+    assign slot_write[i] = write_q;
+    assign slot_cfg[i] = cfg_q;
+    assign slot_addr[i] = addr_q;
+    assign slot_wdata[i] = wdata_q;
+    assign slot_id[i] = id_q;
   end
 
-  always_ff @(posedge head_clk) begin
-    if (skid_valid) begin
-      head_write <= skid_write;
-      head_cfg <= skid_cfg;
-      head_addr <= skid_addr;
-      head_wdata <= skid_wdata;
-      head_id <= skid_id;
-    end else begin
-      head_write <= req_write;
-      head_cfg <= req_cfg;
-      head_addr <= req_addr;
-      head_wdata <= req_wdata;
-      head_id <= req_id;
+  // older slot
+  assign head_valid = slot_valid[read_slot];
+  assign head_write = slot_write[read_slot];
+  assign head_cfg = slot_cfg[read_slot];
+  assign head_addr = slot_addr[read_slot];
+  assign head_id = slot_id[read_slot];
+
+  // Class 0 reads the packet through its own copy of read_slot, to keep 256 loads off the select
+  // of the address decode.
+  if (CLASS_ID == 0) begin : g_packet
+    logic packet_slot;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        packet_slot <= 1'b0;
+      end else begin
+        packet_slot <= packet_slot ^ take;
+      end
     end
+
+    assign head_wdata = slot_wdata[packet_slot];
+  end else begin : g_no_packet
+    assign head_wdata = '0;
   end
 
   // address map
@@ -280,12 +300,12 @@ module top_class_request
   end
 
   assign cfg_pending = head_valid && config_here;
-  assign cfg_packet = CLASS_ID == 0 ? head_wdata : '0;
+  assign cfg_packet = head_wdata;
   assign cfg_take = take && config_here;
 
   // registered take
   // The take crosses the whole port to its consumers, which cannot follow the decode in one cycle,
-  // so everything outside the head and the dispatch pool acts on it a cycle later.
+  // so everything outside the input slots and the dispatch pool acts on it a cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_valid <= 1'b0;
@@ -313,16 +333,12 @@ module top_class_request
 
   assign wbuf_tag = take_tag;
 
-  clock_gate u_wdata_gate (
-    .clk         (clk),
-    .enable      (write_take),
-    .test_enable (scan_en),
-    .gated_clk   (wdata_clk)
-  );
-
-  always_ff @(posedge wdata_clk) begin
-    wbuf_wdata <= head_wdata;
+  // write data, read from the slot taken in the previous cycle
+  always_ff @(posedge clk) begin
+    wdata_slot <= read_slot;
   end
+
+  assign wbuf_wdata = slot_wdata[wdata_slot];
 
   // dispatch pool and send register
   top_dispatch_pool u_pool (
