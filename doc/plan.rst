@@ -72,11 +72,12 @@ can still take a tag in every cycle.
 
 The two input registers are filled in turn. A write pointer selects the register that the next accepted
 request goes into, and a read pointer selects the older request, which is the one that tries to take a
-tag. The take only clears that register's valid bit and moves the read pointer. The register keeps its
-word through the next cycle, when a write's data goes from it straight into the write buffer, and it can
-be loaded again at the end of that cycle. For example, with requests A, B and C accepted in cycles 0, 1
-and 2 and a tag free in every cycle, A is in register 0 and takes its tag in cycle 1, B takes its tag
-from register 1 in cycle 2, and C goes into register 0 at the end of cycle 2, while A's word is written.
+tag. The decode reads it through a two-way multiplexer whose select is the read pointer. The take only
+clears that register's valid bit and moves the read pointer. The register keeps its word through the next
+cycle, when a write's data goes from it straight into the write buffer, and it can be loaded again at the
+end of that cycle. For example, with writes A, B and C accepted in cycles 0, 1 and 2 and a tag free in
+every cycle, A is in register 0 and takes its tag in cycle 1, B takes its tag from register 1 in cycle 2,
+and C goes into register 0 at the end of cycle 2, as A's word is written into the write buffer.
 
 The top keeps one credit counter for every PC queue. Every credit pulse for the PC raises it, whatever
 class owns the PC, and every request sent to the PC lowers it. Each class port holds its own copy of all
@@ -241,8 +242,8 @@ effect together at the next frame boundary.
 
 Each class port keeps its own copy of its k and list, which the same copy pulse loads from the shadow
 map, so the port decodes addresses from registers beside it. The decode starts the take, which leaves
-no time for a wire from the central map to the far end of the strip. The central active map stays for the drain check, which
-compares it with the shadow.
+no time for a wire from the central map to the far end of the strip. The central active map stays for the
+drain check, which compares it with the shadow.
 
 While an activate is pending, class 0 accepts no further configuration packet, because one that changed
 the shadow would be copied unchecked. To tell a packet from an ordinary request the port needs
