@@ -320,15 +320,15 @@ module top_class_request
     end
   end
 
+  // Every consumer reads these only with take_valid or wbuf_write, so they load in every cycle,
+  // which keeps 19 enables off the take.
   always_ff @(posedge clk) begin
-    if (take) begin
-      take_bank <= bank;
-      take_tag <= tag;
-      take_id <= head_id;
-      take_write <= head_write || head_cfg;
-      take_done <= done;
-      take_err <= err;
-    end
+    take_bank <= bank;
+    take_tag <= tag;
+    take_id <= head_id;
+    take_write <= head_write || head_cfg;
+    take_done <= done;
+    take_err <= err;
   end
 
   assign wbuf_tag = take_tag;
