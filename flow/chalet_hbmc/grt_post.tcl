@@ -51,7 +51,8 @@ puts "failing endpoints: setup [sta::endpoint_violation_count max], hold [sta::e
 puts "slew violations [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
 report_checks -path_delay max -group_path_count 12 -format end -digits 1
 report_checks -path_delay min -group_path_count 12 -format end -digits 1
-report_checks -path_delay max -to [get_pins {g_class\[3\].u_port.u_request/u_head_gate.u_icg/ENA}] \
+report_checks -path_delay max -to [get_pins {g_class\[3\].u_port.u_request/g_slot\[0\].u_gate.u_icg/ENA
+  g_class\[3\].u_port.u_request/g_slot\[1\].u_gate.u_icg/ENA}] \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_checks -path_delay max -to [get_pins u_ch0/scan_in*] -group_path_count 4 -format end -digits 1
 report_checks -path_delay min -to [get_pins u_ch*/dn_*] -group_path_count 4 -format end -digits 1
