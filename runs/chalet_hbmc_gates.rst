@@ -132,12 +132,57 @@ one of them that drives no register is held to M6 and M7 too. This was read in O
 router source (``GlobalRouter::initClockNets``), not in the installed build, whose source is not on
 the machine. Why the spines' middle nets still leave M6 and M7 was not found.
 
+Detailed route and GDS
+======================
+
+The global-routed database was then routed (``make -C flow top-route NUM_CORES=12``, 88 minutes)
+and streamed (``make -C flow top-final NUM_CORES=12``, 36 minutes). The router's six passes left
+50,685, 6,010, 3,359, 67, 12 and then 1 violation: a metal spacing on M2 at pin ``bank_rdata[440]``
+of an SRAM of class 2's write buffer (``g_bank[1].u_sram``). The route's closing check found no net
+without wires, so every PHY net now has its wire off the south edge, and no antenna violation. The
+flow's own drop analysis read 1.08% on VDD. ``chalet_hbmc_route.png`` shows the routed top (its
+caption names commit 79bc2a4, whose RTL files are those of 6e63743).
+
+OpenSTA on ``6_final`` with the flow's extracted parasitics (OpenRCX, the SS corner alone, the
+constraints of commit 88ba68b with the 300 ps ``rst_n`` budget; no sign-off run):
+
+.. code-block:: text
+
+   worst slack max -215.8        failing endpoints: setup 7, hold 4
+   worst slack min -7.3
+   clone_icg_10/ENA                                      -215.8
+   g_class[3].u_port.u_request/u_head_gate.u_icg/ENA     -63.8
+   g_class[3].u_port.u_request/u_wdata_gate.u_icg/ENA    -50.6
+   u_ch6/scan_in[0]                                      -12.2
+   u_reset.u_sync.stage2$_DFF_PN0_/RESETN                +59.1 (the 1 ns bound)
+   u_ch0/scan_in[4]                                      +34.9 (the 1 ns bound)
+   partition ck_core pins       446.3 to  483.3 ps
+   partition flops (view)  608.2 to  698.5 ps, view insertion 162.0 to 215.2
+   top registers           544.7 to  687.3 ps, mean 605.4, 26391 registers
+   block                  insertion 698.5 ps, skew 153.8 ps
+   class port registers   4506, within 84.2 ps of their mean
+
+The four hold misses (to -7.3 ps) are scan inputs of response and request registers. This route is
+of the RTL before the input slots below, so it is a check of the floorplan, the tree and the route,
+not a candidate for sign-off.
+
+The input slots
+===============
+
+The class ports' request side was changed after this run: two input slots filled in turn, each
+with a gate that opens on ``ready_q`` and its turn, and a take that only clears a valid bit and
+moves a read pointer (merge 2c1fe34). No gate enable there waits for the take any more. The bench
+passes with the same 50/50 throughput (63.3 B a cycle, seed 1), and the top synthesizes to 120,700
+cells. It has not been placed.
+
 What is open
 ============
 
-* The gate enables of class 3's request side need an enable that does not wait for this cycle's
-  take (a registered condition that covers every load, as the skid gate has). That is an RTL change.
+* The gate enables of class 3's request side: changed in the RTL (input slots), to be placed and
+  routed.
 * The spines' layers at global route; pre-routed trunks on M6 and M7 remain the candidate.
-* The ``rst_n`` bound to the reset synchronizer and the chain link into ch0.
-* Detailed routing of this database was started after the global route; its result is in the runs
-  table if it finished in this round.
+* The ``rst_n`` bound now meets with a 300 ps budget (commit 88ba68b). ``scan_in`` moves to the
+  west end above ch0 (commit d10efd9), not yet placed.
+* The router's last violation at the class 2 SRAM pin, the four hold misses on scan inputs, and
+  the link into ch6's ``scan_in[0]``.
+* No sign-off run was made on this route.

@@ -43,6 +43,7 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``make top-place``  6e63743, flow 638f9a4        placed  +0.7 ps    0        not repaired                  ``scan_out`` above ch7
 ``top-cts``         6e63743, flow 70759da        tree    -249 ps    -0.8 ns  +6.3 ps                       169 groups at 550 ps, 8,625 hold buffers
 ``top-grt``         6e63743, flow 70759da        groute  -271 ps    -1.1 ns  +2.5 ps        0              gate enables of class 3; spines off M6/M7
+``top-route``       6e63743, flow 70759da        droute  -216 ps    -0.4 ns  -7.3 ps                  1    88 min on 12 threads, OpenRCX and OpenSTA at SS, no sign-off run
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
