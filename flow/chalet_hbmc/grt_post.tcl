@@ -38,6 +38,11 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
 }
+
+# The spines' guides are written from their pins (see spine_guides.tcl); the
+# figures below still time the spines on the global router's own routes.
+source $::env(PROJECT_ROOT)/flow/clock/spine_guides.tcl
+puts "spine nets given M6 trunk and M7 drop guides: [::write_spine_guides M6 M7]"
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
