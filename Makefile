@@ -4,7 +4,7 @@ include flow/Makefile
 
 SIGNOFF ?= signoff
 
-.PHONY: test top-early bench mutants model counts doc signoff four-state four-state-cases scan-shift scan-shift-cases drift-long drift-cases
+.PHONY: test top-early bench mutants model counts doc signoff four-state four-state-cases formal formal-cases scan-shift scan-shift-cases drift-long drift-cases
 
 # what CI runs on every landing
 test:
@@ -52,6 +52,35 @@ four-state-cases:
 		$(FOUR_STATE_DIR)/cases/no_recovery_reset > $(FOUR_STATE_DIR)/cases/no_recovery_reset.log 2>&1
 	grep -q "FAIL phy_row_valid is x in cycle" $(FOUR_STATE_DIR)/cases/no_recovery_reset.log
 	@echo "four_state_no_recovery_reset: refused as expected"
+
+# Proof that no window timer holds back an activation that the spacing timer allows
+FORMAL_OUT ?= $(PROJECT_ROOT)/build/formal
+formal_run = RTL_DIR=$(1) PROPERTY_DIR=$(PROJECT_ROOT)/formal \
+	sby -f -d $(2) $(PROJECT_ROOT)/formal/pc_timers_window.sby $(3)
+
+formal:
+	rm -rf $(FORMAL_OUT)/pc_timers_window
+	mkdir -p $(FORMAL_OUT)
+	$(call formal_run,$(PROJECT_ROOT)/rtl,$(FORMAL_OUT)/pc_timers_window,prove) \
+		> $(FORMAL_OUT)/pc_timers_window.log 2>&1; status=$$?; \
+	grep "summary:\|DONE" $(FORMAL_OUT)/pc_timers_window.log; exit $$status
+	grep -q "summary: successful proof by k-induction" $(FORMAL_OUT)/pc_timers_window.log
+	@echo "PASS pc_timers_window: proved by k-induction"
+
+# The proof must fail with tRRD one cycle short, and a bounded run from reset must find the trace.
+formal-cases:
+	rm -rf $(FORMAL_OUT)/cases
+	mkdir -p $(FORMAL_OUT)/cases/rtl
+	cp $(PROJECT_ROOT)/rtl/*.sv $(FORMAL_OUT)/cases/rtl/
+	sed -i -f $(PROJECT_ROOT)/tests/cases/window_short_spacing.sed $(FORMAL_OUT)/cases/rtl/hbmc_pkg.sv
+	! cmp -s $(PROJECT_ROOT)/rtl/hbmc_pkg.sv $(FORMAL_OUT)/cases/rtl/hbmc_pkg.sv
+	! $(call formal_run,$(FORMAL_OUT)/cases/rtl,$(FORMAL_OUT)/cases/short_spacing_prove,prove) \
+		> $(FORMAL_OUT)/cases/short_spacing_prove.log 2>&1
+	grep -q "summary: engine_0 (smtbmc yices) returned FAIL for induction" $(FORMAL_OUT)/cases/short_spacing_prove.log
+	! $(call formal_run,$(FORMAL_OUT)/cases/rtl,$(FORMAL_OUT)/cases/short_spacing_bmc,bmc) \
+		> $(FORMAL_OUT)/cases/short_spacing_bmc.log 2>&1
+	grep "summary:   failed assertion pc_timers_window\..* step [0-9]*$$" $(FORMAL_OUT)/cases/short_spacing_bmc.log
+	@echo "window_short_spacing: refused as expected"
 
 # The drift run over more seeds and a slower drift than the bench's own run in CI
 DRIFT_DIR ?= $(PROJECT_ROOT)/build/drift
