@@ -5,11 +5,13 @@ cd "$(dirname "$0")/.."
 log=build/ci
 mkdir -p $log
 
-# bench rules, the bench, the throughput goal, coverage and mutants
-# and the four-state reset check's bad case
+# bench rules, the bench, the throughput goal, coverage and mutants,
+# the four-state reset check's bad case, and the window proof with its bad case
 (set -e
  signoff run signoff/chalet_hbmc.toml -j 10 --only lock,design,bench,goals,coverage,mutants --out build/signoff/ci_bench > $log/bench.log 2>&1
  make four-state-cases > $log/four_state_cases.log 2>&1
+ make formal > $log/formal.log 2>&1
+ make formal-cases > $log/formal_cases.log 2>&1
 ) &
 bench=$!
 
