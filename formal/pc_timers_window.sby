@@ -22,7 +22,7 @@ bmc: abc bmc3
 read_slang hbmc_pkg.sv ch_down_timer.sv ch_pc_timers.sv ch_sequencer.sv pc_timers_window.sv --top pc_timers_window
 prep -top pc_timers_window
 
-# one assertion and no more than the two assumptions, each PC
+# an assertion for each PC and the two assumptions, none lost or added
 chformal -lower
 select -assert-count 2 t:$assert
 select -assert-count 2 t:$assume
