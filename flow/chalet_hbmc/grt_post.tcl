@@ -17,6 +17,11 @@ orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 # Steiner trees while it runs, and they are routed once at the end.
 # A second round mends the few hold misses that the routed nets' own
 # parasitics show (on the first tree, 1,810 buffers left one endpoint at -2.1 ps).
+# Hold aims 20 ps above zero here, not the 8 ps of the clock tree stage: the
+# extraction of the route of flow 70759da read misses of up to 30 ps at FF
+# (438 endpoints, most of them scan inputs) where this estimate had met hold by
+# 2.5 ps, and the routed top cannot be mended afterwards (runs/chalet_hbmc_spines.rst).
+set ::grt_hold_margin 20
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
@@ -27,7 +32,7 @@ for {set round 1} {$round <= 2} {incr round} {
       -skip_last_gasp -verbose
   }
   est::set_parasitics_src placement
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::grt_hold_margin -verbose
 
   detailed_placement
   check_placement -verbose
