@@ -358,10 +358,26 @@ module top_class_response
   assign rsp_id = skid_id_q[skid_read_ptr_q];
   assign rsp_write = skid_write_q[skid_read_ptr_q];
   assign rsp_err = skid_err_q[skid_read_ptr_q];
-  assign rsp_rdata = skid_rdata_q[skid_read_ptr_q];
+
+  // The read data takes its own copy of the read pointer for every 32 bits, since one register
+  // driving the 256-bit mux through a buffer tree missed the output budget by 47 ps at global route. Each
+  // copy is kept in synthesis, which would otherwise merge them.
+  for (genvar part = 0; part < 8; part++) begin : g_rdata
+    logic read_ptr_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_ptr_q <= 1'b0;
+      end else begin
+        read_ptr_q <= read_ptr_q ^ transfer;
+      end
+    end
+
+    assign rsp_rdata[part*32 +: 32] = skid_rdata_q[read_ptr_q][part*32 +: 32];
+  end
 
   // The activate's response has left once the read pointer has moved past its entry. This is seen
-  // a cycle after the transfer, so that rsp_ready loads nothing but the pointer and the count.
+  // a cycle after the transfer, so that rsp_ready loads nothing but the pointers and the count.
   assign activate_taken = skid_read_ptr_q != previous_read_ptr_q && skid_activate_q[previous_read_ptr_q];
 
 endmodule
