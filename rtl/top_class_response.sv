@@ -360,8 +360,8 @@ module top_class_response
   assign rsp_err = skid_err_q[skid_read_ptr_q];
 
   // The read data takes its own copy of the read pointer for every 32 bits, since one register
-  // driving the 256-bit mux through a buffer tree missed the output budget by 47 ps at global route. Each
-  // copy is kept in synthesis, which would otherwise merge them.
+  // driving the 256-bit mux through a buffer tree missed the output budget by 47 ps at global
+  // route. Each copy is kept in synthesis, which would otherwise merge them.
   for (genvar part = 0; part < 8; part++) begin : g_rdata
     logic read_ptr_q;
 

@@ -7,6 +7,24 @@ foreach net $::routed_as_signal {
 # The database is written first, so a repair or report that stops leaves the route.
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
+# Spine parasitics
+# The router's own routes of the spine nets leave M6 and M7 (spine_guides.tcl),
+# and timed on them the partition pins came at 508 to 539 ps at SS against 335
+# ps at the tree stage, so hold repair at the partitions' inputs chased misses
+# of up to 102 ps that the detailed route, which follows the spine guides, does
+# not have. The spine nets are timed on their Steiner trees with the clock
+# wires' RC on M6, as in the tree stage.
+proc ::spine_parasitics {} {
+  est::set_parasitics_src placement
+  set_wire_rc -clock -layer M6
+  foreach net [[ord::get_db_block] getNets] {
+    if {[odb::dbBoolProperty_find $net clock_spine] ne "NULL"} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+}
+::spine_parasitics
+
 # Repair without incremental routing
 # The stock repair here routes the changed nets again after every move, and
 # each such route allocates and clears the router's whole grid: in a profile
@@ -38,6 +56,7 @@ for {set round 1} {$round <= 2} {incr round} {
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt
   estimate_parasitics -global_routing
+  ::spine_parasitics
   puts "repair round $round: hold endpoints [sta::endpoint_violation_count min] on the global route"
   if {![sta::endpoint_violation_count min]} {
     break
