@@ -44,6 +44,9 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-cts``         6e63743, flow 70759da        tree    -249 ps    -0.8 ns  +6.3 ps                       169 groups at 550 ps, 8,625 hold buffers
 ``top-grt``         6e63743, flow 70759da        groute  -271 ps    -1.1 ns  +2.5 ps        0              gate enables of class 3; spines off M6/M7
 ``top-route``       6e63743, flow 70759da        droute  -216 ps    -0.4 ns  -7.3 ps                  1    88 min on 12 threads, OpenRCX and OpenSTA at SS, no sign-off run
+``make top-place``  132f9b9                      placed  -13.4 ps   -0.2 ns  not repaired                  input slots; ``rsp_rdata`` ports behind one read pointer
+``top-cts``         132f9b9, flow 44acf85        tree    0          0        +7.8 ps                       163 groups at 533.5 ps, 7,816 hold buffers
+``top-grt``         132f9b9, flow fda5789        groute  -23.8 ps   -0.5 ns  +5.9 ps        0              spines timed on Steiner trees, 21,021 hold buffers
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -79,3 +82,5 @@ Records:
   sixteen.
 - ``chalet_hbmc_gates.rst``: the top on the present RTL, ``scan_out`` above ch7, the clock gate groups
   and copies, the spine taps of late groups, and the gate enables and spines at global route.
+- ``chalet_hbmc_spines.rst``: the top on the input slots, the spines' guides and their timing at
+  global route, the hold margin there, and the ECO route that did not work on the top.
