@@ -43,7 +43,12 @@ set ::grt_hold_margin 20
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
-    est::set_parasitics_src placement
+    # Slew and load are repaired on the global route's own parasitics. On the
+    # Steiner estimates the repair left 241 slew violations, most of them
+    # crossbar link nets to ch5 to ch7 (up to 430 ps against 320), since
+    # their routed wires run longer than their trees. It changes a few
+    # hundred nets, so routing each change again is affordable here.
+    est::set_parasitics_src global_routing
     repair_design -verbose
     est::set_parasitics_src placement
     repair_timing -setup -sequence $::env(SETUP_MOVE_SEQUENCE) -repair_tns $::env(TNS_END_PERCENT) \
