@@ -140,3 +140,18 @@ These figures time the spines on their Steiner trees. The guides of the routed t
 extraction are the test of that estimate. The partition pins still miss the 300 ps budget by 38 ps;
 the path to them runs through three pads, the root buffer and five spine buffers.
 The slew violations, the remaining setup and the hold after extraction stay open.
+
+Detailed route
+==============
+
+``make -C flow top-route NUM_CORES=12`` (97 minutes) followed the spine guides and ended with no
+violation, after passes of 51,691, 6,520, 3,737, 57, 4, 4 and 0. Every loaded net has a wire and the
+antenna check found none. The final stage, the extraction and the GDS of this route were not run, so
+neither the spines' routed delay nor hold after extraction is known yet. The RTL of 52cbc08 changes
+the response port, so the next build starts again from synthesis.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   nets without wires: 0
+   [INFO ANT-0002] Found 0 net violations.

@@ -47,6 +47,7 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``make top-place``  132f9b9                      placed  -13.4 ps   -0.2 ns  not repaired                  input slots; ``rsp_rdata`` ports behind one read pointer
 ``top-cts``         132f9b9, flow 44acf85        tree    0          0        +7.8 ps                       163 groups at 533.5 ps, 7,816 hold buffers
 ``top-grt``         132f9b9, flow fda5789        groute  -23.8 ps   -0.5 ns  +5.9 ps        0              spines timed on Steiner trees, 21,021 hold buffers
+``top-route``       132f9b9, flow fda5789        droute                                               0    97 min on 12 threads, spine guides, no net without wires
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
