@@ -17,10 +17,8 @@ orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 proc ::spine_parasitics {} {
   est::set_parasitics_src placement
   set_wire_rc -clock -layer M6
-  foreach net [[ord::get_db_block] getNets] {
-    if {[odb::dbBoolProperty_find $net clock_spine] ne "NULL"} {
-      est::estimate_parasitic_net [get_nets [$net getName]]
-    }
+  foreach net $::spine_nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
   }
 }
 ::spine_parasitics

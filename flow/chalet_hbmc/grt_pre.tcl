@@ -24,8 +24,10 @@ source $::env(PROJECT_ROOT)/flow/odb_util.tcl
 # too, since the spines are sized and balanced by construction and a net that
 # the repair changes is routed again at the end.
 set ::routed_as_signal {}
+set ::spine_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[odb::dbBoolProperty_find $net clock_spine] ne "NULL"} {
+    lappend ::spine_nets $net
     set spine_buffer [[::net_driver $net] getInst]
     $spine_buffer setPlacementStatus FIRM
     $spine_buffer setDoNotTouch 1
