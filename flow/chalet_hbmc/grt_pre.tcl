@@ -41,4 +41,33 @@ foreach net [[ord::get_db_block] getNets] {
   lappend ::routed_as_signal $net
 }
 puts "clock nets routed as signals: [llength $::routed_as_signal]"
+
+# Supply pins of the kept cells
+# global_connect leaves cells marked dont-touch alone, so the scan tree that
+# cts_pre.tcl keeps and the spines' buffers kept above had no supply net in the
+# final database, though their rails abut the grid (sign-off's grid check of
+# the route of 132f9b9: 114 supply pins on no net). Their mark is lifted for
+# one global_connect and set again.
+set kept [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[$inst isDoNotTouch] ? $inst : [continue]}
+}]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+set unconnected 0
+foreach inst $kept {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "grt_pre: $unconnected supply pins of kept cells on no net after global_connect"
+}
+puts "supply pins joined for [llength $kept] kept cells"
 set_routing_layers -clock M6-M7
