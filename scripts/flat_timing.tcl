@@ -217,12 +217,22 @@ proc spread {times} {
 }
 
 # ck_core insertion and skew
+# The requirements bound insertion and skew at the flops. The SRAMs' clock pins
+# are counted apart: their branch leads the registers that drive them on
+# purpose (CLOCK_SRAM_ADVANCE in the top's configuration), and their setup and
+# hold are timed above.
+set sram_pins {}
 foreach pin [all_registers -edge_triggered -clock ck_core -clock_pins] {
+  if {[get_property [get_property [get_cells -of_objects $pin] liberty_cell] is_memory]} {
+    lappend sram_pins [arrival $pin]
+    continue
+  }
   set group top
   regexp {^u_ch([0-7])/} [get_full_name $pin] -> group
   lappend core_arrivals($group) [arrival $pin]
   lappend core_arrivals(block) [arrival $pin]
 }
+if {[llength $sram_pins] != 16} { quit "found [llength $sram_pins] SRAM clock pins on ck_core, not 16" }
 puts "\nck_core from the top pin (ps)"
 puts [format "%-6s %7s %9s %10s %7s  %s" level flops "at pin" insertion skew result]
 for {set channel 0} {$channel < 8} {incr channel} {
@@ -246,6 +256,8 @@ foreach group {top block} {
   set result [verdict $results]
   puts [format "%-6s %7d %9s %10.1f %7.1f  %s" $group [llength $core_arrivals($group)] "" $insertion $skew $result]
 }
+puts [format "%-6s %7d %9s %10s %7s  %s" SRAMs [llength $sram_pins] "" \
+  [format "%.1f to %.1f" [tcl::mathfunc::min {*}$sram_pins] [tcl::mathfunc::max {*}$sram_pins]] "" "not judged"]
 
 # Read clocks, from the partition pin. The capture registers are the 65 that
 # take the dword's read data straight from its pins.
