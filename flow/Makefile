@@ -141,10 +141,23 @@ ECO_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/hbmc_channel/parasitics
 .PHONY: channel-eco
 
 channel-eco:
-	$(call orfs,hbmc_channel) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hbmc_channel/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	$(call orfs,hbmc_channel) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_HOLD_MARGIN=10 ECO_GRT_ARGS=
 	cp $(call results,hbmc_channel)/5_4_eco.odb $(call results,hbmc_channel)/5_route.odb
 	cp $(call results,hbmc_channel)/5_4_eco.sdc $(call results,hbmc_channel)/5_route.sdc
+
+# The same on the routed top, with its sign-off run's parasitics. The routed
+# wires fill the global router's grid, so it reports congestion that the
+# detailed router, which sees the real tracks, does not meet.
+TOP_ECO_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/chalet_hbmc/parasitics
+.PHONY: top-eco
+
+top-eco:
+	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) ECO_HOLD_MARGIN=10 \
+		ECO_GRT_ARGS=-allow_congestion
+	cp $(call results,chalet_hbmc)/5_4_eco.odb $(call results,chalet_hbmc)/5_route.odb
+	cp $(call results,chalet_hbmc)/5_4_eco.sdc $(call results,chalet_hbmc)/5_route.sdc
 
 .PHONY: top-synth top-place top-check
 

@@ -1,40 +1,51 @@
-# ECO on the routed partition
+# ECO on a routed level: hold repaired on sign-off's parasitics, then only the
+# new cells placed and only the nets they touch routed again
+#
+# ECO_SPEF_DIR      sign-off's parasitics of the routed database (SS.spef, FF.spef)
+# ECO_HOLD_MARGIN   hold slack aimed for, in ps
+# ECO_GRT_ARGS      extra arguments of the closing incremental global route
+#
+# Partition: the scan port buffers, the split of the read mux's select net and
+# the reset synchronizers' own clock buffer, once mended here, are built by the
+# flow now. What was left is hold: sign-off's extraction read misses of up to
+# 1.2 ps at FF on the link inputs (dn_tbl_row into table_row_q), which the
+# flow's global route estimate had met with its 8 ps margin.
+# Top: sign-off's extraction of the route of 132f9b9 read hold misses at FF on
+# 978 endpoints, the worst -47.9 ps, all at scan inputs of the top's own flops
+# (scan links between class regions and into the crossbar links), which its
+# global route had met with a 20 ps margin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
 
-set ::eco_cells {}
-set ::eco_nets {}
-
 remove_fillers
 global_route -start_incremental
 
 # Hold at sign-off's parasitics
-# The scan port buffers, the split of the read mux's select net and the reset
-# synchronizers' own clock buffer, once mended here, are built by the flow now.
-# What is left is hold: sign-off's extraction read misses of up to 1.2 ps at FF
-# on the link inputs (dn_tbl_row into table_row_q), which the flow's global
-# route estimate had met with its 8 ps margin. Repair reads sign-off's
-# parasitics and aims 10 ps above zero.
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 foreach inst [$block getInsts] {
   set before([$inst getName]) 1
 }
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set eco_cells {}
+set eco_nets {}
 foreach inst [$block getInsts] {
   if {![info exists before([$inst getName])]} {
-    lappend ::eco_cells $inst
+    lappend eco_cells $inst
+    set new([$inst getName]) 1
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend ::eco_nets [$iterm getNet]
+        lappend eco_nets [$iterm getNet]
       }
     }
   }
 }
-puts "hold repair: [llength $::eco_cells] new cells"
+puts "hold repair: [llength $eco_cells] new cells"
 
 # Legalize the new cells only
 set_placement_padding -global \
@@ -42,7 +53,7 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set held {}
 foreach inst [$block getInsts] {
-  if {$inst ni $::eco_cells && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![info exists new([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -54,14 +65,14 @@ foreach inst $held {
 check_placement -verbose
 
 # Route the changed nets again
-set rerouted [lsort -unique $::eco_nets]
+set rerouted [lsort -unique $eco_nets]
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [llength $::eco_cells] new cells, [llength $rerouted] nets to route again"
-global_route -end_incremental
+puts "ECO: [llength $eco_cells] new cells, [llength $rerouted] nets to route again"
+global_route -end_incremental {*}$::env(ECO_GRT_ARGS)
 
 # An incremental detailed route can stop with DRT-1231 on a pin of a net that
 # was not touched. That net's wire is then destroyed too and the route repeated.
