@@ -3,7 +3,7 @@ Chalet-HBMC specification
 =========================
 
 Chalet-HBMC controls one HBM2 stack for an avionics and space AI SoC, which carries two of them, one per
-stack. The stack has eight channels, and we run every channel in pseudo-channel mode, which gives 16
+stack. The stack has eight channels, and every channel runs in pseudo-channel mode, which gives 16
 pseudo-channels (PCs) with their own data buses. Four criticality classes own disjoint sets of PCs. Every
 access is a precomputed bundle, an ACT followed by a read or write with auto-precharge (RDA or WRA), and
 a bundle issues only in a slot that a fixed frame of 128 slots gives to its PC. A class therefore sees the
@@ -64,7 +64,7 @@ class's dispatch pool of sixteen entries.
 
 The rest of the port sees the take one cycle later, from a register: the tag leaves the free list, the
 ID is stored, a write's data goes into the write buffer, and a request answered at its tag enters the
-completion queue. We register it because the decision already starts from the class map and the
+completion queue. It is registered because the decision already starts from the class map and the
 address decode, and the port's logic is too wide for it to reach the tag pool, completion queue and
 write buffer in the same cycle as well. A bank that gave a tag in the previous cycle offers the next free
 tag straight from its search, since its candidate register still holds the tag just taken, so a request
@@ -102,7 +102,7 @@ window, and it completes in one core cycle.
 Requests to one address reach the queue in the order in which they were accepted, since the dispatch
 pool keeps the order of each PC, and therefore reach the DRAM in that order, so a read after a write
 returns the written word. Requests to the same bank with another row or column may pass
-each other. We first kept order per bank, but with the reset table a write that arrives in the read half
+each other. The first design kept order per bank, but with the reset table a write that arrives in the read half
 of the frame then holds every later read to its bank until the write half, up to half a frame, and that
 cost far more throughput than the budget below allows.
 
@@ -447,7 +447,7 @@ be at least 8 rows apart for ``T_RREFD``. Rule 5 keeps all these rows in the tab
 entry.
 
 With one refresh entry per PC a frame, a PC gets a REFSB every 160 ns and each of its 16 banks is
-refreshed every 2.56 us. We take the requirement as every bank once per tREFI of 3.9 us, which allows one
+refreshed every 2.56 us. The requirement is read as every bank once per tREFI of 3.9 us, which allows one
 skipped refresh in three frames (estimate, to be checked against the stack's data sheet). A stack that
 needs a shorter interval, for example at a high temperature, needs a table with more refresh entries per
 PC. The table rules allow that.
@@ -497,7 +497,7 @@ rows before each refresh entry hold exactly three writes of its PC, the last of 
 Budget
 ------
 
-For a table in general we budget one turn each way and a refresh in a position of its own, which leaves
+For a table in general the budget is one turn each way and a refresh in a position of its own, which leaves
 26 bundles per PC a frame, or 16 x 26 x 32 B / 128 = 104 B a cycle. The 96 B target then assumes that 92%
 of the bundle positions find a ready request of the right direction in their PC's queue. The reset table
 has one position more and needs 96 / 108 = 89%.
@@ -521,7 +521,7 @@ Tags
 
 With responses in completion order, a tag is held only for its own request, and Little's law gives the
 number in use as the request rate times the mean hold time, not the worst one. The hold time runs from
-the take to the answer stage. We estimate it for the reset table at the target, where each PC gets 12
+the take to the answer stage. It is estimated for the reset table at the target, where each PC gets 12
 reads and 12 writes a frame against its 14 read and 13 write positions.
 
 .. list-table:: Mean tag hold time at 96 B a cycle with the reset table (estimate, cycles)
@@ -580,7 +580,7 @@ The way out then is separate pools of 128 read tags and 128 write tags. A read u
 entry and a write only its write-buffer entry, so the buffers already hold that many, and the links need
 no extra bit, because every link message says whether it belongs to a read or a write.
 
-We keep one pool of 128 tags with ``QUEUE_DEPTH`` at 12. More tags only help once the sequencer sees
+The design keeps one pool of 128 tags with ``QUEUE_DEPTH`` at 12. More tags only help once the sequencer sees
 more requests, and the PC queue limits that first (next section). A rough queue model of one class with
 the reset table (a script, not a bench run) gave the same fill with 128 and with 256 tags at every depth
 up to 24, with 107 tags in use on average at 24. The bench agrees at 12 and 16 but not at 24, where the
@@ -641,7 +641,7 @@ The same rough queue model gives these fills of the reset table's positions (est
      - 95
 
 No depth that the requirements allow (12 to 24) is expected to reach 96 B with one queue for both
-directions. The bench confirms it. We ran ``workload`` and ``readonly`` (seed 1) on the RTL of commit
+directions. The bench confirms it: ``workload`` and ``readonly`` (seed 1) ran on the RTL of commit
 ed93f1e and on copies of it with ``QUEUE_DEPTH`` set to 16 and 24. Outstanding requests are those
 accepted and not yet answered, at most 128 tags and the two input registers.
 
@@ -736,7 +736,7 @@ Arrival and release
 Each dword has a capture register at the pins, an eight-entry buffer and a 4-bit Gray write pointer on its
 read clock. The core synchronizes the write pointer through two flops, and the core's Gray read pointer
 goes back the same way. The read clock has the frequency of ``ck_core``, but its phase is unknown and
-drifts. We allow any start phase within one period plus a full period of drift over the run.
+drifts. Any start phase is allowed within one period plus a full period of drift over the run.
 
 The release time counts the latest case from the start of the column command's cycle C, in core periods.
 
@@ -814,7 +814,7 @@ counts only entries that have been written, and a release that finds both dwords
 beats of its own read. Beats written before the reset and never released stay in the buffer until the
 alignment at the end of the resynchronization steps over them.
 
-Our first design also cleared the write pointer on a read-path reset, and that returned wrong data
+The first design also cleared the write pointer on a read-path reset, and that returned wrong data
 without an error. Take a read whose dw0 beats arrive at their latest, with the read-clock edge just
 before C + 18, and ``rck_rst_n`` falling just before that edge. The beat is dropped, and the same edge
 clears the pointer from v to 0 instead of advancing it. The cleared pointer crosses the Gray

@@ -3,8 +3,8 @@ ECO on the routed partition (open)
 ===================================
 
 The routed partition failed sign-off on two checks, electrical and clocks, with three causes.
-Its detailed route took over two hours, so we tried to mend them on the routed database
-rather than route again. ``make -C flow channel-eco`` runs ``flow/hbmc_channel/eco.tcl`` on
+Its detailed route took over two hours, so an ECO on the routed database was tried in place of
+another route. ``make -C flow channel-eco`` runs ``flow/hbmc_channel/eco.tcl`` (now ``flow/eco.tcl``) on
 ``5_3_fillcell.odb`` and, once it has routed cleanly, copies its result over ``5_route.odb``
 for ``channel-final``. The route of the ECO did not converge, so the routed database, the
 views and the sign-off figures are still those of the route record

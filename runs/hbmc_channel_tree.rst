@@ -98,7 +98,7 @@ recorded before (throughput, cell area, power). Sign-off's own ``clock_skew_ns``
 is 83.5 ps, over every clock of both modes; the ``ck_core`` figure above is 66.6 ps.
 
 The hold misses went to the ECO stage (``make channel-eco`` with ``ECO_SPEF_DIR`` naming this run's
-parasitics, ``flow/hbmc_channel/eco.tcl``). With sign-off's SPEF and a 10 ps margin it found 119
+parasitics, ``flow/hbmc_channel/eco.tcl``, now ``flow/eco.tcl``). With sign-off's SPEF and a 10 ps margin it found 119
 endpoints and inserted 118 hold buffers. Its incremental detailed route of the 236 changed nets
 started with 841 violations after its first pass and still held 1,323 at 70% of its second, 50
 minutes in on four threads, when this record was written, so no database or sign-off of the ECO
