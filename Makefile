@@ -160,7 +160,7 @@ flat_timing = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call flat_libs,$(if $
 
 gray_table = $(FLAT_OUT)/gray_$(1).txt
 
-.PHONY: flat-timing vt-share flat-cases gray-report
+.PHONY: flat-timing vt-share flat-cases gray-report port-buffers port-buffers-cases
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
@@ -188,6 +188,32 @@ vt-share:
 
 # Each script must refuse a bad input: the case runs on sign-off's exports and
 # passes only when the script fails with the expected message.
+# Buffers at the top's ports that reach a partition pin, on sign-off's routed
+# databases of both levels, where sign-off's own check counts the partition
+# pin as logic
+port-buffers:
+	mkdir -p $(FLAT_OUT)
+	openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/scripts/port_buffers.py \
+		$(FLAT_TOP)/layout/final.odb $(FLAT_CHANNEL)/layout/final.odb > $(FLAT_OUT)/port_buffers.log 2>&1; \
+		status=$$?; cat $(FLAT_OUT)/port_buffers.log; exit $$status
+
+# The port-buffer check must refuse a PHY net with a second load at the top,
+# and a partition port whose net reaches more than its buffer.
+port-buffers-cases:
+	mkdir -p $(FLAT_OUT)/cases
+	CASE_INPUT=$(FLAT_TOP)/layout/final.odb CASE_OUTPUT=$(FLAT_OUT)/cases/top_extra_load.odb CASE_NET='ch3_phy_col_addr[2]' \
+		openroad -no_init -no_splash -exit $(PROJECT_ROOT)/tests/cases/port_buffers_extra_load.tcl > $(FLAT_OUT)/cases/top_extra_load_make.log 2>&1
+	! openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/scripts/port_buffers.py \
+		$(FLAT_OUT)/cases/top_extra_load.odb $(FLAT_CHANNEL)/layout/final.odb > $(FLAT_OUT)/cases/port_buffers_top.log 2>&1
+	grep -q "FAIL ch3_phy_col_addr\[2\] reaches" $(FLAT_OUT)/cases/port_buffers_top.log
+	@echo "port_buffers_top_extra_load: refused as expected"
+	CASE_INPUT=$(FLAT_CHANNEL)/layout/final.odb CASE_OUTPUT=$(FLAT_OUT)/cases/channel_extra_load.odb CASE_NET='phy_col_addr[2]' \
+		openroad -no_init -no_splash -exit $(PROJECT_ROOT)/tests/cases/port_buffers_extra_load.tcl > $(FLAT_OUT)/cases/channel_extra_load_make.log 2>&1
+	! openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/scripts/port_buffers.py \
+		$(FLAT_TOP)/layout/final.odb $(FLAT_OUT)/cases/channel_extra_load.odb > $(FLAT_OUT)/cases/port_buffers_channel.log 2>&1
+	grep -q "which has no buffer of its own inside hbmc_channel" $(FLAT_OUT)/cases/port_buffers_channel.log
+	@echo "port_buffers_channel_extra_load: refused as expected"
+
 flat-cases:
 	mkdir -p $(FLAT_OUT)/cases
 	python3 $(PROJECT_ROOT)/tests/cases/flat_slow_gray_bit.py $(FLAT_CHANNEL)/parasitics/SS.spef $(FLAT_OUT)/cases/slow_gray_bit.spef
@@ -307,7 +333,7 @@ signoff:
 	wait $$channel_signoff || status=1; \
 	tail -1 build/signoff/hbmc_channel.log; \
 	{ test $$top = 0 && $(SIGNOFF) run signoff/chalet_hbmc.toml; } || status=1; \
-	for check in four-state four-state-cases drift-long drift-cases scan-shift scan-shift-cases flat-timing gray-report vt-share flat-cases floorplan-cases handoff handoff-cases; do \
+	for check in four-state four-state-cases drift-long drift-cases scan-shift scan-shift-cases flat-timing gray-report vt-share flat-cases port-buffers port-buffers-cases floorplan-cases handoff handoff-cases; do \
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
