@@ -142,7 +142,7 @@ ECO_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/hbmc_channel/parasitics
 
 channel-eco:
 	$(call orfs,hbmc_channel) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_HOLD_MARGIN=10 ECO_GRT_ARGS=
+		RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_HOLD_MARGIN=10 ECO_DESIGN=0 ECO_GRT_ARGS=
 	cp $(call results,hbmc_channel)/5_4_eco.odb $(call results,hbmc_channel)/5_route.odb
 	cp $(call results,hbmc_channel)/5_4_eco.sdc $(call results,hbmc_channel)/5_route.sdc
 
@@ -155,7 +155,7 @@ TOP_ECO_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/chalet_hbmc/parasitics
 top-eco:
 	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) ECO_HOLD_MARGIN=10 \
-		ECO_GRT_ARGS=-allow_congestion
+		ECO_DESIGN=1 ECO_GRT_ARGS=-allow_congestion
 	cp $(call results,chalet_hbmc)/5_4_eco.odb $(call results,chalet_hbmc)/5_route.odb
 	cp $(call results,chalet_hbmc)/5_4_eco.sdc $(call results,chalet_hbmc)/5_route.sdc
 

@@ -1,8 +1,10 @@
-# ECO on a routed level: hold repaired on sign-off's parasitics, then only the
-# new cells placed and only the nets they touch routed again
+# ECO on a routed level: slew, capacitance, setup and hold repaired on
+# sign-off's parasitics, then only the new and resized cells placed and only
+# the nets they touch routed again
 #
 # ECO_SPEF_DIR      sign-off's parasitics of the routed database (SS.spef, FF.spef)
 # ECO_HOLD_MARGIN   hold slack aimed for, in ps
+# ECO_DESIGN        1 to repair slew and capacitance and size for setup first
 # ECO_GRT_ARGS      extra arguments of the closing incremental global route
 #
 # Partition: the scan port buffers, the split of the read mux's select net and
@@ -13,7 +15,9 @@
 # Top: sign-off's extraction of the route of 132f9b9 read hold misses at FF on
 # 978 endpoints, the worst -47.9 ps, all at scan inputs of the top's own flops
 # (scan links between class regions and into the crossbar links), which its
-# global route had met with a 20 ps margin.
+# global route had met with a 20 ps margin; it also read 505 pins over the
+# 320 ps slew limit at SS in the crossbar links, whose repair after global
+# routing worked on the router's estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -29,23 +33,40 @@ read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 foreach inst [$block getInsts] {
-  set before([$inst getName]) 1
+  set before([$inst getName]) [[$inst getMaster] getName]
+}
+# Slew and capacitance first, then sizing alone for setup: a pin swap would
+# change which net reaches which pin without a new or resized cell to show it.
+if {$::env(ECO_DESIGN)} {
+  repair_design -verbose
+  repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp -verbose
+  report_check_types -max_slew -max_capacitance -violators
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# New cells and cells of another master are placed and their nets routed again
 set eco_cells {}
 set eco_nets {}
+set resized 0
 foreach inst [$block getInsts] {
-  if {![info exists before([$inst getName])]} {
-    lappend eco_cells $inst
-    set new([$inst getName]) 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend eco_nets [$iterm getNet]
-      }
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[info exists before($name)]} {
+    incr resized
+  }
+  lappend eco_cells $inst
+  set new($name) 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend eco_nets [$iterm getNet]
     }
   }
 }
-puts "hold repair: [llength $eco_cells] new cells"
+puts "repair: [expr {[llength $eco_cells] - $resized}] new cells, $resized resized"
 
 # Legalize the new cells only
 set_placement_padding -global \
@@ -71,7 +92,7 @@ foreach net $rerouted {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [llength $eco_cells] new cells, [llength $rerouted] nets to route again"
+puts "ECO: [llength $eco_cells] cells placed, [llength $rerouted] nets to route again"
 global_route -end_incremental {*}$::env(ECO_GRT_ARGS)
 
 # An incremental detailed route can stop with DRT-1231 on a pin of a net that
