@@ -48,6 +48,12 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-cts``         132f9b9, flow 44acf85        tree    0          0        +7.8 ps                       163 groups at 533.5 ps, 7,816 hold buffers
 ``top-grt``         132f9b9, flow fda5789        groute  -23.8 ps   -0.5 ns  +5.9 ps        0              spines timed on Steiner trees, 21,021 hold buffers
 ``top-route``       132f9b9, flow fda5789        droute                                               0    97 min on 12 threads, spine guides, no net without wires
+``top-final``       132f9b9, flow 997eeff        final                                                     43 min on 4 threads, GDS
+``signoff --only``  132f9b9, flow 997eeff        final   -33.4 ps   -0.8 ns  -47.9 ps (FF)                 partial run: grid, electrical, slack fail; parasitics pass
+``make top-place``  d943f0d                      placed  -14.2 ps   -0.2 ns  not repaired                  read-pointer copies; ``cl0_req_ready`` from the reset synchronizer
+``top-cts``         d943f0d, flow 997eeff        tree    -3.6 ps             +8.0 ps                       target 543.3 ps, 7,594 hold buffers
+``top-grt``         d943f0d, flow 8c45b22        groute  -18.3 ps   -0.3 ns  +5.0 ps        0              121 min, 21,656 hold buffers, 209 slew violations
+``top-route``       d943f0d, flow 8c45b22        droute                                                    stopped at 20% of pass 1 (7,897) by the machine's memory limit
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -85,3 +91,6 @@ Records:
   and copies, the spine taps of late groups, and the gate enables and spines at global route.
 - ``chalet_hbmc_spines.rst``: the top on the input slots, the spines' guides and their timing at
   global route, the hold margin there, and the ECO route that did not work on the top.
+- ``chalet_hbmc_checks.rst``: sign-off's layout, timing and deck checks and flat timing on the route of
+  the input slots, the port-buffer check, the ECO on sign-off's parasitics, and the rebuild on the
+  present RTL.
