@@ -216,6 +216,24 @@ top-clocks:
 		RUN_LOG_NAME_STEM=clocks_shift_$(CLOCK_STAGE) CORNERS=slow CHANNEL_VIEW_MODE=_shift \
 		CLOCK_DATABASE=$(call results,chalet_hbmc)/$(CLOCK_STAGE).odb CLOCK_SDC=flow/chalet_hbmc/shift.sdc
 
+# The top's clock arrivals as its global route estimates them and as sign-off's
+# SS parasitics of its final database give them, compared stage by stage along
+# the spines, and the spine nets' routed layers
+ARRIVALS_SPEF ?= $(PROJECT_ROOT)/build/signoff/chalet_hbmc/parasitics/SS.spef
+.PHONY: top-clock-arrivals
+
+top-clock-arrivals:
+	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock/dump_arrivals.tcl \
+		RUN_LOG_NAME_STEM=arrivals_grt CORNERS=slow ARRIVALS_SOURCE=grt \
+		ARRIVALS_FILE=$(BUILD_ROOT)/chalet_hbmc/arrivals_grt.txt
+	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/clock/dump_arrivals.tcl \
+		RUN_LOG_NAME_STEM=arrivals_spef CORNERS=slow ARRIVALS_SOURCE=spef ARRIVALS_SPEF=$(ARRIVALS_SPEF) \
+		ARRIVALS_FILE=$(BUILD_ROOT)/chalet_hbmc/arrivals_spef.txt
+	python3 $(PROJECT_ROOT)/scripts/spine_stages.py $(BUILD_ROOT)/chalet_hbmc/arrivals_grt.txt \
+		$(BUILD_ROOT)/chalet_hbmc/arrivals_spef.txt
+	openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/flow/clock/spine_wires.py \
+		$(call results,chalet_hbmc)/6_final.odb
+
 # Pictures of the placed levels, captioned with their run stamps, and of the
 # routed ones
 .PHONY: pictures pictures-routed

@@ -94,6 +94,36 @@ first failing one.
      -
      -
 
+Where the tree's time goes
+--------------------------
+
+The clock arrivals at every clock buffer were dumped twice on that build at SS, once from its global
+route database with the global route's parasitics and the spines on their Steiner trees with M6's RC
+(as ``grt_post.tcl`` times them), once from its final database with sign-off's SS parasitics. The
+run used the scripts that ``make -C flow top-clock-arrivals`` now runs (``flow/clock/dump_arrivals.tcl``,
+``scripts/spine_stages.py``, ``flow/clock/spine_wires.py``), started by hand on that build's folder
+with the partial run's ``SS.spef``. The top's registers came 38.8 ps later on
+average with sign-off's parasitics (-12.8 to +87.6 ps). The root is 4 to 13 ps faster extracted;
+the difference grows along the spines, stage by stage (buffer output to buffer output):
+
+.. code-block:: text
+
+   buffer                               fed by                         global route  extracted  extra
+   ck_core_strip_spine_1_0_1            ck_core_strip_spine_1_0                45.3       85.7   40.4
+   ck_core_strip_spine_0_1              ck_core_strip_spine_0                  62.3       94.4   32.1
+   ck_core_strip_spine_1_0_0            ck_core_strip_spine_1_0                54.8       84.3   29.5
+   ck_core_spine_0                      ck_core_spine_0_repeater_1             51.2       78.3   27.1
+   ck_core_spine_1                      ck_core_spine_1_repeater_1             50.7       69.3   18.6
+   ck_core_spine_0_0 ... _1_1_1         (partition arms, 12 stages)          25 to 52   25 to 64  -0.5 to 12.4
+
+The routed spine nets of the partitions' arms lie on M6 at their planned lengths (``ck_core_spine_0_net``
+240.3 um, all but 1 um on M6, 3,092 ohm in sign-off's SPEF against 11.9 ohm/um of M6), so their
+extra delay is not a detour; mirrored arms still differ (``spine_0`` +27.1 ps, ``spine_1`` +18.6
+ps), which is not explained yet. The top's register strip spines drive 5 to 33 loads each and route
+long nets over M4 to M7 (``ck_core_strip_spine_1_0_0_net``: 20 loads, 627 um, 197 vias), and their
+stages are the ones furthest from the estimate. The tree is balanced on the estimate, so the next
+tree needs an estimate that follows the routed strip nets, or strip nets with fewer loads each.
+
 The first flat run counted the 16 SRAMs' clock pins among the flops and read 268.3 ps of skew; the
 SRAM branch leads on purpose, so ``scripts/flat_timing.tcl`` now judges the flops and prints the
 SRAMs apart (397.1 to 438.7 ps). Against the global route's estimate (block 598.8 ps, skew 100.3 ps,
