@@ -186,8 +186,6 @@ vt-share:
 	python3 $(PROJECT_ROOT)/scripts/vt_share.py $(FLAT_TOP)/layout/final.v $(FLAT_CHANNEL)/layout/final.v \
 		> $(FLAT_OUT)/vt_share.log 2>&1; status=$$?; cat $(FLAT_OUT)/vt_share.log; exit $$status
 
-# Each script must refuse a bad input: the case runs on sign-off's exports and
-# passes only when the script fails with the expected message.
 # Buffers at the top's ports that reach a partition pin, on sign-off's routed
 # databases of both levels, where sign-off's own check counts the partition
 # pin as logic
@@ -214,6 +212,8 @@ port-buffers-cases:
 	grep -q "which has no buffer of its own inside hbmc_channel" $(FLAT_OUT)/cases/port_buffers_channel.log
 	@echo "port_buffers_channel_extra_load: refused as expected"
 
+# Each script must refuse a bad input: the case runs on sign-off's exports and
+# passes only when the script fails with the expected message.
 flat-cases:
 	mkdir -p $(FLAT_OUT)/cases
 	python3 $(PROJECT_ROOT)/tests/cases/flat_slow_gray_bit.py $(FLAT_CHANNEL)/parasitics/SS.spef $(FLAT_OUT)/cases/slow_gray_bit.spef
@@ -326,14 +326,4 @@ handoff-cases:
 signoff:
 	$(MAKE) channel channel-finish
 	$(MAKE) channel-views CHANNEL_VIEW_SOURCE=6_final
-	status=0; \
-	mkdir -p build/signoff; \
-	$(SIGNOFF) run signoff/hbmc_channel.toml -j 6 > build/signoff/hbmc_channel.log 2>&1 & channel_signoff=$$!; \
-	top=0; $(MAKE) top-place top-finish NUM_CORES=8 || top=1; \
-	wait $$channel_signoff || status=1; \
-	tail -1 build/signoff/hbmc_channel.log; \
-	{ test $$top = 0 && $(SIGNOFF) run signoff/chalet_hbmc.toml; } || status=1; \
-	for check in four-state four-state-cases drift-long drift-cases scan-shift scan-shift-cases flat-timing gray-report vt-share flat-cases port-buffers port-buffers-cases floorplan-cases handoff handoff-cases; do \
-	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	exit $$status
+	SIGNOFF='$(SIGNOFF)' bash scripts/release_build.sh
