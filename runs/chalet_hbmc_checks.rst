@@ -197,3 +197,12 @@ Rebuild on the present RTL
 
 The repair after global routing on the router's parasitics (flow 3b5c541) inserted 47 buffers in
 245 nets and resized 33 cells, and left 209 slew violations, against 241 in the build of 132f9b9.
+
+Partition run made again
+========================
+
+A dry run of ``make signoff`` (``make -n``) started a real partition sign-off run, because make runs
+every recipe line that names ``$(MAKE)`` even under ``-n``, and that line also started the sign-off
+runs; the run emptied ``build/signoff/hbmc_channel`` before it was stopped. ``signoff run
+signoff/hbmc_channel.toml -j 10`` on the unchanged partition build then gave SIGNOFF PASS again (27
+checks, 33 minutes). ``make signoff`` now starts its sign-off runs from ``scripts/release_build.sh``.
