@@ -195,22 +195,26 @@ port-buffers:
 		$(FLAT_TOP)/layout/final.odb $(FLAT_CHANNEL)/layout/final.odb > $(FLAT_OUT)/port_buffers.log 2>&1; \
 		status=$$?; cat $(FLAT_OUT)/port_buffers.log; exit $$status
 
+# port_buffers_case,NAME,DATABASE,NET,TOP,PARTITION,MESSAGE: an inverter added
+# on NET in a copy of DATABASE; the check, run on TOP and PARTITION (one of them
+# the copy), must fail with MESSAGE.
+define port_buffers_case
+	CASE_INPUT=$(2) CASE_OUTPUT=$(FLAT_OUT)/cases/$(1).odb CASE_NET='$(3)' \
+		openroad -no_init -no_splash -exit $(PROJECT_ROOT)/tests/cases/port_buffers_extra_load.tcl > $(FLAT_OUT)/cases/$(1)_make.log 2>&1
+	! openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/scripts/port_buffers.py \
+		$(4) $(5) > $(FLAT_OUT)/cases/port_buffers_$(1).log 2>&1
+	grep -q "$(6)" $(FLAT_OUT)/cases/port_buffers_$(1).log
+	@echo "port_buffers_$(1): refused as expected"
+endef
+
 # The port-buffer check must refuse a PHY net with a second load at the top,
 # and a partition port whose net reaches more than its buffer.
 port-buffers-cases:
 	mkdir -p $(FLAT_OUT)/cases
-	CASE_INPUT=$(FLAT_TOP)/layout/final.odb CASE_OUTPUT=$(FLAT_OUT)/cases/top_extra_load.odb CASE_NET='ch3_phy_col_addr[2]' \
-		openroad -no_init -no_splash -exit $(PROJECT_ROOT)/tests/cases/port_buffers_extra_load.tcl > $(FLAT_OUT)/cases/top_extra_load_make.log 2>&1
-	! openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/scripts/port_buffers.py \
-		$(FLAT_OUT)/cases/top_extra_load.odb $(FLAT_CHANNEL)/layout/final.odb > $(FLAT_OUT)/cases/port_buffers_top.log 2>&1
-	grep -q "FAIL ch3_phy_col_addr\[2\] reaches" $(FLAT_OUT)/cases/port_buffers_top.log
-	@echo "port_buffers_top_extra_load: refused as expected"
-	CASE_INPUT=$(FLAT_CHANNEL)/layout/final.odb CASE_OUTPUT=$(FLAT_OUT)/cases/channel_extra_load.odb CASE_NET='phy_col_addr[2]' \
-		openroad -no_init -no_splash -exit $(PROJECT_ROOT)/tests/cases/port_buffers_extra_load.tcl > $(FLAT_OUT)/cases/channel_extra_load_make.log 2>&1
-	! openroad -no_init -no_splash -exit -python $(PROJECT_ROOT)/scripts/port_buffers.py \
-		$(FLAT_TOP)/layout/final.odb $(FLAT_OUT)/cases/channel_extra_load.odb > $(FLAT_OUT)/cases/port_buffers_channel.log 2>&1
-	grep -q "which has no buffer of its own inside hbmc_channel" $(FLAT_OUT)/cases/port_buffers_channel.log
-	@echo "port_buffers_channel_extra_load: refused as expected"
+	$(call port_buffers_case,top_extra_load,$(FLAT_TOP)/layout/final.odb,ch3_phy_col_addr[2],\
+		$(FLAT_OUT)/cases/top_extra_load.odb,$(FLAT_CHANNEL)/layout/final.odb,FAIL ch3_phy_col_addr\[2\] reaches)
+	$(call port_buffers_case,channel_extra_load,$(FLAT_CHANNEL)/layout/final.odb,phy_col_addr[2],\
+		$(FLAT_TOP)/layout/final.odb,$(FLAT_OUT)/cases/channel_extra_load.odb,which has no buffer of its own inside hbmc_channel)
 
 # Each script must refuse a bad input: the case runs on sign-off's exports and
 # passes only when the script fails with the expected message.
