@@ -6,6 +6,11 @@
 # ECO_HOLD_MARGIN   hold slack aimed for, in ps
 # ECO_DESIGN        1 to repair slew and capacitance and size for setup first
 # ECO_GRT_ARGS      extra arguments of the closing incremental global route
+# ECO_ACCESS_PINS   optional file of pins (instance/pin, one a line, '#' for
+#                   comments) whose nets' wires are destroyed before the first
+#                   detailed route: pins on which an earlier incremental route
+#                   of the same database stopped with DRT-1231
+# ECO_SLEW_MARGIN   repair_design's slew and capacitance margin, in percent
 #
 # Partition: the scan port buffers, the split of the read mux's select net and
 # the reset synchronizers' own clock buffer, once mended here, are built by the
@@ -38,7 +43,8 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first, then sizing alone for setup: a pin swap would
 # change which net reaches which pin without a new or resized cell to show it.
 if {$::env(ECO_DESIGN)} {
-  repair_design -verbose
+  repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) \
+    -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp -verbose
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -93,6 +99,37 @@ foreach net $rerouted {
   }
 }
 puts "ECO: [llength $eco_cells] cells placed, [llength $rerouted] nets to route again"
+
+# Pins known to lose their access point when this routed database is routed
+# again incrementally: their nets are routed afresh from the start, which saves
+# the second pin access of a retry below (25 minutes and 5 GB at the top).
+proc eco_pin_net {block pin} {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO_ACCESS_PINS: no instance for $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO_ACCESS_PINS: no pin or net for $pin"
+  }
+  return [$iterm getNet]
+}
+if {[info exists ::env(ECO_ACCESS_PINS)] && $::env(ECO_ACCESS_PINS) ne ""} {
+  set f [open $::env(ECO_ACCESS_PINS)]
+  foreach line [split [read $f] \n] {
+    set pin [string trim [lindex [split $line #] 0]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [eco_pin_net $block $pin]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO_ACCESS_PINS: $pin: wire of [$net getName] destroyed"
+  }
+  close $f
+}
 global_route -end_incremental {*}$::env(ECO_GRT_ARGS)
 
 # An incremental detailed route can stop with DRT-1231 on a pin of a net that
@@ -112,8 +149,7 @@ while {1} {
     error $message
   }
   foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    set net [eco_pin_net $block $pin]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
