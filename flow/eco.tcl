@@ -11,6 +11,9 @@
 #                   detailed route: pins on which an earlier incremental route
 #                   of the same database stopped with DRT-1231
 # ECO_SLEW_MARGIN   repair_design's slew and capacitance margin, in percent
+# ECO_DROUTE_END_ITER  passes of each detailed route
+# ECO_CLEANUP_ROUNDS   routes again of the nets that the last route left in a
+#                   violation, while any is left
 #
 # Partition: the scan port buffers, the split of the read mux's select net and
 # the reset synchronizers' own clock buffer, once mended here, are built by the
@@ -24,6 +27,13 @@
 # 320 ps slew limit at SS in the crossbar links, whose repair after global
 # routing worked on the router's estimate.
 
+foreach {name default} [list ECO_DROUTE_END_ITER $::env(DETAILED_ROUTE_END_ITERATION) \
+    ECO_CLEANUP_ROUNDS 0] {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $default
+  }
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
@@ -32,9 +42,116 @@ set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
 
+# repair_design chooses sizes and buffers without the extracted wire (it
+# warns EST-0027), so on the top's long crossbar-to-partition nets it left
+# drivers over the slew limit: three calls in a row left the same 42 pins.
+# Their drivers are sized up one step a round instead, each round judged on
+# the extracted parasitics by the timer's own report.
+proc eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set ::eco_size_pattern {^([A-Za-z0-9]+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$}
+
+# The next drive strength of a master's function and threshold voltage
+proc eco_bigger_master {master} {
+  if {![regexp $::eco_size_pattern [$master getName] -> base size - vt]} {
+    return NULL
+  }
+  set best NULL
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp $::eco_size_pattern $name -> b s - v] || $b ne $base || $v ne $vt
+          || $s <= $size || [eco_dont_use $name]} {
+        continue
+      }
+      if {$best eq "NULL" || $s < $best_size} {
+        set best $candidate
+        set best_size $s
+      }
+    }
+  }
+  return $best
+}
+
+# Pins over the slew or capacitance limit at any corner, by the timer's report
+proc eco_limit_pins {} {
+  set file $::env(REPORTS_DIR)/5_4_eco_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set f [open $file]
+  set pins {}
+  foreach line [split [read $f] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $f
+  return [lsort -unique $pins]
+}
+
+proc eco_size_drivers {rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [eco_limit_pins]
+    set sized 0
+    set stuck {}
+    array unset done
+    foreach name $pins {
+      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} {
+        error "eco_size_drivers: no single pin named $name"
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+        lappend stuck $name
+        continue
+      }
+      if {[info exists done([$driver getName])]} {
+        continue
+      }
+      set done([$driver getName]) 1
+      set bigger [eco_bigger_master [$driver getMaster]]
+      if {$bigger eq "NULL" || ![$driver swapMaster $bigger]} {
+        lappend stuck $name
+        continue
+      }
+      incr sized
+    }
+    puts "eco_size_drivers round $round: [llength $pins] pins over a limit,\
+      $sized drivers sized up, [llength $stuck] pins with no larger driver"
+    if {$sized == 0} {
+      break
+    }
+  }
+  set left [eco_limit_pins]
+  puts "eco_size_drivers: [llength $left] pins over a limit after sizing"
+  foreach name [lrange $left 0 19] {
+    puts "  $name"
+  }
+}
+
 # Hold at sign-off's parasitics
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+# Port budgets count from the mean clock arrival at the port registers, which
+# the saved SDC holds as the global route's estimate put it. The level's SDC is
+# read again so that they count from the extracted arrival, as sign-off's do:
+# on the first top ECO the saved one put class 2's addr_q[2] input at -7.0 ps
+# of hold at FF, where sign-off read -0.5 ps.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 foreach inst [$block getInsts] {
@@ -45,6 +162,7 @@ foreach inst [$block getInsts] {
 if {$::env(ECO_DESIGN)} {
   repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) \
     -cap_margin $::env(ECO_SLEW_MARGIN)
+  eco_size_drivers 4
   repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp -verbose
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -134,28 +252,87 @@ global_route -end_incremental {*}$::env(ECO_GRT_ARGS)
 
 # An incremental detailed route can stop with DRT-1231 on a pin of a net that
 # was not touched. That net's wire is then destroyed too and the route repeated.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-set attempt 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set messages [utl::teeStringEnd]
-  if {!$failed} {
-    break
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1 \
+  -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+proc eco_route {block route_args} {
+  set attempt 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || [incr attempt] > 2} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set net [eco_pin_net $block $pin]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "DRT-1231 on $pin: wire of [$net getName] destroyed"
+    }
   }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
-  if {$message ne "DRT-1231" || [llength $pins] == 0 || [incr attempt] > 2} {
-    error $message
+}
+
+# Signal nets named by the violations that the route left
+proc eco_drc_nets {block report} {
+  set f [open $report]
+  set nets {}
+  foreach line [split [read $f] \n] {
+    if {![string match "*srcs:*" $line]} {
+      continue
+    }
+    foreach name [regexp -all -inline {net:(\S+)} $line] {
+      if {[string match net:* $name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco_drc_nets: no net $name in $report"
+      }
+      if {[$net getSigType] eq "SIGNAL"} {
+        lappend nets $net
+      }
+    }
   }
-  foreach {line pin} $pins {
-    set net [eco_pin_net $block $pin]
+  close $f
+  return [lsort -unique $nets]
+}
+
+proc eco_drc_count {report} {
+  set f [open $report]
+  set count [regexp -all {violation type:} [read $f]]
+  close $f
+  return $count
+}
+
+eco_route $block $route_args
+
+# On the first top ECO the route stalled at 160 violations from its fourth pass
+# on, most of them between new buffers' nets and crossbar nets: the nets named
+# by what is left are routed again from their pins, with fresh guides.
+set cleanup 0
+while {[set left [eco_drc_count $drc_report]] > 0 && $cleanup < $::env(ECO_CLEANUP_ROUNDS)} {
+  incr cleanup
+  set nets [eco_drc_nets $block $drc_report]
+  puts "ECO cleanup $cleanup: $left violations, [llength $nets] signal nets routed again"
+  global_route -start_incremental
+  foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "DRT-1231 on $pin: wire of [$net getName] destroyed"
   }
+  global_route -end_incremental {*}$::env(ECO_GRT_ARGS)
+  eco_route $block $route_args
 }
+puts "ECO route: [eco_drc_count $drc_report] violations left"
 
 # Antennas of the new routes
 set antenna_round 0
