@@ -10,10 +10,9 @@
 #                   comments) whose nets' wires are destroyed before the first
 #                   detailed route: pins on which an earlier incremental route
 #                   of the same database stopped with DRT-1231
+# ECO_REPAIR_DESIGN 1 to run repair_design ahead of the driver swaps
 # ECO_SLEW_MARGIN   repair_design's slew and capacitance margin, in percent
 # ECO_DROUTE_END_ITER  passes of each detailed route
-# ECO_CLEANUP_ROUNDS   routes again of the nets that the last route left in a
-#                   violation, while any is left
 #
 # Partition: the scan port buffers, the split of the read mux's select net and
 # the reset synchronizers' own clock buffer, once mended here, are built by the
@@ -28,7 +27,7 @@
 # routing worked on the router's estimate.
 
 foreach {name default} [list ECO_DROUTE_END_ITER $::env(DETAILED_ROUTE_END_ITERATION) \
-    ECO_CLEANUP_ROUNDS 0] {
+    ECO_REPAIR_DESIGN 1] {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -45,8 +44,13 @@ global_route -start_incremental
 # repair_design chooses sizes and buffers without the extracted wire (it
 # warns EST-0027), so on the top's long crossbar-to-partition nets it left
 # drivers over the slew limit: three calls in a row left the same 42 pins.
-# Their drivers are sized up one step a round instead, each round judged on
-# the extracted parasitics by the timer's own report.
+# Their drivers are made stronger one step a round instead, each round judged
+# on the extracted parasitics by the timer's own report. A step is a faster
+# threshold voltage (R, L, SL) while there is one: ASAP7's flavors of a cell
+# differ only in their implant layers, so such a swap keeps every pin and wire
+# where it is and needs no placement or route. Only then a larger size.
+# On the top's second ECO, sizes and buffers alone touched 1,249 nets in the
+# crowded crossbar, and its route stalled at 125 violations.
 proc eco_dont_use {name} {
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
@@ -79,6 +83,31 @@ proc eco_bigger_master {master} {
     }
   }
   return $best
+}
+
+set ::eco_vt_order {R L SL}
+
+# The same cell at the next faster threshold voltage
+proc eco_faster_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> stem vt]} {
+    return NULL
+  }
+  set next [lindex $::eco_vt_order [expr {[lsearch $::eco_vt_order $vt] + 1}]]
+  if {$next eq "" || [lsearch $::eco_vt_order $vt] < 0 || [eco_dont_use $stem$next]} {
+    return NULL
+  }
+  set faster [[ord::get_db] findMaster $stem$next]
+  if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} {
+    return NULL
+  }
+  return $faster
+}
+
+# True when two masters are one cell at two threshold voltages
+proc eco_same_footprint {a b} {
+  regsub {_ASAP7_75t_[A-Z]+$} $a "" stem_a
+  regsub {_ASAP7_75t_[A-Z]+$} $b "" stem_b
+  return [expr {$stem_a eq $stem_b}]
 }
 
 # Pins over the slew or capacitance limit at any corner, by the timer's report
@@ -122,7 +151,10 @@ proc eco_size_drivers {rounds} {
         continue
       }
       set done([$driver getName]) 1
-      set bigger [eco_bigger_master [$driver getMaster]]
+      set bigger [eco_faster_master [$driver getMaster]]
+      if {$bigger eq "NULL"} {
+        set bigger [eco_bigger_master [$driver getMaster]]
+      }
       if {$bigger eq "NULL" || ![$driver swapMaster $bigger]} {
         lappend stuck $name
         continue
@@ -130,7 +162,7 @@ proc eco_size_drivers {rounds} {
       incr sized
     }
     puts "eco_size_drivers round $round: [llength $pins] pins over a limit,\
-      $sized drivers sized up, [llength $stuck] pins with no larger driver"
+      $sized drivers made stronger, [llength $stuck] pins with no stronger driver"
     if {$sized == 0} {
       break
     }
@@ -160,23 +192,32 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first, then sizing alone for setup: a pin swap would
 # change which net reaches which pin without a new or resized cell to show it.
 if {$::env(ECO_DESIGN)} {
-  repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) \
-    -cap_margin $::env(ECO_SLEW_MARGIN)
-  eco_size_drivers 4
-  repair_timing -setup -sequence sizeup,vt_swap -skip_last_gasp -verbose
+  if {$::env(ECO_REPAIR_DESIGN)} {
+    repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) \
+      -cap_margin $::env(ECO_SLEW_MARGIN)
+  }
+  eco_size_drivers 6
+  repair_timing -setup -sequence vt_swap,sizeup -skip_last_gasp -verbose
   report_check_types -max_slew -max_capacitance -violators
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# New cells and cells of another master are placed and their nets routed again
+# New cells and cells of another size are placed and their nets routed again;
+# a cell swapped to another threshold voltage stays as it is
 set eco_cells {}
 set eco_nets {}
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {[info exists before($name)] && $before($name) eq $master} {
+    continue
+  }
+  if {[info exists before($name)] && [eco_same_footprint $before($name) $master]} {
+    incr swapped
     continue
   }
   if {[info exists before($name)]} {
@@ -190,7 +231,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "repair: [expr {[llength $eco_cells] - $resized}] new cells, $resized resized"
+puts "repair: [expr {[llength $eco_cells] - $resized}] new cells, $resized resized,\
+  $swapped swapped to another threshold voltage in place"
 
 # Legalize the new cells only
 set_placement_padding -global \
@@ -278,34 +320,6 @@ proc eco_route {block route_args} {
   }
 }
 
-# Signal nets named by the violations that the route left
-proc eco_drc_nets {block report} {
-  set f [open $report]
-  set nets {}
-  foreach line [split [read $f] \n] {
-    if {![string match "*srcs:*" $line]} {
-      continue
-    }
-    foreach name [regexp -all -inline {net:(\S+)} $line] {
-      if {[string match net:* $name]} {
-        continue
-      }
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco_drc_nets: no net $name in $report"
-      }
-      if {[$net getSigType] eq "SIGNAL"} {
-        lappend nets $net
-      }
-    }
-  }
-  close $f
-  return [lsort -unique $nets]
-}
-
 proc eco_drc_count {report} {
   set f [open $report]
   set count [regexp -all {violation type:} [read $f]]
@@ -315,23 +329,10 @@ proc eco_drc_count {report} {
 
 eco_route $block $route_args
 
-# On the first top ECO the route stalled at 160 violations from its fourth pass
-# on, most of them between new buffers' nets and crossbar nets: the nets named
-# by what is left are routed again from their pins, with fresh guides.
-set cleanup 0
-while {[set left [eco_drc_count $drc_report]] > 0 && $cleanup < $::env(ECO_CLEANUP_ROUNDS)} {
-  incr cleanup
-  set nets [eco_drc_nets $block $drc_report]
-  puts "ECO cleanup $cleanup: $left violations, [llength $nets] signal nets routed again"
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental {*}$::env(ECO_GRT_ARGS)
-  eco_route $block $route_args
-}
+# The first two top ECOs' routes stalled at 160 and 125 violations from their
+# fourth pass on; routing the nets named by what was left again, with fresh
+# guides, twice, left the same 125. Fewer changes in the crossbar are the
+# remedy (the threshold-voltage swaps above), so the count is only reported.
 puts "ECO route: [eco_drc_count $drc_report] violations left"
 
 # Antennas of the new routes
