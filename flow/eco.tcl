@@ -10,7 +10,8 @@
 #                   comments) whose nets' wires are destroyed before the first
 #                   detailed route: pins on which an earlier incremental route
 #                   of the same database stopped with DRT-1231
-# ECO_REPAIR_DESIGN 1 to run repair_design ahead of the driver swaps
+# ECO_REPAIR_DESIGN 1 to run repair_design after the driver swaps, for the
+#                   nets that a stronger driver does not mend
 # ECO_SLEW_MARGIN   repair_design's slew and capacitance margin, in percent
 # ECO_DROUTE_END_ITER  passes of each detailed route
 #
@@ -192,15 +193,44 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first, then sizing alone for setup: a pin swap would
 # change which net reaches which pin without a new or resized cell to show it.
 if {$::env(ECO_DESIGN)} {
+  eco_size_drivers 6
   if {$::env(ECO_REPAIR_DESIGN)} {
     repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) \
       -cap_margin $::env(ECO_SLEW_MARGIN)
+    report_check_types -max_slew -max_capacitance -violators
   }
-  eco_size_drivers 6
   repair_timing -setup -sequence vt_swap,sizeup -skip_last_gasp -verbose
   report_check_types -max_slew -max_capacitance -violators
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# repair_timing -hold leaves an endpoint now and then (RSZ-0064): on the top's
+# second ECO it added no buffer at class 2's addr_q[2] input in 220 iterations,
+# which stayed at -0.6 ps at FF. Each endpoint still below zero gets a buffer
+# of its own in front of its pin, a round at a time.
+proc eco_mend_hold {rounds cell} {
+  set mended 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 \
+                    -group_path_count 100 -endpoint_path_count 1] {
+      if {[$path slack] < 0} {
+        lappend pins [get_full_name [$path pin]]
+      }
+    }
+    set pins [lsort -unique $pins]
+    puts "eco_mend_hold round $round: [llength $pins] endpoints below zero"
+    if {[llength $pins] == 0} {
+      return
+    }
+    foreach name $pins {
+      insert_buffer -buffer_cell $cell \
+        -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+        -buffer_name eco_hold_[incr mended]
+    }
+  }
+}
+eco_mend_hold 3 BUFx2_ASAP7_75t_R
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
