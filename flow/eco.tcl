@@ -13,6 +13,7 @@
 # ECO_REPAIR_DESIGN 1 to run repair_design after the driver swaps, for the
 #                   nets that a stronger driver does not mend
 # ECO_SLEW_MARGIN   repair_design's slew and capacitance margin, in percent
+# ECO_SPLIT_LOADS   0, or the most loads of each part of a net split for slew
 # ECO_DROUTE_END_ITER  passes of each detailed route
 #
 # Partition: the scan port buffers, the split of the read mux's select net and
@@ -28,7 +29,7 @@
 # routing worked on the router's estimate.
 
 foreach {name default} [list ECO_DROUTE_END_ITER $::env(DETAILED_ROUTE_END_ITERATION) \
-    ECO_REPAIR_DESIGN 1] {
+    ECO_REPAIR_DESIGN 1 ECO_SPLIT_LOADS 0] {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -175,6 +176,62 @@ proc eco_size_drivers {rounds} {
   }
 }
 
+# Nets whose loads stay over the slew limit with their strongest driver and
+# after repair_design are split: their loads, in order of x, into groups of at
+# most ECO_SPLIT_LOADS, each group behind a buffer of its own at its centre.
+# The third top ECO's swaps and repair_design left u_config's 72-load select
+# net at 345 ps at FF this way (39 pins).
+proc eco_split_nets {max_loads cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  set nets {}
+  foreach name [eco_limit_pins] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    lappend nets [[sta::sta_to_db_pin $pin] getNet]
+  }
+  foreach net [lsort -unique $nets] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+          set box [[$iterm getInst] getBBox]
+          set x [$box xCenter]
+          set y [$box yCenter]
+        }
+        lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] <= $max_loads} {
+      puts "eco_split_nets: [$net getName] has [llength $loads] loads, not split"
+      continue
+    }
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {([llength $loads] + $max_loads - 1) / $max_loads}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      set sx 0
+      set sy 0
+      set pins {}
+      foreach load $group {
+        lassign $load x y pin_name
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend pins [get_pins $pin_name]
+      }
+      set cx [expr {double($sx) / [llength $group] / $dbu}]
+      set cy [expr {double($sy) / [llength $group] / $dbu}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $cx $cy] \
+        -buffer_name eco_split_[incr split]
+    }
+    puts "eco_split_nets: [$net getName], [llength $loads] loads in $groups groups"
+  }
+  set left [eco_limit_pins]
+  puts "eco_split_nets: $split buffers, [llength $left] pins over a limit after them"
+}
+
 # Hold at sign-off's parasitics
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
@@ -198,6 +255,9 @@ if {$::env(ECO_DESIGN)} {
     repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) \
       -cap_margin $::env(ECO_SLEW_MARGIN)
     report_check_types -max_slew -max_capacitance -violators
+  }
+  if {$::env(ECO_SPLIT_LOADS) > 0} {
+    eco_split_nets $::env(ECO_SPLIT_LOADS) BUFx4_ASAP7_75t_R
   }
   repair_timing -setup -sequence vt_swap,sizeup -skip_last_gasp -verbose
   report_check_types -max_slew -max_capacitance -violators
