@@ -178,7 +178,9 @@ proc eco_size_drivers {rounds} {
 
 # Nets whose loads stay over the slew limit with their strongest driver and
 # after repair_design are split: their loads, in order of x, into groups of at
-# most ECO_SPLIT_LOADS, each group behind a buffer of its own at its centre.
+# most ECO_SPLIT_LOADS, each group behind a buffer of its own at its centre. A
+# net with fewer loads gets one buffer halfway between its driver and them: the
+# third top ECO left a 2-load crossbar net at 338 ps, its driver at its strongest.
 # The third top ECO's swaps and repair_design left u_config's 72-load select
 # net at 345 ps at FF this way (39 pins).
 proc eco_split_nets {max_loads cell} {
@@ -197,14 +199,39 @@ proc eco_split_nets {max_loads cell} {
         lassign [$iterm getAvgXY] ok x y
         if {!$ok} {
           set box [[$iterm getInst] getBBox]
-          set x [$box xCenter]
-          set y [$box yCenter]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
         lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
     }
     if {[llength $loads] <= $max_loads} {
-      puts "eco_split_nets: [$net getName] has [llength $loads] loads, not split"
+      # Few loads at the end of a long wire: one buffer halfway along it
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL" || [llength $loads] == 0} {
+        puts "eco_split_nets: [$net getName] has no driver cell or no load, not split"
+        continue
+      }
+      set box [[$driver getInst] getBBox]
+      set sx 0
+      set sy 0
+      set pins {}
+      foreach load $loads {
+        lassign $load x y pin_name
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend pins [get_pins $pin_name]
+      }
+      set cx [expr {($sx / double([llength $loads]) + (([$box xMin] + [$box xMax]) / 2)) / 2.0 / $dbu}]
+      set cy [expr {($sy / double([llength $loads]) + (([$box yMin] + [$box yMax]) / 2)) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $cx $cy] \
+        -buffer_name eco_split_[incr split]
+      puts "eco_split_nets: [$net getName], [llength $loads] loads behind one buffer halfway"
       continue
     }
     set loads [lsort -real -index 0 $loads]
