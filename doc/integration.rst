@@ -77,8 +77,8 @@ Outline and pins
 Top
 ---
 
-The die is 960 x 240 um (sign-off's layout export of the routed top, RTL 958dc5e, flow of commit
-cce81da). Every signal pin is an M5 pin, 0.024 um wide and 0.192 um deep, at the die edge. The power
+The die is 960 x 240 um (the routed top on the present RTL: RTL files of d943f0d, global route of
+the flow of commit 8c45b22, ``runs/chalet_hbmc_rebuild.rst``). Every signal pin is an M5 pin, 0.024 um wide and 0.192 um deep, at the die edge. The power
 pins are the M9 straps of the top's mesh.
 
 .. list-table:: Top pins by interface and edge
@@ -90,7 +90,7 @@ pins are the M9 straps of the top's mesh.
      - Placement
    * - Class ports ``cl0_*`` to ``cl3_*``
      - north, M5
-     - 4 x 563 (547 on the routed top of flow cce81da, before the request and response IDs)
+     - 4 x 563
      - in NoC order from west to east, each class over its own quarter of the edge (cl0 from x = 6.2
        to 222.0 um, cl3 from 720.2 to 936.0 um, on the floorplan of the flow of this release)
    * - ``ck_core``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``
@@ -158,13 +158,14 @@ the 65 pins that it captures.
 Stand-off from the PHY edge
 ---------------------------
 
-In the routed top the partitions abut the south edge, and each PHY port lies on its partition's pin.
-The two shapes touch, so the router drew no wire on these 4,456 nets, and they have no parasitics. The
-partitions will therefore stand off the south edge by ``PARTITION_STANDOFF``, which the top's floorplan
-scripts read from ``flow/chalet_hbmc/config.mk``. The planned value is 0.384 um, two pin lengths, which
-leaves a 0.192 um M5 wire between each port and its pin and keeps the partitions on the M4 and M6
-tracks. This figure is the planned one until the top is built again. The PHY slice still abuts the die
-edge, and the ports keep their x positions.
+The partitions stand off the south edge by ``PARTITION_STANDOFF``, 0.384 um, which the top's floorplan
+scripts read from ``flow/chalet_hbmc/config.mk``: two pin lengths, which leave a 0.192 um M5 wire
+between each PHY port and its partition pin and keep the partitions on the M4 and M6 tracks. The
+partitions' origins are at y = 0.384 um. On the routed top of the present RTL every one of the 4,456
+PHY nets has a routed wire, and sign-off's ``parasitics`` check, which wants extracted parasitics on
+every loaded net, passes (``runs/chalet_hbmc_rebuild.rst``). An earlier top, whose partitions abutted
+the edge, left these nets without a wire. The PHY slice still abuts the die edge, and the ports keep
+their x positions.
 
 Clocks
 ======
@@ -194,12 +195,13 @@ Every clock has 40 ps of setup and 10 ps of hold uncertainty in the SDC. Inside 
 passes a clock mux that selects ``scan_clk`` in ``test_mode``, so the SoC needs no clock mux of its own.
 The targets at SS are 600 ps of ``ck_core`` insertion from the top pin to any flop, 80 ps of skew within
 a partition and 100 ps across the block, and 350 ps of insertion and 80 ps of skew for each read clock
-from the partition pin. Flat timing at SS of the routed top misses the ``ck_core`` targets, with 691
-to 777 ps to the partitions' flops, 873 ps to the top's own and 362 ps of skew across the block. It
-meets the read-clock targets, with 191.7 to 204.6 ps of insertion, at most 79.5 ps of skew, and 132.9
-to 148.0 ps to the capture registers, whose own budget is 250 ps. These figures come from the slow run
-of ``make gray-report`` (commit 656ee85) on sign-off's exports of the top of flow cce81da and of the
-partition of flow d1c3210.
+from the partition pin. Flat timing at SS of the routed top on the present RTL misses the ``ck_core``
+targets: the partitions' ``ck_core`` pins are reached in 371.8 to 384.3 ps against the plan's 300, the
+partitions' flops in 600.3 to 613.2 ps, the top's own in up to 646.7 ps, and the skew across the block
+is 132.1 ps; the skew inside each partition is 38.7 ps. It meets the read-clock targets, with 214.2 to
+245.8 ps of insertion, at most 71.3 ps of skew, and 149.1 to 185.5 ps to the capture registers, whose
+own budget is 250 ps. These figures come from the slow ``func`` run of flat timing in
+``runs/chalet_hbmc_rebuild.rst``, on sign-off's exports of that top and of the signed-off partition.
 
 Port budgets
 ============
@@ -323,8 +325,9 @@ Power
 The top is fed at the SoC's bump sites on M9, over its own M8 and M9 mesh. The M7 straps join each
 partition's M6 straps from above. The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add. The partition gets 1.0% and the top 2.0%, with an ideal supply at the M9
-feed points. Sign-off read 0.71% in the partition (flow of c26b633) and 1.24% in the top (flow of
-cce81da).
+feed points. Sign-off read 0.71% in the partition (flow of c26b633) and 1.24% in an earlier top (RTL
+958dc5e, flow of cce81da). On the top of the present RTL the flow's own analysis reads 0.93% at SS
+(``runs/chalet_hbmc_rebuild.rst``); sign-off's ``ir`` check has not judged that top yet.
 
 SRAM model
 ==========
@@ -337,29 +340,39 @@ power and IR drop that take each SRAM at 3 mW. The partitions hold no SRAM.
 Open items
 ==========
 
-Sign-off has four open items marked ``tool:``, two in the full run of the top and the same two in its
-early run. A macro in the sign-off configuration takes one Liberty view per corner for every mode, so
+Sign-off has five open items marked ``tool:``. Two are in the full run of the top and the same two
+in its early run. A macro in the sign-off configuration takes one Liberty view per corner for every mode, so
 the top's ``shift`` mode sees the partition's functional view. It then finds the partitions'
 ``ck_core`` and read-clock pins unclocked (``constrained:clock/shift``) and the 32 read clocks and
 ``ck_core`` of the partitions without a shift-mode arrival (``constrained:input_delay/shift``). The
 partition's own ``shift`` run passes. In the SoC, the partition's shift views
 (``hbmc_channel_shift_*.lib``) belong with the top's ``shift`` mode.
 
+The fifth is ``electrical:port_buffers``. Sign-off counts a hardened partition's pin as logic, so the
+4,424 PHY ports that go straight to their partition's pin read as unbuffered, though the partition
+has a buffer behind each such pin. ``make port-buffers`` stands in for it: each such port must reach
+one partition pin alone, whose net inside the partition joins it to one buffer. It passes on the
+databases of the top's whole sign-off run on the present RTL (``runs/chalet_hbmc_rebuild.rst``).
+
 What is not signed off
 ======================
 
 The partition is signed off: its run on the present RTL (flow of c26b633) gives SIGNOFF PASS, with
-+133.4 ps of setup slack at SS and +7.5 ps of hold slack at FF. The top has not been routed on the
-present RTL. Its first whole run, on the RTL of 958dc5e, fails on setup and hold (hold is not repaired at the
-top), slew, parasitics on the 4,456 PHY nets, ``ck_core`` port skew, clock-pin slew, and the RTL
-comparison of class 0's configuration path, and it was built on an older partition. Flat timing misses
-the ``ck_core`` insertion and skew targets. Every miss stands in ``signoff/pending`` with its figure and
-run.
++133.4 ps of setup slack at SS and +7.5 ps of hold slack at FF. The top is not. Its route on the
+present RTL (RTL files of d943f0d) has no router violation, and its whole sign-off run on that route
+passed 16 checks, among them ``rtl``, ``equiv``, ``crossings``, ``drc``, ``lvs`` and ``parasitics``,
+before the round that ran it closed. It missed ``slack`` (setup -22.0 ps at SS on 5 endpoints, hold
+-20.1 ps at FF on 155) and ``electrical`` (562 pins over the 320 ps slew limit at SS, in the crossbar
+links), and ``macros``, ``routing``, ``power``, ``ir``, ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``levels``, ``goals`` and ``faults`` had no verdict (``runs/chalet_hbmc_rebuild.rst``).
+ECOs on that run's parasitics repair setup, hold and slew in the flow's view, but their detailed
+routes have so far left violations in the crossbar, so no repaired top exists yet
+(``runs/chalet_hbmc_eco.rst``). Flat timing misses the ``ck_core`` insertion and skew targets (see
+Clocks), and the throughput goal is missed (63.3 B a cycle against 96). Every miss stands in
+``signoff/pending`` with its figure and run.
 
-``make handoff-chalet_hbmc`` ran on the routed top of flow cce81da at the same commit as the
-partition's, and it fails as it should. The top's sign-off run read the partition GDS of flow 278302f,
-not the one handed off, and sign-off's SPEF leaves 2,336 nets without parasitics, those between the
-partitions' PHY outputs and the top's ports. Apart from that, every top view reads back. The LEF, the
-netlist and all six Liberty models agree on 6,665 signal pins, and the netlist timed with its own SDC
-and SPEF at SS shows -427.1 ps of setup slack and -166.5 ps of hold slack in ``func``, close to
-sign-off's -429.3 and -166.5 ps.
+``make handoff-chalet_hbmc`` was started on the exports of the top's whole sign-off run on the present
+RTL and had written the GDS, LEF, netlist, SPEF, both modes' SDC and five of the six Liberty models
+when the round that ran it closed; its read-back checks did not run. On an older top (RTL 958dc5e,
+flow cce81da) it failed as it should: that top's sign-off run had read an older partition GDS, and
+its SPEF left 2,336 PHY nets without parasitics. A hand-off from a signed-off top has not been made.

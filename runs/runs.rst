@@ -58,6 +58,9 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-final``       d943f0d, flow d3ca12c        final                                                     47 min on 4 threads, GDS
 ``signoff run``     d943f0d, flow d3ca12c        final   -22.0 ps   -28 ps   -20.1 ps (FF)            0    whole run, open when the round closed: slack, electrical fail
 ``top-eco``         d943f0d, flow d3ca12c        eco     0.0 ps              -7.0 ps (FF)                  flow's view; killed by the kernel in its detailed route
+``top-eco``         d943f0d, flow 987af7c        eco     0.0 ps              -7.0 ps (FF)                  flow's view, 42 slew pins over; 84 min, route left 160 violations
+``top-eco``         d943f0d, flow f4ae3c5        eco     0.0 ps              -0.6 ps (FF)                  flow's view = sign-off's; route stalled at 125, stopped
+``top-eco``         d943f0d, flow 8f9456f        eco     0.0 ps              +1.4 ps (FF)                  flow's view, 2 slew pins; 65 min, route left 48 violations
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -101,3 +104,5 @@ Records:
 - ``chalet_hbmc_rebuild.rst``: the rebuild's route and final stage, the top's whole sign-off run on
   the present RTL, flat timing on its exports, the spine nets in the extraction, and the ECO that the
   machine's memory stopped.
+- ``chalet_hbmc_eco.rst``: three ECOs of the routed top on its sign-off parasitics, the routes that
+  stalled in the crossbar, and the threshold-voltage swaps in place.

@@ -1,0 +1,185 @@
+=====================================================
+Top ECO on sign-off's parasitics of the present route
+=====================================================
+
+``make -C flow top-eco`` on the routed top of ``runs/chalet_hbmc_rebuild.rst`` (RTL files of
+d943f0d, global route of flow 8c45b22, detailed route of e9b164e), with the parasitics of that
+route's whole sign-off run (``TOP_ECO_SPEF_DIR``), in a copy of the routed build
+(``BUILD_ROOT``), alone on the machine but for a one-core sign-off run, with 14 threads. Figures
+are the flow's own (``flow/eco.tcl``), at SS for setup and slew and at FF for hold, unless a line
+says otherwise.
+
+First ECO (scripts of 987af7c)
+==============================
+
+What changed against the ECO of the rebuild's record: the net of the pin on which both earlier
+incremental routes of this database stopped with DRT-1231 is routed afresh from the start
+(``flow/chalet_hbmc/eco_access_pins.txt``), and ``repair_design`` works with a 10% slew and
+capacitance margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Before repair
+     - setup -22.0 ps, hold -20.1 ps
+   * - ``repair_design`` (10% margin)
+     - 582 slew violations; 346 cells resized, 108 buffers in 295 nets; 42 pins still over the
+       320 ps limit, up to 338.6 ps (``u_crossbar/g_link[3].u_link/rd_data[78]``), all on crossbar
+       link nets
+   * - Setup (sizing only)
+     - 5 endpoints, 2 cells sized up; worst slack 0.0 ps
+   * - Hold (10 ps aimed for)
+     - 435 endpoints, 407 buffers; worst -7.0 ps at ``g_class[2].u_port.u_request/g_slot[0].addr_q[2]``
+       (RSZ-0064, not repaired within the margin)
+   * - Placement
+     - 515 new cells, 348 resized; 863 cells placed, the largest move 20.2 um; 1,724 nets to route
+       again
+   * - Detailed route
+     - the known pin passed (its net routed afresh); pass 0 8,052 violations, pass 1 161; pass 2
+       stopped at 10% on DRT-1231 at ``g_class[1].u_port.u_request/g_slot[1].id_q[7]/D``, whose net
+       the ECO had made. The script's retry destroyed that net's wire: a second pin access (6 min),
+       then 8,208, 320, 225 and 160, 160, 160, 160 violations; the last four passes took under a
+       second each
+   * - Left
+     - 160 violations (51 shorts, 46 cut spacing, 40 end-of-line keep-out, 14 metal spacing, 9
+       end-of-line), most of them between a net of a new buffer and a crossbar or class write-data
+       net, at x 310 to 460 um and y 81 to 112 um, just north of ch2 to ch3; antennas clean
+   * - Time and memory
+     - 84 min (detailed route 62 min of it), peak 26.5 GB
+
+The flow's view of hold differed from sign-off's at the class ports: the saved SDC of the global
+route holds port budgets counted from the estimated mean clock arrival, and sign-off counts them
+from the extracted one. At ``addr_q[2]`` the flow read -7.0 ps where sign-off had read -0.5 ps.
+
+Two trials on the same database and parasitics, loaded and repaired without a route (scratch
+scripts, not kept):
+
+- ``repair_design`` three times in a row (10% margin) left the same 42 pins over the limit each
+  time (8, 4 and 4 minutes);
+- sizing each such pin's driver up one step, judged by ``report_check_types`` on the extracted
+  parasitics, left none after one round (42 drivers).
+
+The first ECO's database was not taken further: a route with 160 violations fails sign-off's
+``routing``, and its slew would have needed a second round.
+
+Second ECO (scripts of f4ae3c5)
+===============================
+
+Changes, each from the first ECO's figures:
+
+- the level's SDC is read again on sign-off's parasitics, so the port budgets count from the
+  extracted clock arrival as sign-off's do;
+- drivers left over the slew or capacitance limit by ``repair_design`` are sized up a step a round
+  (``eco_size_drivers``), up to four rounds;
+- slew margin 0 and hold margin 5 ps, since the flow's view now equals sign-off's and the 10% margin
+  had touched 582 nets in the crowded crossbar;
+- each detailed route may take 10 passes, and the signal nets named by violations that a route
+  leaves are routed again from their pins, with fresh guides, up to two rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Before repair, with the SDC read again
+     - setup -22.0 ps, hold -20.1 ps (the same worst paths)
+   * - ``repair_design`` (no margin)
+     - 402 slew violations; 141 cells resized, 34 buffers in 265 nets
+   * - Driver sizing
+     - round 1: 232 pins over a limit, 231 drivers sized up; rounds 2 and 3: one each; then none
+       over the limit
+   * - Setup (sizing only)
+     - 5 endpoints, 2 cells sized up; worst slack 0.0 ps
+   * - Hold (5 ps aimed for)
+     - 224 endpoints (435 in the first ECO's view), 220 buffers; worst -0.6 ps, at the same class 2
+       ``addr_q[2]`` input, now as sign-off reads it (-0.5 ps); repair_timing added no buffer there
+       in 220 iterations (RSZ-0064)
+   * - Placement
+     - 254 new cells, 371 resized; 625 cells placed, 1,249 nets to route again
+   * - Detailed route
+     - pass 0 5,898 violations, pass 1 125; pass 2 stopped on DRT-1231 at the same pin as in the first
+       ECO (``g_slot[1].id_q[7]/D``, the same new net); after the retry's pin access 6,034, 250, 175,
+       then 125 on each of the seven passes left, each in under a second
+   * - Clean-up routes
+     - the 112 signal nets named by the 125 violations, their wires destroyed and routed again with
+       fresh guides: 1,574, 181, 139, then 125 again on every later pass. A second round had started
+       when the run was stopped, since the first had changed nothing
+   * - Left
+     - 125 violations (46 shorts, 38 cut spacing, 27 end-of-line keep-out, 8 metal spacing, 6
+       end-of-line), in the same band north of the partitions as the first ECO's
+
+The second ECO was stopped after 1 h 39 min, in its second clean-up round; it wrote no database.
+Both ECOs' leftover violations lie in the band between the partitions' north edge and the class
+logic (y 60 to 130 um), where the crossbar's link registers and their nets to the partition pins
+are, and the passes that leave them spend no time on them. A count of the first ECO's 160 against
+its database found 31 with no cell within 0.3 um, so not all of them sit at a new cell's pins.
+Most of the rerouted nets there came from resized drivers: a larger ASAP7 cell is wider, so it is
+placed again and every net on it is routed again, the long link nets included.
+
+Third ECO (scripts of f94eb46, 2585d22 and 8f9456f)
+===================================================
+
+- A driver over the slew limit is first swapped to the next faster threshold voltage (R, then L,
+  then SL). ASAP7's three flavors of a cell have the same LEF but for their implant layers (a
+  comparison of the three libraries' 212 macros with the implant layers' names set aside), so such a
+  swap keeps every pin and wire where it is, and the ECO neither places it again nor routes its nets.
+  Only a driver with no faster flavor is sized up. Setup sizing tries threshold-voltage swaps before
+  sizes.
+- The clean-up routes are removed, since they changed nothing.
+
+Two starts were stopped before their routes, each once its repair had shown a miss:
+
+- f94eb46, with no ``repair_design``: the swaps found 570 pins over a limit and made 400 drivers
+  stronger in the first round, then 34, 5, 3, 1 and 1; 41 pins stayed over the limit, most of them
+  loads of ``u_config``'s 72-load select net at FF, whose slew comes from its long wire, not its
+  driver.
+- 2585d22, with ``repair_design`` after the swaps: it found 4 violations and added 2 buffers, and 39
+  pins of that net stayed at up to 345.7 ps at FF. Hold: 224 endpoints, 220 buffers, and the new
+  mend (a BUFx2 in front of each endpoint still below zero, ``insert_buffer``) took the last one,
+  ``addr_q[2]``, to +1.4 ps with two buffers. In all, 224 new cells, 10 resized and 392 swapped to
+  another threshold voltage in place: 234 cells to place and 470 nets to route again, against 625 and
+  1,249 in the second ECO.
+
+8f9456f then splits a net whose loads stay over the limit: its loads, in order of x, go into groups
+of at most 16, each behind a BUFx4 at its centre (tried first on the partition's database).
+
+The run of 8f9456f (``make -C flow top-eco NUM_CORES=14``, 65 min, peak 28.2 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Driver swaps and sizes
+     - as above: 570, 85, 47, 43, 41 and 41 pins over a limit in six rounds, 444 drivers made
+       stronger, 41 pins left
+   * - ``repair_design``
+     - 4 violations, 2 buffers in 4 nets
+   * - Net split
+     - ``u_config/net38589``: 72 loads in 5 groups behind 5 BUFx4; left over the limit in the flow's
+       view: 2 pins on ``u_crossbar/net44212``, a 2-load net at 338.6 ps whose driver had no stronger
+       flavor or size left
+   * - Setup
+     - 5 endpoints, 2 cells swapped to a faster threshold voltage; worst slack 0.0 ps
+   * - Hold (5 ps aimed for)
+     - 224 endpoints, 220 buffers (RSZ-0064 at ``addr_q[2]``); the mend added two buffers there in two
+       rounds; worst hold slack +1.4 ps
+   * - Placement
+     - 229 new cells, 10 resized, 392 swapped to another threshold voltage in place; 239 cells
+       placed, the largest move 18.5 um; 475 nets to route again
+   * - Detailed route
+     - pass 0 4,389 violations, pass 1 48; pass 2 stopped on DRT-1231 at the same new net's pin
+       (``g_slot[1].id_q[7]/D``) as both earlier ECOs; after the retry's pin access 4,441, 96, 61, then
+       48 on each later pass
+   * - Left
+     - 48 violations (17 shorts, 12 end-of-line keep-out, 10 cut spacing, 6 metal spacing, 3
+       end-of-line), again in the band north of the partitions (x 300 to 800 um, y 60 to 180 um);
+       antennas clean
+
+Fewer changes in the crossbar left fewer stalled violations (160, 125, 48), but the route is still
+not clean, so the third ECO's database is not taken to the final stage either. The DRT-1231 at
+``g_slot[1].id_q[7]/D`` came in all three ECOs at the same point of the second pass, on the net of a
+hold buffer that the ECO makes; destroying a wire cannot help there (the net is new), and the retry's
+second pin access (5 min) and first two passes (21 min) are its cost.
