@@ -14,6 +14,10 @@
 #                   nets that a stronger driver does not mend
 # ECO_SLEW_MARGIN   repair_design's slew and capacitance margin, in percent
 # ECO_SPLIT_LOADS   0, or the most loads of each part of a net split for slew
+# ECO_SLEW_TARGET   0, or the slew in ps that driver swaps and splits aim
+#                   for, below the Liberty limit ECO_SLEW_LIMIT
+# ECO_SETUP_MARGIN  setup slack in ps that setup repair aims for and hold
+#                   repair keeps
 # ECO_DROUTE_END_ITER  passes of each detailed route
 #
 # Partition: the scan port buffers, the split of the read mux's select net and
@@ -29,7 +33,8 @@
 # routing worked on the router's estimate.
 
 foreach {name default} [list ECO_DROUTE_END_ITER $::env(DETAILED_ROUTE_END_ITERATION) \
-    ECO_REPAIR_DESIGN 1 ECO_SPLIT_LOADS 0] {
+    ECO_REPAIR_DESIGN 1 ECO_SPLIT_LOADS 0 ECO_SLEW_TARGET 0 ECO_SLEW_LIMIT 320 \
+    ECO_SETUP_MARGIN 0] {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -277,6 +282,12 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first, then sizing alone for setup: a pin swap would
 # change which net reaches which pin without a new or resized cell to show it.
 if {$::env(ECO_DESIGN)} {
+  # Sign-off's extraction of the third ECO's route read 17 pins at SS just over
+  # 320 ps (up to 325 ps on swapped drivers' nets) where the flow's view had
+  # them under: the swaps and splits aim below the limit by ECO_SLEW_TARGET.
+  if {$::env(ECO_SLEW_TARGET) > 0} {
+    set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+  }
   eco_size_drivers 6
   if {$::env(ECO_REPAIR_DESIGN)} {
     repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) \
@@ -286,10 +297,15 @@ if {$::env(ECO_DESIGN)} {
   if {$::env(ECO_SPLIT_LOADS) > 0} {
     eco_split_nets $::env(ECO_SPLIT_LOADS) BUFx4_ASAP7_75t_R
   }
-  repair_timing -setup -sequence vt_swap,sizeup -skip_last_gasp -verbose
+  if {$::env(ECO_SLEW_TARGET) > 0} {
+    set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap,sizeup \
+    -skip_last_gasp -verbose
   report_check_types -max_slew -max_capacitance -violators
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # repair_timing -hold leaves an endpoint now and then (RSZ-0064): on the top's
 # second ECO it added no buffer at class 2's addr_q[2] input in 220 iterations,
