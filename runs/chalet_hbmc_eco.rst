@@ -183,3 +183,54 @@ not clean, so the third ECO's database is not taken to the final stage either. T
 ``g_slot[1].id_q[7]/D`` came in all three ECOs at the same point of the second pass, on the net of a
 hold buffer that the ECO makes; destroying a wire cannot help there (the net is new), and the retry's
 second pin access (5 min) and first two passes (21 min) are its cost.
+
+Where the third ECO's 48 violations lie, against the cells of its database and of the routed
+database it started from (a count of the markers' boxes, 42 of them read, with 0.3 um around each):
+4 have a new cell within reach, all hold buffers of ch2's links just north of ch2 (x 312 um, y 81 um),
+2 a cell of another size, 30 only cells that the ECO left alone, and 6 no cell at all; several cut
+spacing markers sit at y 79.4 um, at the partitions' north edge where their pins are. So most of
+them are not at a new cell's pins but where a rerouted net crosses wiring that the incremental
+route keeps; the clean-up of the second ECO, which routed again only the nets that the markers
+name, found the same 125.
+
+Sign-off's reading of the third ECO's route
+===========================================
+
+``signoff run --only slack,electrical -j 6`` with a scratch copy of ``signoff/chalet_hbmc.toml`` whose
+``odb`` names the third ECO's ``5_4_eco.odb`` (before the final stage; the route still has its 48
+violations), so sign-off extracted and timed that database. It is a partial run for a reading, not
+a sign-off. ``func`` mode, worst over the mode's endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Slew over 320 ps / capacitance
+   * - SS
+     - -0.5 ps at class 2's ``ready_q`` from ``cl2_req_valid`` (1 endpoint; the flow had 0.0 ps);
+       -22.0 ps before the ECO
+     - +7.8 ps (-1.3 ps before)
+     - 16 pins (562 before): 4 at the two buffers that ``repair_design`` put on long wires
+       (``wire82252`` and ``wire82253``, 466 to 542 ps; ``wire82253`` also at 23.5 fF against
+       23.04), the 2 of ``u_crossbar/net44212`` (355 ps), the other 10 at 320.6 to 374.8 ps on
+       crossbar link nets; 1 capacitance pin
+   * - TT
+     - met
+     - +7.4 ps (-5.1 ps before)
+     - 5 pins, 1 capacitance pin
+   * - FF
+     - met
+     - +0.4 ps at class 2's ``addr_q[3]`` input (-20.1 ps on 155 endpoints before)
+     - 3 pins (48 before), 1 capacitance pin
+
+Flat timing (``make flat-timing-slow-func`` and ``-fast-func`` with ``FLAT_TOP`` naming that run's
+exports, ``FLAT_THREADS=4``): hold at FF -28.9 to -2.9 ps (TNS -1,935.7 to -15.4 ps; ch2's
+``up_rd_data[10]`` into crossbar link 2), at SS +16.1 ps; setup at SS -60.5 ps on the scan link
+from ch2's lockup latch into ch3 (-62.1 before), at FF +71.6 ps. The ``ck_core`` figures are those of
+the route before the ECO (partition pins 371.9 to 384.4 ps, latest flop 646.7 ps, skew 132.3 ps).
+
+From these readings, f83a959 aims the swaps and splits at 300 ps, leaves ``repair_design`` out for
+the top, and keeps 5 ps of setup in setup and hold repair; c087fd6 gives ``net44212`` a buffer halfway.
+Neither has run on the top yet.
