@@ -77,9 +77,9 @@ Outline and pins
 Top
 ---
 
-The die is 960 x 240 um (the routed top on the present RTL: RTL files of d943f0d, global route of
-the flow of commit 8c45b22, ``runs/chalet_hbmc_rebuild.rst``). Every signal pin is an M5 pin, 0.024 um wide and 0.192 um deep, at the die edge. The power
-pins are the M9 straps of the top's mesh.
+The die is 960 x 240 um (the routed top on the present RTL: RTL files of d943f0d, global route of the
+flow of commit 8c45b22, ``runs/chalet_hbmc_rebuild.rst``). Every signal pin is an M5 pin, 0.024 um wide
+and 0.192 um deep, at the die edge. The power pins are the M9 straps of the top's mesh.
 
 .. list-table:: Top pins by interface and edge
    :header-rows: 1
@@ -340,9 +340,9 @@ power and IR drop that take each SRAM at 3 mW. The partitions hold no SRAM.
 Open items
 ==========
 
-Sign-off has five open items marked ``tool:``. Two are in the full run of the top and the same two
-in its early run. A macro in the sign-off configuration takes one Liberty view per corner for every mode, so
-the top's ``shift`` mode sees the partition's functional view. It then finds the partitions'
+Sign-off has five open items marked ``tool:``. Two are in the full run of the top and the same two in
+its early run. A macro in the sign-off configuration takes one Liberty view per corner for every mode,
+so the top's ``shift`` mode sees the partition's functional view. It then finds the partitions'
 ``ck_core`` and read-clock pins unclocked (``constrained:clock/shift``) and the 32 read clocks and
 ``ck_core`` of the partitions without a shift-mode arrival (``constrained:input_delay/shift``). The
 partition's own ``shift`` run passes. In the SoC, the partition's shift views
