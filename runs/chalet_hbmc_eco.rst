@@ -225,6 +225,13 @@ a sign-off. ``func`` mode, worst over the mode's endpoints:
      - +0.4 ps at class 2's ``addr_q[3]`` input (-20.1 ps on 155 endpoints before)
      - 3 pins (48 before), 1 capacitance pin
 
+In ``shift`` mode hold is met at every corner (+27.0, +15.4 and +5.0 ps at SS, TT and FF; -4.5 and
+-19.7 ps at TT and FF before), setup too, and slew and capacitance show the same pins as in
+``func``. The run's verdict lines: ``slack`` 44 of 45 items passed (the one miss is setup at SS in
+``func``, -0.47 ps on 1 of 59,965 endpoints), ``electrical`` 0 of 13 (slew and capacitance at each
+corner and mode, and the port-buffer ``tool:`` item), 36 minutes on the run's own count of one
+timing session at a time.
+
 Flat timing (``make flat-timing-slow-func`` and ``-fast-func`` with ``FLAT_TOP`` naming that run's
 exports, ``FLAT_THREADS=4``): hold at FF -28.9 to -2.9 ps (TNS -1,935.7 to -15.4 ps; ch2's
 ``up_rd_data[10]`` into crossbar link 2), at SS +16.1 ps; setup at SS -60.5 ps on the scan link
