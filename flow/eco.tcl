@@ -99,8 +99,9 @@ proc eco_faster_master {master} {
   if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> stem vt]} {
     return NULL
   }
-  set next [lindex $::eco_vt_order [expr {[lsearch $::eco_vt_order $vt] + 1}]]
-  if {$next eq "" || [lsearch $::eco_vt_order $vt] < 0 || [eco_dont_use $stem$next]} {
+  set index [lsearch $::eco_vt_order $vt]
+  set next [lindex $::eco_vt_order [expr {$index + 1}]]
+  if {$index < 0 || $next eq "" || [eco_dont_use $stem$next]} {
     return NULL
   }
   set faster [[ord::get_db] findMaster $stem$next]
@@ -115,6 +116,22 @@ proc eco_same_footprint {a b} {
   regsub {_ASAP7_75t_[A-Z]+$} $a "" stem_a
   regsub {_ASAP7_75t_[A-Z]+$} $b "" stem_b
   return [expr {$stem_a eq $stem_b}]
+}
+
+# The timer's pin of a name as the timer reports it (brackets are literal)
+proc eco_sta_pin {name} {
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+# The output pin that drives a net, or NULL
+proc eco_net_driver {net} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  return $driver
 }
 
 # Pins over the slew or capacitance limit at any corner, by the timer's report
@@ -139,16 +156,13 @@ proc eco_size_drivers {rounds} {
     set stuck {}
     array unset done
     foreach name $pins {
-      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      set pin [eco_sta_pin $name]
       if {[llength $pin] != 1} {
         error "eco_size_drivers: no single pin named $name"
       }
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
+      set driver [eco_net_driver [[sta::sta_to_db_pin $pin] getNet]]
+      if {$driver ne "NULL"} {
+        set driver [$driver getInst]
       }
       if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
         lappend stuck $name
@@ -183,19 +197,35 @@ proc eco_size_drivers {rounds} {
 
 # Nets whose loads stay over the slew limit with their strongest driver and
 # after repair_design are split: their loads, in order of x, into groups of at
-# most ECO_SPLIT_LOADS, each group behind a buffer of its own at its centre. A
-# net with fewer loads gets one buffer halfway between its driver and them: the
-# third top ECO left a 2-load crossbar net at 338 ps, its driver at its strongest.
+# most ECO_SPLIT_LOADS, each group behind a buffer of its own at its centre.
 # The third top ECO's swaps and repair_design left u_config's 72-load select
-# net at 345 ps at FF this way (39 pins).
+# net at 345 ps at FF this way (39 pins). A net with fewer loads gets one buffer
+# halfway between its driver and them: the third top ECO left a 2-load
+# crossbar net at 338 ps, its driver at its strongest.
+
+# The mean position (database units) and the timer's pins of a list of loads
+# {x y name}
+proc eco_load_centre {loads} {
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach load $loads {
+    lassign $load x y pin_name
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend pins [get_pins $pin_name]
+  }
+  return [list [expr {double($sx) / [llength $loads]}] \
+    [expr {double($sy) / [llength $loads]}] $pins]
+}
+
 proc eco_split_nets {max_loads cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split 0
   set nets {}
   foreach name [eco_limit_pins] {
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-    lappend nets [[sta::sta_to_db_pin $pin] getNet]
+    lappend nets [[sta::sta_to_db_pin [eco_sta_pin $name]] getNet]
   }
   foreach net [lsort -unique $nets] {
     set loads {}
@@ -212,28 +242,15 @@ proc eco_split_nets {max_loads cell} {
     }
     if {[llength $loads] <= $max_loads} {
       # Few loads at the end of a long wire: one buffer halfway along it
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
+      set driver [eco_net_driver $net]
       if {$driver eq "NULL" || [llength $loads] == 0} {
         puts "eco_split_nets: [$net getName] has no driver cell or no load, not split"
         continue
       }
       set box [[$driver getInst] getBBox]
-      set sx 0
-      set sy 0
-      set pins {}
-      foreach load $loads {
-        lassign $load x y pin_name
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-        lappend pins [get_pins $pin_name]
-      }
-      set cx [expr {($sx / double([llength $loads]) + (([$box xMin] + [$box xMax]) / 2)) / 2.0 / $dbu}]
-      set cy [expr {($sy / double([llength $loads]) + (([$box yMin] + [$box yMax]) / 2)) / 2.0 / $dbu}]
+      lassign [eco_load_centre $loads] lx ly pins
+      set cx [expr {($lx + ([$box xMin] + [$box xMax]) / 2) / 2.0 / $dbu}]
+      set cy [expr {($ly + ([$box yMin] + [$box yMax]) / 2) / 2.0 / $dbu}]
       insert_buffer -buffer_cell $cell -load_pins $pins -location [list $cx $cy] \
         -buffer_name eco_split_[incr split]
       puts "eco_split_nets: [$net getName], [llength $loads] loads behind one buffer halfway"
@@ -244,17 +261,9 @@ proc eco_split_nets {max_loads cell} {
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     for {set g 0} {$g < $groups} {incr g} {
       set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
-      set sx 0
-      set sy 0
-      set pins {}
-      foreach load $group {
-        lassign $load x y pin_name
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-        lappend pins [get_pins $pin_name]
-      }
-      set cx [expr {double($sx) / [llength $group] / $dbu}]
-      set cy [expr {double($sy) / [llength $group] / $dbu}]
+      lassign [eco_load_centre $group] gx gy pins
+      set cx [expr {$gx / $dbu}]
+      set cy [expr {$gy / $dbu}]
       insert_buffer -buffer_cell $cell -load_pins $pins -location [list $cx $cy] \
         -buffer_name eco_split_[incr split]
     }
@@ -328,7 +337,7 @@ proc eco_mend_hold {rounds cell} {
     }
     foreach name $pins {
       insert_buffer -buffer_cell $cell \
-        -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+        -load_pins [eco_sta_pin $name] \
         -buffer_name eco_hold_[incr mended]
     }
   }
