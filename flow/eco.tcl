@@ -19,6 +19,9 @@
 # ECO_SETUP_MARGIN  setup slack in ps that setup repair aims for and hold
 #                   repair keeps
 # ECO_DROUTE_END_ITER  passes of each detailed route
+# ECO_REROUTE_ALL   1 to destroy the wires of every routed signal and clock
+#                   net after the closing global route, so that the detailed
+#                   route starts afresh from the guides
 #
 # Partition: the scan port buffers, the split of the read mux's select net and
 # the reset synchronizers' own clock buffer, once mended here, are built by the
@@ -34,7 +37,7 @@
 
 foreach {name default} [list ECO_DROUTE_END_ITER $::env(DETAILED_ROUTE_END_ITERATION) \
     ECO_REPAIR_DESIGN 1 ECO_SPLIT_LOADS 0 ECO_SLEW_TARGET 0 ECO_SLEW_LIMIT 320 \
-    ECO_SETUP_MARGIN 0] {
+    ECO_SETUP_MARGIN 0 ECO_REROUTE_ALL 0] {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -434,6 +437,25 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && $::env(ECO_ACCESS_PINS) ne ""} {
 }
 global_route -end_incremental {*}$::env(ECO_GRT_ARGS)
 
+# The top's three incremental routes stalled at 160, 125 and 48 violations:
+# after the second pass the router spent no time on them (its later passes
+# took under a second each), and they lay mostly between untouched nets, the
+# partitions' pin edge and the power grid's via stacks, where a reroute of the
+# named nets changed nothing. The original route of the same placement
+# converged to none in seven passes, so the top destroys every signal and
+# clock wire here and routes it all again from the guides, which the closing
+# global route has brought up to date for the changed nets.
+if {$::env(ECO_REROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO_REROUTE_ALL: wires of $destroyed nets destroyed"
+}
+
 # An incremental detailed route can stop with DRT-1231 on a pin of a net that
 # was not touched. That net's wire is then destroyed too and the route repeated.
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
@@ -473,8 +495,8 @@ eco_route $block $route_args
 
 # The first two top ECOs' routes stalled at 160 and 125 violations from their
 # fourth pass on; routing the nets named by what was left again, with fresh
-# guides, twice, left the same 125. Fewer changes in the crossbar are the
-# remedy (the threshold-voltage swaps above), so the count is only reported.
+# guides, twice, left the same 125. The count is reported here; the sign-off
+# run's DRC and routing checks judge the result.
 puts "ECO route: [eco_drc_count $drc_report] violations left"
 
 # Antennas of the new routes
