@@ -19,6 +19,8 @@
 # ECO_SETUP_MARGIN  setup slack in ps that setup repair aims for and hold
 #                   repair keeps
 # ECO_DROUTE_END_ITER  passes of each detailed route
+# ECO_LINK_BUFFER   empty, or the cell that drives each scan link between two
+#                   hardened partitions from just outside the driving one
 # ECO_REROUTE_ALL   1 to destroy the wires of every routed signal and clock
 #                   net after the closing global route, so that the detailed
 #                   route starts afresh from the guides
@@ -37,7 +39,7 @@
 
 foreach {name default} [list ECO_DROUTE_END_ITER $::env(DETAILED_ROUTE_END_ITERATION) \
     ECO_REPAIR_DESIGN 1 ECO_SPLIT_LOADS 0 ECO_SLEW_TARGET 0 ECO_SLEW_LIMIT 320 \
-    ECO_SETUP_MARGIN 0 ECO_REROUTE_ALL 0] {
+    ECO_SETUP_MARGIN 0 ECO_REROUTE_ALL 0 ECO_LINK_BUFFER ""] {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -121,9 +123,15 @@ proc eco_same_footprint {a b} {
   return [expr {$stem_a eq $stem_b}]
 }
 
-# The timer's pin of a name as the timer reports it (brackets are literal)
+# The timer's pin of a name as the timer reports it: brackets are literal in a
+# cell's name, but index a bus on a hardened partition's pin
+# (u_ch0/dn_req_pc0_class[0], over the 300 ps slew target on the top)
 proc eco_sta_pin {name} {
-  return [get_pins [string map {[ \\[ ] \\]} $name]]
+  set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pins] != 1} {
+    set pins [get_pins -quiet $name]
+  }
+  return $pins
 }
 
 # The output pin that drives a net, or NULL
@@ -276,6 +284,62 @@ proc eco_split_nets {max_loads cell} {
   puts "eco_split_nets: $split buffers, [llength $left] pins over a limit after them"
 }
 
+# The scan links between partitions. Flat timing of the third ECO's route read
+# setup -60.5 ps at SS in the functional mode from u_ch2/scan_lockup_0 (a
+# latch on the falling edge) to ch3's first scan flop: ch2's port buffer, a
+# BUFx2, drives the top's 37 fF wire to ch3's pin at 247 ps of slew, and ch3's
+# hold buffers behind its pin take 271 ps. The top's own timing, with the
+# partition's views (no on-chip variation inside them), read the link as met,
+# so setup repair here does not see it. Each link gets a buffer just outside
+# the driving partition's pin, which then drives only that buffer.
+proc eco_buffer_links {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![string match scan_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set loads {}
+      set others 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        if {[[[$load getInst] getMaster] isBlock] && [string match scan_in* [[$load getMTerm] getName]]} {
+          set name [[$load getInst] getName]/[[$load getMTerm] getName]
+          set pin [eco_sta_pin $name]
+          if {[llength $pin] != 1} {
+            error "eco_buffer_links: no single pin named $name"
+          }
+          lappend loads $pin
+        } else {
+          incr others
+        }
+      }
+      if {[llength $loads] != 1 || $others || [llength [$net getBTerms]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        error "eco_buffer_links: no position for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+        -buffer_name eco_link_[incr added]
+    }
+  }
+  puts "eco_buffer_links: $added scan links between partitions buffered"
+  if {$added == 0} {
+    error "eco_buffer_links: no scan link between partitions found"
+  }
+}
+
 # Hold at sign-off's parasitics
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
@@ -311,6 +375,9 @@ if {$::env(ECO_DESIGN)} {
   }
   if {$::env(ECO_SLEW_TARGET) > 0} {
     set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  }
+  if {$::env(ECO_LINK_BUFFER) ne ""} {
+    eco_buffer_links $::env(ECO_LINK_BUFFER)
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap,sizeup \
     -skip_last_gasp -verbose
