@@ -162,6 +162,26 @@ if {$mode eq "func"} {
     # Same crossings as above.
     set_false_path -hold -from $read_clock -to [get_clocks ck_core]
   }
+} else {
+  # The partition's shift constraints except hold at the D inputs of the first
+  # synchronizer stages and the read return's deskew registers: with scan_en
+  # at 1 they capture nothing from D, and D comes across a crossing whose two
+  # trees shift mode both runs on scan_clk. The flat run restates that
+  # exception for each of the eight partitions, and only it.
+  set excepted {}
+  foreach pattern {g_dword*/u_write_pointer_sync.stage1*/D g_dword*/u_read_pointer_sync.stage1*/D
+                   u_read_return/deskew_q*/D} {
+    set counts {}
+    for {set channel 0} {$channel < 8} {incr channel} {
+      set pins [get_pins -quiet u_ch$channel/$pattern]
+      lappend counts [llength $pins]
+      set excepted [concat $excepted $pins]
+    }
+    if {[lindex $counts 0] == 0 || [llength [lsort -unique $counts]] != 1} {
+      quit "the partitions' pins $pattern number $counts, not the same in all eight"
+    }
+  }
+  set_false_path -hold -to $excepted
 }
 
 # setup and hold
