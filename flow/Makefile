@@ -162,6 +162,18 @@ top-eco:
 	cp $(call results,chalet_hbmc)/5_4_eco.odb $(call results,chalet_hbmc)/5_route.odb
 	cp $(call results,chalet_hbmc)/5_4_eco.sdc $(call results,chalet_hbmc)/5_route.sdc
 
+# The violations that the ECO's route leaves, routed again with their
+# neighbours at a macro's pins (flow/eco_mend.tcl); the route before it is kept
+# as 5_4_eco_route.odb.
+.PHONY: top-eco-mend
+
+top-eco-mend:
+	cp $(call results,chalet_hbmc)/5_4_eco.odb $(call results,chalet_hbmc)/5_4_eco_route.odb
+	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_mend.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_mend ECO_MEND_HALO=0.5 ECO_DROUTE_END_ITER=10
+	cp $(call results,chalet_hbmc)/5_4_eco.odb $(call results,chalet_hbmc)/5_route.odb
+	cp $(call results,chalet_hbmc)/5_4_eco.sdc $(call results,chalet_hbmc)/5_route.sdc
+
 .PHONY: top-synth top-place top-check
 
 top-synth:
