@@ -33,7 +33,8 @@ set boxes 0
 foreach {- srcs x0 y0 x1 y1} [regexp -all -inline \
     {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
   incr boxes
-  foreach src $srcs {
+  # names keep the report's escapes, as the database spells them
+  foreach src [regexp -all -inline {\S+} $srcs] {
     if {[regexp {^net:(.*)$} $src -> name]} {
       set net [$block findNet $name]
       if {$net eq "NULL"} {

@@ -241,3 +241,39 @@ the route before the ECO (partition pins 371.9 to 384.4 ps, latest flop 646.7 ps
 From these readings, f83a959 aims the swaps and splits at 300 ps, leaves ``repair_design`` out for
 the top, and keeps 5 ps of setup in setup and hold repair; c087fd6 gives ``net44212`` a buffer halfway.
 Neither has run on the top yet.
+
+Flat timing in shift mode (third ECO's exports)
+===============================================
+
+``make flat-timing-slow-shift`` and ``-fast-shift`` on the same exports, the first flat runs of
+``shift``: setup is met (+530.8 ps at SS), hold is not: -19.0 ps at SS (TNS -149.4 ps) and -35.5 ps
+at FF (TNS -4,679.1 ps), the worst from crossbar link 0's ``dn_tbl_check`` register into ch0's
+``table_check_q``. The path reports of a flat OpenSTA session at FF (scratch script, the same
+netlists, parasitics and ``shift.sdc``) show the cause in the clocks:
+
+- In ``shift`` the partition's ``ck_core`` registers take ``scan_clk`` at the partition's own
+  ``scan_clk`` pin, through its input buffer and the clock mux's AND gate, where in ``func`` the
+  ``ck_core`` pin enters that mux's last gate directly. The top's ``scan_clk`` spine reaches the
+  partition pins 28 to 36 ps later than its ``ck_core`` spine (three pad buffers at its root). At
+  the mux output inside the partition the shift-mode clock is 61 ps (ch4) to 74 ps (ch0) later than
+  the functional one.
+- The top's own registers take ``scan_clk`` through the top's ``ck_core`` mux and tree, 22 ps later
+  than ``ck_core`` in ``func``.
+- So a path from a top register into a partition has about 52 ps less hold slack in ``shift`` than
+  in ``func`` (+13.9 ps in ``func`` at the worst one, -35.5 ps in ``shift``), and, by the same
+  figures, a path out of a partition about 40 ps more.
+
+A what-if in the same scratch session, six BUFx4f inserted ahead of the top mux's ``scan_clk``
+input (no parasitics on their short nets), moved the top registers 61 ps later in ``shift``: at SS
+only the partitions' first synchronizer stages failed (-2.6 ps, which the partition's own shift
+constraints except), but at FF the paths out of the partitions went to -22.6 ps (ch4's
+``up_rd_data[88]`` into crossbar link 4, -2.6 ps in ``func``). Pads at the top alone cannot
+balance both directions while the partitions differ by 13 ps among themselves; the fix needs the
+``scan_clk`` spine's arrival at the partition pins and the top registers' shift-mode arrival set
+together, and hold repair that sees ``shift``. It is not made yet. The top's own sign-off run times
+``shift`` with the partition's functional view (the ``tool:`` rows of ``constrained``), so it
+cannot show these misses.
+
+The flat script now restates, in ``shift``, the partition's own shift-mode hold exception at its
+first synchronizer stages and the read return's deskew registers (e9930f6); with it the runs read
+TNS -113.1 ps at SS and -4,064.2 ps at FF, with the same worst paths.
