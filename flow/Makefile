@@ -156,7 +156,7 @@ top-eco:
 	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) ECO_HOLD_MARGIN=10 \
 		ECO_DESIGN=1 ECO_REPAIR_DESIGN=0 ECO_SPLIT_LOADS=16 ECO_SLEW_MARGIN=0 \
-		ECO_SLEW_TARGET=300 ECO_SETUP_MARGIN=5 ECO_GRT_ARGS=-allow_congestion \
+		ECO_SLEW_TARGET=0 ECO_SETUP_MARGIN=10 ECO_GRT_ARGS=-allow_congestion \
 		ECO_DROUTE_END_ITER=10 ECO_REROUTE_ALL=1 ECO_LINK_BUFFER=BUFx4f_ASAP7_75t_L \
 		ECO_ACCESS_PINS=$(PROJECT_ROOT)/flow/chalet_hbmc/eco_access_pins.txt
 	cp $(call results,chalet_hbmc)/5_4_eco.odb $(call results,chalet_hbmc)/5_route.odb

@@ -277,3 +277,60 @@ cannot show these misses.
 The flat script now restates, in ``shift``, the partition's own shift-mode hold exception at its
 first synchronizer stages and the read return's deskew registers (e9930f6); with it the runs read
 TNS -113.1 ps at SS and -4,064.2 ps at FF, with the same worst paths.
+
+Fourth ECO (scripts of 4a47618): every wire routed again from the guides
+=========================================================================
+
+Changes, each from the third ECO's readings:
+
+- ``ECO_REROUTE_ALL``: after the closing incremental global route, the wires of every signal and
+  clock net are destroyed and the detailed router routes the whole top again from the guides,
+  since three incremental routes stalled (160, 125, 48) on violations that their later passes spent
+  no time on, and the original route of the same placement had converged;
+- ``ECO_LINK_BUFFER``: a BUFx4f just outside each partition's ``scan_out`` pin drives the top's wire
+  to the next partition's ``scan_in`` (56 links), for the -60.5 ps that flat timing read on the
+  ch2-ch3 scan link at SS (see below); the top's own timing, with the partition's views, reads the
+  link as met, so setup repair does not see it;
+- the swaps and splits aim at 300 ps (f83a959), the setup margin is 5 ps, ``repair_design`` is left
+  out (its wire buffers had read up to 542 ps), a net with few loads gets one buffer halfway
+  (c087fd6), and hold repair aims at 10 ps, since flat timing read -2.9 ps at FF on partition
+  outputs into the crossbar where the top's view had at least 5 ps;
+- a partition's pin is found by its bus name: the first start stopped after 5 minutes on
+  ``u_ch0/dn_req_pc0_class[0]``, a partition input over the 300 ps aim.
+
+The run (``make -C flow top-eco NUM_CORES=14``, alone on the machine but for one-thread flat timing
+sessions, 63 min, peak 27.1 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Driver swaps and sizes (300 ps aimed for)
+     - 1,763, 931, 756, 692, 669 and 655 pins over the aim in six rounds, 4,047 driver steps; 644
+       pins left, most of them partition inputs at the end of long ``dn_wd_data`` wires, where a
+       stronger driver does not help
+   * - Net split
+     - 593 buffers: 581 nets with few loads behind one buffer halfway (577 of them with one load),
+       3 nets in groups (``u_config/net38589``, 72 loads in 5; a crossbar link net, 53 in 4; one of
+       44 in 3); 2 pins left over the aim. One of the halfway buffers landed on the net from the
+       ``ck_core`` spine to SRAM branch 5's pin buffer (``ck_core_sram_5_pin``), whose input was over
+       the aim
+   * - Scan links
+     - 56 buffers
+   * - Setup (sizing only)
+     - 19 endpoints within the 5 ps margin, 25 cells swapped to a faster threshold voltage; worst
+       slack 0.0 ps (``scan_lockup_3/D``)
+   * - Hold (10 ps aimed for)
+     - 379 endpoints, 366 buffers; -0.6 ps left at class 2's ``addr_q[2]`` (RSZ-0064), which the
+       mend took to +1.4 ps with two buffers in two rounds
+   * - Placement
+     - 1,017 new cells, 688 resized, 179 swapped to another threshold voltage in place; 1,705 cells
+       placed, the largest move 18.5 um
+   * - Detailed route of every net (174,911 wires destroyed)
+     - 54,710, 6,993, 4,045, 87, 11, 10, 10, then 1 on each of the last four passes; no DRT-1231;
+       45 min 47 s
+   * - Left
+     - 1 violation: M2 spacing between the via of ``g_class[2].u_port.u_write_buffer.bank_rdata[427]``
+       and the edge of class 2's write-buffer SRAM of bank 1, beside the macro's left-edge pins;
+       antennas clean
