@@ -340,15 +340,17 @@ power and IR drop that take each SRAM at 3 mW. The partitions hold no SRAM.
 Open items
 ==========
 
-Sign-off has five open items marked ``tool:``. Two are in the full run of the top and the same two in
-its early run. A macro in the sign-off configuration takes one Liberty view per corner for every mode,
-so the top's ``shift`` mode sees the partition's functional view. It then finds the partitions'
-``ck_core`` and read-clock pins unclocked (``constrained:clock/shift``) and the 32 read clocks and
-``ck_core`` of the partitions without a shift-mode arrival (``constrained:input_delay/shift``). The
-partition's own ``shift`` run passes. In the SoC, the partition's shift views
-(``hbmc_channel_shift_*.lib``) belong with the top's ``shift`` mode.
+Sign-off has six open items marked ``tool:``. Three are in the full run of the top and two of them
+also in its early run. A macro in the sign-off configuration takes one Liberty view per corner for
+every mode, so the top's ``shift`` mode sees the partition's functional view. It then finds the
+partitions' ``ck_core`` and read-clock pins unclocked (``constrained:clock/shift``), the 32 read clocks
+and ``ck_core`` of the partitions without a shift-mode arrival (``constrained:input_delay/shift``),
+and, since that view relates the partitions' outputs to ``ck_core``, 7,464 shift-mode endpoints
+unconstrained (``constrained:endpoints/shift``). All three were tried again with signoff 1.6d on the
+present top and are unchanged. The partition's own ``shift`` run passes. In the SoC, the partition's
+shift views (``hbmc_channel_shift_*.lib``) belong with the top's ``shift`` mode.
 
-The fifth is ``electrical:port_buffers``. Sign-off counts a hardened partition's pin as logic, so the
+The sixth is ``electrical:port_buffers``. Sign-off counts a hardened partition's pin as logic, so the
 4,424 PHY ports that go straight to their partition's pin read as unbuffered, though the partition
 has a buffer behind each such pin. ``make port-buffers`` stands in for it: each such port must reach
 one partition pin alone, whose net inside the partition joins it to one buffer. It passes on the
@@ -365,10 +367,17 @@ before the round that ran it closed. It missed ``slack`` (setup -22.0 ps at SS o
 -20.1 ps at FF on 155) and ``electrical`` (562 pins over the 320 ps slew limit at SS, in the crossbar
 links), and ``macros``, ``routing``, ``power``, ``ir``, ``clocks``, ``sdc``, ``constrained``,
 ``exceptions``, ``levels``, ``goals`` and ``faults`` had no verdict (``runs/chalet_hbmc_rebuild.rst``).
-ECOs on that run's parasitics repair setup, hold and slew in the flow's view, but their detailed
-routes have so far left violations in the crossbar, so no repaired top exists yet
-(``runs/chalet_hbmc_eco.rst``). Flat timing misses the ``ck_core`` insertion and skew targets (see
-Clocks), and the throughput goal is missed (63.3 B a cycle against 96). Every miss stands in
+ECOs on that run's parasitics repair setup, hold and slew in the flow's view. The fourth routed every
+net again and came out clean after a scripted mend (``runs/chalet_hbmc_eco.rst``); a partial sign-off
+run on it reads hold met at every corner in both modes, setup -7.9 ps at SS on 4 endpoints and 182
+slew pins over the limit at SS, most of them at buffers that its net split added, and its
+``drc``, ``lvs`` and ``routing`` have not run. Flat timing of that route meets hold at FF but misses
+setup on the scan links between partitions (-79.6 ps at SS), the ``ck_core`` insertion and skew
+targets (see Clocks), and, in ``shift``, hold from the top's link registers into the partitions
+(-42.1 ps at FF), because the partitions' ``ck_core`` registers take ``scan_clk`` at their own
+``scan_clk`` pin in that mode. The top's own sign-off times ``shift`` with the partition's functional
+view and cannot show that miss; timing the block in ``shift`` with the partition's shift
+views would show it. The throughput goal is missed (63.3 B a cycle against 96). Every miss stands in
 ``signoff/pending`` with its figure and run.
 
 ``make handoff-chalet_hbmc`` was started on the exports of the top's whole sign-off run on the present

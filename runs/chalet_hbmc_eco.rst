@@ -334,3 +334,71 @@ sessions, 63 min, peak 27.1 GB):
      - 1 violation: M2 spacing between the via of ``g_class[2].u_port.u_write_buffer.bank_rdata[427]``
        and the edge of class 2's write-buffer SRAM of bank 1, beside the macro's left-edge pins;
        antennas clean
+
+The mend (``make -C flow top-eco-mend``, ``flow/eco_mend.tcl`` of e346a78 with the fix of 4324da1): the net that the violation names lost its wire (no pin of the SRAM lay within 0.5 um of the
+marker) and the detailed router ran again on the whole database: 1 violation after its first pass
+(an M3 short), none after its second; antennas clean. 31 minutes, nearly all of it in the two
+passes, which an incremental route runs over the whole die. The first start stopped at once: it
+read the report's net names as a Tcl list, which drops the escapes of their brackets.
+
+The final stage (``make -C flow top-final``, 21 min) then wrote the GDS. ``runs/chalet_hbmc_route.png``
+is drawn from it.
+
+Sign-off's reading of the fourth ECO's route
+--------------------------------------------
+
+``signoff run --only parasitics,slack,electrical,corners -j 6`` with the scratch copy of the
+configuration whose ``odb`` names the mended ``5_4_eco.odb`` (the final stage's database has the
+same wires), 36 minutes. A partial run for a reading, not a sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Third ECO's route
+     - Fourth ECO's route
+   * - Setup, ``func`` SS
+     - -0.5 ps, 1 endpoint
+     - -7.9 ps, 4 endpoints: three of class 1's response read pointers from ``cl1_rsp_ready``
+       (-7.9 to -7.4 ps) and the ch2-ch3 scan link (-0.5 ps)
+   * - Hold, ``func`` SS / TT / FF
+     - +7.8 / +7.4 / +0.4 ps
+     - +8.1 / +12.7 / +5.7 ps
+   * - Hold, ``shift`` (partition by its functional view)
+     - +27.0 / +15.4 / +5.0 ps
+     - met at every corner (+19.1 ps at TT)
+   * - Slew over 320 ps, SS / TT / FF
+     - 16 / 5 / 3 pins
+     - 182 / 157 / 151 pins, 167 / 153 / 148 of them at the net-split buffers: up to 585 ps at the
+       inputs of the halfway buffers on ``dn_wd_data`` nets into ch7 (the first half of a 340 um
+       wire, routed 283 um long, behind a BUFx16f), and 932 ps at the output of the one that took
+       over ``test_mode``'s die-wide net to the eight partitions (1,143 um of wire behind a BUFx4)
+   * - Capacitance
+     - 1 pin
+     - none
+   * - Verdicts
+     - ``slack`` 44 of 45, ``electrical`` 0 of 13
+     - ``slack`` 44 of 45, ``electrical`` 6 of 13 (capacitance met; slew at each corner and mode and
+       the port-buffer ``tool:`` item fail); ``parasitics`` and ``corners`` pass
+
+The 300 ps aim thus did harm: it sent 644 pins to the split, whose one-buffer-halfway rule suits a
+short net with close loads but not a long resistive wire nor loads spread across the die. Hold repair
+to 10 ps did what it was for.
+
+A run of sign-off's layout checks (``--only routing,drc,lvs,equiv,structure,placement,macros -j 8``
+on the final stage's database and GDS, the project's configuration) passed ``equiv`` and
+``structure`` and was then killed by the kernel for memory (the sign-off process at 26.6 GB), since
+it ran beside the next ECO's route and four flat timing sessions. ``drc``, ``lvs`` and ``routing``
+have not judged an ECO's route yet.
+
+Flat timing on that run's exports (``FLAT_THREADS=1``, four sessions side by side):
+
+- ``func`` FF: passes (hold +5.7 ps, -2.9 ps on the third ECO's route);
+- ``func`` SS: setup -79.6 ps on the ch2-ch3 scan link (TNS -219.2 ps over the links), worse than
+  -60.5 ps: the buffer at ch2's pin drives the top's wire at 65 ps of slew, but that wire's own
+  delay to ch3's first hold buffer is about 140 ps of the 178 ps that the timer gives that arc, so a
+  buffer at the driver does not help; repeaters along the link or a route on upper layers would.
+  The ``ck_core`` figures moved with the new route: partition pins 367.2 to 382.4 ps, partition flops
+  595.6 to 611.2 ps, the latest flop 633.6 ps, skew across the block 131.6 ps (600 and 100 aimed for);
+- ``shift``: hold -27.5 ps at SS (TNS -311.1 ps) and -42.1 ps at FF (TNS -8,770.4 ps), the same
+  top-to-partition paths as on the third ECO's route.
