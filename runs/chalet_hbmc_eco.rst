@@ -402,3 +402,36 @@ Flat timing on that run's exports (``FLAT_THREADS=1``, four sessions side by sid
   595.6 to 611.2 ps, the latest flop 633.6 ps, skew across the block 131.6 ps (600 and 100 aimed for);
 - ``shift``: hold -27.5 ps at SS (TNS -311.1 ps) and -42.1 ps at FF (TNS -8,770.4 ps), the same
   top-to-partition paths as on the third ECO's route.
+
+Fifth ECO (scripts of d4254a2): the 320 ps limit again
+======================================================
+
+From the fourth ECO's reading: the swaps and splits aim at the 320 ps limit again, as in the third
+ECO, and setup repair keeps 10 ps, since the fourth route read setup 8 ps below the flow's view. The
+rest is the fourth ECO's: every wire routed again from the guides, the scan-link buffers, hold
+repair to 10 ps. The run (``make -C flow top-eco NUM_CORES=12``, beside a partial sign-off run and
+flat timing sessions of the fourth ECO for its first 15 minutes, 67 min, peak 26.3 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Driver swaps and sizes
+     - 570, 85, 47, 43, 41 and 41 pins over the limit in six rounds, 444 driver steps; 41 pins left
+   * - Net split
+     - 8 buffers: ``u_config/net38589`` (72 loads in 5 groups), ``u_crossbar/net44212`` (2 loads) and
+       two one-load nets (``up_rd_data[391]``, ``up_credit[10]``) behind one buffer halfway; none
+       left over the limit in the flow's view
+   * - Scan links
+     - 56 buffers
+   * - Setup (sizing only, 10 ps kept)
+     - 43 endpoints, 25 cells swapped to a faster threshold voltage; worst slack 0.0 ps
+   * - Hold (10 ps aimed for)
+     - 380 endpoints, 367 buffers; the mend took ``addr_q[2]`` from -0.6 to +1.4 ps
+   * - Placement
+     - 433 new cells, 10 resized, 415 swapped to another threshold voltage in place; 443 cells
+       placed, the largest move 18.5 um
+   * - Detailed route of every net (175,794 wires destroyed)
+     - 50,448, 6,275, 3,755, 79, 6, 5, 5, then none after the eighth pass; 49 min 45 s; antennas
+       clean
