@@ -174,7 +174,7 @@ top-eco-mend:
 	cp $(call results,chalet_hbmc)/5_4_eco.odb $(call results,chalet_hbmc)/5_route.odb
 	cp $(call results,chalet_hbmc)/5_4_eco.sdc $(call results,chalet_hbmc)/5_route.sdc
 
-# Threshold-voltage swaps in place on the ECO's route, judged on the
+# Threshold-voltage swaps in place for slew on the ECO's route, judged on the
 # parasitics of a sign-off run of that route (flow/eco_swap.tcl); no cell moves
 # and no wire changes. The database before it is kept as 5_4_eco_unswapped.odb.
 TOP_ECO_SWAP_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/chalet_hbmc/parasitics
@@ -183,7 +183,7 @@ TOP_ECO_SWAP_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/chalet_hbmc/parasitics
 top-eco-swap:
 	cp $(call results,chalet_hbmc)/5_4_eco.odb $(call results,chalet_hbmc)/5_4_eco_unswapped.odb
 	$(call orfs,chalet_hbmc) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_swap.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_swap ECO_SPEF_DIR=$(TOP_ECO_SWAP_SPEF_DIR) ECO_SETUP_MARGIN=10
+		RUN_LOG_NAME_STEM=5_4_eco_swap ECO_SPEF_DIR=$(TOP_ECO_SWAP_SPEF_DIR)
 	cp $(call results,chalet_hbmc)/5_4_eco.odb $(call results,chalet_hbmc)/5_route.odb
 	cp $(call results,chalet_hbmc)/5_4_eco.sdc $(call results,chalet_hbmc)/5_route.sdc
 

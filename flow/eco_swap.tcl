@@ -1,11 +1,10 @@
 # Threshold-voltage swaps in place on an ECO's routed database, judged on
 # sign-off's parasitics of that route: drivers over the slew or capacitance
-# limit, then setup, each by a faster flavor of the same cell only. ASAP7's
+# limit, each by a faster flavor of the same cell only. ASAP7's
 # flavors of a cell differ only in their implant layers, so no cell moves and
 # no wire changes, and the final stage needs no new route.
 #
 # ECO_SPEF_DIR      sign-off's parasitics of this route (SS.spef, FF.spef)
-# ECO_SETUP_MARGIN  setup slack in ps that setup repair aims for
 #
 # The fifth top ECO routed every wire again, so its own extraction differs
 # from the one its repairs were judged on: sign-off's partial run on it read
@@ -34,8 +33,9 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [[$inst getMaster] getName]
 }
 eco_size_drivers 6 1
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
-  -skip_last_gasp -verbose
+# repair_timing's own threshold-voltage move is not used: on the fifth ECO's
+# route it turned hold82470 from HB4xp67_ASAP7_75t_R into BUFx4_ASAP7_75t_SL,
+# another footprint, which the check below refused.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators

@@ -435,3 +435,41 @@ flat timing sessions of the fourth ECO for its first 15 minutes, 67 min, peak 26
    * - Detailed route of every net (175,794 wires destroyed)
      - 50,448, 6,275, 3,755, 79, 6, 5, 5, then none after the eighth pass; 49 min 45 s; antennas
        clean
+
+The final stage ran on this route as it was (``make -C flow top-final NUM_CORES=8``, 29 min beside
+the partial run below); ``runs/chalet_hbmc_route.png`` is now drawn from it.
+
+Sign-off's partial run on the fifth ECO's route (the same scratch configuration and checks, 34 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fourth ECO's route
+     - Fifth ECO's route
+   * - Setup, ``func`` SS
+     - -7.9 ps, 4 endpoints
+     - -1.1 ps, 3 endpoints, all class 1 response read pointers from ``cl1_rsp_ready`` (the scan
+       link now meets it in this view); TT and FF met
+   * - Hold, ``func`` SS / TT / FF
+     - +8.1 / +12.7 / +5.7 ps
+     - +2.7 / +5.3 / +0.6 ps (at FF from ``ch0_rd_pc0_dw0_data[5]`` into ch0)
+   * - Hold, ``shift`` SS / TT / FF
+     - met
+     - +24.3 / +19.1 / +8.9 ps
+   * - Slew over 320 ps, SS / TT / FF
+     - 182 / 157 / 151 pins
+     - 51 / 0 / 4 pins, the same in both modes: at SS crossbar link drivers up to 405.0 ps
+       (``u_crossbar/g_link[1].u_link/_2558_/Y``), at FF up to 321.4 ps
+   * - Capacitance
+     - met
+     - met
+   * - Verdicts
+     - ``slack`` 44 of 45, ``electrical`` 6 of 13
+     - ``slack`` 44 of 45, ``electrical`` 8 of 13 (slew at SS and FF in both modes and the
+       port-buffer ``tool:`` item fail); ``parasitics`` and ``corners`` pass
+
+The flow's view of the fifth ECO had no pin over the limit and setup 0.0 ps with 10 ps aimed for; the
+difference is the new route of every net, which the repairs could not see, since they were judged on
+the parasitics of the route before it. Threshold-voltage swaps in place need no new route, so they
+can close that difference on the route's own parasitics.
