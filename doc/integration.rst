@@ -367,16 +367,17 @@ before the round that ran it closed. It missed ``slack`` (setup -22.0 ps at SS o
 -20.1 ps at FF on 155) and ``electrical`` (562 pins over the 320 ps slew limit at SS, in the crossbar
 links), and ``macros``, ``routing``, ``power``, ``ir``, ``clocks``, ``sdc``, ``constrained``,
 ``exceptions``, ``levels``, ``goals`` and ``faults`` had no verdict (``runs/chalet_hbmc_rebuild.rst``).
-ECOs on that run's parasitics repair setup, hold and slew in the flow's view. The fourth routed every
-net again and came out clean after a scripted mend (``runs/chalet_hbmc_eco.rst``); a partial sign-off
-run on it reads hold met at every corner in both modes, setup -7.9 ps at SS on 4 endpoints and 182
-slew pins over the limit at SS, most of them at buffers that its net split added, and its
-``drc``, ``lvs`` and ``routing`` have not run. Flat timing of that route meets hold at FF but misses
-setup on the scan links between partitions (-79.6 ps at SS), the ``ck_core`` insertion and skew
-targets (see Clocks), and, in ``shift``, hold from the top's link registers into the partitions
-(-42.1 ps at FF), because the partitions' ``ck_core`` registers take ``scan_clk`` at their own
-``scan_clk`` pin in that mode. The top's own sign-off times ``shift`` with the partition's functional
-view and cannot show that miss; timing the block in ``shift`` with the partition's shift
+ECOs on that run's parasitics repair setup, hold and slew in the flow's view, and since the fourth
+they route every net again, which comes out clean (the fourth after a scripted mend,
+``runs/chalet_hbmc_eco.rst``). A partial sign-off
+run on the fifth ECO's route reads hold met at every corner in both modes, setup -1.1 ps at SS on 3
+endpoints and 51 slew pins over the limit at SS (4 at FF); its ``drc``, ``lvs``, ``routing`` and
+``clocks`` have not run. Flat timing of that route misses setup on the scan links between partitions
+(-27.7 ps at SS), hold at FF on partition outputs into the crossbar (-7.7 ps), the ``ck_core``
+insertion and skew targets (see Clocks), and, in ``shift``, hold from the top's link registers into
+the partitions (-34.8 ps at FF), because the partitions' ``ck_core`` registers take ``scan_clk`` at
+their own ``scan_clk`` pin in that mode. The top's own sign-off times ``shift`` with the partition's
+functional view and cannot show that miss; timing the block in ``shift`` with the partition's shift
 views would show it. The throughput goal is missed (63.3 B a cycle against 96). Every miss stands in
 ``signoff/pending`` with its figure and run.
 

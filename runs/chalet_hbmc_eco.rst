@@ -473,3 +473,16 @@ The flow's view of the fifth ECO had no pin over the limit and setup 0.0 ps with
 difference is the new route of every net, which the repairs could not see, since they were judged on
 the parasitics of the route before it. Threshold-voltage swaps in place need no new route, so they
 can close that difference on the route's own parasitics.
+
+Flat timing on that run's exports (``FLAT_THREADS=1``, four sessions side by side):
+
+- ``func`` SS: setup -27.7 ps on the scan link from ch5 into ch6 (TNS -87.3 ps over the links;
+  -79.6 ps on the fourth ECO's route, -60.5 ps on the third), hold +9.7 ps; ``ck_core`` at the
+  partition pins 361.6 to 377.9 ps, partition flops 590.1 to 606.8 ps (six of eight over 600), the
+  latest flop 646.3 ps, skew across the block 130.3 ps;
+- ``func`` FF: hold -7.7 ps (TNS -129.1 ps) from ch4's ``up_rd_data[91]`` into crossbar link 4,
+  where sign-off's view of the top reads at least +0.6 ps: the partition's view leaves on-chip
+  variation out, so the 10 ps aimed for was not enough on this route (+5.7 ps flat on the fourth);
+- ``shift``: hold -18.3 ps at SS and -34.8 ps at FF (TNS -3,659.6 ps), the same top-to-partition
+  paths;
+- the 32 read clocks and all 64 Gray pointer buses meet their targets in both functional runs.
