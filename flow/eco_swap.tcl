@@ -16,9 +16,9 @@ load_design 5_4_eco.odb 5_4_eco.sdc
 
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_procs.tcl]
-# repair_timing's cell swaps report each changed net to the global router,
-# which crashed in addDirtyNet (signal 11) with no incremental session open.
-# The session is opened and never closed: no net is routed again.
+# A swapped cell reports its nets to the global router, which crashed in
+# addDirtyNet (signal 11) under repair_timing with no incremental session
+# open. The session is opened and never closed: no net is routed again.
 global_route -start_incremental
 
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef

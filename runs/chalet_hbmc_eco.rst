@@ -486,3 +486,20 @@ Flat timing on that run's exports (``FLAT_THREADS=1``, four sessions side by sid
 - ``shift``: hold -18.3 ps at SS and -34.8 ps at FF (TNS -3,659.6 ps), the same top-to-partition
   paths;
 - the 32 read clocks and all 64 Gray pointer buses meet their targets in both functional runs.
+
+Threshold-voltage swaps on the fifth ECO's route
+------------------------------------------------
+
+``make -C flow top-eco-swap`` (``flow/eco_swap.tcl``; procedures now in ``flow/eco_procs.tcl``, the
+same bodies as the ECO ran) on the fifth ECO's routed database with the parasitics of the partial
+run above: drivers over the slew limit get the next faster flavor of the same cell, a round at a time,
+and no cell changes size, so no cell moves and no wire changes. Its check that every changed cell
+keeps its footprint failed on the first full start: ``repair_timing -sequence vt_swap``, run there
+for setup, had turned the hold buffer ``hold82470`` from HB4xp67_ASAP7_75t_R into BUFx4_ASAP7_75t_SL.
+The stage now leaves setup alone. (A start before that one crashed in the global router's dirty-net
+callback under ``repair_timing`` with no incremental session open; the stage opens one.)
+
+In the flow's view, on the route's own parasitics: 55, 3 and 2 pins over the limit in three rounds,
+30 drivers made faster (29 cells), 2 pins left at SS (325.9 ps at ``g_link[2].u_link/_1742_/A1`` and
+324.3 ps at ``g_link[1].u_link/ack_tag[5]``, their drivers at SLVT already); setup and hold as before
+(0.0 and +0.6 ps). About 8 minutes.
