@@ -500,6 +500,6 @@ The stage now leaves setup alone. (A start before that one crashed in the global
 callback under ``repair_timing`` with no incremental session open; the stage opens one.)
 
 In the flow's view, on the route's own parasitics: 55, 3 and 2 pins over the limit in three rounds,
-30 drivers made faster (29 cells), 2 pins left at SS (325.9 ps at ``g_link[2].u_link/_1742_/A1`` and
+30 steps on 29 drivers, 2 pins left at SS (325.9 ps at ``g_link[2].u_link/_1742_/A1`` and
 324.3 ps at ``g_link[1].u_link/ack_tag[5]``, their drivers at SLVT already); setup and hold as before
 (0.0 and +0.6 ps). About 8 minutes.
