@@ -371,7 +371,8 @@ ECOs on that run's parasitics repair setup, hold and slew in the flow's view, an
 they route every net again, which comes out clean (the fourth after a scripted mend,
 ``runs/chalet_hbmc_eco.rst``). A partial sign-off
 run on the fifth ECO's route reads hold met at every corner in both modes, setup -1.1 ps at SS on 3
-endpoints and 51 slew pins over the limit at SS (4 at FF); its ``drc``, ``lvs``, ``routing`` and
+endpoints and, after threshold-voltage swaps in place, 2 slew pins over the limit at SS (none at
+TT or FF); its ``drc``, ``lvs``, ``routing`` and
 ``clocks`` have not run. Flat timing of that route misses setup on the scan links between partitions
 (-27.7 ps at SS), hold at FF on partition outputs into the crossbar (-7.7 ps), the ``ck_core``
 insertion and skew targets (see Clocks), and, in ``shift``, hold from the top's link registers into

@@ -335,14 +335,15 @@ sessions, 63 min, peak 27.1 GB):
        and the edge of class 2's write-buffer SRAM of bank 1, beside the macro's left-edge pins;
        antennas clean
 
-The mend (``make -C flow top-eco-mend``, ``flow/eco_mend.tcl`` of e346a78 with the fix of 4324da1): the net that the violation names lost its wire (no pin of the SRAM lay within 0.5 um of the
-marker) and the detailed router ran again on the whole database: 1 violation after its first pass
-(an M3 short), none after its second; antennas clean. 31 minutes, nearly all of it in the two
+The mend (``make -C flow top-eco-mend``, ``flow/eco_mend.tcl`` of e346a78 with the fix of 4324da1):
+the net that the violation names lost its wire (no pin of the SRAM lay within 0.5 um of the marker)
+and the detailed router ran again on the whole database: 1 violation after its first pass (an M3
+short), none after its second; antennas clean. 31 minutes, nearly all of it in the two
 passes, which an incremental route runs over the whole die. The first start stopped at once: it
 read the report's net names as a Tcl list, which drops the escapes of their brackets.
 
-The final stage (``make -C flow top-final``, 21 min) then wrote the GDS. ``runs/chalet_hbmc_route.png``
-is drawn from it.
+The final stage (``make -C flow top-final``, 21 min) then wrote the GDS. The layout picture was drawn
+from it until the fifth ECO's final stage replaced it.
 
 Sign-off's reading of the fourth ECO's route
 --------------------------------------------
@@ -503,3 +504,13 @@ In the flow's view, on the route's own parasitics: 55, 3 and 2 pins over the lim
 30 steps on 29 drivers, 2 pins left at SS (325.9 ps at ``g_link[2].u_link/_1742_/A1`` and
 324.3 ps at ``g_link[1].u_link/ack_tag[5]``, their drivers at SLVT already); setup and hold as before
 (0.0 and +0.6 ps). About 8 minutes.
+
+Sign-off's partial run on the swapped database (the same scratch configuration and checks, its
+``odb`` now the swapped ``5_4_eco.odb``; the final stage ran again on it, 29 min, for its GDS):
+slew over 320 ps at SS on 2 pins (the two the flow's view had left: 325.9 and 324.3 ps), none at TT
+or FF, in both modes; setup and hold unchanged (-1.1 ps at SS on the same 3 endpoints; hold met at
+every corner in both modes, +0.6 ps at FF). Flat timing on its exports gives the same figures as
+before the swap (SS setup -27.7 ps, FF hold -7.7 ps, shift hold -18.3 and -34.8 ps, the same clock
+figures): no swapped driver lies on those paths. Verdict lines: ``slack`` 44 of 45, ``electrical``
+10 of 13 (slew at SS in both modes and the port-buffer ``tool:`` item), ``parasitics`` and
+``corners`` pass; 40 minutes.

@@ -104,5 +104,7 @@ Records:
 - ``chalet_hbmc_rebuild.rst``: the rebuild's route and final stage, the top's whole sign-off run on
   the present RTL, flat timing on its exports, the spine nets in the extraction, and the ECO that the
   machine's memory stopped.
-- ``chalet_hbmc_eco.rst``: three ECOs of the routed top on its sign-off parasitics, the routes that
-  stalled in the crossbar, and the threshold-voltage swaps in place.
+- ``chalet_hbmc_eco.rst``: five ECOs of the routed top on its sign-off parasitics, the incremental
+  routes that stalled in the crossbar and the full reroutes that came out clean, the mend and swap
+  stages, sign-off's partial readings and flat timing in both modes of each route, and the cause of
+  the shift-mode hold misses.
