@@ -8,8 +8,9 @@
 # ECO_DROUTE_END_ITER  passes of the detailed route
 #
 # The top's fourth ECO (every wire routed again from the guides) ended at one
-# violation after its last seven passes: M2 spacing between an SRAM read-data
-# net's via and the SRAM's edge, at a pin of the macro's crowded left edge.
+# violation, which its last four passes left: M2 spacing between an SRAM
+# read-data net's via and the SRAM's edge, beside the macro's crowded left-edge
+# pins.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc

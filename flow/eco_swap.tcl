@@ -8,8 +8,8 @@
 #
 # The fifth top ECO routed every wire again, so its own extraction differs
 # from the one its repairs were judged on: sign-off's partial run on it read
-# 51 pins over the 320 ps slew limit at SS in shift mode, where the flow's view
-# had none.
+# 51 pins over the 320 ps slew limit at SS in both modes, where the flow's view
+# had none; after this stage it read 2.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
