@@ -56,20 +56,8 @@ global_route -start_incremental
 source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Hold at sign-off's parasitics
-read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
-# Port budgets count from the mean clock arrival at the port registers, which
-# the saved SDC holds as the global route's estimate put it. The level's SDC is
-# read again so that they count from the extracted arrival, as sign-off's do:
-# on the first top ECO the saved one put class 2's addr_q[2] input at -7.0 ps
-# of hold at FF, where sign-off read -0.5 ps.
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [[$inst getMaster] getName]
-}
+eco_signoff_view $::env(ECO_SPEF_DIR)
+array set before [eco_masters $block]
 # Slew and capacitance first, then sizing alone for setup: a pin swap would
 # change which net reaches which pin without a new or resized cell to show it.
 if {$::env(ECO_DESIGN)} {

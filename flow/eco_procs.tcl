@@ -293,3 +293,27 @@ proc eco_buffer_links {cell} {
     error "eco_buffer_links: no scan link between partitions found"
   }
 }
+
+# Sign-off's parasitics of the routed database and the level's SDC read again.
+# Port budgets count from the mean clock arrival at the port registers, which
+# the saved SDC holds as the global route's estimate put it. The level's SDC is
+# read again so that they count from the extracted arrival, as sign-off's do:
+# on the first top ECO the saved one put class 2's addr_q[2] input at -7.0 ps
+# of hold at FF, where sign-off read -0.5 ps.
+proc eco_signoff_view {spef_dir} {
+  read_spef -corner slow $spef_dir/SS.spef
+  read_spef -corner fast $spef_dir/FF.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# Each instance's name and master's name, for array set
+proc eco_masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    lappend masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}

@@ -21,17 +21,8 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 # open. The session is opened and never closed: no net is routed again.
 global_route -start_incremental
 
-read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
-# Port budgets count from the extracted clock arrival, as sign-off's do
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [[$inst getMaster] getName]
-}
+eco_signoff_view $::env(ECO_SPEF_DIR)
+array set before [eco_masters $block]
 eco_size_drivers 6 1
 # repair_timing's own threshold-voltage move is not used: on the fifth ECO's
 # route it turned hold82470 from HB4xp67_ASAP7_75t_R into BUFx4_ASAP7_75t_SL,
