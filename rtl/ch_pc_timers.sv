@@ -16,6 +16,7 @@ module ch_pc_timers
   input  logic        precharge_all,
   input  logic        refresh_ahead,
   input  logic        refresh_ahead_next,
+  input  logic        refresh_entry,
 
   output logic [15:0] bank_ready_next,
   output logic        activate_ok_next,
@@ -27,9 +28,12 @@ module ch_pc_timers
 
   localparam int BANK_TIMER_W = 7;
 
+  // Rule 6 keeps a PC's refresh entries 8 rows apart, so at most six fall within one lookahead.
+  localparam int PENDING_MAX = 6;
+
   logic                    started_q;
   logic [15:0]             rotation_q;
-  logic                    refresh_block_q;
+  logic [2:0]              pending_q;
   logic [1:0]              window_q;
 
   logic                    activation;
@@ -41,7 +45,10 @@ module ch_pc_timers
   logic [1:0]              window_next;
   logic                    started_next;
   logic [15:0]             rotation_next;
-  logic                    refresh_block_next;
+  logic [2:0]              pending_next;
+  logic [15:0]             pending_banks_next;
+  logic [15:0]             following_bank_next;
+  logic [15:0]             refresh_hold_next;
 
   assign activation = activate || refresh;
 
@@ -118,30 +125,45 @@ module ch_pc_timers
   );
 
   // start, window pointer, refresh rotation
-  // The rotation and the refresh block follow the REFSB in its own cycle, as the lookahead needs.
+  // The rotation follows the REFSB in its own cycle, as the lookahead needs. The pending count drops
+  // in the slot of every refresh entry, also one whose REFSB is skipped and leaves the rotation as it is.
   assign started_next = started_q || precharge_all;
   assign window_next = window_q + 2'(activation);
   assign rotation_next = refresh_now ? {rotation_q[14:0], rotation_q[15]} : rotation_q;
-  assign refresh_block_next = refresh_ahead || (refresh_block_q && !refresh_now);
+  assign pending_next = pending_q + 3'(refresh_ahead) - 3'(refresh_entry);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       started_q <= 1'b0;
       window_q <= '0;
       rotation_q <= 16'h0001;
-      refresh_block_q <= 1'b0;
+      pending_q <= '0;
     end else begin
       started_q <= started_next;
       window_q <= window_next;
       rotation_q <= rotation_next;
-      refresh_block_q <= refresh_block_next;
+      pending_q <= pending_next;
     end
   end
 
+  // banks held for refresh
+  // Pending entries hold the rotation bank and the banks after it, one each. The lookahead row itself
+  // holds the bank after those, so the hold starts in that very slot.
+  always_comb begin
+    pending_banks_next = '0;
+    following_bank_next = rotation_next;
+    for (int k = 0; k < PENDING_MAX; k++) begin
+      if (pending_next > 3'(k)) begin
+        pending_banks_next = pending_banks_next | following_bank_next;
+        following_bank_next = {following_bank_next[14:0], following_bank_next[15]};
+      end
+    end
+  end
+
+  assign refresh_hold_next = pending_banks_next | (following_bank_next & {16{refresh_ahead_next}});
+
   // state for the next cycle
-  // The lookahead row itself blocks the rotation bank, so the block holds from that very slot.
-  assign bank_ready_next = bank_expired_next
-                           & ~(rotation_next & {16{refresh_block_next || refresh_ahead_next}});
+  assign bank_ready_next = bank_expired_next & ~refresh_hold_next;
 
   assign activate_ok_next = started_next && spacing_expired_next && window_expired_next[window_next];
   assign refresh_ok_next = activate_ok_next && |(bank_expired_next & rotation_next);

@@ -61,6 +61,7 @@ module ch_sequencer
   logic [NUM_PCS-1:0]      write_slot_q;
   logic [NUM_PCS-1:0]      refresh_q;
   logic [NUM_PCS-1:0]      ahead_q;
+  logic [NUM_PCS-1:0]      entry_q;
   logic [NUM_PCS-1:0]      event_activate_q;
   logic [NUM_PCS-1:0]      event_refresh_q;
   logic                    event_write_q;
@@ -70,6 +71,7 @@ module ch_sequencer
   logic [NUM_PCS-1:0]      precharge_next;
   logic [NUM_PCS-1:0]      refresh_next;
   logic [NUM_PCS-1:0]      ahead_next;
+  logic [NUM_PCS-1:0]      entry_next;
   logic [NUM_PCS-1:0]      activation_now;
   logic [NUM_PCS-1:0]      activate_ok_next;
   logic [NUM_PCS-1:0]      read_ok_next;
@@ -118,6 +120,7 @@ module ch_sequencer
                                   && activate_ok_next[p] && write_ok_next[p];
     assign refresh_next[p] = slot_mine && slot_kind_next == KIND_REFRESH && refresh_ok_next[p];
     assign ahead_next[p] = ahead_kind_next == KIND_REFRESH && ahead_pc_next == 1'(p);
+    assign entry_next[p] = slot_kind_next == KIND_REFRESH && slot_pc_next == 1'(p);
   end
 
   always_ff @(posedge clk) begin
@@ -126,11 +129,13 @@ module ch_sequencer
       write_slot_q <= '0;
       refresh_q <= '0;
       ahead_q <= '0;
+      entry_q <= '0;
     end else begin
       precharge_q <= precharge_next;
       write_slot_q <= select_write_next;
       refresh_q <= refresh_next;
       ahead_q <= ahead_next;
+      entry_q <= entry_next;
     end
   end
 
@@ -147,6 +152,7 @@ module ch_sequencer
       .precharge_all     (precharge_q[p]),
       .refresh_ahead     (ahead_q[p]),
       .refresh_ahead_next(ahead_next[p]),
+      .refresh_entry     (entry_q[p]),
       .bank_ready_next   (bank_ready_next[p]),
       .activate_ok_next  (activate_ok_next[p]),
       .read_ok_next      (read_ok_next[p]),

@@ -38,7 +38,7 @@ module hbmc_channel_counts
       bit expired;
       bit blocked;
       expired = `HBMC_TIMERS.bank_expired_next[bank];
-      blocked = `HBMC_TIMERS.rotation_next[bank] && (`HBMC_TIMERS.refresh_block_next || `HBMC_TIMERS.refresh_ahead_next);
+      blocked = `HBMC_TIMERS.refresh_hold_next[bank];
       return expired ? blocked : refresh_busy[bank];
     endfunction
 

@@ -272,11 +272,36 @@ module hbmc_phy_model
 
   // Requests to one address keep their order. Other requests may pass each other, but
   // an ACT must never leave behind an older request of its direction that was surely
-  // ready: bank idle and past its busy time, not the rotation bank (whose refresh
-  // lookahead the bench does not follow), and no older request to its address waiting.
+  // ready: bank idle and past its busy time, not held for refresh, and no older request
+  // to its address waiting.
 
   function automatic bit same_address(waiting_t first, waiting_t second);
     return first.bank == second.bank && first.row == second.row && first.column == second.column;
+  endfunction
+
+  // The rotation bank counts as held at any time, and each further refresh entry of the
+  // PC within the next REFRESH_LOOKAHEAD slots holds the bank after it in the rotation.
+  // With a table switch pending, the table with more such entries decides.
+  function automatic bit refresh_held(longint now, int pc, int bank);
+    int slot;
+    int active_entries;
+    int coming_entries;
+    int held;
+    active_entries = 0;
+    coming_entries = 0;
+    if (aligned) begin
+      slot = slot_of(now);
+      for (int s = slot + 1; s <= slot + REFRESH_LOOKAHEAD && s < SLOTS; s++) begin
+        if (model.active_table[s][CHANNEL] == {pc[0], KIND_REFRESH})
+          active_entries++;
+        if (model.pending && model.pending_table[s][CHANNEL] == {pc[0], KIND_REFRESH})
+          coming_entries++;
+      end
+    end
+    held = active_entries > coming_entries ? active_entries : coming_entries;
+    if (held < 1)
+      held = 1;
+    return (bank - refresh_bank[pc] + BANKS) % BANKS < held;
   endfunction
 
   function automatic bit surely_ready(longint now, int pc, int index);
@@ -284,7 +309,7 @@ module hbmc_phy_model
     int bank;
     id = 2 * CHANNEL + pc;
     bank = int'(waiting[id][index].bank);
-    if (bank_open[pc][bank] || bank_ready[pc][bank] > now || now < prea_at[pc] + T_RP || bank == refresh_bank[pc])
+    if (bank_open[pc][bank] || bank_ready[pc][bank] > now || now < prea_at[pc] + T_RP || refresh_held(now, pc, bank))
       return 0;
     for (int i = 0; i < index; i++)
       if (same_address(waiting[id][i], waiting[id][index]))
