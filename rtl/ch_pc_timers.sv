@@ -33,7 +33,7 @@ module ch_pc_timers
 
   logic                    started_q;
   logic [15:0]             rotation_q;
-  logic [2:0]              pending_q;
+  logic [PENDING_MAX-1:0]  pending_q;
   logic [1:0]              window_q;
 
   logic                    activation;
@@ -45,12 +45,21 @@ module ch_pc_timers
   logic [1:0]              window_next;
   logic                    started_next;
   logic [15:0]             rotation_next;
-  logic [2:0]              pending_next;
+  logic [PENDING_MAX-1:0]  pending_next;
+  logic [PENDING_MAX:0]    following_select_next;
   logic [15:0]             pending_banks_next;
   logic [15:0]             following_bank_next;
   logic [15:0]             refresh_hold_next;
 
   assign activation = activate || refresh;
+
+  function automatic logic [15:0] rotate(input logic [15:0] banks, input int steps);
+    logic [15:0] rotated;
+    for (int b = 0; b < 16; b++) begin
+      rotated[(b + steps) % 16] = banks[b];
+    end
+    return rotated;
+  endfunction
 
   // bank busy times
   always_comb begin
@@ -130,7 +139,18 @@ module ch_pc_timers
   assign started_next = started_q || precharge_all;
   assign window_next = window_q + 2'(activation);
   assign rotation_next = refresh_now ? {rotation_q[14:0], rotation_q[15]} : rotation_q;
-  assign pending_next = pending_q + 3'(refresh_ahead) - 3'(refresh_entry);
+
+  // We keep the pending count as a thermometer code, so the bank hold below stays a few gates deep
+  // on its way to the queues' ready terms.
+  always_comb begin
+    if (refresh_ahead && !refresh_entry) begin
+      pending_next = {pending_q[PENDING_MAX-2:0], 1'b1};
+    end else if (refresh_entry && !refresh_ahead) begin
+      pending_next = {1'b0, pending_q[PENDING_MAX-1:1]};
+    end else begin
+      pending_next = pending_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -149,13 +169,17 @@ module ch_pc_timers
   // banks held for refresh
   // Pending entries hold the rotation bank and the banks after it, one each. The lookahead row itself
   // holds the bank after those, so the hold starts in that very slot.
+  assign following_select_next = {pending_next, 1'b1} & ~{1'b0, pending_next};
+
   always_comb begin
     pending_banks_next = '0;
-    following_bank_next = rotation_next;
-    for (int k = 0; k < PENDING_MAX; k++) begin
-      if (pending_next > 3'(k)) begin
-        pending_banks_next = pending_banks_next | following_bank_next;
-        following_bank_next = {following_bank_next[14:0], following_bank_next[15]};
+    following_bank_next = '0;
+    for (int k = 0; k <= PENDING_MAX; k++) begin
+      if (k < PENDING_MAX && pending_next[k]) begin
+        pending_banks_next = pending_banks_next | rotate(rotation_next, k);
+      end
+      if (following_select_next[k]) begin
+        following_bank_next = following_bank_next | rotate(rotation_next, k);
       end
     end
   end
