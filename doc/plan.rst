@@ -781,6 +781,15 @@ visible to the core anywhere from cycle C + 19 to C + 22. A beat that has not sh
 marked as an error, and the channel's read path resynchronizes before further reads, so a late burst
 cannot shift later reads.
 
+The count of entries cannot see a single lost beat once the PC's next read has written its first beat,
+so every entry also holds a mark bit, set when the read-clock edge before its beat also had ``valid``
+high. Reads of one PC are at least 4 cycles apart (tRRD), so at least two idle edges lie between its
+bursts, and the first beat of a burst is written with the mark clear and the second with it set. A
+release also marks an error when the mark of either dword differs from the beat that it expects. A lost
+beat leaves its dword one entry ahead, so the release of that read's second beat finds no entry or the
+next read's first beat, and the read is answered with ``rsp_err``. Every single lost beat is caught this
+way, whatever the phase and drift of the read clock.
+
 Buffer occupancy
 ----------------
 

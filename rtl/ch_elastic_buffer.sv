@@ -3,6 +3,8 @@
 // that pointer through two flops, reads the entry at its own read pointer, and sends its Gray read
 // pointer back the same way so that the write side drops beats instead of overrunning a full buffer.
 // A read-path reset only drops beats, so the pointer that the core sees always counts written entries.
+// Each entry also keeps a mark that says whether its beat came right after another one, so the core
+// can tell the second beat of a burst from the first and see a lost beat that the pointers cannot.
 module ch_elastic_buffer (
   input  logic        read_clock,
   input  logic        scan_clk,
@@ -19,6 +21,7 @@ module ch_elastic_buffer (
   input  logic        align,
   output logic        present,
   output logic [63:0] data,
+  output logic        second,
   output logic        ready
 );
 
@@ -40,10 +43,12 @@ module ch_elastic_buffer (
   logic        pointer_reset_n;
 
   logic        capture_valid_q;
+  logic        previous_valid_q;
   logic [63:0] capture_data_q;
   logic [3:0]  write_binary_q;
   logic [3:0]  write_gray_q;
   logic [63:0] entry [8];
+  logic [7:0]  entry_second;
   logic [3:0]  read_binary_q;
   logic [3:0]  read_gray_q;
 
@@ -82,8 +87,10 @@ module ch_elastic_buffer (
   always_ff @(posedge read_clk) begin
     if (!read_reset_n) begin
       capture_valid_q <= 1'b0;
+      previous_valid_q <= 1'b0;
     end else begin
       capture_valid_q <= rd_valid;
+      previous_valid_q <= capture_valid_q;
     end
     capture_data_q <= rd_data;
   end
@@ -114,6 +121,7 @@ module ch_elastic_buffer (
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic        entry_clk;
     logic [63:0] entry_q;
+    logic        second_q;
 
     clock_gate u_clock_gate (
       .clk        (read_clk),
@@ -124,9 +132,11 @@ module ch_elastic_buffer (
 
     always_ff @(posedge entry_clk) begin
       entry_q <= capture_data_q;
+      second_q <= previous_valid_q;
     end
 
     assign entry[i] = entry_q;
+    assign entry_second[i] = second_q;
   end
 
   // read side
@@ -165,5 +175,6 @@ module ch_elastic_buffer (
 
   assign present = read_gray_q != write_gray_synced;
   assign data = entry[read_binary_q[2:0]];
+  assign second = entry_second[read_binary_q[2:0]];
 
 endmodule

@@ -1,8 +1,8 @@
 // Read return of the channel. Every read bundle is released RELEASE cycles after its RDA, when we
 // take both dwords of its PC from their elastic buffers into the deskew register, or mark the beat
-// as an error if either buffer shows no data. An error or a read-path reset stops new reads, and
-// once no read data has been due for 32 cycles every read pointer is set to its synchronized write
-// pointer and reads resume.
+// as an error if either buffer shows no data or an entry whose mark gives the other beat of a burst.
+// An error or a read-path reset stops new reads, and once no read data has been due for 32 cycles
+// every read pointer is set to its synchronized write pointer and reads resume.
 module ch_read_return
   import hbmc_pkg::*;
 (
@@ -17,6 +17,7 @@ module ch_read_return
 
   input  logic [NUM_PCS*NUM_DWORDS-1:0]     present,
   input  logic [NUM_PCS*NUM_DWORDS-1:0][63:0] data,
+  input  logic [NUM_PCS*NUM_DWORDS-1:0]     second,
   input  logic [NUM_PCS*NUM_DWORDS-1:0]     ready,
   output logic [NUM_PCS*NUM_DWORDS-1:0]     pop,
   output logic                              align,
@@ -59,7 +60,9 @@ module ch_read_return
 
   read_t              release_read;
   logic               releasing;
+  logic               release_second;
   logic               pc_present;
+  logic               pc_in_order;
   logic               good;
   logic               reads_due;
   logic [LAST_STAGE:1] stage_valid;
@@ -91,8 +94,14 @@ module ch_read_return
   // release of one beat
   assign release_read = read_q[RELEASE_STAGE].valid ? read_q[RELEASE_STAGE] : read_q[LAST_STAGE];
   assign releasing = release_read.valid;
+  assign release_second = !read_q[RELEASE_STAGE].valid;
   assign pc_present = release_read.pc ? present[3] && present[2] : present[1] && present[0];
-  assign good = releasing && running_q && pc_present;
+
+  // A lost beat shifts its dword by one entry, so a release then finds a first beat where it
+  // expects a second one, or the other way round, even when the count of entries comes out right.
+  assign pc_in_order = release_read.pc ? second[3] == release_second && second[2] == release_second
+                                       : second[1] == release_second && second[0] == release_second;
+  assign good = releasing && running_q && pc_present && pc_in_order;
 
   assign pop[0] = good && !release_read.pc;
   assign pop[1] = good && !release_read.pc;
@@ -105,7 +114,7 @@ module ch_read_return
     end else begin
       deskew_q.valid <= releasing;
     end
-    deskew_q.last <= !read_q[RELEASE_STAGE].valid;
+    deskew_q.last <= release_second;
     deskew_q.err <= !good;
     deskew_q.class_id <= release_read.class_id;
     deskew_q.tag <= release_read.tag;

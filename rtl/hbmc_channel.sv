@@ -135,6 +135,7 @@ module hbmc_channel
   logic [READ_DWORDS-1:0][63:0]     read_data;
   logic [READ_DWORDS-1:0]           present;
   logic [READ_DWORDS-1:0][63:0]     dword_data;
+  logic [READ_DWORDS-1:0]           dword_second;
   logic [READ_DWORDS-1:0]           ready;
   logic [READ_DWORDS-1:0]           pop;
   logic                             align;
@@ -313,6 +314,7 @@ module hbmc_channel
       .align     (align),
       .present   (present[d]),
       .data      (dword_data[d]),
+      .second    (dword_second[d]),
       .ready     (ready[d])
     );
   end
@@ -328,6 +330,7 @@ module hbmc_channel
     .issue_tag   (issue_tag),
     .present     (present),
     .data        (dword_data),
+    .second      (dword_second),
     .ready       (ready),
     .pop         (pop),
     .align       (align),

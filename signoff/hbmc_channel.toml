@@ -125,6 +125,11 @@ to = ["u_read_return.deskew_q"]
 reason = "elastic-buffer words, read on ck_core only at entries that the synchronized Gray write pointer shows as written"
 
 [[crossing]]
+scheme = "qualified"
+from = ["g_dword[*].u_elastic_buffer.g_entry[*].second_q"]
+reason = "burst-position marks, written with their elastic-buffer words and compared on ck_core only at entries that the synchronized Gray write pointer shows as written. The compare decides each release, so the marks reach the deskew register, the running and quiet registers, the read pointers and, through the running state, the read selects of the queues"
+
+[[crossing]]
 scheme = "static"
 from = ["scan_lockup_*"]
 to = ["scan_out"]
