@@ -1,7 +1,7 @@
 // Configuration decoder: checks packets from class 0, writes the shadow table and map, activates.
 // The CRC runs over the packet in the class 0 head register, 16 bits a cycle, while the packet
 // waits there. An activation first checks the shadow map, then streams the shadow table up from
-// every partition and applies the table rules row by row. If all pass, the PCs whose owner or
+// every partition and applies the seven table rules row by row. If all pass, the PCs whose owner or
 // address map changes are held until they drain, and the copy is made at the next frame boundary.
 module top_config
   import hbmc_pkg::*;
@@ -61,6 +61,14 @@ module top_config
   localparam int REFRESH_WINDOW_ACTIVATIONS = 3;
   localparam int REFRESH_SPACING = T_RREFD - 1;
 
+  // An owned PC needs a read and a write entry that its own refresh entries (tRREFD) and turnaround
+  // gaps never block, counting round the frame. The stream starts at row 0, so an entry in the first
+  // rows is judged twice: on the rows before it, and at the end on the distances from the last rows.
+  localparam int LONGEST_GAP = GAP_READ_TO_WRITE > GAP_WRITE_TO_READ ? GAP_READ_TO_WRITE : GAP_WRITE_TO_READ;
+  localparam int EARLY_ROWS = (LONGEST_GAP > T_RREFD ? LONGEST_GAP : T_RREFD) - 1;
+  localparam int DISTANCE_W = $clog2(EARLY_ROWS + 2);
+  localparam logic [DISTANCE_W-1:0] NO_ENTRY = '1;
+
   typedef enum logic [3:0] {
     IDLE,
     CHECKSUM,
@@ -107,6 +115,15 @@ module top_config
   logic [NUM_PC_IDS-1:0]                seen_refresh;
   logic [NUM_PC_IDS-1:0][REFRESH_WINDOW-1:0]  activation_history;
   logic [NUM_PC_IDS-1:0][REFRESH_SPACING-1:0] refresh_history;
+  logic [NUM_PC_IDS-1:0][DISTANCE_W-1:0] read_distance;
+  logic [NUM_PC_IDS-1:0][DISTANCE_W-1:0] write_distance;
+  logic [NUM_PC_IDS-1:0][DISTANCE_W-1:0] clear_read_row;
+  logic [NUM_PC_IDS-1:0][DISTANCE_W-1:0] clear_write_row;
+  logic [NUM_PC_IDS-1:0]                row_read;
+  logic [NUM_PC_IDS-1:0]                row_write;
+  logic [NUM_PC_IDS-1:0]                row_read_clear;
+  logic [NUM_PC_IDS-1:0]                row_write_clear;
+  logic [DISTANCE_W-1:0]                clear_row;
   logic [NUM_PC_IDS-1:0]                row_bundle;
   logic [NUM_PC_IDS-1:0]                row_refresh;
   logic                                 refresh_fault;
@@ -128,6 +145,26 @@ module top_config
       next = {next[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
     end
     return next;
+  endfunction
+
+  // rows from the last refresh entry in the history, T_RREFD when there is none
+  function automatic int refresh_distance(input logic [REFRESH_SPACING-1:0] history);
+    int distance;
+    distance = T_RREFD;
+    for (int i = REFRESH_SPACING - 1; i >= 0; i--) begin
+      if (history[i]) begin
+        distance = i + 1;
+      end
+    end
+    return distance;
+  endfunction
+
+  function automatic logic read_clear(input int from_refresh, input int from_write);
+    return from_refresh >= T_RREFD && from_write >= GAP_WRITE_TO_READ;
+  endfunction
+
+  function automatic logic write_clear(input int from_refresh, input int from_read);
+    return from_refresh >= T_RREFD && from_read >= GAP_READ_TO_WRITE;
   endfunction
 
   // packet fields
@@ -220,10 +257,37 @@ module top_config
     end
   end
 
+  // entries outside their PC's shadow
+  assign clear_row = row_count < SLOT_W'(EARLY_ROWS) ? DISTANCE_W'(row_count) : DISTANCE_W'(EARLY_ROWS);
+
   always_comb begin
+    for (int p = 0; p < NUM_PC_IDS; p++) begin
+      row_read[p] = row_pc[p / NUM_PCS] == 1'(p % NUM_PCS) && row_kind[p / NUM_PCS] == KIND_READ;
+      row_write[p] = row_pc[p / NUM_PCS] == 1'(p % NUM_PCS) && row_kind[p / NUM_PCS] == KIND_WRITE;
+      row_read_clear[p] = row_read[p] && read_clear(refresh_distance(refresh_history[p]), int'(write_distance[p]));
+      row_write_clear[p] = row_write[p] && write_clear(refresh_distance(refresh_history[p]), int'(read_distance[p]));
+    end
+  end
+
+  // At the result the distances run from the last rows to row 0 of the next frame.
+  always_comb begin
+    int from_refresh;
+    int read_row;
+    int write_row;
     table_legal = !table_fault && !map_conflict;
     for (int p = 0; p < NUM_PC_IDS; p++) begin
+      from_refresh = refresh_distance(refresh_history[p]);
+      read_row = int'(clear_read_row[p]);
+      write_row = int'(clear_write_row[p]);
       if (claimed[p] && !(seen_read[p] && seen_write[p] && seen_refresh[p])) begin
+        table_legal = 1'b0;
+      end
+      if (claimed[p] && (clear_read_row[p] == NO_ENTRY
+                         || !read_clear(from_refresh + read_row, int'(write_distance[p]) + read_row))) begin
+        table_legal = 1'b0;
+      end
+      if (claimed[p] && (clear_write_row[p] == NO_ENTRY
+                         || !write_clear(from_refresh + write_row, int'(read_distance[p]) + write_row))) begin
         table_legal = 1'b0;
       end
     end
@@ -325,10 +389,11 @@ module top_config
         end
 
         MAP_PASS: begin
+          // A class may list one PC more than once.
           if ((pass_entry >> shadow_k[pass_class]) == '0) begin
             claimed[pass_pc] <= 1'b1;
             claim_class[pass_pc] <= pass_class;
-            if (claimed[pass_pc]) begin
+            if (claimed[pass_pc] && claim_class[pass_pc] != pass_class) begin
               map_conflict <= 1'b1;
             end
           end
@@ -348,6 +413,10 @@ module top_config
           seen_refresh <= '0;
           activation_history <= '0;
           refresh_history <= '0;
+          read_distance <= '1;
+          write_distance <= '1;
+          clear_read_row <= {NUM_PC_IDS{NO_ENTRY}};
+          clear_write_row <= {NUM_PC_IDS{NO_ENTRY}};
           state <= STREAM;
         end
 
@@ -359,6 +428,22 @@ module top_config
             for (int p = 0; p < NUM_PC_IDS; p++) begin
               activation_history[p] <= {activation_history[p][REFRESH_WINDOW-2:0], row_bundle[p] || row_refresh[p]};
               refresh_history[p] <= {refresh_history[p][REFRESH_SPACING-2:0], row_refresh[p]};
+              if (row_read[p]) begin
+                read_distance[p] <= DISTANCE_W'(1);
+              end else if (read_distance[p] != '1) begin
+                read_distance[p] <= read_distance[p] + 1'b1;
+              end
+              if (row_write[p]) begin
+                write_distance[p] <= DISTANCE_W'(1);
+              end else if (write_distance[p] != '1) begin
+                write_distance[p] <= write_distance[p] + 1'b1;
+              end
+              if (row_read_clear[p]) begin
+                clear_read_row[p] <= clear_row;
+              end
+              if (row_write_clear[p]) begin
+                clear_write_row[p] <= clear_row;
+              end
             end
             previous_direction <= direction;
             if (row_count == '0) begin
