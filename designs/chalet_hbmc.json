@@ -69,7 +69,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=smoke,response_port",
-      "+test=random +seed=1",
+      "+test=random,class_alias,shadowed_entries +seed=1",
       "+test=random,tags +seed=2",
       "+test=ordering,out_of_order",
       "+test=workload",
@@ -78,7 +78,7 @@
       "+test=activate",
       "+test=core_reset",
       "+test=read_reset,full_pc",
-      "+test=resets_together",
+      "+test=resets_together,refresh_lookahead,lost_beat",
       "+test=drift"
     ],
     "timescale": "1ns/1ps"

@@ -72,7 +72,7 @@
       "+test=activate",
       "+test=core_reset",
       "+test=read_reset",
-      "+test=resets_together",
+      "+test=resets_together,refresh_lookahead,lost_beat",
       "+test=drift"
     ],
     "timescale": "1ns/1ps"

@@ -198,7 +198,7 @@ package hbmc_ref_model;
     return map;
   endfunction
 
-  // owning class of every PC, -1 when free, -2 when claimed twice
+  // owning class of every PC, -1 when free, -2 when claimed by two classes
   function automatic void map_owners(class_map_t map, output int owner [NUM_PC_IDS]);
     for (int p = 0; p < NUM_PC_IDS; p++)
       owner[p] = -1;
@@ -208,7 +208,7 @@ package hbmc_ref_model;
         p = int'(map.list[c][j]);
         if (owner[p] == -1)
           owner[p] = c;
-        else
+        else if (owner[p] != c)
           owner[p] = -2;
       end
     end
@@ -256,6 +256,31 @@ package hbmc_ref_model;
       end
     end
     return 1;
+  endfunction
+
+  // Rule 7: whether an entry of the PC lies outside the shadow of the PC's own entries. A
+  // REFSB holds the next ACT for 7 rows, a read holds a write for 12 and a write a read for 11.
+  function automatic bit entry_in_clear(slot_table_t table_value, int channel, int pc, logic [1:0] kind);
+    /* verilator no_inline_task */
+    logic [1:0] other;
+    int other_rows;
+    other = kind == KIND_READ ? KIND_WRITE : KIND_READ;
+    other_rows = kind == KIND_READ ? GAP_WRITE_TO_READ - 1 : GAP_READ_TO_WRITE - 1;
+    for (int row = 0; row < SLOTS; row++) begin
+      bit clear;
+      if (table_value[row][channel] != {pc[0], kind})
+        continue;
+      clear = 1;
+      for (int back = 1; back <= other_rows; back++) begin
+        logic [2:0] entry;
+        entry = table_value[(row + SLOTS - back) % SLOTS][channel];
+        if (entry == {pc[0], other} || (back < T_RREFD && entry == {pc[0], KIND_REFRESH}))
+          clear = 0;
+      end
+      if (clear)
+        return 1;
+    end
+    return 0;
   endfunction
 
   // legality at activation, every rule of the slot table
@@ -307,6 +332,10 @@ package hbmc_ref_model;
     end
     for (int p = 0; p < NUM_PC_IDS; p++)
       if (owner[p] >= 0 && !(has_read[p] && has_write[p] && has_refresh[p]))
+        return 0;
+    for (int p = 0; p < NUM_PC_IDS; p++)
+      if (owner[p] >= 0 && !(entry_in_clear(table_value, p / 2, p % 2, KIND_READ)
+                             && entry_in_clear(table_value, p / 2, p % 2, KIND_WRITE)))
         return 0;
     return refresh_spacing_legal(table_value);
   endfunction

@@ -478,6 +478,8 @@ module chalet_hbmc_tb;
     end
     rsp_ready_percent = 100;
     valid_percent = 100;
+    lose_channel = -1;
+    refresh_entries_from = -1;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       most_outstanding[c] = 0;
       back_to_back[c] = 0;
@@ -811,7 +813,7 @@ module chalet_hbmc_tb;
     wait (cycle >= window_end);
     rate = real'(window_responses) * 32.0 / real'(window_end - window_start);
     report_window();
-    $display("read-only bytes per cycle %0.1f, at most 120 with 30 bundles per PC a frame", rate);
+    $display("read-only bytes per cycle %0.1f, at most 104 with 26 bundles per PC a frame", rate);
 
     // One burst on every channel held back past its release, from a read in the first slots of a
     // frame, with the queues full of reads. The last read before the stop is then in the first
@@ -2107,6 +2109,197 @@ module chalet_hbmc_tb;
       fail("no write-pointer update was taken late");
   endtask
 
+  // Right after a reset, ch0 pc0 and ch7 pc1 each get a read to bank 0 and then one to bank 1.
+  // Bank 0 is idle after the PREA, and frame 1's lookahead for it starts in row 76, so both reads
+  // issue among the read entries of frame 1, which begins with the PREA.
+  task automatic refresh_after_reset();
+    int classes [2] = '{0, 3};
+    int indices [2] = '{0, 3};
+    int channel [2];
+    int pc [2];
+    longint previous [2];
+    longint start;
+    bit done;
+
+    foreach (classes[i]) begin
+      int pc_id;
+      pc_id = int'(model.active_map.list[classes[i]][indices[i]]);
+      channel[i] = pc_id / 2;
+      pc[i] = pc_id % 2;
+      previous[i] = last_act[channel[i]][pc[i]][0];
+      push(classes[i], 0, address(indices[i], 0, 90 + i, 4));
+      push(classes[i], 0, address(indices[i], 1, 90 + i, 4));
+    end
+
+    start = cycle;
+    do begin
+      @(posedge ck_core);
+      done = 1;
+      foreach (classes[i])
+        if (last_act[channel[i]][pc[i]][0] == previous[i])
+          done = 0;
+    end while (!done && cycle - start < 3 * SLOTS + 100);
+
+    foreach (classes[i]) begin
+      longint at;
+      int last_row;
+      at = last_act[channel[i]][pc[i]][0];
+      last_row = reset_position(channel[i], pc[i]) + 52;
+      if (at == previous[i])
+        fail($sformatf("no ACT to ch%0d pc%0d bank 0 within %0d cycles of the reset", channel[i], pc[i], cycle - start));
+      else if (at - prea_cycle[channel[i]] > last_row)
+        fail($sformatf("read to ch%0d pc%0d bank 0 after a reset had its ACT %0d cycles after the PREA, past the read entries of frame 1 (last in row %0d)",
+                       channel[i], pc[i], at - prea_cycle[channel[i]], last_row));
+    end
+    wait_idle();
+  endtask
+
+  // ch0 pc0 refreshes in rows 104 and 120, and class 0 writes to it at full rate, to the four
+  // banks from the rotation on. Each refresh entry must issue its REFSB, and the PHY model fails
+  // an ACT to the bank due at an entry in the 44 slots before it. At most 8 writes are outstanding,
+  // so that each takes its bank soon after it was drawn.
+  task automatic refresh_twice();
+    longint checked;
+    longint start;
+    write_rows(refresh_twice_table(), 104, 1);
+    activate(0, "with ch0 pc0 refresh entries in rows 104 and 120");
+    refresh_entries_from = cycle + SLOTS;
+    checked = refresh_entries_checked;
+    start = cycle;
+    while (cycle - start < 6 * SLOTS) begin
+      if (requests[0].size() + model.outstanding(0) < 8)
+        push(0, 1, address(0, (rotation_bank[0][0] + $urandom_range(3)) % 16, $urandom_range(16383),
+                           $urandom_range(31)), random_word());
+      @(posedge ck_core);
+    end
+    refresh_entries_from = -1;
+    if (refresh_entries_checked - checked < 8 * NUM_CHANNELS)
+      fail($sformatf("bench: only %0d refresh entries checked", refresh_entries_checked - checked));
+    wait_class_idle(0, 3000);
+  endtask
+
+  task automatic test_refresh_lookahead();
+    refresh_after_reset();
+    refresh_twice();
+  endtask
+
+  // Thirty reads of ch0 pc0, one every 4 cycles from row 0 of a frame, and one of them after the
+  // first loses a beat of one dword, a different beat and dword in each round. That read must
+  // end in rsp_err with rsp_rdata 0, and the agents fail any read that returns another's word.
+  // The read clocks of ch0 pc0 sit 0 to 250 ps after their earliest phase.
+  task automatic test_lost_beat();
+    int beats [4] = '{1, 0, 0, 1};
+    int dwords [4] = '{1, 0, 1, 0};
+    real phases [NUM_DWORDS];
+    int answered;
+
+    for (int d = 0; d < NUM_DWORDS; d++)
+      phases[d] = rck_phase[0][0][d];
+    answered = lost_answered;
+    for (int round = 0; round < 4; round++) begin
+      for (int d = 0; d < NUM_DWORDS; d++)
+        rck_phase[0][0][d] = 0.1 * real'((round + d) % 3);
+      wait_slot(100);
+      lose_pc = 0;
+      lose_count = $urandom_range(1, 10);
+      lose_beat = beats[round];
+      lose_dword = dwords[round];
+      lose_channel = 0;
+      for (int i = 0; i < PER_PC_LIMIT; i++)
+        push(0, 0, address(0, i % 16, 400 + 40 * round + i, i % 32));
+      wait_class_idle(0, 3000);
+      if (lose_channel >= 0)
+        fail($sformatf("bench: no beat left out in round %0d", round));
+      wait_cycles(150);
+    end
+    if (lost_answered - answered != 4)
+      fail($sformatf("only %0d of 4 reads with a lost beat answered with rsp_err", lost_answered - answered));
+    for (int d = 0; d < NUM_DWORDS; d++)
+      rck_phase[0][0][d] = phases[d];
+  endtask
+
+  // Class 1 lists each of its PCs twice with k = 3, then four times with k = 4. A write through one
+  // list entry and a read through another that names the same PC, with the same bank, row and
+  // column, meet on one location. With k = 4 the rows reach address bit 26.
+  task automatic test_class_alias();
+    class_map_t map;
+    logic [255:0] word;
+    int write_handle;
+    int read_handle;
+
+    map = reset_map();
+    map.k[1] = 3'd3;
+    for (int j = 0; j < 8; j++)
+      map.list[1][j] = 4'(4 + j % 4);
+    write_map(map, 1);
+    activate(0, "of class 1 with PCs 4 to 7 listed twice");
+
+    word = random_word();
+    push(1, 1, address(1, 9, 300, 12, 3), word);
+    write_handle = last_handle;
+    push(1, 0, address(5, 9, 300, 12, 3));
+    read_handle = last_handle;
+    for (int j = 0; j < 8; j++) begin
+      push(1, 1, address(j, j, 310 + j, j, 3), random_word());
+      push(1, 0, address(j ^ 4, j, 310 + j, j, 3));
+    end
+    push(1, 0, 27'h400_0000 | address(2, 3, 4, 5, 3));
+    wait_class_idle(1);
+    if (!answered_before(write_handle, read_handle))
+      fail("cl1 read through list entry 5 answered before the write through entry 1 to its location");
+    else if (answer_err[read_handle] || answer_rdata[read_handle] != word)
+      fail("cl1 read through list entry 5 did not return the word written through entry 1");
+
+    map.k[1] = 3'd4;
+    for (int j = 0; j < 16; j++)
+      map.list[1][j] = 4'(4 + j % 4);
+    write_map(map, 1);
+    activate(0, "of class 1 with k = 4");
+    for (int j = 0; j < 16; j++) begin
+      push(1, 1, address(j, 15 - j, 16383 - j, 31 - j, 4), random_word());
+      push(1, 0, address((j + 4) % 16, 15 - j, 16383 - j, 31 - j, 4));
+    end
+    wait_class_idle(1);
+  endtask
+
+  // Table rule 7. The spread table is legal. Moving PC 5's only write to one row after its
+  // refresh (row 70), or to five rows after its read (row 15), puts it in a shadow, and the
+  // activate refuses both. The reset table with ch0 pc0 refreshing twice keeps its writes clear.
+  task automatic test_shadowed_entries();
+    slot_table_t spread;
+    slot_table_t after_refresh;
+    slot_table_t after_read;
+    logic [255:0] word;
+
+    spread = spread_table();
+    after_refresh = spread;
+    after_refresh[42][2] = '0;
+    after_refresh[70][2] = {1'b1, KIND_WRITE};
+    after_read = spread;
+    after_read[42][2] = '0;
+    after_read[15][2] = {1'b1, KIND_WRITE};
+    if (!table_legal(spread, reset_map()) || table_legal(after_refresh, reset_map())
+        || table_legal(after_read, reset_map()) || !table_legal(refresh_twice_table(), reset_map()))
+      fail("bench: rule 7 does not judge the spread tables as intended");
+
+    write_rows(spread, 0, SLOTS);
+    activate(0, "of a table with every PC's entries spread out");
+    word = random_word();
+    push(1, 1, address(1, 4, 50, 6), word);
+    push(1, 0, address(1, 4, 50, 6));
+    wait_class_idle(1);
+
+    write_rows(after_refresh, 42, 1);
+    write_rows(after_refresh, 70, 1);
+    activate(1, "with PC 5's only write one row after its refresh");
+    write_rows(after_read, 15, 1);
+    write_rows(after_read, 70, 1);
+    activate(1, "with PC 5's only write five rows after its read");
+
+    write_rows(refresh_twice_table(), 0, SLOTS);
+    activate(0, "of the reset table with ch0 pc0 refresh entries in rows 104 and 120");
+  endtask
+
   // A run may name several tests, separated by commas, to keep within the runs that sign-off
   // allows. Each later test starts from a core reset at the minimum length.
   initial begin
@@ -2153,6 +2346,10 @@ module chalet_hbmc_tb;
         "read_reset": test_read_reset();
         "resets_together": test_resets_together();
         "drift": test_drift();
+        "refresh_lookahead": test_refresh_lookahead();
+        "lost_beat": test_lost_beat();
+        "class_alias": test_class_alias();
+        "shadowed_entries": test_shadowed_entries();
         default: fail({"unknown test ", names[i]});
       endcase
     end

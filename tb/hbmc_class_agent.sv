@@ -106,12 +106,16 @@ module hbmc_class_agent
   function automatic void check_read(expectation_t entry);
     int channel;
     bit late;
+    bit lost;
     if (entry.column < 0)
       return;
     channel = key_channel(entry.key);
     late = entry.column == late_rda && entry.key == late_key;
+    lost = entry.column == lost_rda && entry.key == lost_key;
     if (rsp_err) begin
-      if (loss_required(channel, entry.column))
+      if (lost)
+        lost_answered++;
+      else if (loss_required(channel, entry.column))
         errors_required++;
       else if (late || loss_allowed(channel, entry.column))
         errors_allowed++;
@@ -123,6 +127,9 @@ module hbmc_class_agent
       if (late)
         fail($sformatf("cl%0d read whose burst came late (RDA in cycle %0d) answered without rsp_err", CLASS_ID,
                        entry.column));
+      else if (lost)
+        fail($sformatf("cl%0d read with a lost beat (RDA in cycle %0d on ch%0d) answered without rsp_err", CLASS_ID,
+                       entry.column, channel));
       else if (loss_required(channel, entry.column))
         fail($sformatf("cl%0d read on ch%0d (RDA in cycle %0d) answered without rsp_err after its read-path reset",
                        CLASS_ID, channel, entry.column));

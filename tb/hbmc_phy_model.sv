@@ -272,19 +272,45 @@ module hbmc_phy_model
 
   // Requests to one address keep their order. Other requests may pass each other, but
   // an ACT must never leave behind an older request of its direction that was surely
-  // ready: bank idle and past its busy time, not the rotation bank (whose refresh
-  // lookahead the bench does not follow), and no older request to its address waiting.
+  // ready: bank idle and past its busy time, not held for refresh, and no older request
+  // to its address waiting.
 
   function automatic bit same_address(waiting_t first, waiting_t second);
     return first.bank == second.bank && first.row == second.row && first.column == second.column;
   endfunction
 
+  // Banks that a refresh may hold: the rotation bank always, and with two or more refresh
+  // entries of the PC in the next 44 slots, in either table, as many banks of the rotation.
+  logic [BANKS-1:0] held_banks [NUM_PCS];
+  longint held_banks_at [NUM_PCS] = '{default: -1};
+
+  function automatic logic [BANKS-1:0] refresh_held(longint now, int pc);
+    int entries;
+    logic [2:0] entry;
+    if (held_banks_at[pc] == now)
+      return held_banks[pc];
+    entries = 0;
+    entry = {pc[0], KIND_REFRESH};
+    if (aligned)
+      for (int ahead = 1; ahead <= REFRESH_LOOKAHEAD; ahead++)
+        if (model.active_table[slot_of(now + ahead)][CHANNEL] == entry
+            || (model.pending && model.pending_table[slot_of(now + ahead)][CHANNEL] == entry))
+          entries++;
+    held_banks[pc] = '0;
+    for (int j = 0; j == 0 || j < entries; j++)
+      held_banks[pc][(refresh_bank[pc] + j) % BANKS] = 1'b1;
+    held_banks_at[pc] = now;
+    return held_banks[pc];
+  endfunction
+
   function automatic bit surely_ready(longint now, int pc, int index);
     int id;
     int bank;
+    logic [BANKS-1:0] held;
     id = 2 * CHANNEL + pc;
     bank = int'(waiting[id][index].bank);
-    if (bank_open[pc][bank] || bank_ready[pc][bank] > now || now < prea_at[pc] + T_RP || bank == refresh_bank[pc])
+    held = refresh_held(now, pc);
+    if (bank_open[pc][bank] || bank_ready[pc][bank] > now || now < prea_at[pc] + T_RP || held[bank])
       return 0;
     for (int i = 0; i < index; i++)
       if (same_address(waiting[id][i], waiting[id][index]))
@@ -441,6 +467,30 @@ module hbmc_phy_model
         return;
       end
     end
+  endfunction
+
+  // At a refresh entry, no ACT may have gone to the bank due for it in the 44 slots before, and
+  // from refresh_entries_from on the entry must issue its REFSB.
+  function automatic void refresh_entry(longint now);
+    logic [2:0] entry;
+    int pc;
+    int due;
+    if (!aligned || model.pending || near_reset(now))
+      return;
+    entry = model.active_table[slot_of(now)][CHANNEL];
+    if (entry[1:0] != KIND_REFRESH)
+      return;
+    pc = int'(entry[2]);
+    due = refresh_bank[pc];
+    if (now - last_act[CHANNEL][pc][due] <= REFRESH_LOOKAHEAD)
+      fail($sformatf("ACT to %s %0d slots before the refresh entry in slot %0d that is due to refresh it (lookahead %0d)",
+                     where(pc, due), now - last_act[CHANNEL][pc][due], slot_of(now), REFRESH_LOOKAHEAD));
+    if (refresh_entries_from < 0 || now < refresh_entries_from)
+      return;
+    refresh_entries_checked++;
+    if (!(row_valid && row_cmd == ROW_REFSB && int'(row_pc) == pc))
+      fail($sformatf("no REFSB on ch%0d pc%0d at its refresh entry in slot %0d (rotation at bank %0d)", CHANNEL, pc,
+                     slot_of(now), due));
   endfunction
 
   // ACT and REFSB share tRRD, tRREFD and tFAW
@@ -652,7 +702,27 @@ module hbmc_phy_model
   task automatic read_burst(longint now, int pc, dram_key_t key);
     logic [255:0] word;
     longint first;
+    bit lose;
     word = dram_word(key);
+    lose = 0;
+    if (lose_channel == CHANNEL && lose_pc == pc) begin
+      if (lose_count > 0) begin
+        lose_count--;
+      end else begin
+
+        // Found missing at its release, C + 22 or C + 23, so reads decided up to the cycle after may
+        // still issue, and every read in flight may end in rsp_err.
+        lose = 1;
+        lose_channel = -1;
+        lost_rda = now;
+        lost_key = key;
+        allow_loss(CHANNEL, now + 1, now + LAST_READ_AFTER_MISS + 1);
+        reads_held_until[CHANNEL] = now + 200;
+        missed_act = now - T_RCD + lose_beat;
+        last_read_before = now - T_RCD;
+        note($sformatf("beat %0d of dw%0d left out for the RDA on ch%0d pc%0d", lose_beat + 1, lose_dword, CHANNEL, pc));
+      end
+    end
     if (trace)
       $display("cycle %0d: ch%0d pc%0d RDA key %h returns %h", now, CHANNEL, pc, key, word);
     first = now + RL;
@@ -681,6 +751,8 @@ module hbmc_phy_model
     for (int beat = 0; beat < 2; beat++) begin
       for (int d = 0; d < NUM_DWORDS; d++) begin
         int index;
+        if (lose && beat == lose_beat && d == lose_dword)
+          continue;
         index = int'((first + beat) % SLOT_RING);
         if (slot_tag[pc][d][index] == first + beat)
           fail($sformatf("bench: two bursts meet on ch%0d pc%0d dw%0d", CHANNEL, pc, d));
@@ -842,6 +914,7 @@ module hbmc_phy_model
         end
         default: begin
           skipped_slot(now);
+          refresh_entry(now);
           if (row_valid)
             row_command(now);
           if (col_valid)

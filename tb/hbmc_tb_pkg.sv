@@ -160,6 +160,22 @@ package hbmc_tb_pkg;
   // the first burst of a channel whose RDA comes in this cycle or later is held back, -1 for none
   longint hold_from [NUM_CHANNELS] = '{default: -1};
 
+  // One beat of one dword left out: on lose_channel, the read of lose_pc after lose_count more of
+  // its reads loses beat lose_beat (0 or 1) of dword lose_dword. The PHY model then clears
+  // lose_channel and notes the read's RDA and location.
+  int lose_channel = -1;
+  int lose_pc;
+  int lose_count;
+  int lose_beat;
+  int lose_dword;
+  longint lost_rda = -1;
+  dram_key_t lost_key;
+  int lost_answered = 0;
+
+  // every refresh entry from this cycle on must issue its REFSB, -1 for no such check
+  longint refresh_entries_from = -1;
+  longint refresh_entries_checked = 0;
+
   // schedule bookkeeping
   bit refresh_check = 1;
   bit frame_known [NUM_CHANNELS];
@@ -352,10 +368,12 @@ package hbmc_tb_pkg;
 
   // stimulus
 
-  // address {row, column, bank, list index} for a class with four PCs
-  function automatic logic [26:0] address(int index, int bank, int row, int column);
+  // address {row, column, bank, list index} for a class of size k
+  function automatic logic [26:0] address(int index, int bank, int row, int column, int k = 2);
     /* verilator no_inline_task */
-    return {2'b00, row[13:0], column[4:0], bank[3:0], index[1:0]};
+    logic [26:0] fields;
+    fields = {4'b0000, row[13:0], column[4:0], bank[3:0]};
+    return (fields << k) | (27'(index) & ((27'd1 << k) - 27'd1));
   endfunction
 
   function automatic logic [255:0] random_word();
@@ -410,6 +428,7 @@ package hbmc_tb_pkg;
     return table_value;
   endfunction
 
+  // Reads up to row 100 only, so that the write in row 116 is not in their shadow (rule 7).
   function automatic slot_table_t readonly_table();
     /* verilator no_inline_task */
     slot_table_t table_value;
@@ -419,15 +438,37 @@ package hbmc_tb_pkg;
         for (int i = 0; i < 31; i++) begin
           int row;
           row = reset_position(channel, pc) + 4 * i;
-          if (i <= 28)
+          if (i <= 25)
             table_value[row][channel] = {pc[0], KIND_READ};
           else if (i == 29)
             table_value[row][channel] = {pc[0], KIND_WRITE};
-          else
+          else if (i == 30)
             table_value[row][channel] = {pc[0], KIND_REFRESH};
         end
       end
     end
+    return table_value;
+  endfunction
+
+  // PC p reads in row 2p, writes in row 32 + 2p and refreshes in row 44 + 5p
+  function automatic slot_table_t spread_table();
+    /* verilator no_inline_task */
+    slot_table_t table_value;
+    table_value = '0;
+    for (int p = 0; p < NUM_PC_IDS; p++) begin
+      table_value[2 * p][p / 2] = {1'(p % 2), KIND_READ};
+      table_value[32 + 2 * p][p / 2] = {1'(p % 2), KIND_WRITE};
+      table_value[44 + 5 * p][p / 2] = {1'(p % 2), KIND_REFRESH};
+    end
+    return table_value;
+  endfunction
+
+  // the reset table with ch0 pc0 refreshing in row 104 in place of a write
+  function automatic slot_table_t refresh_twice_table();
+    /* verilator no_inline_task */
+    slot_table_t table_value;
+    table_value = reset_table();
+    table_value[104][0] = {1'b0, KIND_REFRESH};
     return table_value;
   endfunction
 
