@@ -279,38 +279,37 @@ module hbmc_phy_model
     return first.bank == second.bank && first.row == second.row && first.column == second.column;
   endfunction
 
-  // Banks that a refresh may hold: the rotation bank always, and with two or more refresh
-  // entries of the PC in the next 44 slots, in either table, as many banks of the rotation.
-  logic [BANKS-1:0] held_banks [NUM_PCS];
-  longint held_banks_at [NUM_PCS] = '{default: -1};
-
-  function automatic logic [BANKS-1:0] refresh_held(longint now, int pc);
-    int entries;
-    logic [2:0] entry;
-    if (held_banks_at[pc] == now)
-      return held_banks[pc];
-    entries = 0;
-    entry = {pc[0], KIND_REFRESH};
-    if (aligned)
-      for (int ahead = 1; ahead <= REFRESH_LOOKAHEAD; ahead++)
-        if (model.active_table[slot_of(now + ahead)][CHANNEL] == entry
-            || (model.pending && model.pending_table[slot_of(now + ahead)][CHANNEL] == entry))
-          entries++;
-    held_banks[pc] = '0;
-    for (int j = 0; j == 0 || j < entries; j++)
-      held_banks[pc][(refresh_bank[pc] + j) % BANKS] = 1'b1;
-    held_banks_at[pc] = now;
-    return held_banks[pc];
+  // The rotation bank counts as held at any time, and each further refresh entry of the
+  // PC within the next REFRESH_LOOKAHEAD slots holds the bank after it in the rotation.
+  // With a table switch pending, the table with more such entries decides.
+  function automatic bit refresh_held(longint now, int pc, int bank);
+    int slot;
+    int active_entries;
+    int coming_entries;
+    int held;
+    active_entries = 0;
+    coming_entries = 0;
+    if (aligned) begin
+      slot = slot_of(now);
+      for (int s = slot + 1; s <= slot + REFRESH_LOOKAHEAD && s < SLOTS; s++) begin
+        if (model.active_table[s][CHANNEL] == {pc[0], KIND_REFRESH})
+          active_entries++;
+        if (model.pending && model.pending_table[s][CHANNEL] == {pc[0], KIND_REFRESH})
+          coming_entries++;
+      end
+    end
+    held = active_entries > coming_entries ? active_entries : coming_entries;
+    if (held < 1)
+      held = 1;
+    return (bank - refresh_bank[pc] + BANKS) % BANKS < held;
   endfunction
 
   function automatic bit surely_ready(longint now, int pc, int index);
     int id;
     int bank;
-    logic [BANKS-1:0] held;
     id = 2 * CHANNEL + pc;
     bank = int'(waiting[id][index].bank);
-    held = refresh_held(now, pc);
-    if (bank_open[pc][bank] || bank_ready[pc][bank] > now || now < prea_at[pc] + T_RP || held[bank])
+    if (bank_open[pc][bank] || bank_ready[pc][bank] > now || now < prea_at[pc] + T_RP || refresh_held(now, pc, bank))
       return 0;
     for (int i = 0; i < index; i++)
       if (same_address(waiting[id][i], waiting[id][index]))
