@@ -690,8 +690,8 @@ module hbmc_phy_model
       return;
     end
     if (act < last_read_before + RESUME_AFTER)
-      fail($sformatf("read ACT on ch%0d pc%0d %0d cycles after the last read before the resynchronization, not %0d or more",
-                     CHANNEL, pc, act - last_read_before, RESUME_AFTER));
+      fail($sformatf("read ACT on ch%0d pc%0d in cycle %0d, %0d cycles after the release that found a beat missing and %0d after the last read before the resynchronization, not %0d or more",
+                     CHANNEL, pc, act, act - missed_act - T_RCD - RELEASE, act - last_read_before, RESUME_AFTER));
     else
       note($sformatf("reads resume on ch%0d %0d cycles after the last read before the resynchronization", CHANNEL,
                      act - last_read_before));
