@@ -468,6 +468,30 @@ module hbmc_phy_model
     end
   endfunction
 
+  // At a refresh entry, no ACT may have gone to the bank due for it in the 44 slots before, and
+  // from refresh_entries_from on the entry must issue its REFSB.
+  function automatic void refresh_entry(longint now);
+    logic [2:0] entry;
+    int pc;
+    int due;
+    if (!aligned || model.pending || near_reset(now))
+      return;
+    entry = model.active_table[slot_of(now)][CHANNEL];
+    if (entry[1:0] != KIND_REFRESH)
+      return;
+    pc = int'(entry[2]);
+    due = refresh_bank[pc];
+    if (now - last_act[CHANNEL][pc][due] <= REFRESH_LOOKAHEAD)
+      fail($sformatf("ACT to %s %0d slots before the refresh entry in slot %0d that is due to refresh it (lookahead %0d)",
+                     where(pc, due), now - last_act[CHANNEL][pc][due], slot_of(now), REFRESH_LOOKAHEAD));
+    if (refresh_entries_from < 0 || now < refresh_entries_from)
+      return;
+    refresh_entries_checked++;
+    if (!(row_valid && row_cmd == ROW_REFSB && int'(row_pc) == pc))
+      fail($sformatf("no REFSB on ch%0d pc%0d at its refresh entry in slot %0d (rotation at bank %0d)", CHANNEL, pc,
+                     slot_of(now), due));
+  endfunction
+
   // ACT and REFSB share tRRD, tRREFD and tFAW
   function automatic void activation_window(longint now, int pc, bit refresh);
     if (activations[pc].size() > 0) begin
@@ -666,8 +690,8 @@ module hbmc_phy_model
       return;
     end
     if (act < last_read_before + RESUME_AFTER)
-      fail($sformatf("read ACT on ch%0d pc%0d %0d cycles after the last read before the resynchronization, not %0d or more",
-                     CHANNEL, pc, act - last_read_before, RESUME_AFTER));
+      fail($sformatf("read ACT on ch%0d pc%0d in cycle %0d, %0d cycles after the release that found a beat missing and %0d after the last read before the resynchronization, not %0d or more",
+                     CHANNEL, pc, act, act - missed_act - T_RCD - RELEASE, act - last_read_before, RESUME_AFTER));
     else
       note($sformatf("reads resume on ch%0d %0d cycles after the last read before the resynchronization", CHANNEL,
                      act - last_read_before));
@@ -677,7 +701,27 @@ module hbmc_phy_model
   task automatic read_burst(longint now, int pc, dram_key_t key);
     logic [255:0] word;
     longint first;
+    bit lose;
     word = dram_word(key);
+    lose = 0;
+    if (lose_channel == CHANNEL && lose_pc == pc) begin
+      if (lose_count > 0) begin
+        lose_count--;
+      end else begin
+
+        // Found missing at its release, C + 22 or C + 23, so reads decided up to the cycle after may
+        // still issue, and every read in flight may end in rsp_err.
+        lose = 1;
+        lose_channel = -1;
+        lost_rda = now;
+        lost_key = key;
+        allow_loss(CHANNEL, now + 1, now + LAST_READ_AFTER_MISS + 1);
+        reads_held_until[CHANNEL] = now + 200;
+        missed_act = now - T_RCD + lose_beat;
+        last_read_before = now - T_RCD;
+        note($sformatf("beat %0d of dw%0d left out for the RDA on ch%0d pc%0d", lose_beat + 1, lose_dword, CHANNEL, pc));
+      end
+    end
     if (trace)
       $display("cycle %0d: ch%0d pc%0d RDA key %h returns %h", now, CHANNEL, pc, key, word);
     first = now + RL;
@@ -706,6 +750,8 @@ module hbmc_phy_model
     for (int beat = 0; beat < 2; beat++) begin
       for (int d = 0; d < NUM_DWORDS; d++) begin
         int index;
+        if (lose && beat == lose_beat && d == lose_dword)
+          continue;
         index = int'((first + beat) % SLOT_RING);
         if (slot_tag[pc][d][index] == first + beat)
           fail($sformatf("bench: two bursts meet on ch%0d pc%0d dw%0d", CHANNEL, pc, d));
@@ -867,6 +913,7 @@ module hbmc_phy_model
         end
         default: begin
           skipped_slot(now);
+          refresh_entry(now);
           if (row_valid)
             row_command(now);
           if (col_valid)
