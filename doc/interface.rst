@@ -659,10 +659,10 @@ Where requests meet
 
 Two requests of one class meet on one DRAM location (PC, bank, row and column) when they carry the same
 address, or two addresses that a class list with one PC twice maps to the same location. With B
-accepted after A, the outcome below is fixed when an activate that changes the class's map neither is
-answered between the two acceptances nor is pending at either of them. An activate is pending from its
-acceptance until its response. Classes 1 to 3 do not see class 0's packets, so for them the system must
-make sure that no such activate is pending or answered in that time.
+accepted after A, the outcome below is fixed when no activate that changes the class's map is pending at
+any time from A's acceptance until B takes its tag, which B has done by the time it is answered. An
+activate is pending from its acceptance until its response. Classes 1 to 3 do not see class 0's packets,
+so for them the system must make sure that no such activate is pending in that time.
 
 .. list-table:: Two requests of one class to one location
    :header-rows: 1
