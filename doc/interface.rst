@@ -227,11 +227,13 @@ meet). All other responses may leave in any order. A write is answered after its
 answered write is in the DRAM.
 
 An isolated read, one that finds no earlier response waiting, is answered with ``rsp_valid`` high 30
-cycles after its RDA at the PHY, and an isolated write 24 cycles after its ACT. The port answers one
-response a cycle while ``rsp_ready`` is high, so a completed request waits at most for the 127 that
-completed before it and for the cycles in which ``rsp_ready`` is low. A read whose data was lost
-(``up_rd_err`` on either beat) takes exactly the same path and is answered in exactly the cycle in which
-a good read would be, with ``rsp_err`` set and ``rsp_rdata`` 0.
+cycles after its RDA at the PHY, and an isolated write 24 cycles after its ACT. The port answers at most
+one response a cycle. The read next in line waits a cycle whenever a landing word is written into its
+read-buffer bank in the cycle in which its own word would be read ahead, and the responses behind it wait
+with it. A completed request therefore waits at most for the 127 that completed before it, the cycles in
+which ``rsp_ready`` is low, and one cycle for each word that lands in the class's read buffer in that
+time. A read whose data was lost (``up_rd_err`` on either beat) takes exactly the same path and is
+answered in exactly the cycle in which a good read would be, with ``rsp_err`` set and ``rsp_rdata`` 0.
 
 ``rsp_ready`` loads only the read pointer and the fill count of a two-entry skid buffer, whose entries
 drive ``rsp_valid``, ``rsp_id``, ``rsp_write``, ``rsp_err`` and ``rsp_rdata`` through a multiplexer that
@@ -716,7 +718,7 @@ complete in the order of their ACTs, and responses leave in completion order.
      - Accepted in order. A request that waits for a tag, a full pool, a drain or the decoder holds the
        later ones.
    * - Completed requests at the response port
-     - Answered in completion order, one a cycle while ``rsp_ready`` is high.
+     - Answered in completion order, at most one a cycle.
    * - Configuration packets and traffic
      - Write packets change only the shadow and never affect traffic. During a pending activate, requests
        to the PCs being drained wait, class 0 takes no configuration packet and at most one ordinary

@@ -155,14 +155,15 @@ lost takes the same path and is answered with ``rsp_err`` in the cycle in which 
 The skid buffer has two entries and is the only logic that ``rsp_ready`` reaches. The port drives
 ``rsp_valid`` and the response from the entry that a read pointer selects, and a transfer moves only the
 read pointer and the count of full entries. The answer stage fills an entry when the count registered in
-the cycle before shows one free. With ``rsp_ready`` high, one entry fills and one empties every cycle, so
-the port answers a response a cycle. Without it, a 256-bit register would have to load from the port, and
+the cycle before shows one free. With ``rsp_ready`` high, one entry can fill and one empty every cycle,
+so the skid buffer costs no rate. Without it, a 256-bit register would have to load from the port, and
 ``rsp_ready`` arrives 680 ps into the 1,250 ps cycle, which leaves no time to spread it over 270 enables.
 
 An isolated read, which finds the completion queue empty, its bank idle and the skid buffer empty, is
 answered with ``rsp_valid`` high in C + 30, where C is the cycle of its RDA. An isolated write is
-answered in A + 24. The response port answers one response a cycle, so a completed request waits at most
-for the 127 that completed before it, plus the cycles in which ``rsp_ready`` is low.
+answered in A + 24. The port answers at most one response a cycle, since a read at the head of the queue
+waits whenever a landing takes its bank (Class buffers). The interface specification bounds the wait of
+a completed request (Tags and responses).
 
 The top's first whole sign-off run showed why the skid buffer is needed. It found about -50 ps of setup
 slack at the 323 response registers behind ``cl2_rsp_ready`` and ``cl3_rsp_ready``, which loaded
@@ -717,9 +718,9 @@ which happens half the time a landing occurs. At a port rate of r words a cycle 
 r = 1 - r/2, so r = 2/3, which is 21 B a class and about 85 B a cycle read-only. The read-ahead of the
 two banks (Responses) avoids this. With w landings and r responses a cycle in a class, each bank serves
 (w + r) / 2 accesses a cycle. At 96 B read-only (0.75 words a class a cycle) that keeps each bank 75%
-busy, and at the 120 B read-only limit 94% (estimate). A run of reads of one bank at the head of the
-completion queue still loses a cycle whenever a landing writes that bank just as its next word is due.
-The ``readonly`` run shows whether that costs rate.
+busy, and at the 120 B read-only limit 94% (estimate). A read at the head of the completion queue still
+waits a cycle whenever a landing writes its bank in the cycle in which its word would be read ahead, and
+the responses behind it wait with it. The ``readonly`` run shows whether that costs rate.
 
 A word read ahead can wait at its bank's output while a landing writes another word into the same bank.
 The read-ahead therefore relies on a property of ``sram_64x256``: its output changes only in a cycle in
@@ -1106,8 +1107,8 @@ in that order.
      - dispatch pool
    * - ``response_port``
      - ``rsp_ready`` random, held low for long spells and toggled every cycle. The response is held until
-       its transfer, one response a cycle leaves while ``rsp_ready`` is high, and an isolated read and
-       write are answered in C + 30 and A + 24.
+       its transfer, responses leave in consecutive cycles while ``rsp_ready`` is high, and an isolated
+       read and write are answered in C + 30 and A + 24.
      - skid buffer
    * - ``activate``
      - As before, plus a second activate presented while one is open, a class 0 request answered before
