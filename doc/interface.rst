@@ -613,7 +613,9 @@ Link timing
 -----------
 
 The cycle numbers are at the partition pins. A is the cycle in which an ACT is on ``phy_row_*``, and the
-sequencer decided it in A - 1.
+sequencer decided it in A - 1. The ACT or REFSB of slot s is on the row bus in cycle s + 1, where slot 0
+is the first cycle out of reset and the count runs on across frames. With the reset table, the first ACT
+after a reset is therefore in cycle 141 at the earliest, for slot 140 (row 12, pc0 of the even channels).
 
 .. list-table:: Link events
    :header-rows: 1
@@ -767,8 +769,8 @@ behind it is in reset.
        beats dropped.
      - The top's logic and the partitions leave reset in the same cycle, which is slot 0.
        ``req_ready`` rises in the next cycle. ``rsp_id``, ``rsp_write``, ``rsp_err`` and
-       ``rsp_rdata`` are 0 until the first response. The sequencer waits 128 cycles, sends PREA to pc0 and
-       then pc1 in the next cycle, and issues no ACT or REFSB to a PC until tRP after its PREA. Reads
+       ``rsp_rdata`` are 0 until the first response. The sequencer sends PREA to pc0 in cycle 128 and to
+       pc1 in cycle 129, and issues no ACT or REFSB to a PC until tRP after its PREA. Reads
        wait for the read paths to resynchronize.
    * - ``ch<n>_rck_rst_n``
      - Nothing. The capture registers of channel n drop every beat, and its elastic buffers keep their
