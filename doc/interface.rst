@@ -365,22 +365,25 @@ Activation
 
 An activate packet checks the whole shadow table against the shadow map. The shadow map is legal when
 every class has k of 4 or less and no PC is in the counted entries of two classes' lists. The table must
-meet the six rules below. If the check fails, the activate is answered at once with ``rsp_err``. The
-shadow keeps its contents after a copy, so a later change starts from the active table.
+meet the six rules below. The check reads the shadow map for 64 cycles and then the shadow table as the
+partitions stream it (Link timing). If the check fails, the activate is answered with ``rsp_err``. With
+the decoder idle and no earlier response waiting, its ``rsp_valid`` rises 221 cycles after its
+acceptance. The shadow keeps its contents after a copy, so a later change starts from the active table.
 
-If the check passes, these PCs are drained:
+If the check passes, the drain starts where a refused activate would complete, and these PCs are
+drained:
 
 * every PC that changes owner,
 * every PC of a class whose k or counted list entries (0 to 2^k - 1) change, even if it keeps its owner.
 
 From then until the copy, a request whose address the active map gives to one of these PCs waits in the
 input registers of its class port without taking a tag, and holds the requests behind it. A PC counts as
-drained when its credit counter is full, no request for it waits in a dispatch pool or a
-send register, and both have held for 42 cycles. Once all of them are drained, the top copies the shadow
-table and shadow map into the active ones at the next frame boundary (the one after, if the drain
-completes in slots 124 to 127). The activate completes as the copy takes effect. Requests that class 0
-accepted after the activate may be answered before it, and a requester that needs the new map for a
-request sends that request after the activate's response.
+drained when its credit counter is full, no request for it waits in a dispatch pool or a send register,
+and both have held for 42 cycles. The drain lasts at least that long even with no PC to drain. Once all
+of them are drained, the top copies the shadow table and shadow map into the active ones at the next
+frame boundary (the one after, if the drain completes in slots 124 to 127). The activate completes as the
+copy takes effect. Requests that class 0 accepted after the activate may be answered before it, and a
+requester that needs the new map for a request sends that request after the activate's response.
 
 From the acceptance of an activate packet until its response has been taken, class 0 accepts no
 configuration packet, and it accepts ordinary requests at most every second cycle. During that time

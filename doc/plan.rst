@@ -297,8 +297,8 @@ listed with each.
    * - O5
      - A tag, with its buffer entries and the ID it holds, is free only once its response is in the skid
        buffer.
-     - A request that completes at once (a refused activate) leaves its tag, a new request takes it
-       while the response still waits, and one ID is then held twice.
+     - A request that completes without an access (a refused activate) leaves its tag, a new request
+       takes it while the response still waits, and one ID is then held twice.
      - ``tags``
    * - O6
      - An activation copies the shadow only when no request for a drained PC waits in a pool or queue or
