@@ -321,8 +321,8 @@ be 0.
      - Fields
    * - 1
      - write rows
-     - [250:244] first row, [243:240] count minus one (1 to 8 rows), row i (i = 0 to count - 1) at
-       [16 + 24i +: 24]. In a row, channel n's entry is [3n +: 3] = {pc, kind[1:0]}.
+     - [250:244] first row, [243] must be 0, [242:240] count minus one (1 to 8 rows), row i (i = 0 to
+       count - 1) at [16 + 24i +: 24]. In a row, channel n's entry is [3n +: 3] = {pc, kind[1:0]}.
    * - 2
      - write class map
      - [249:248] class, [246:244] k, list entry j (j = 0 to 15) at [16 + 4j +: 4]
@@ -408,7 +408,8 @@ A table is legal when it meets these rules, checked over all 128 rows against th
      - Requirement
      - Reason
    * - 1
-     - A class has at most one entry in any row. Entries of PCs that no class owns do not count.
+     - A class has at most one read, write or refresh entry in any row. Entries of PCs that no class
+       owns do not count.
      - A class then completes at most one read and fetches at most one write a cycle, which its buffers
        and its two landing lanes serve.
    * - 2

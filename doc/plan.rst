@@ -644,7 +644,8 @@ The same rough queue model gives these fills of the reset table's positions (est
 No depth that the requirements allow (12 to 24) is expected to reach 96 B with one queue for both
 directions. The bench confirms it: ``workload`` and ``readonly`` (seed 1) ran on the RTL of commit
 ed93f1e and on copies of it with ``QUEUE_DEPTH`` set to 16 and 24. Outstanding requests are those
-accepted and not yet answered, at most 128 tags and the two input registers.
+accepted and not yet answered, at most 132: the 128 tags, the two skid-buffer entries and the two input
+registers.
 
 .. list-table:: Measured throughput by queue depth (bench, commit ed93f1e, seed 1)
    :header-rows: 1
@@ -691,8 +692,8 @@ REFSB and 8 after it, so around the ring of 128 cycles it can carry at most 30 r
 measures it.
 
 A class port moves one word a cycle, 32 B, so the four ports cap the total at 128 B a cycle. Table rule 1
-gives a class at most one entry per row, so a class can never be scheduled above its port rate. With the
-reset table a class gets 27 B a cycle.
+gives a class at most one read, write or refresh entry per row, so a class can never be scheduled above
+its port rate. With the reset table a class gets 27 B a cycle.
 
 Class buffers
 -------------
