@@ -365,7 +365,7 @@ Activation
 
 An activate packet checks the whole shadow table against the shadow map. The shadow map is legal when
 every class has k of 4 or less and no PC is in the counted entries of two classes' lists. The table must
-meet the six rules below. The check reads the shadow map for 64 cycles and then the shadow table as the
+meet the seven rules below. The check reads the shadow map for 64 cycles and then the shadow table as the
 partitions stream it (Link timing). If the check fails, the activate is answered with ``rsp_err``. With
 the decoder idle and no earlier response waiting, its ``rsp_valid`` rises 221 cycles after its
 acceptance. The shadow keeps its contents after a copy, so a later change starts from the active table.
@@ -434,6 +434,20 @@ A table is legal when it meets these rules, checked over all 128 rows against th
        are at least 8 rows apart.
      - A REFSB that tRRD, tFAW or tRREFD forbids is skipped, and a table that causes it does so in every
        frame, so the bank would never be refreshed.
+   * - 7
+     - Every PC that a class owns has at least one read entry and one write entry outside the shadow of
+       its own entries, counting from row 127 round to row 0. A read entry is outside it when none of
+       the 7 rows before it holds a refresh entry of that PC and none of the 11 rows before it a write
+       entry of that PC. A write entry is outside it when none of the 7 rows before it holds a refresh
+       entry of that PC and none of the 12 rows before it a read entry of that PC.
+     - The PC's REFSB issues in every frame, and tRREFD then forbids its ACTs for 7 rows. The turnaround
+       forbids a write's ACT for 12 rows after an issued read and a read's ACT for 11 rows after an
+       issued write. With every entry of one direction in such a shadow, a queued request of that
+       direction never issues while the other direction keeps its entries busy. It holds its tag and
+       queue entry for good, and a drain of the PC never ends.
+
+For example, a PC whose only write entry lies 4 rows after one of its reads breaks rule 7, and so does
+one whose reads all lie within 7 rows after its refresh entry or 11 rows after its write entries.
 
 A refresh entry of a PC that no class owns still refreshes that PC. An idle entry, or a read or write
 entry whose PC has no suitable request, leaves the slot unused.

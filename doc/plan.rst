@@ -221,7 +221,7 @@ Configuration
 
 Class 0 can send configuration packets, which are single words checked with a CRC-16. They write rows of
 a shadow slot table and entries of a shadow class map. An activate packet checks the whole shadow against
-the six table rules of the interface specification and, if it passes, copies it into the active table
+the seven table rules of the interface specification and, if it passes, copies it into the active table
 and map at a frame boundary once the PCs concerned have drained.
 
 Two groups of PCs are drained: those that change owner, and every PC of a class whose k or counted list entries (0 to 2^k - 1) change.
@@ -491,9 +491,11 @@ four row offsets r0 = 0 to 3, and a PC uses rows r0 + 4i (i = 0 to 31) as follow
 
 That is 27 bundles per PC a frame, and 16 x 27 x 32 B / 128 = 108 B a cycle at most. One read-to-write
 turn costs three positions and one write-to-read turn costs two, one of which carries the refresh, so no
-table with one turn of each direction a frame does better. The table meets all six legality rules. In
+table with one turn of each direction a frame does better. The table meets all seven legality rules. In
 particular, no read or write falls in row 127, the refresh entries sit in rows 120 to 123, and the 15
-rows before each refresh entry hold exactly three writes of its PC, the last of them 4 rows earlier.
+rows before each refresh entry hold exactly three writes of its PC, the last of them 4 rows earlier. For
+rule 7, the first read of a PC comes 8 rows after its refresh entry and 12 after its last write, and its
+first write 16 rows after its last read.
 
 Budget
 ------
@@ -572,8 +574,8 @@ every 40 cycles (``BUSY_READ`` on the 4-slot grid).
 At 0.75 requests a cycle with a 50/50 mix, about 0.75 x 92 = 69 tags are in use on average. The 128 tags
 carry the target as long as the mean hold time stays below 128 / 0.75 = 171 cycles, almost twice the
 estimate.
-Read-only traffic at the 120 B limit (0.94 requests a cycle) has no direction wait, about 67 cycles of
-hold time and 63 tags in use.
+Read-only traffic at the 116 B limit (0.91 requests a cycle) has no direction wait, about 67 cycles of
+hold time and 61 tags in use.
 
 The count that would refute this is the number of tags in use per class in the ``workload`` run. If it
 averages above about 100, or a class finds no free tag in more than 1% of its cycles, the tags are too few.
@@ -686,10 +688,14 @@ and the fill of the read and write positions, which are the counts named above.
 Read-only and the class cap
 ---------------------------
 
-A read-only table has no turnarounds. Its limit is the refresh. A PC needs at least 4 cycles before its
-REFSB and 8 after it, so around the ring of 128 cycles it can carry at most 30 reads besides the refresh
-(4 x 29 + 4 + 8 = 128). That gives 16 x 30 x 32 B / 128 = 120 B a cycle. The ``readonly`` bench run
-measures it.
+Rule 3 gives every PC a write entry, so no legal table is read-only. With read-only traffic the write
+entries never issue and cost no turnaround, but rule 7 keeps the 12 rows before one of them free of the
+PC's reads, so one gap between two reads of the PC spans at least 14 rows. The refresh fits into that gap
+at no extra cost. With a read in row x, the refresh can sit in x + 4 and the write in x + 13, which rules
+6 and 7 allow, and the next read follows in x + 14, 10 rows after the REFSB. Every other gap spans at
+least the 4 rows of tRRD. Around the ring of 128 rows a PC with n reads then needs 4 x (n - 1) + 14 rows,
+so it can carry at most 29 reads (4 x 28 + 14 = 126). That gives 16 x 29 x 32 B / 128 = 116 B a cycle.
+The ``readonly`` bench run measures it.
 
 A class port moves one word a cycle, 32 B, so the four ports cap the total at 128 B a cycle. Table rule 1
 gives a class at most one read, write or refresh entry per row, so a class can never be scheduled above
@@ -719,7 +725,7 @@ which happens half the time a landing occurs. At a port rate of r words a cycle 
 r = 1 - r/2, so r = 2/3, which is 21 B a class and about 85 B a cycle read-only. The read-ahead of the
 two banks (Responses) avoids this. With w landings and r responses a cycle in a class, each bank serves
 (w + r) / 2 accesses a cycle. At 96 B read-only (0.75 words a class a cycle) that keeps each bank 75%
-busy, and at the 120 B read-only limit 94% (estimate). A read at the head of the completion queue still
+busy, and at the 116 B read-only limit 91% (estimate). A read at the head of the completion queue still
 waits a cycle whenever a landing writes its bank in the cycle in which its word would be read ahead, and
 the responses behind it wait with it. The ``readonly`` run shows whether that costs rate.
 
