@@ -227,11 +227,13 @@ meet). All other responses may leave in any order. A write is answered after its
 answered write is in the DRAM.
 
 An isolated read, one that finds no earlier response waiting, is answered with ``rsp_valid`` high 30
-cycles after its RDA at the PHY, and an isolated write 24 cycles after its ACT. The port answers one
-response a cycle while ``rsp_ready`` is high, so a completed request waits at most for the 127 that
-completed before it and for the cycles in which ``rsp_ready`` is low. A read whose data was lost
-(``up_rd_err`` on either beat) takes exactly the same path and is answered in exactly the cycle in which
-a good read would be, with ``rsp_err`` set and ``rsp_rdata`` 0.
+cycles after its RDA at the PHY, and an isolated write 24 cycles after its ACT. The port answers at most
+one response a cycle. The read next in line waits a cycle whenever a landing word is written into its
+read-buffer bank in the cycle in which its own word would be read ahead, and the responses behind it wait
+with it. A completed request therefore waits at most for the 127 that completed before it, the cycles in
+which ``rsp_ready`` is low, and one cycle for each word that lands in the class's read buffer in that
+time. A read whose data was lost (``up_rd_err`` on either beat) takes exactly the same path and is
+answered in exactly the cycle in which a good read would be, with ``rsp_err`` set and ``rsp_rdata`` 0.
 
 ``rsp_ready`` loads only the read pointer and the fill count of a two-entry skid buffer, whose entries
 drive ``rsp_valid``, ``rsp_id``, ``rsp_write``, ``rsp_err`` and ``rsp_rdata`` through a multiplexer that
@@ -319,8 +321,8 @@ be 0.
      - Fields
    * - 1
      - write rows
-     - [250:244] first row, [243:240] count minus one (1 to 8 rows), row i (i = 0 to count - 1) at
-       [16 + 24i +: 24]. In a row, channel n's entry is [3n +: 3] = {pc, kind[1:0]}.
+     - [250:244] first row, [243] must be 0, [242:240] count minus one (1 to 8 rows), row i (i = 0 to
+       count - 1) at [16 + 24i +: 24]. In a row, channel n's entry is [3n +: 3] = {pc, kind[1:0]}.
    * - 2
      - write class map
      - [249:248] class, [246:244] k, list entry j (j = 0 to 15) at [16 + 4j +: 4]
@@ -363,22 +365,25 @@ Activation
 
 An activate packet checks the whole shadow table against the shadow map. The shadow map is legal when
 every class has k of 4 or less and no PC is in the counted entries of two classes' lists. The table must
-meet the six rules below. If the check fails, the activate is answered at once with ``rsp_err``. The
-shadow keeps its contents after a copy, so a later change starts from the active table.
+meet the seven rules below. The check reads the shadow map for 64 cycles and then the shadow table as the
+partitions stream it (Link timing). If the check fails, the activate is answered with ``rsp_err``. With
+the decoder idle and no earlier response waiting, its ``rsp_valid`` rises 221 cycles after its
+acceptance. The shadow keeps its contents after a copy, so a later change starts from the active table.
 
-If the check passes, these PCs are drained:
+If the check passes, the drain starts where a refused activate would complete, and these PCs are
+drained:
 
 * every PC that changes owner,
 * every PC of a class whose k or counted list entries (0 to 2^k - 1) change, even if it keeps its owner.
 
 From then until the copy, a request whose address the active map gives to one of these PCs waits in the
 input registers of its class port without taking a tag, and holds the requests behind it. A PC counts as
-drained when its credit counter is full, no request for it waits in a dispatch pool or a
-send register, and both have held for 42 cycles. Once all of them are drained, the top copies the shadow
-table and shadow map into the active ones at the next frame boundary (the one after, if the drain
-completes in slots 124 to 127). The activate completes as the copy takes effect. Requests that class 0
-accepted after the activate may be answered before it, and a requester that needs the new map for a
-request sends that request after the activate's response.
+drained when its credit counter is full, no request for it waits in a dispatch pool or a send register,
+and both have held for 42 cycles. The drain lasts at least that long even with no PC to drain. Once all
+of them are drained, the top copies the shadow table and shadow map into the active ones at the next
+frame boundary (the one after, if the drain completes in slots 124 to 127). The activate completes as the
+copy takes effect. Requests that class 0 accepted after the activate may be answered before it, and a
+requester that needs the new map for a request sends that request after the activate's response.
 
 From the acceptance of an activate packet until its response has been taken, class 0 accepts no
 configuration packet, and it accepts ordinary requests at most every second cycle. During that time
@@ -403,7 +408,8 @@ A table is legal when it meets these rules, checked over all 128 rows against th
      - Requirement
      - Reason
    * - 1
-     - A class has at most one entry in any row. Entries of PCs that no class owns do not count.
+     - A class has at most one read, write or refresh entry in any row. Entries of PCs that no class
+       owns do not count.
      - A class then completes at most one read and fetches at most one write a cycle, which its buffers
        and its two landing lanes serve.
    * - 2
@@ -428,6 +434,20 @@ A table is legal when it meets these rules, checked over all 128 rows against th
        are at least 8 rows apart.
      - A REFSB that tRRD, tFAW or tRREFD forbids is skipped, and a table that causes it does so in every
        frame, so the bank would never be refreshed.
+   * - 7
+     - Every PC that a class owns has at least one read entry and one write entry outside the shadow of
+       its own entries, counting from row 127 round to row 0. A read entry is outside it when none of
+       the 7 rows before it holds a refresh entry of that PC and none of the 11 rows before it a write
+       entry of that PC. A write entry is outside it when none of the 7 rows before it holds a refresh
+       entry of that PC and none of the 12 rows before it a read entry of that PC.
+     - The PC's REFSB issues in every frame, and tRREFD then forbids its ACTs for 7 rows. The turnaround
+       forbids a write's ACT for 12 rows after an issued read and a read's ACT for 11 rows after an
+       issued write. With every entry of one direction in such a shadow, a queued request of that
+       direction never issues while the other direction keeps its entries busy. It holds its tag and
+       queue entry for good, and a drain of the PC never ends.
+
+For example, a PC whose only write entry lies 4 rows after one of its reads breaks rule 7, and so does
+one whose reads all lie within 7 rows after its refresh entry or 11 rows after its write entries.
 
 A refresh entry of a PC that no class owns still refreshes that PC. An idle entry, or a read or write
 entry whose PC has no suitable request, leaves the slot unused.
@@ -611,7 +631,9 @@ Link timing
 -----------
 
 The cycle numbers are at the partition pins. A is the cycle in which an ACT is on ``phy_row_*``, and the
-sequencer decided it in A - 1.
+sequencer decided it in A - 1. The ACT or REFSB of slot s is on the row bus in cycle s + 1, where slot 0
+is the first cycle out of reset and the count runs on across frames. With the reset table, the first ACT
+after a reset is therefore in cycle 141 at the earliest, for slot 140 (row 12, pc0 of the even channels).
 
 .. list-table:: Link events
    :header-rows: 1
@@ -659,10 +681,10 @@ Where requests meet
 
 Two requests of one class meet on one DRAM location (PC, bank, row and column) when they carry the same
 address, or two addresses that a class list with one PC twice maps to the same location. With B
-accepted after A, the outcome below is fixed when an activate that changes the class's map neither is
-answered between the two acceptances nor is pending at either of them. An activate is pending from its
-acceptance until its response. Classes 1 to 3 do not see class 0's packets, so for them the system must
-make sure that no such activate is pending or answered in that time.
+accepted after A, the outcome below is fixed when no activate that changes the class's map is pending at
+any time from A's acceptance until B takes its tag, which B has done by the time it is answered. An
+activate is pending from its acceptance until its response. Classes 1 to 3 do not see class 0's packets,
+so for them the system must make sure that no such activate is pending in that time.
 
 .. list-table:: Two requests of one class to one location
    :header-rows: 1
@@ -716,7 +738,7 @@ complete in the order of their ACTs, and responses leave in completion order.
      - Accepted in order. A request that waits for a tag, a full pool, a drain or the decoder holds the
        later ones.
    * - Completed requests at the response port
-     - Answered in completion order, one a cycle while ``rsp_ready`` is high.
+     - Answered in completion order, at most one a cycle.
    * - Configuration packets and traffic
      - Write packets change only the shadow and never affect traffic. During a pending activate, requests
        to the PCs being drained wait, class 0 takes no configuration packet and at most one ordinary
@@ -765,8 +787,8 @@ behind it is in reset.
        beats dropped.
      - The top's logic and the partitions leave reset in the same cycle, which is slot 0.
        ``req_ready`` rises in the next cycle. ``rsp_id``, ``rsp_write``, ``rsp_err`` and
-       ``rsp_rdata`` are 0 until the first response. The sequencer waits 128 cycles, sends PREA to pc0 and
-       then pc1 in the next cycle, and issues no ACT or REFSB to a PC until tRP after its PREA. Reads
+       ``rsp_rdata`` are 0 until the first response. The sequencer sends PREA to pc0 in cycle 128 and to
+       pc1 in cycle 129, and issues no ACT or REFSB to a PC until tRP after its PREA. Reads
        wait for the read paths to resynchronize.
    * - ``ch<n>_rck_rst_n``
      - Nothing. The capture registers of channel n drop every beat, and its elastic buffers keep their
