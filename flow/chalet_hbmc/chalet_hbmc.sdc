@@ -94,10 +94,10 @@ set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The scan enable switches only in test mode, where every register runs on
-# scan_clk, so in functional timing its buffer tree gets the whole cycle. The
-# tree crosses the die and then each partition's own (about 630 ps at SS as
-# placed), and with 300 ps outside, as at the partition, the paths to the read
-# clock domains missed the 1 ns crossing bound by up to 125 ps.
+# scan_clk, so in functional timing its buffer tree gets the whole cycle, as at
+# the partition. The tree crosses the die and then each partition's own, and
+# its paths into the read-clock domains must still meet the 1 ns crossing
+# bound below.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
