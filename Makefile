@@ -4,7 +4,7 @@ include flow/Makefile
 
 SIGNOFF ?= signoff
 
-.PHONY: test top-early bench mutants model counts doc signoff four-state four-state-cases formal formal-cases scan-shift scan-shift-cases drift-long drift-cases
+.PHONY: test top-early top-route-parasitics top-eco-parasitics bench mutants model counts doc signoff four-state four-state-cases formal formal-cases scan-shift scan-shift-cases drift-long drift-cases
 
 # what CI runs on every landing
 test:
@@ -14,6 +14,14 @@ test:
 # about 15 minutes)
 top-early:
 	$(SIGNOFF) run signoff/chalet_hbmc.toml --early $(call results,chalet_hbmc)/1_2_yosys.v --out build/signoff/chalet_hbmc_early
+
+# Sign-off's parasitics of the top's 6_final.odb for the ECO stages: of the
+# first route for make top-eco, of the ECO's route for make top-eco-swap
+top-route-parasitics:
+	$(SIGNOFF) run signoff/chalet_hbmc.toml --only parasitics -j $(NUM_CORES) --out $(TOP_ROUTE_SIGNOFF)
+
+top-eco-parasitics:
+	$(SIGNOFF) run signoff/chalet_hbmc.toml --only parasitics -j $(NUM_CORES) --out $(TOP_ECO_SIGNOFF)
 
 bench:
 	$(SIGNOFF) run signoff/chalet_hbmc.toml --only lock,design,bench
@@ -323,9 +331,11 @@ handoff-cases:
 	@echo "handoff_renamed_pin: refused as expected"
 
 # Every level from its sources to GDS, the partition's views from its routed
-# database, sign-off of each level, then the project's own checks and the
-# hand-off views. The partition's sign-off runs beside the top's flow, on six
-# threads, and the top's waits for it, since its levels check reads that run.
+# database, the top's ECO and swap stages, each on the parasitics of a
+# sign-off run of the route before it (the mend stage between them when the
+# ECO's route leaves violations), sign-off of each level, then the project's
+# own checks and the hand-off views. The partition's sign-off runs beside the
+# top's flow up to its first route, on six threads, and the rest waits for it.
 # The target fails at the end if any step failed.
 signoff:
 	$(MAKE) channel channel-finish

@@ -146,10 +146,13 @@ channel-eco:
 	cp $(call results,hbmc_channel)/5_4_eco.odb $(call results,hbmc_channel)/5_route.odb
 	cp $(call results,hbmc_channel)/5_4_eco.sdc $(call results,hbmc_channel)/5_route.sdc
 
-# The same on the routed top, with its sign-off run's parasitics. The routed
-# wires fill the global router's grid, so it reports congestion that the
-# detailed router, which sees the real tracks, does not meet.
-TOP_ECO_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/chalet_hbmc/parasitics
+# The same on the routed top, with the parasitics of a sign-off run of its
+# first route (make top-route-parasitics). It starts from that route's
+# 5_3_fillcell.odb whichever ECO stage ran last. The routed wires fill the
+# global router's grid, so it reports congestion that the detailed router,
+# which sees the real tracks, does not meet.
+TOP_ROUTE_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/chalet_hbmc_route
+TOP_ECO_SPEF_DIR ?= $(TOP_ROUTE_SIGNOFF)/parasitics
 .PHONY: top-eco
 
 top-eco:
@@ -175,9 +178,11 @@ top-eco-mend:
 	cp $(call results,chalet_hbmc)/5_4_eco.sdc $(call results,chalet_hbmc)/5_route.sdc
 
 # Threshold-voltage swaps in place for slew on the ECO's route, judged on the
-# parasitics of a sign-off run of that route (flow/eco_swap.tcl); no cell moves
-# and no wire changes. The database before it is kept as 5_4_eco_unswapped.odb.
-TOP_ECO_SWAP_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/chalet_hbmc/parasitics
+# parasitics of a sign-off run of that route (make top-eco-parasitics,
+# flow/eco_swap.tcl); no cell moves and no wire changes. The database before it
+# is kept as 5_4_eco_unswapped.odb.
+TOP_ECO_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/chalet_hbmc_eco
+TOP_ECO_SWAP_SPEF_DIR ?= $(TOP_ECO_SIGNOFF)/parasitics
 .PHONY: top-eco-swap
 
 top-eco-swap:
