@@ -10,10 +10,10 @@ SIGNOFF ?= signoff
 test:
 	bash scripts/ci_checks.sh
 
-# Early sign-off of the top's synthesized netlist: its constraints and exceptions (outside CI,
-# about 15 minutes)
+# Early sign-off of the top's synthesized netlist, its constraints and exceptions, as CI runs it
 top-early:
-	$(SIGNOFF) run signoff/chalet_hbmc.toml --early $(call results,chalet_hbmc)/1_2_yosys.v --out build/signoff/chalet_hbmc_early
+	$(SIGNOFF) run signoff/chalet_hbmc.toml --early $(call results,chalet_hbmc)/1_2_yosys.v -j 4 \
+		--out build/signoff/chalet_hbmc_early
 
 # Sign-off's parasitics of the top's 6_final.odb for the ECO stages: of the
 # first route for make top-eco, of the ECO's route for make top-eco-swap
