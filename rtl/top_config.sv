@@ -67,6 +67,7 @@ module top_config
   localparam int LONGEST_GAP = GAP_READ_TO_WRITE > GAP_WRITE_TO_READ ? GAP_READ_TO_WRITE : GAP_WRITE_TO_READ;
   localparam int EARLY_ROWS = (LONGEST_GAP > T_RREFD ? LONGEST_GAP : T_RREFD) - 1;
   localparam int DISTANCE_W = $clog2(EARLY_ROWS + 2);
+  localparam int SUM_W = DISTANCE_W + 1;
   localparam logic [DISTANCE_W-1:0] NO_ENTRY = '1;
 
   typedef enum logic [3:0] {
@@ -148,23 +149,23 @@ module top_config
   endfunction
 
   // rows from the last refresh entry in the history, T_RREFD when there is none
-  function automatic int refresh_distance(input logic [REFRESH_SPACING-1:0] history);
-    int distance;
-    distance = T_RREFD;
+  function automatic logic [SUM_W-1:0] refresh_distance(input logic [REFRESH_SPACING-1:0] history);
+    logic [SUM_W-1:0] distance;
+    distance = SUM_W'(T_RREFD);
     for (int i = REFRESH_SPACING - 1; i >= 0; i--) begin
       if (history[i]) begin
-        distance = i + 1;
+        distance = SUM_W'(i + 1);
       end
     end
     return distance;
   endfunction
 
-  function automatic logic read_clear(input int from_refresh, input int from_write);
-    return from_refresh >= T_RREFD && from_write >= GAP_WRITE_TO_READ;
+  function automatic logic read_clear(input logic [SUM_W-1:0] from_refresh, input logic [SUM_W-1:0] from_write);
+    return from_refresh >= SUM_W'(T_RREFD) && from_write >= SUM_W'(GAP_WRITE_TO_READ);
   endfunction
 
-  function automatic logic write_clear(input int from_refresh, input int from_read);
-    return from_refresh >= T_RREFD && from_read >= GAP_READ_TO_WRITE;
+  function automatic logic write_clear(input logic [SUM_W-1:0] from_refresh, input logic [SUM_W-1:0] from_read);
+    return from_refresh >= SUM_W'(T_RREFD) && from_read >= SUM_W'(GAP_READ_TO_WRITE);
   endfunction
 
   // packet fields
@@ -264,30 +265,30 @@ module top_config
     for (int p = 0; p < NUM_PC_IDS; p++) begin
       row_read[p] = row_pc[p / NUM_PCS] == 1'(p % NUM_PCS) && row_kind[p / NUM_PCS] == KIND_READ;
       row_write[p] = row_pc[p / NUM_PCS] == 1'(p % NUM_PCS) && row_kind[p / NUM_PCS] == KIND_WRITE;
-      row_read_clear[p] = row_read[p] && read_clear(refresh_distance(refresh_history[p]), int'(write_distance[p]));
-      row_write_clear[p] = row_write[p] && write_clear(refresh_distance(refresh_history[p]), int'(read_distance[p]));
+      row_read_clear[p] = row_read[p] && refresh_history[p] == '0 && write_distance[p] >= DISTANCE_W'(GAP_WRITE_TO_READ);
+      row_write_clear[p] = row_write[p] && refresh_history[p] == '0 && read_distance[p] >= DISTANCE_W'(GAP_READ_TO_WRITE);
     end
   end
 
   // At the result the distances run from the last rows to row 0 of the next frame.
   always_comb begin
-    int from_refresh;
-    int read_row;
-    int write_row;
+    logic [SUM_W-1:0] from_refresh;
+    logic [SUM_W-1:0] read_row;
+    logic [SUM_W-1:0] write_row;
     table_legal = !table_fault && !map_conflict;
     for (int p = 0; p < NUM_PC_IDS; p++) begin
       from_refresh = refresh_distance(refresh_history[p]);
-      read_row = int'(clear_read_row[p]);
-      write_row = int'(clear_write_row[p]);
+      read_row = SUM_W'(clear_read_row[p]);
+      write_row = SUM_W'(clear_write_row[p]);
       if (claimed[p] && !(seen_read[p] && seen_write[p] && seen_refresh[p])) begin
         table_legal = 1'b0;
       end
       if (claimed[p] && (clear_read_row[p] == NO_ENTRY
-                         || !read_clear(from_refresh + read_row, int'(write_distance[p]) + read_row))) begin
+                         || !read_clear(from_refresh + read_row, SUM_W'(write_distance[p]) + read_row))) begin
         table_legal = 1'b0;
       end
       if (claimed[p] && (clear_write_row[p] == NO_ENTRY
-                         || !write_clear(from_refresh + write_row, int'(read_distance[p]) + write_row))) begin
+                         || !write_clear(from_refresh + write_row, SUM_W'(read_distance[p]) + write_row))) begin
         table_legal = 1'b0;
       end
     end
