@@ -103,6 +103,14 @@ module hbmc_class_agent
         free_ids.push_back(id);
   endfunction
 
+  // the first 64-bit dword of rsp_rdata that differs from the word expected
+  function automatic int differing_dword(logic [255:0] expected);
+    for (int d = 0; d < 4; d++)
+      if (rsp_rdata[64 * d +: 64] != expected[64 * d +: 64])
+        return d;
+    return 0;
+  endfunction
+
   function automatic void check_read(expectation_t entry);
     int channel;
     bit late;
@@ -134,8 +142,10 @@ module hbmc_class_agent
         fail($sformatf("cl%0d read on ch%0d (RDA in cycle %0d) answered without rsp_err after its read-path reset",
                        CLASS_ID, channel, entry.column));
       else if (!entry.dont_care && rsp_rdata != entry.rdata)
-        fail($sformatf("cl%0d %s (RDA in cycle %0d) returned %h..., expected %h...", CLASS_ID, model.describe(entry),
-                       entry.column, rsp_rdata[63:0], entry.rdata[63:0]));
+        fail($sformatf("cl%0d %s (RDA in cycle %0d) returned bits %0d to %0d as %h, expected %h", CLASS_ID,
+                       model.describe(entry), entry.column, 64 * differing_dword(entry.rdata) + 63,
+                       64 * differing_dword(entry.rdata), rsp_rdata[64 * differing_dword(entry.rdata) +: 64],
+                       entry.rdata[64 * differing_dword(entry.rdata) +: 64]));
       if (!entry.dont_care && rsp_rdata != entry.rdata && $test$plusargs("trace"))
         $display("  returned %h\n  expected %h", rsp_rdata, entry.rdata);
       reads_checked++;
