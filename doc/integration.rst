@@ -10,8 +10,10 @@ covers what the SoC needs in order to place, connect, time and test the block.
 
 .. note::
 
-   The partition is signed off, the top is not. The views described here can be built today from the
-   routed databases for trial integration. The views that go to the SoC must come from a build whose
+   Neither level is laid out on the present RTL, which mends four defects found after the partition
+   was signed off. The figures in this note come from the layouts of the RTL before those mends, on
+   which the partition was signed off and the top was not. The views described here can be built from
+   such routed databases for trial integration. The views that go to the SoC must come from a build whose
    sign-off run at both levels says SIGNOFF PASS, and each view's manifest names that run.
 
 Views
@@ -77,7 +79,7 @@ Outline and pins
 Top
 ---
 
-The die is 960 x 240 um (the routed top on the present RTL: RTL files of d943f0d, global route of the
+The die is 960 x 240 um (the routed top on RTL files of d943f0d, global route of the
 flow of commit 8c45b22, ``runs/chalet_hbmc_rebuild.rst``). Every signal pin is an M5 pin, 0.024 um wide
 and 0.192 um deep, at the die edge. The power pins are the M9 straps of the top's mesh.
 
@@ -161,7 +163,7 @@ Stand-off from the PHY edge
 The partitions stand off the south edge by ``PARTITION_STANDOFF``, 0.384 um, which the top's floorplan
 scripts read from ``flow/chalet_hbmc/config.mk``: two pin lengths, which leave a 0.192 um M5 wire
 between each PHY port and its partition pin and keep the partitions on the M4 and M6 tracks. The
-partitions' origins are at y = 0.384 um. On the routed top of the present RTL every one of the 4,456
+partitions' origins are at y = 0.384 um. On the routed top of RTL files of d943f0d every one of the 4,456
 PHY nets has a routed wire, and sign-off's ``parasitics`` check, which wants extracted parasitics on
 every loaded net, passes (``runs/chalet_hbmc_rebuild.rst``). An earlier top, whose partitions abutted
 the edge, left these nets without a wire. The PHY slice still abuts the die edge, and the ports keep
@@ -195,13 +197,15 @@ Every clock has 40 ps of setup and 10 ps of hold uncertainty in the SDC. Inside 
 passes a clock mux that selects ``scan_clk`` in ``test_mode``, so the SoC needs no clock mux of its own.
 The targets at SS are 600 ps of ``ck_core`` insertion from the top pin to any flop, 80 ps of skew within
 a partition and 100 ps across the block, and 350 ps of insertion and 80 ps of skew for each read clock
-from the partition pin. Flat timing at SS of the routed top on the present RTL misses the ``ck_core``
+from the partition pin. Flat timing at SS of that routed top misses the ``ck_core``
 targets: the partitions' ``ck_core`` pins are reached in 371.8 to 384.3 ps against the plan's 300, the
 partitions' flops in 600.3 to 613.2 ps, the top's own in up to 646.7 ps, and the skew across the block
-is 132.1 ps; the skew inside each partition is 38.7 ps. It meets the read-clock targets, with 214.2 to
-245.8 ps of insertion, at most 71.3 ps of skew, and 149.1 to 185.5 ps to the capture registers, whose
-own budget is 250 ps. These figures come from the slow ``func`` run of flat timing in
-``runs/chalet_hbmc_rebuild.rst``, on sign-off's exports of that top and of the signed-off partition.
+is 132.1 ps; the skew inside each partition is 38.7 ps. The read clocks reach their registers in 214.2
+to 245.8 ps, with at most 71.3 ps of skew between the latest arrivals, and the capture registers in
+149.1 to 185.5 ps, whose own budget is 250 ps. These figures come from the slow ``func`` run of flat
+timing in ``runs/chalet_hbmc_rebuild.rst``, on sign-off's exports of that top and of the signed-off
+partition. The read-clock skew target is missed, since the partition's own latency report spreads each
+read clock's registers over 92 to 94 ps.
 
 Port budgets
 ============
@@ -326,7 +330,7 @@ The top is fed at the SoC's bump sites on M9, over its own M8 and M9 mesh. The M
 partition's M6 straps from above. The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add. The partition gets 1.0% and the top 2.0%, with an ideal supply at the M9
 feed points. Sign-off read 0.71% in the partition (flow of c26b633) and 1.24% in an earlier top (RTL
-958dc5e, flow of cce81da). On the top of the present RTL the flow's own analysis reads 0.93% at SS
+958dc5e, flow of cce81da). On the top of RTL files of d943f0d the flow's own analysis reads 0.93% at SS
 (``runs/chalet_hbmc_rebuild.rst``); sign-off's ``ir`` check has not judged that top yet.
 
 SRAM model
@@ -354,14 +358,14 @@ The sixth is ``electrical:port_buffers``. Sign-off counts a hardened partition's
 4,424 PHY ports that go straight to their partition's pin read as unbuffered, though the partition
 has a buffer behind each such pin. ``make port-buffers`` stands in for it: each such port must reach
 one partition pin alone, whose net inside the partition joins it to one buffer. It passes on the
-databases of the top's whole sign-off run on the present RTL (``runs/chalet_hbmc_rebuild.rst``).
+databases of the top's whole sign-off run on RTL files of d943f0d (``runs/chalet_hbmc_rebuild.rst``).
 
 What is not signed off
 ======================
 
-The partition is signed off: its run on the present RTL (flow of c26b633) gives SIGNOFF PASS, with
-+133.4 ps of setup slack at SS and +7.5 ps of hold slack at FF. The top is not. Its route on the
-present RTL (RTL files of d943f0d) has no router violation, and its whole sign-off run on that route
+The partition was signed off on the RTL before the present mends: its run (flow of c26b633) gave
+SIGNOFF PASS, with +133.4 ps of setup slack at SS and +7.5 ps of hold slack at FF. The top was not.
+Its route on RTL files of d943f0d has no router violation, and its whole sign-off run on that route
 passed 16 checks, among them ``rtl``, ``equiv``, ``crossings``, ``drc``, ``lvs`` and ``parasitics``,
 before the round that ran it closed. It missed ``slack`` (setup -22.0 ps at SS on 5 endpoints, hold
 -20.1 ps at FF on 155) and ``electrical`` (562 pins over the 320 ps slew limit at SS, in the crossbar
