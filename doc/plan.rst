@@ -790,13 +790,18 @@ marked as an error, and the channel's read path resynchronizes before further re
 cannot shift later reads.
 
 The count of entries cannot see a single lost beat once the PC's next read has written its first beat,
-so every entry also holds a mark bit, set when the read-clock edge before its beat also had ``valid``
-high. Reads of one PC are at least 4 cycles apart (tRRD), so at least two idle edges lie between its
-bursts, and the first beat of a burst is written with the mark clear and the second with it set. A
-release also marks an error when the mark of either dword differs from the beat that it expects. A lost
-beat leaves its dword one entry ahead, so the release of that read's second beat finds no entry or the
-next read's first beat, and the read is answered with ``rsp_err``. Every single lost beat is caught this
-way, whatever the phase and drift of the read clock.
+so every entry also holds two mark bits. The first is set when the read-clock edge before its beat also
+had ``valid`` high, and the second when the edge after it did. Reads of one PC are at least 4 cycles
+apart (tRRD), so at least two idle edges lie between its bursts. The first beat of a whole burst is
+therefore written with the first mark clear and the second set, and the second beat with the first mark
+set. A beat whose partner was lost has both marks clear. A release also marks an error when the marks
+of either dword do not give the beat that it expects, so either beat lost shows at the first release
+(C + 22), as a lone beat or as no entry at all, and the read is answered with ``rsp_err``. Every single
+lost beat is caught this way, whatever the phase and drift of the read clock.
+
+The second mark is known only one read-clock edge after its entry is written. The core needs two edges
+of its own to see that entry's pointer step, so the mark has settled by the time a release can use the
+entry.
 
 Buffer occupancy
 ----------------

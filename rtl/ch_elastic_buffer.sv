@@ -3,8 +3,9 @@
 // that pointer through two flops, reads the entry at its own read pointer, and sends its Gray read
 // pointer back the same way so that the write side drops beats instead of overrunning a full buffer.
 // A read-path reset only drops beats, so the pointer that the core sees always counts written entries.
-// Each entry also keeps a mark that says whether its beat came right after another one, so the core
-// can tell the second beat of a burst from the first and see a lost beat that the pointers cannot.
+// Each entry also keeps two marks, whether its beat came right after another one and whether another
+// one came right after it, so the core can tell a whole burst's first and second beats from a lone beat
+// and see a lost beat that the pointers cannot.
 module ch_elastic_buffer (
   input  logic        read_clock,
   input  logic        scan_clk,
@@ -22,6 +23,7 @@ module ch_elastic_buffer (
   output logic        present,
   output logic [63:0] data,
   output logic        second,
+  output logic        paired,
   output logic        ready
 );
 
@@ -49,6 +51,9 @@ module ch_elastic_buffer (
   logic [3:0]  write_gray_q;
   logic [63:0] entry [8];
   logic [7:0]  entry_second;
+  logic [7:0]  entry_paired;
+  logic        written_q;
+  logic [2:0]  written_index_q;
   logic [3:0]  read_binary_q;
   logic [3:0]  read_gray_q;
 
@@ -139,6 +144,29 @@ module ch_elastic_buffer (
     assign entry_second[i] = second_q;
   end
 
+  // Whether a beat followed is known one edge after the entry is written. The core needs two edges of
+  // its own to see that entry's pointer step, so a release that finds the entry finds its mark settled.
+  always_ff @(posedge read_clk) begin
+    if (!read_reset_n) begin
+      written_q <= 1'b0;
+    end else begin
+      written_q <= write_entry;
+    end
+    written_index_q <= write_binary_q[2:0];
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_paired
+    logic paired_q;
+
+    always_ff @(posedge read_clk) begin
+      if (written_q && written_index_q == 3'(i)) begin
+        paired_q <= write_entry;
+      end
+    end
+
+    assign entry_paired[i] = paired_q;
+  end
+
   // read side
   sync_2ff #(
     .WIDTH(4)
@@ -176,5 +204,6 @@ module ch_elastic_buffer (
   assign present = read_gray_q != write_gray_synced;
   assign data = entry[read_binary_q[2:0]];
   assign second = entry_second[read_binary_q[2:0]];
+  assign paired = entry_paired[read_binary_q[2:0]];
 
 endmodule

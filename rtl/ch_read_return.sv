@@ -1,6 +1,7 @@
 // Read return of the channel. Every read bundle is released RELEASE cycles after its RDA, when we
 // take both dwords of its PC from their elastic buffers into the deskew register, or mark the beat
-// as an error if either buffer shows no data or an entry whose mark gives the other beat of a burst.
+// as an error if either buffer shows no data or an entry whose marks do not give that beat of a whole
+// burst.
 // An error or a read-path reset stops new reads, and once no read data has been due for 32 cycles
 // every read pointer is set to its synchronized write pointer and reads resume.
 module ch_read_return
@@ -18,6 +19,7 @@ module ch_read_return
   input  logic [NUM_PCS*NUM_DWORDS-1:0]     present,
   input  logic [NUM_PCS*NUM_DWORDS-1:0][63:0] data,
   input  logic [NUM_PCS*NUM_DWORDS-1:0]     second,
+  input  logic [NUM_PCS*NUM_DWORDS-1:0]     paired,
   input  logic [NUM_PCS*NUM_DWORDS-1:0]     ready,
   output logic [NUM_PCS*NUM_DWORDS-1:0]     pop,
   output logic                              align,
@@ -63,6 +65,7 @@ module ch_read_return
   logic               release_second;
   logic               pc_present;
   logic               pc_in_order;
+  logic [1:0]         dword_in_order;
   logic               good;
   logic               reads_due;
   logic [LAST_STAGE:1] stage_valid;
@@ -99,8 +102,18 @@ module ch_read_return
 
   // A lost beat shifts its dword by one entry, so a release then finds a first beat where it
   // expects a second one, or the other way round, even when the count of entries comes out right.
-  assign pc_in_order = release_read.pc ? second[3] == release_second && second[2] == release_second
-                                       : second[1] == release_second && second[0] == release_second;
+  // A lone beat carries the first beat's mark, so a first beat must also have had a follower. Either
+  // beat lost then shows at the first release.
+  for (genvar d = 0; d < 2; d++) begin : g_in_order
+    localparam int LOW = d;
+    localparam int HIGH = 2 + d;
+
+    assign dword_in_order[d] = release_read.pc
+      ? (release_second ? second[HIGH] : !second[HIGH] && paired[HIGH])
+      : (release_second ? second[LOW] : !second[LOW] && paired[LOW]);
+  end
+
+  assign pc_in_order = &dword_in_order;
   assign good = releasing && running_q && pc_present && pc_in_order;
 
   assign pop[0] = good && !release_read.pc;

@@ -136,6 +136,7 @@ module hbmc_channel
   logic [READ_DWORDS-1:0]           present;
   logic [READ_DWORDS-1:0][63:0]     dword_data;
   logic [READ_DWORDS-1:0]           dword_second;
+  logic [READ_DWORDS-1:0]           dword_paired;
   logic [READ_DWORDS-1:0]           ready;
   logic [READ_DWORDS-1:0]           pop;
   logic                             align;
@@ -315,6 +316,7 @@ module hbmc_channel
       .present   (present[d]),
       .data      (dword_data[d]),
       .second    (dword_second[d]),
+      .paired    (dword_paired[d]),
       .ready     (ready[d])
     );
   end
@@ -331,6 +333,7 @@ module hbmc_channel
     .present     (present),
     .data        (dword_data),
     .second      (dword_second),
+    .paired      (dword_paired),
     .ready       (ready),
     .pop         (pop),
     .align       (align),

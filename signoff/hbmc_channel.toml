@@ -126,8 +126,8 @@ reason = "elastic-buffer words, read on ck_core only at entries that the synchro
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_dword[*].u_elastic_buffer.g_entry[*].second_q"]
-reason = "burst-position marks, written with their elastic-buffer words and compared on ck_core only at entries that the synchronized Gray write pointer shows as written. The compare decides each release, so the marks reach the deskew register, the running and quiet registers, the read pointers and, through the running state, the read selects of the queues"
+from = ["g_dword[*].u_elastic_buffer.g_entry[*].second_q", "g_dword[*].u_elastic_buffer.g_paired[*].paired_q"]
+reason = "burst-position marks, the first written with its elastic-buffer word and the second one read-clock edge after that entry's pointer step, which the core needs two edges of its own to see, and compared on ck_core only at entries that the synchronized Gray write pointer shows as written. The compare decides each release, so the marks reach the deskew register, the running and quiet registers, the read pointers and, through the running state, the read selects of the queues"
 
 [[crossing]]
 scheme = "static"
