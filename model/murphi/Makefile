@@ -19,11 +19,18 @@ error_copy_without_drain := PC switched with requests outstanding
 error_tag_free_at_completion := invariant "every outstanding ID at exactly one place" failed
 error_queue_passes_same_address := response passed an older request to its location
 
+# altered copies of sequencer.m, named sequencer_* in the cases folder
+SEQUENCER_CASES := lookahead_blocks_nothing one_bank_held pending_bound_one refresh_in_lookahead_rows
+error_sequencer_lookahead_blocks_nothing := refresh entry met a busy bank
+error_sequencer_one_bank_held := refresh entry met a busy bank
+error_sequencer_pending_bound_one := pending refresh count above its bound
+error_sequencer_refresh_in_lookahead_rows := pending refresh count below zero
+
 .PHONY: all models cases clean FORCE
 .SECONDARY:
 all: models cases
 models: $(MODELS:%=$(BUILD)/%.log)
-cases: $(CASES:%=$(BUILD)/cases/%.log)
+cases: $(CASES:%=$(BUILD)/cases/%.log) $(SEQUENCER_CASES:%=$(BUILD)/cases/sequencer_%.log)
 
 $(BUILD) $(BUILD)/cases:
 	mkdir -p $@
@@ -37,6 +44,10 @@ $(BUILD)/messages_two_tags.m: $(SOURCE)/messages.m | $(BUILD)
 $(BUILD)/cases/%.m: $(CASE_SOURCE)/messages_%.sed $(SOURCE)/messages.m $(BUILD)/messages_two_tags.m | $(BUILD)/cases
 	base=$(if $(filter $*,$(TWO_TAG_CASES)),$(BUILD)/messages_two_tags.m,$(SOURCE)/messages.m); \
 	sed -f $< $$base > $@.part && ! cmp -s $$base $@.part
+	mv $@.part $@
+
+$(BUILD)/cases/sequencer_%.m: $(CASE_SOURCE)/sequencer_%.sed $(SOURCE)/sequencer.m | $(BUILD)/cases
+	sed -f $< $(SOURCE)/sequencer.m > $@.part && ! cmp -s $(SOURCE)/sequencer.m $@.part
 	mv $@.part $@
 
 $(BUILD)/%.c: $(SOURCE)/%.m | $(BUILD)

@@ -27,6 +27,7 @@ const
   GAP_READ_TO_WRITE: 6;   -- RL + BURST + 1 - WL
   GAP_WRITE_TO_READ: 4;   -- WL + BURST + T_WTR
   REFRESH_LOOKAHEAD: 12;  -- BUSY_WRITE
+  PENDING_MAX: 6;         -- refresh entries in one lookahead, T_RREFD rows apart
   RELEASE: 10;            -- RL + 6, the margin is cycle level and not scaled
   FETCH_TO_WDATA: 6;
   RESET_RECOVERY: 16;     -- T_RFCSB
@@ -43,6 +44,7 @@ type
   bank_t: 0..BANKS - 1;
   age_t: 0..AGE_MAX;
   timer_t: 0..T_RFCSB;
+  pending_t: 0..PENDING_MAX;
   kind_t: enum { IDLE, READ, WRITE, REFRESH };
   table_t: enum { RESET_TABLE, NEW_TABLE };
   up_index_t: 0..UP_FIRST + 1;
@@ -84,7 +86,7 @@ var
   since_read: array [pc_t] of age_t;
   since_write: array [pc_t] of age_t;
   rotation: array [pc_t] of bank_t;
-  refresh_owed: array [pc_t] of boolean;
+  pending: array [pc_t] of pending_t;
   column_line: array [column_index_t] of column_t;
   up_link: array [up_index_t] of boolean;
   down_link: array [down_index_t] of boolean;
@@ -108,6 +110,9 @@ end;
 
 -- Both tables are dense enough that every bank timer, gap and the
 -- lookahead are met with no cycle to spare somewhere in the frame.
+-- PC 0 has two refresh entries in the new table, so two are pending at
+-- once, and PC 1 writes 11 rows ahead of its refresh entry in the reset
+-- table, so a lookahead two short is seen.
 function table_entry(t: table_t; row: slot_t): entry_t;
 var
   e: entry_t;
@@ -125,9 +130,9 @@ begin
     case 7, 10:
       set_entry(e, WRITE, 0);
     case 12:
-      set_entry(e, REFRESH, 0);
-    case 13:
       set_entry(e, REFRESH, 1);
+    case 13:
+      set_entry(e, REFRESH, 0);
     end;
   else
     switch row
@@ -139,7 +144,7 @@ begin
       set_entry(e, READ, 0);
     case 9:
       set_entry(e, WRITE, 1);
-    case 13:
+    case 13, 15:
       set_entry(e, REFRESH, 0);
     case 14:
       set_entry(e, REFRESH, 1);
@@ -220,10 +225,57 @@ begin
   activation_age[p][0] := 0;
 end;
 
-function blocked_for_refresh(p: pc_t; b: bank_t): boolean;
+-- refresh lookahead
+
+-- The lookahead row wraps at the end of the frame, as in the design.
+-- Rule 5 keeps refresh entries out of the rows it then reads.
+function refresh_ahead(p: pc_t): boolean;
+var
+  ahead: entry_t;
 begin
-  return refresh_owed[p] & rotation[p] = b;
+  ahead := table_entry(active, (slot + REFRESH_LOOKAHEAD) % FRAME);
+  return ahead.kind = REFRESH & ahead.pc = p;
 end;
+
+function refresh_entry(p: pc_t): boolean;
+var
+  e: entry_t;
+begin
+  e := slot_entry();
+  return e.kind = REFRESH & e.pc = p;
+end;
+
+-- Pending entries hold the rotation bank and the banks after it, one
+-- each. A lookahead row holds one bank more from its own slot on.
+function blocked_for_refresh(p: pc_t; b: bank_t): boolean;
+var
+  held: 0..PENDING_MAX + 1;
+begin
+  held := pending[p];
+  if refresh_ahead(p) then
+    held := held + 1;
+  end;
+  return (b + BANKS - rotation[p]) % BANKS < held;
+end;
+
+-- An entry leaves the count in its own slot, with or without its REFSB.
+procedure count_refresh(p: pc_t);
+var
+  ahead: boolean;
+  entry: boolean;
+begin
+  ahead := refresh_ahead(p);
+  entry := refresh_entry(p);
+  if ahead & !entry then
+    assert pending[p] < PENDING_MAX "pending refresh count above its bound";
+    pending[p] := pending[p] + 1;
+  elsif entry & !ahead then
+    assert pending[p] > 0 "pending refresh count below zero";
+    pending[p] := pending[p] - 1;
+  end;
+end;
+
+-- bundle choice
 
 function bundle_ready(p: pc_t; b: bank_t; write: boolean): boolean;
 begin
@@ -368,7 +420,7 @@ begin
     since_read[p] := AGE_MAX;
     since_write[p] := AGE_MAX;
     rotation[p] := 0;
-    refresh_owed[p] := false;
+    pending[p] := 0;
   end;
   clear_pipelines();
 end;
@@ -464,7 +516,6 @@ begin
     since_refresh[p] := 0;
     busy[p][b] := T_RFCSB;
     rotation[p] := (b + 1) % BANKS;
-    refresh_owed[p] := false;
   else
     error "refresh entry skipped for tRRD, tFAW or tRREFD";
   end;
@@ -545,22 +596,9 @@ ruleset choice: 0..BANKS; copy: boolean do
   ==>
   var
     e: entry_t;
-    ahead: entry_t;
   begin
     if column_line[0].valid then
       check_column(column_line[0]);
-    end;
-
-    -- refresh lookahead on the table in use
-    for p: pc_t do
-      for row: slot_t do
-        if row = slot + REFRESH_LOOKAHEAD then
-          ahead := table_entry(active, row);
-          if ahead.kind = REFRESH & ahead.pc = p then
-            refresh_owed[p] := true;
-          end;
-        end;
-      end;
     end;
 
     -- precharge-all after reset, PC 0 then PC 1
@@ -579,6 +617,11 @@ ruleset choice: 0..BANKS; copy: boolean do
       end;
     else
       startup := startup - 1;
+    end;
+
+    -- pending refresh entries, counted during startup too
+    for p: pc_t do
+      count_refresh(p);
     end;
 
     dram_tick();
