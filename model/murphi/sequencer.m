@@ -108,11 +108,11 @@ begin
   e.pc := p;
 end;
 
--- Both tables are dense enough that every bank timer, gap and the
--- lookahead are met with no cycle to spare somewhere in the frame.
--- PC 0 has two refresh entries in the new table, so two are pending at
--- once, and PC 1 writes 11 rows ahead of its refresh entry in the reset
--- table, so a lookahead two short is seen.
+-- Both tables meet every bank timer and gap with no cycle to spare
+-- somewhere in the frame. In the new table PC 0 writes exactly one
+-- lookahead before its refresh entry in row 13, and its second entry in
+-- row 15 keeps two pending. In the reset table PC 1 writes 11 rows before
+-- its refresh entry, so a lookahead two short is seen.
 function table_entry(t: table_t; row: slot_t): entry_t;
 var
   e: entry_t;
