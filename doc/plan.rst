@@ -1013,9 +1013,10 @@ Protocol models
 
 The ordering and timing rules are model-checked in two Murphi models. ``make model`` runs them with
 rumur, outside CI, and fails on an error or after five minutes. It also runs seven altered copies of the
-message model, each of which must stop on the error named for it, so the checks are seen to fail.
+message model and four of the sequencer model, each of which must stop on the error named for it, so the
+checks are seen to fail.
 
-.. list-table:: Protocol models (``make model`` with two threads on commit 5bd28a7)
+.. list-table:: Protocol models (``make model`` with two threads on commit 96bb117)
    :header-rows: 1
    :widths: 12 36 32 10 10
 
@@ -1032,26 +1033,26 @@ message model, each of which must stop on the error named for it, so the checks 
        passes an older request to its location), IDs (each outstanding ID held at exactly one place and
        answered once) and deadlock. Every receiver treats an unexpected message as an error.
      - 1,299,058
-     - 44 s
+     - 35 s
    * - ``messages.m`` at two tags
      - The same with two tags, three IDs and queues of two entries, so a request waits at the head while
        a completed one still holds its tag, and two requests to one address meet in a queue.
      - As above
      - 543,040
-     - 17 s
+     - 13 s
    * - ``sequencer.m``
      - One channel's sequencer, cycle by cycle, with two PCs of four banks, a 16-slot frame and the DRAM
        times scaled to about a quarter. A core reset can start in any cycle, and a second table can be
        copied in at any frame boundary.
      - Every DRAM rule against an independent bank checker, at most one read burst on the up link and
        one write burst on the down link a cycle, and no refresh entry that meets a busy bank or is
-       skipped for tRRD, tFAW or ``T_RREFD``.
-     - 790,545
-     - 5 s
+       skipped for tRRD, tFAW or ``T_RREFD``. Each PC counts its pending refresh entries as the
+       design does, and the count must stay between 0 and its bound.
+     - 562,387
+     - 3 s
 
-The message model now keeps one credit counter per PC, as the design does. Run again with that change,
-all three models gave the same state counts (45 s, 17 s and 6 s), and the seven altered copies stopped on
-their errors as before.
+The sequencer model's frame fits at most two refresh entries of one PC in a lookahead, so the hold of
+the third to sixth bank is not model-checked.
 
 In the message model class 0 owns both PCs (k = 1) after reset, and class 1 owns a PC outside the model.
 An activate packet can move PC 1 to class 1 and give class 0 only PC 0 (k = 0), move it back, or ask for
