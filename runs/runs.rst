@@ -61,6 +61,9 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-eco``         d943f0d, flow 987af7c        eco     0.0 ps              -7.0 ps (FF)                  flow's view, 42 slew pins over; 84 min, route left 160 violations
 ``top-eco``         d943f0d, flow f4ae3c5        eco     0.0 ps              -0.6 ps (FF)                  flow's view = sign-off's; route stalled at 125, stopped
 ``top-eco``         d943f0d, flow 8f9456f        eco     0.0 ps              +1.4 ps (FF)                  flow's view, 2 slew pins; 65 min, route left 48 violations
+``channel-finish``  0618da1, flow 913d565        routed  +125.0 ps  0        +6.7 ps (FF)   0         0    26,766 cells at synthesis; SIGNOFF PASS, 8 passes
+``make top-place``  0618da1, flow 913d565        placed  0.0 ps     0        not repaired                  124,257 cells at synthesis; placed partition views
+``top-cts``         0618da1, flow 913d565        tree    -0.7 ps    -2.7 ps  +8.0 ps                       routed partition views, 8,187 hold buffers
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
