@@ -2178,9 +2178,51 @@ module chalet_hbmc_tb;
     wait_class_idle(0, 3000);
   endtask
 
+  // With refresh_rotation_table, ch0 pc0 refreshes seven times a frame, so its rotation moves on by
+  // 7 banks a frame and within 16 frames every bank is the rotation bank at the start of a frame,
+  // with one to six entries ahead. Class 0 writes to the banks in turn, up to 12 outstanding, which
+  // keeps a request to nearly every bank waiting. The PHY model fails an ACT to the bank due at an
+  // entry in the 44 slots before it, and an ACT or an unused write slot that passes over an older
+  // write whose bank is idle and not due, so a hold on the wrong bank fails either way. Six entries
+  // lie ahead only in the 3 rows before row 84, where table rule 6 allows no ACT of the PC, so no
+  // legal table shows the hold of a sixth bank.
+  localparam int ROTATION_FRAMES = 32;
+
+  task automatic refresh_rotation();
+    int bank;
+    int previous;
+    int steps;
+    longint start;
+    longint answered;
+    write_rows(refresh_rotation_table(), 0, SLOTS);
+    activate(0, "with ch0 pc0 refresh entries in row 44 and every 8 rows from 84 to 124");
+    refresh_entries_from = cycle + SLOTS;
+    bank = $urandom_range(15);
+    previous = rotation_bank[0][0];
+    steps = 0;
+    answered = responses[0];
+    start = cycle;
+    while (cycle - start < ROTATION_FRAMES * SLOTS) begin
+      if (requests[0].size() + model.outstanding(0) < 12) begin
+        push(0, 1, address(0, bank, $urandom_range(16383), $urandom_range(31)), random_word());
+        bank = (bank + 1) % 16;
+      end
+      @(posedge ck_core);
+      steps += (rotation_bank[0][0] - previous + 16) % 16;
+      previous = rotation_bank[0][0];
+    end
+    refresh_entries_from = -1;
+    $display("refresh rotation: ch0 pc0 rotation moved %0d banks, %0d writes answered in %0d frames", steps,
+             responses[0] - answered, ROTATION_FRAMES);
+    if (steps < 7 * (ROTATION_FRAMES - 1))
+      fail($sformatf("bench: ch0 pc0 rotation moved only %0d banks in %0d frames", steps, ROTATION_FRAMES));
+    wait_class_idle(0, 3000);
+  endtask
+
   task automatic test_refresh_lookahead();
     refresh_after_reset();
     refresh_twice();
+    refresh_rotation();
   endtask
 
   // Thirty reads of ch0 pc0, one every 4 cycles from row 0 of a frame, and one of them after the

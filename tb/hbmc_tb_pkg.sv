@@ -472,4 +472,24 @@ package hbmc_tb_pkg;
     return table_value;
   endfunction
 
+  // The reset table with ch0 pc0 refreshing in row 44 and every 8 rows from 84 to 124, so up to
+  // six of its entries are pending at once and its rotation moves on by 7 banks a frame. It reads
+  // in rows 4 to 16 and writes in rows 32 to 80, clear of the tRREFD shadow of every REFSB.
+  function automatic slot_table_t refresh_rotation_table();
+    /* verilator no_inline_task */
+    slot_table_t table_value;
+    table_value = reset_table();
+    for (int row = 0; row < SLOTS; row += 4) begin
+      if (row >= 4 && row <= 16)
+        table_value[row][0] = {1'b0, KIND_READ};
+      else if (row >= 32 && row <= 80 && row != 44 && row != 48)
+        table_value[row][0] = {1'b0, KIND_WRITE};
+      else if (row == 44 || (row >= 84 && row % 8 == 4))
+        table_value[row][0] = {1'b0, KIND_REFRESH};
+      else
+        table_value[row][0] = '0;
+    end
+    return table_value;
+  endfunction
+
 endpackage
