@@ -2184,8 +2184,8 @@ module chalet_hbmc_tb;
   // keeps a request to nearly every bank waiting. The PHY model fails an ACT to the bank due at an
   // entry in the 44 slots before it, and an ACT or an unused write slot that passes over an older
   // write whose bank is idle and not due, so a hold on the wrong bank fails either way. Six entries
-  // lie ahead only in the 3 rows before row 84, where table rule 6 allows no ACT of the PC, so no
-  // legal table shows the hold of a sixth bank.
+  // 8 rows apart all lie ahead only in the 3 rows before the first of them, where table rule 6
+  // allows no ACT of the PC, so no legal table lets the hold of a sixth bank decide an ACT.
   localparam int ROTATION_FRAMES = 32;
 
   task automatic refresh_rotation();
