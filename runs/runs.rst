@@ -63,7 +63,8 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-eco``         d943f0d, flow 8f9456f        eco     0.0 ps              +1.4 ps (FF)                  flow's view, 2 slew pins; 65 min, route left 48 violations
 ``channel-finish``  0618da1, flow 913d565        routed  +125.0 ps  0        +6.7 ps (FF)   0         0    26,766 cells at synthesis; SIGNOFF PASS, 8 passes
 ``make top-place``  0618da1, flow 913d565        placed  0.0 ps     0        not repaired                  124,257 cells at synthesis; placed partition views
-``top-cts``         0618da1, flow 913d565        tree    -0.7 ps    -2.7 ps  +8.0 ps                       routed partition views, 8,187 hold buffers
+``top-cts``         0618da1, flow 913d565        tree    -0.7 ps    -2.7 ps  +6.9 ps                       routed partition views, 8,187 hold buffers
+``top-grt``         0618da1, flow 913d565        groute  -9.7 ps    -19 ps   +7.5 ps        0              61 min, 21,191 hold buffers, 137 slew violations
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -111,3 +112,7 @@ Records:
   routes that stalled in the crossbar and the full reroutes that came out clean, the mend and swap
   stages, sign-off's partial readings and flat timing in both modes of each route, and the cause of
   the shift-mode hold misses.
+- ``hbmc_channel_mends.rst``: the partition on the mended RTL, its sign-off run and the figures
+  before and after.
+- ``chalet_hbmc_mends.rst``: the top on the mended RTL, its placement with the floorplan check,
+  its tree and global route.
