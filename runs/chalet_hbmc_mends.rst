@@ -59,7 +59,16 @@ clock report (slow corner, its spine estimate) reads:
 
 Global route took 61 minutes here, against 121 in the rebuild, most of it in the hold repair.
 
+``make -C flow top-route NUM_CORES=12`` then ran with little else on the machine,
+58 minutes to its last pass at a peak of 21.6 GB. The router's passes read 51,230, 6,434, 3,683, 77,
+10, 9 and 9 violations, so the route ends with 9 (5 metal spacing, 3 recheck and 1 end-of-line
+keep-out, on M1 to M3, two of them at a crossbar link and one at an SRAM pin). The rebuild on the
+RTL before the mends routed clean after 7 passes in 101 minutes on 14 threads.
+
 Not done
 ========
 
-ROUTE_RESULT
+The route's 9 violations were not mended, and no sign-off run has judged this top. In the release
+build the ECO stage routes every net again from the guides and the mend stage routes what it
+leaves, but neither ran on this route. Flat timing, the ECO and the whole sign-off run wait for a
+round of their own.
