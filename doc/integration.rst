@@ -10,9 +10,9 @@ covers what the SoC needs in order to place, connect, time and test the block.
 
 .. note::
 
-   Neither level is laid out on the present RTL, which mends four defects found after the partition
-   was signed off. The figures in this note come from the layouts of the RTL before those mends, on
-   which the partition was signed off and the top was not. The views described here can be built from
+   The partition is signed off on the present RTL, which mends four defects found after its earlier
+   sign-off. The top is routed on it but has no ECO and no sign-off run, so the top's figures in this
+   note come from the layout of the RTL before those mends. The views described here can be built from
    such routed databases for trial integration. The views that go to the SoC must come from a build whose
    sign-off run at both levels says SIGNOFF PASS, and each view's manifest names that run.
 
@@ -363,9 +363,10 @@ databases of the top's whole sign-off run on RTL files of d943f0d (``runs/chalet
 What is not signed off
 ======================
 
-The partition was signed off on the RTL before the present mends: its run (flow of c26b633) gave
-SIGNOFF PASS, with +133.4 ps of setup slack at SS and +7.5 ps of hold slack at FF. The top was not.
-Its route on RTL files of d943f0d has no router violation, and its whole sign-off run on that route
+The partition is signed off on the present RTL: its run (RTL 0618da1, flow of 913d565) gave SIGNOFF
+PASS, with +125.0 ps of setup slack at SS and +6.7 ps of hold slack at FF. The top is not. On the
+present RTL it is routed with 9 router violations and has no sign-off run. Its route on RTL files of
+d943f0d has no router violation, and its whole sign-off run on that route
 passed 16 checks, among them ``rtl``, ``equiv``, ``crossings``, ``drc``, ``lvs`` and ``parasitics``,
 before the round that ran it closed. It missed ``slack`` (setup -22.0 ps at SS on 5 endpoints, hold
 -20.1 ps at FF on 155) and ``electrical`` (562 pins over the 320 ps slew limit at SS, in the crossbar
@@ -383,7 +384,7 @@ insertion and skew targets (see Clocks), and, in ``shift``, hold from the top's 
 the partitions (-34.8 ps at FF), because the partitions' ``ck_core`` registers take ``scan_clk`` at
 their own ``scan_clk`` pin in that mode. The top's own sign-off times ``shift`` with the partition's
 functional view and cannot show that miss; timing the block in ``shift`` with the partition's shift
-views would show it. The throughput goal is missed (63.3 B a cycle against 96). Every miss stands in
+views would show it. The throughput goal is missed (66.7 B a cycle against 96). Every miss stands in
 ``signoff/pending`` with its figure and run.
 
 ``make handoff-chalet_hbmc`` was started on the exports of the top's whole sign-off run on the present
