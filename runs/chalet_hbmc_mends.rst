@@ -65,6 +65,10 @@ Global route took 61 minutes here, against 121 in the rebuild, most of it in the
 keep-out, on M1 to M3, two of them at a crossbar link and one at an SRAM pin). The rebuild on the
 RTL before the mends routed clean after 7 passes in 101 minutes on 14 threads.
 
+``make -C flow top-final NUM_CORES=14`` then wrote the final database and GDS in 20 minutes, and
+``runs/chalet_hbmc_route.png`` is drawn from it. The flow's own drop analysis of it reads 6.55 mV (1.0%) on
+VDD at its worst instance.
+
 Not done
 ========
 

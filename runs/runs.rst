@@ -66,6 +66,7 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-cts``         0618da1, flow 913d565        tree    -0.7 ps    -2.7 ps  +6.9 ps                       routed partition views, 8,187 hold buffers
 ``top-grt``         0618da1, flow 913d565        groute  -9.7 ps    -19 ps   +7.5 ps        0              61 min, 21,191 hold buffers, 137 slew violations
 ``top-route``       0618da1, flow 913d565        droute                                               9    58 min on 12 threads, 7 passes, peak 21.6 GB
+``top-final``       0618da1, flow 913d565        final                                                     20 min on 14 threads, GDS, on the route with 9 violations
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
