@@ -69,6 +69,10 @@ RTL before the mends routed clean after 7 passes in 101 minutes on 14 threads.
 ``runs/chalet_hbmc_route.png`` is drawn from it. The flow's own drop analysis of it reads 6.55 mV (1.0%) on
 VDD at its worst instance.
 
+``make top-route-parasitics`` (sign-off's ``--only parasitics`` on that database, eight jobs)
+wrote the three SPEF files in 2 minutes, which the release build's ECO stage reads. The run then
+went on to time the block for its own item and was stopped at 23 minutes, so it has no verdict.
+
 Not done
 ========
 
