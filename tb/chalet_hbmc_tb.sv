@@ -789,11 +789,21 @@ module chalet_hbmc_tb;
   endfunction
 
   task automatic test_workload();
+    int start;
+    int span;
     real rate;
     for (int c = 0; c < NUM_CLASSES; c++)
       traffic(c, 4, 50, 0);
-    window_start = 600;
-    window_end = window_start + 8 * SLOTS;
+    if (!$value$plusargs("window_start=%d", start))
+      start = 600;
+    if (!$value$plusargs("window_cycles=%d", span))
+      span = 8 * SLOTS;
+    window_start = start;
+    window_end = window_start + span;
+
+    // watchdog past a long window and wait_idle's 3000 cycles after it
+    if (window_end + 4000 > cycle_limit)
+      cycle_limit = window_end + 4000;
     wait (cycle >= window_end);
     rate = real'(window_responses) * 32.0 / real'(window_end - window_start);
     report_window();
