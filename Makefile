@@ -4,7 +4,7 @@ include flow/Makefile
 
 SIGNOFF ?= signoff
 
-.PHONY: test top-early top-route-parasitics top-eco-parasitics bench mutants model counts doc signoff four-state four-state-cases formal formal-cases scan-shift scan-shift-cases drift-long drift-cases
+.PHONY: test top-early top-route-parasitics top-eco-parasitics bench mutants model counts throughput throughput-cases doc signoff four-state four-state-cases formal formal-cases scan-shift scan-shift-cases drift-long drift-cases
 
 # what CI runs on every landing
 test:
@@ -35,6 +35,33 @@ model:
 # slot-loss and class-port counts of the workload and read-only runs (outside CI)
 counts:
 	tb/slot_counts.sh $(PROJECT_ROOT)/build/slot_counts
+
+# 50/50 workload throughput over ten seeds in a window of 16,000 cycles after
+# 3,000 of warm-up (outside CI). The bench's own run keeps its 1,024 cycles.
+THROUGHPUT_DIR ?= $(PROJECT_ROOT)/build/throughput
+THROUGHPUT_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+THROUGHPUT_START ?= 3000
+THROUGHPUT_CYCLES ?= 16000
+THROUGHPUT_THREADS ?= 2
+
+throughput:
+	$(PROJECT_ROOT)/scripts/throughput_run.sh -j $(THROUGHPUT_THREADS) -s $(THROUGHPUT_START) \
+		-w $(THROUGHPUT_CYCLES) $(THROUGHPUT_DIR) $(THROUGHPUT_SEEDS)
+
+# The throughput run must fail when class 3 reads back one bit inverted. The
+# bench still prints its figure and exits with 0, so only BENCH FAIL tells.
+throughput-cases:
+	rm -rf $(THROUGHPUT_DIR)/cases
+	mkdir -p $(THROUGHPUT_DIR)/cases/rtl
+	cp $(PROJECT_ROOT)/rtl/*.sv $(THROUGHPUT_DIR)/cases/rtl/
+	sed -i -f $(PROJECT_ROOT)/tests/cases/throughput_read_bit.sed $(THROUGHPUT_DIR)/cases/rtl/chalet_hbmc.sv
+	! cmp -s $(PROJECT_ROOT)/rtl/chalet_hbmc.sv $(THROUGHPUT_DIR)/cases/rtl/chalet_hbmc.sv
+	! $(PROJECT_ROOT)/scripts/throughput_run.sh -r $(THROUGHPUT_DIR)/cases/rtl -j $(THROUGHPUT_THREADS) \
+		-s 600 -w 1024 $(THROUGHPUT_DIR)/cases/read_bit 1 2 > $(THROUGHPUT_DIR)/cases/read_bit.log 2>&1
+	grep -q "^FIGURE bytes_per_cycle [0-9.]*$$" $(THROUGHPUT_DIR)/cases/read_bit/window_600_1024/seed_1.log
+	grep -q "^throughput: seed 1 FAIL (exit 0), see .*/seed_1.log$$" $(THROUGHPUT_DIR)/cases/read_bit.log
+	grep -q "^throughput: FAIL, 2 of 2 seeds gave no figure" $(THROUGHPUT_DIR)/cases/read_bit.log
+	@echo "throughput_read_bit: refused as expected"
 
 doc:
 	mkdir -p build/doc
