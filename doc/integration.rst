@@ -384,7 +384,8 @@ insertion and skew targets (see Clocks), and, in ``shift``, hold from the top's 
 the partitions (-34.8 ps at FF), because the partitions' ``ck_core`` registers take ``scan_clk`` at
 their own ``scan_clk`` pin in that mode. The top's own sign-off times ``shift`` with the partition's
 functional view and cannot show that miss; timing the block in ``shift`` with the partition's shift
-views would show it. The throughput goal is missed (66.7 B a cycle against 96). Every miss stands in
+views would show it. The throughput goal is missed (64.2 B a cycle against 96, the mean of ten seeds in
+16,000-cycle windows, ``make throughput`` on b9658b0). Every miss stands in
 ``signoff/pending`` with its figure and run.
 
 ``make handoff-chalet_hbmc`` was started on the exports of the top's whole sign-off run on the present
