@@ -813,13 +813,14 @@ module chalet_hbmc_tb;
     wait (cycle >= window_end);
     rate = real'(window_responses) * 32.0 / real'(window_end - window_start);
     report_window();
-    $display("read-only bytes per cycle %0.1f, at most 104 with 26 bundles per PC a frame", rate);
+    $display("read-only bytes per cycle %0.1f, at most 87 with 22 bundles per PC a frame (21 on odd channels' pc1)",
+             rate);
 
-    // One burst on every channel held back past its release, from a read in the first slots of a
-    // frame, with the queues full of reads. The last read before the stop is then in the first
-    // 46 rows, so the row 68 later is a read slot of the same PC, which a read path that resumes
-    // a cycle early can use.
-    wait_slot(11);
+    // One burst on every channel held back past its release, from a pc0 read in rows 60 to 67,
+    // with the queues full of reads. The last reads before the stop are then pc1's in rows 90 to
+    // 99, and the row 68 later is a pc1 read slot, which a read path that resumes a cycle early
+    // can use.
+    wait_slot(71);
     for (int n = 0; n < NUM_CHANNELS; n++)
       hold_from[n] = cycle + 1;
     wait_cycles(2 * SLOTS);
@@ -2304,8 +2305,8 @@ module chalet_hbmc_tb;
     wait_class_idle(1);
   endtask
 
-  // Table rule 7. The spread table is legal. Moving PC 5's only write to one row after its
-  // refresh (row 70), or to five rows after its read (row 15), puts it in a shadow, and the
+  // Table rule 7. The spread table is legal. Moving PC 5's only write from row 49 to one row after
+  // its refresh (row 70), or to five rows after its read (row 15), puts it in a shadow, and the
   // activate refuses both. The reset table with ch0 pc0 refreshing twice keeps its writes clear.
   task automatic test_shadowed_entries();
     slot_table_t spread;
@@ -2315,10 +2316,10 @@ module chalet_hbmc_tb;
 
     spread = spread_table();
     after_refresh = spread;
-    after_refresh[42][2] = '0;
+    after_refresh[49][2] = '0;
     after_refresh[70][2] = {1'b1, KIND_WRITE};
     after_read = spread;
-    after_read[42][2] = '0;
+    after_read[49][2] = '0;
     after_read[15][2] = {1'b1, KIND_WRITE};
     if (!table_legal(spread, reset_map()) || table_legal(after_refresh, reset_map())
         || table_legal(after_read, reset_map()) || !table_legal(refresh_twice_table(), reset_map()))
@@ -2331,7 +2332,7 @@ module chalet_hbmc_tb;
     push(1, 0, address(1, 4, 50, 6));
     wait_class_idle(1);
 
-    write_rows(after_refresh, 42, 1);
+    write_rows(after_refresh, 49, 1);
     write_rows(after_refresh, 70, 1);
     activate(1, "with PC 5's only write one row after its refresh");
     write_rows(after_read, 15, 1);
