@@ -2343,6 +2343,98 @@ module chalet_hbmc_tb;
     activate(0, "of the reset table with ch0 pc0 refresh entries in rows 104 and 120");
   endtask
 
+  // Class 1 keeps four requests to PC 5 bank 3 in flight, of the direction opposite to late_write,
+  // and after 400 cycles adds one of that direction to row 9 column 4. The steady requests are
+  // younger than the late one, and at each entry of their own direction they keep bank 3 busy.
+  localparam int BUSY_BOUND_FRAMES = 12;
+
+  function automatic void keep_bank_busy(bit write);
+    if (requests[1].size() + model.outstanding(1) < 4)
+      push(1, write, address(1, 3, $urandom_range(16383), $urandom_range(31)), random_word());
+  endfunction
+
+  task automatic busy_bank_traffic(bit late_write, string what);
+    int late;
+    longint start;
+    string late_name;
+    string steady_name;
+    late_name = "read";
+    steady_name = "writes";
+    if (late_write) begin
+      late_name = "write";
+      steady_name = "reads";
+    end
+    start = cycle;
+    while (cycle - start < 400) begin
+      keep_bank_busy(!late_write);
+      @(posedge ck_core);
+    end
+    push(1, late_write, address(1, 3, 9, 4), random_word());
+    late = last_handle;
+    start = cycle;
+    while (!answer_seen.exists(late) && cycle - start < BUSY_BOUND_FRAMES * SLOTS) begin
+      keep_bank_busy(!late_write);
+      @(posedge ck_core);
+    end
+    if (!answer_seen.exists(late))
+      fail($sformatf("cl1 %s to PC 5 bank 3 not answered within %0d frames while %s to bank 3 went on, %s",
+                     late_name, BUSY_BOUND_FRAMES, steady_name, what));
+    wait_class_idle(1, 3000);
+  endtask
+
+  // Table rule 7 against the bank-busy time. In the spread table PC 5 reads in row 10 and writes in
+  // row 49, so a read keeps bank 3 busy up to the write entry and no further. Its write in row 42
+  // (32 rows after the read) or in row 120 (18 rows before the read, counting round the frame) lies
+  // in the busy time of the other direction, so steady traffic of that direction to bank 3 would
+  // hold a late request for good, and the activate must refuse both tables. With the write in
+  // row 94, exactly BUSY_WRITE before the read, the table is legal again. A refused table that
+  // the RTL takes anyway is followed by the model, and its traffic then shows the hang.
+  task automatic test_busy_shadow();
+    slot_table_t spread;
+    slot_table_t write_in_busy;
+    slot_table_t read_in_busy;
+    slot_table_t read_after_busy;
+
+    spread = spread_table();
+    write_in_busy = spread;
+    write_in_busy[49][2] = '0;
+    write_in_busy[42][2] = {1'b1, KIND_WRITE};
+    read_in_busy = spread;
+    read_in_busy[49][2] = '0;
+    read_in_busy[120][2] = {1'b1, KIND_WRITE};
+    read_after_busy = spread;
+    read_after_busy[49][2] = '0;
+    read_after_busy[94][2] = {1'b1, KIND_WRITE};
+    if (!table_legal(spread, reset_map()) || table_legal(write_in_busy, reset_map())
+        || table_legal(read_in_busy, reset_map()) || !table_legal(read_after_busy, reset_map()))
+      fail("bench: rule 7 does not judge the bank-busy tables as intended");
+
+    write_rows(spread, 0, SLOTS);
+    activate(0, "of the spread table");
+    busy_bank_traffic(1, "with PC 5's write BUSY_READ after its read");
+
+    write_rows(write_in_busy, 42, 1);
+    write_rows(write_in_busy, 49, 1);
+    activate(1, "with PC 5's only write 32 rows after its read");
+    if (answer_seen.exists(last_handle) && !answer_err[last_handle]) begin
+      model.active_table = write_in_busy;
+      busy_bank_traffic(1, "with PC 5's write 32 rows after its read");
+    end
+
+    write_rows(read_in_busy, 42, 1);
+    write_rows(read_in_busy, 120, 1);
+    activate(1, "with PC 5's only read 18 rows after its write");
+    if (answer_seen.exists(last_handle) && !answer_err[last_handle]) begin
+      model.active_table = read_in_busy;
+      busy_bank_traffic(0, "with PC 5's read 18 rows after its write");
+    end
+
+    write_rows(read_after_busy, 94, 1);
+    write_rows(read_after_busy, 120, 1);
+    activate(0, "with PC 5's only read BUSY_WRITE after its write");
+    busy_bank_traffic(0, "with PC 5's read BUSY_WRITE after its write");
+  endtask
+
   // A run may name several tests, separated by commas, to keep within the runs that sign-off
   // allows. Each later test starts from a core reset at the minimum length.
   initial begin
@@ -2393,6 +2485,7 @@ module chalet_hbmc_tb;
         "lost_beat": test_lost_beat();
         "class_alias": test_class_alias();
         "shadowed_entries": test_shadowed_entries();
+        "busy_shadow": test_busy_shadow();
         default: fail({"unknown test ", names[i]});
       endcase
     end
