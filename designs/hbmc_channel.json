@@ -62,7 +62,7 @@
     "seconds": 40,
     "instance": "dut.u_ch0",
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke,busy_shadow",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=ordering",
