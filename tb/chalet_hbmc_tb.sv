@@ -2387,13 +2387,16 @@ module chalet_hbmc_tb;
   // (32 rows after the read) or in row 120 (18 rows before the read, counting round the frame) lies
   // in the busy time of the other direction, so steady traffic of that direction to bank 3 would
   // hold a late request for good, and the activate must refuse both tables. With the write in
-  // row 94, exactly BUSY_WRITE before the read, the table is legal again. A refused table that
-  // the RTL takes anyway is followed by the model, and its traffic then shows the hang.
+  // row 94, exactly BUSY_WRITE before the read, the table is legal again. Each busy time less one
+  // row (write in row 95, or read in row 11) is refused. A refused table that the RTL takes anyway
+  // is followed by the model, and the traffic of the first two then shows the hang.
   task automatic test_busy_shadow();
     slot_table_t spread;
     slot_table_t write_in_busy;
     slot_table_t read_in_busy;
     slot_table_t read_after_busy;
+    slot_table_t read_one_short;
+    slot_table_t write_one_short;
 
     spread = spread_table();
     write_in_busy = spread;
@@ -2405,8 +2408,15 @@ module chalet_hbmc_tb;
     read_after_busy = spread;
     read_after_busy[49][2] = '0;
     read_after_busy[94][2] = {1'b1, KIND_WRITE};
+    read_one_short = spread;
+    read_one_short[49][2] = '0;
+    read_one_short[95][2] = {1'b1, KIND_WRITE};
+    write_one_short = spread;
+    write_one_short[10][2] = '0;
+    write_one_short[11][2] = {1'b1, KIND_READ};
     if (!table_legal(spread, reset_map()) || table_legal(write_in_busy, reset_map())
-        || table_legal(read_in_busy, reset_map()) || !table_legal(read_after_busy, reset_map()))
+        || table_legal(read_in_busy, reset_map()) || !table_legal(read_after_busy, reset_map())
+        || table_legal(read_one_short, reset_map()) || table_legal(write_one_short, reset_map()))
       fail("bench: rule 7 does not judge the bank-busy tables as intended");
 
     write_rows(spread, 0, SLOTS);
@@ -2429,10 +2439,22 @@ module chalet_hbmc_tb;
       busy_bank_traffic(0, "with PC 5's read 18 rows after its write");
     end
 
-    write_rows(read_after_busy, 94, 1);
-    write_rows(read_after_busy, 120, 1);
+    write_rows(read_one_short, 95, 1);
+    write_rows(read_one_short, 120, 1);
+    activate(1, "with PC 5's only read 43 rows after its write");
+    if (answer_seen.exists(last_handle) && !answer_err[last_handle])
+      model.active_table = read_one_short;
+
+    write_rows(read_after_busy, 94, 2);
     activate(0, "with PC 5's only read BUSY_WRITE after its write");
     busy_bank_traffic(0, "with PC 5's read BUSY_WRITE after its write");
+
+    write_rows(write_one_short, 10, 2);
+    write_rows(write_one_short, 49, 1);
+    write_rows(write_one_short, 94, 1);
+    activate(1, "with PC 5's only write 38 rows after its read");
+    if (answer_seen.exists(last_handle) && !answer_err[last_handle])
+      model.active_table = write_one_short;
   endtask
 
   // A run may name several tests, separated by commas, to keep within the runs that sign-off
