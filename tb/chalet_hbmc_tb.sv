@@ -823,13 +823,14 @@ module chalet_hbmc_tb;
     wait (cycle >= window_end);
     rate = real'(window_responses) * 32.0 / real'(window_end - window_start);
     report_window();
-    $display("read-only bytes per cycle %0.1f, at most 104 with 26 bundles per PC a frame", rate);
+    $display("read-only bytes per cycle %0.1f, at most 87 with 22 bundles per PC a frame (21 on odd channels' pc1)",
+             rate);
 
-    // One burst on every channel held back past its release, from a read in the first slots of a
-    // frame, with the queues full of reads. The last read before the stop is then in the first
-    // 46 rows, so the row 68 later is a read slot of the same PC, which a read path that resumes
-    // a cycle early can use.
-    wait_slot(11);
+    // One burst on every channel held back past its release, from a pc0 read in rows 60 to 67,
+    // with the queues full of reads. The last reads before the stop are then pc1's in rows 90 to
+    // 99, and the row 68 later is a pc1 read slot, which a read path that resumes a cycle early
+    // can use.
+    wait_slot(71);
     for (int n = 0; n < NUM_CHANNELS; n++)
       hold_from[n] = cycle + 1;
     wait_cycles(2 * SLOTS);
@@ -2314,8 +2315,8 @@ module chalet_hbmc_tb;
     wait_class_idle(1);
   endtask
 
-  // Table rule 7. The spread table is legal. Moving PC 5's only write to one row after its
-  // refresh (row 70), or to five rows after its read (row 15), puts it in a shadow, and the
+  // Table rule 7. The spread table is legal. Moving PC 5's only write from row 49 to one row after
+  // its refresh (row 70), or to five rows after its read (row 15), puts it in a shadow, and the
   // activate refuses both. The reset table with ch0 pc0 refreshing twice keeps its writes clear.
   task automatic test_shadowed_entries();
     slot_table_t spread;
@@ -2325,10 +2326,10 @@ module chalet_hbmc_tb;
 
     spread = spread_table();
     after_refresh = spread;
-    after_refresh[42][2] = '0;
+    after_refresh[49][2] = '0;
     after_refresh[70][2] = {1'b1, KIND_WRITE};
     after_read = spread;
-    after_read[42][2] = '0;
+    after_read[49][2] = '0;
     after_read[15][2] = {1'b1, KIND_WRITE};
     if (!table_legal(spread, reset_map()) || table_legal(after_refresh, reset_map())
         || table_legal(after_read, reset_map()) || !table_legal(refresh_twice_table(), reset_map()))
@@ -2341,7 +2342,7 @@ module chalet_hbmc_tb;
     push(1, 0, address(1, 4, 50, 6));
     wait_class_idle(1);
 
-    write_rows(after_refresh, 42, 1);
+    write_rows(after_refresh, 49, 1);
     write_rows(after_refresh, 70, 1);
     activate(1, "with PC 5's only write one row after its refresh");
     write_rows(after_read, 15, 1);
@@ -2350,6 +2351,120 @@ module chalet_hbmc_tb;
 
     write_rows(refresh_twice_table(), 0, SLOTS);
     activate(0, "of the reset table with ch0 pc0 refresh entries in rows 104 and 120");
+  endtask
+
+  // Class 1 keeps four requests to PC 5 bank 3 in flight, of the direction opposite to late_write,
+  // and after 400 cycles adds one of that direction to row 9 column 4. The steady requests are
+  // younger than the late one, and at each entry of their own direction they keep bank 3 busy.
+  localparam int BUSY_BOUND_FRAMES = 12;
+
+  function automatic void keep_bank_busy(bit write);
+    if (requests[1].size() + model.outstanding(1) < 4)
+      push(1, write, address(1, 3, $urandom_range(16383), $urandom_range(31)), random_word());
+  endfunction
+
+  task automatic busy_bank_traffic(bit late_write, string what);
+    int late;
+    longint start;
+    string late_name;
+    string steady_name;
+    late_name = "read";
+    steady_name = "writes";
+    if (late_write) begin
+      late_name = "write";
+      steady_name = "reads";
+    end
+    start = cycle;
+    while (cycle - start < 400) begin
+      keep_bank_busy(!late_write);
+      @(posedge ck_core);
+    end
+    push(1, late_write, address(1, 3, 9, 4), random_word());
+    late = last_handle;
+    start = cycle;
+    while (!answer_seen.exists(late) && cycle - start < BUSY_BOUND_FRAMES * SLOTS) begin
+      keep_bank_busy(!late_write);
+      @(posedge ck_core);
+    end
+    if (!answer_seen.exists(late))
+      fail($sformatf("cl1 %s to PC 5 bank 3 not answered within %0d frames while %s to bank 3 went on, %s",
+                     late_name, BUSY_BOUND_FRAMES, steady_name, what));
+    wait_class_idle(1, 3000);
+  endtask
+
+  // Table rule 7 against the bank-busy time. In the spread table PC 5 reads in row 10 and writes in
+  // row 49, so a read keeps bank 3 busy up to the write entry and no further. Its write in row 42
+  // (32 rows after the read) or in row 120 (18 rows before the read, counting round the frame) lies
+  // in the busy time of the other direction, so steady traffic of that direction to bank 3 would
+  // hold a late request for good, and the activate must refuse both tables. With the write in
+  // row 94, exactly BUSY_WRITE before the read, the table is legal again. Each busy time less one
+  // row (write in row 95, or read in row 11) is refused. A refused table that the RTL takes anyway
+  // is followed by the model, and the traffic of the first two then shows the hang.
+  task automatic test_busy_shadow();
+    slot_table_t spread;
+    slot_table_t write_in_busy;
+    slot_table_t read_in_busy;
+    slot_table_t read_after_busy;
+    slot_table_t read_one_short;
+    slot_table_t write_one_short;
+
+    spread = spread_table();
+    write_in_busy = spread;
+    write_in_busy[49][2] = '0;
+    write_in_busy[42][2] = {1'b1, KIND_WRITE};
+    read_in_busy = spread;
+    read_in_busy[49][2] = '0;
+    read_in_busy[120][2] = {1'b1, KIND_WRITE};
+    read_after_busy = spread;
+    read_after_busy[49][2] = '0;
+    read_after_busy[94][2] = {1'b1, KIND_WRITE};
+    read_one_short = spread;
+    read_one_short[49][2] = '0;
+    read_one_short[95][2] = {1'b1, KIND_WRITE};
+    write_one_short = spread;
+    write_one_short[10][2] = '0;
+    write_one_short[11][2] = {1'b1, KIND_READ};
+    if (!table_legal(spread, reset_map()) || table_legal(write_in_busy, reset_map())
+        || table_legal(read_in_busy, reset_map()) || !table_legal(read_after_busy, reset_map())
+        || table_legal(read_one_short, reset_map()) || table_legal(write_one_short, reset_map()))
+      fail("bench: rule 7 does not judge the bank-busy tables as intended");
+
+    write_rows(spread, 0, SLOTS);
+    activate(0, "of the spread table");
+    busy_bank_traffic(1, "with PC 5's write BUSY_READ after its read");
+
+    write_rows(write_in_busy, 42, 1);
+    write_rows(write_in_busy, 49, 1);
+    activate(1, "with PC 5's only write 32 rows after its read");
+    if (answer_seen.exists(last_handle) && !answer_err[last_handle]) begin
+      model.active_table = write_in_busy;
+      busy_bank_traffic(1, "with PC 5's write 32 rows after its read");
+    end
+
+    write_rows(read_in_busy, 42, 1);
+    write_rows(read_in_busy, 120, 1);
+    activate(1, "with PC 5's only read 18 rows after its write");
+    if (answer_seen.exists(last_handle) && !answer_err[last_handle]) begin
+      model.active_table = read_in_busy;
+      busy_bank_traffic(0, "with PC 5's read 18 rows after its write");
+    end
+
+    write_rows(read_one_short, 95, 1);
+    write_rows(read_one_short, 120, 1);
+    activate(1, "with PC 5's only read 43 rows after its write");
+    if (answer_seen.exists(last_handle) && !answer_err[last_handle])
+      model.active_table = read_one_short;
+
+    write_rows(read_after_busy, 94, 2);
+    activate(0, "with PC 5's only read BUSY_WRITE after its write");
+    busy_bank_traffic(0, "with PC 5's read BUSY_WRITE after its write");
+
+    write_rows(write_one_short, 10, 2);
+    write_rows(write_one_short, 49, 1);
+    write_rows(write_one_short, 94, 1);
+    activate(1, "with PC 5's only write 38 rows after its read");
+    if (answer_seen.exists(last_handle) && !answer_err[last_handle])
+      model.active_table = write_one_short;
   endtask
 
   // A run may name several tests, separated by commas, to keep within the runs that sign-off
@@ -2402,6 +2517,7 @@ module chalet_hbmc_tb;
         "lost_beat": test_lost_beat();
         "class_alias": test_class_alias();
         "shadowed_entries": test_shadowed_entries();
+        "busy_shadow": test_busy_shadow();
         default: fail({"unknown test ", names[i]});
       endcase
     end
