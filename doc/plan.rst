@@ -694,8 +694,9 @@ PC's reads, so one gap between two reads of the PC spans at least 40 rows. The r
 at no extra cost. With a read in row x, the refresh can sit in x + 4 and the write in x + 39, which rules
 6 and 7 allow, and the next read follows in x + 40. Every other gap spans at least the 4 rows of tRRD.
 Around the ring of 128 rows a PC with n reads then needs 4 x (n - 1) + 40 rows, so it can carry at most
-23 reads (4 x 22 + 40 = 128). That gives 16 x 23 x 32 B / 128 = 92 B a cycle.
-The ``readonly`` bench run measures it.
+23 reads (4 x 22 + 40 = 128). That gives 16 x 23 x 32 B / 128 = 92 B a cycle. The ``readonly`` bench
+run uses a table with 348 read entries (22 on most PCs, so at most 87 B a cycle), which keeps its check
+of a held-back burst, and read 77.3 B a cycle at seed 1 on the RTL of 84ef211.
 
 A class port moves one word a cycle, 32 B, so the four ports cap the total at 128 B a cycle. Table rule 1
 gives a class at most one read, write or refresh entry per row, so a class can never be scheduled above
