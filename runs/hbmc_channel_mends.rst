@@ -74,6 +74,24 @@ read selects as well as the deskew register. The worst setup path runs from the 
 lookahead slot to a queue's write eligibility, and the worst hold at FF is a link input
 (``dn_req_pc1_row[6]``).
 
+Sign-off again with the present bench
+=====================================
+
+The partition's bench reads ``top_config`` and the bench's tables, which the change of table rule 7
+to the bank-busy time altered (RTL 84ef211, bench of a968b42). The partition's own RTL and its layout
+did not change, so ``signoff run signoff/hbmc_channel.toml -j 5 --record`` ran again on the same
+build (22 minutes beside the top's detailed route):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 652 s
+   PASS  coverage     3 of 3 items passed, 1101 s
+   PASS  mutants      2 of 2 items passed, 1328 s
+   SIGNOFF PASS hbmc_channel: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Every figure in the table above came out the same, and ``runs/signoff.csv`` did not change. The same
+three mutants survive.
+
 Not judged here
 ===============
 
