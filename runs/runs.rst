@@ -67,6 +67,11 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-grt``         0618da1, flow 913d565        groute  -9.7 ps    -19 ps   +7.5 ps        0              61 min, 21,191 hold buffers, 137 slew violations
 ``top-route``       0618da1, flow 913d565        droute                                               9    58 min on 12 threads, 7 passes, peak 21.6 GB
 ``top-final``       0618da1, flow 913d565        final                                                     20 min on 14 threads, GDS, on the route with 9 violations
+``make top-place``  84ef211, flow 913d565        placed  -6.4 ps             not repaired                  125,812 cells at synthesis; routed partition views
+``top-cts``         84ef211, flow 913d565        tree    -3.3 ps             +7.7 ps                       7,614 hold buffers
+``top-grt``         84ef211, flow 913d565        groute  -10.3 ps   -86 ps   +20.0 ps       0              48 min, 21,194 hold buffers, 128 slew violations
+``top-route``       84ef211, flow 913d565        droute                                               2    57 min on 10 threads, 7 passes, peak 21.4 GB
+``top-final``       84ef211, flow 913d565        final                                                     20 min on 10 threads, GDS, on the route with 2 violations
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -108,7 +113,7 @@ Records:
   the input slots, the port-buffer check, the ECO on sign-off's parasitics, and the rebuild on the
   present RTL.
 - ``chalet_hbmc_rebuild.rst``: the rebuild's route and final stage, the top's whole sign-off run on
-  the present RTL, flat timing on its exports, the spine nets in the extraction, and the ECO that the
+  the RTL files of d943f0d, flat timing on its exports, the spine nets in the extraction, and the ECO that the
   machine's memory stopped.
 - ``chalet_hbmc_eco.rst``: five ECOs of the routed top on its sign-off parasitics, the incremental
   routes that stalled in the crossbar and the full reroutes that came out clean, the mend and swap
@@ -118,3 +123,5 @@ Records:
   before and after.
 - ``chalet_hbmc_mends.rst``: the top on the mended RTL, its placement with the floorplan check,
   its tree and global route.
+- ``chalet_hbmc_busy.rst``: the top on the RTL whose table rule 7 counts the bank-busy time, from
+  synthesis to its final stage, and the ECO on that route.
