@@ -10,9 +10,9 @@ covers what the SoC needs in order to place, connect, time and test the block.
 
 .. note::
 
-   The partition is signed off on the present RTL, which mends four defects found after its earlier
-   sign-off. The top is routed on it but has no ECO and no sign-off run, so the top's figures in this
-   note come from the layout of the RTL before those mends. The views described here can be built from
+   The partition is signed off on the present RTL, which mends five defects found after its earlier
+   sign-off. The top is laid out on it but has no sign-off run, so the top's figures in this note come
+   from the layout of the RTL before those mends. The views described here can be built from
    such routed databases for trial integration. The views that go to the SoC must come from a build whose
    sign-off run at both levels says SIGNOFF PASS, and each view's manifest names that run.
 
@@ -363,9 +363,10 @@ databases of the top's whole sign-off run on RTL files of d943f0d (``runs/chalet
 What is not signed off
 ======================
 
-The partition is signed off on the present RTL: its run (RTL 0618da1, flow of 913d565) gave SIGNOFF
-PASS, with +125.0 ps of setup slack at SS and +6.7 ps of hold slack at FF. The top is not. On the
-present RTL it is routed with 9 router violations and has no sign-off run. Its route on RTL files of
+The partition is signed off on the present RTL: its run (its RTL of 0618da1, flow of 913d565, run
+again with the present bench) gave SIGNOFF PASS, with +125.0 ps of setup slack at SS and +6.7 ps of
+hold slack at FF. The top is not. On the present RTL (84ef211) its route ended with 2 router
+violations before the ECO, and no sign-off run has judged it. Its route on RTL files of
 d943f0d has no router violation, and its whole sign-off run on that route
 passed 16 checks, among them ``rtl``, ``equiv``, ``crossings``, ``drc``, ``lvs`` and ``parasitics``,
 before the round that ran it closed. It missed ``slack`` (setup -22.0 ps at SS on 5 endpoints, hold

@@ -78,3 +78,23 @@ flow's own drop analysis reads 7.15 mV (1.14%) on VDD at its worst instance.
 ``make top-route-parasitics NUM_CORES=8`` (sign-off's ``--only parasitics``) wrote the route's three
 SPEF files in 2 minutes. The run was stopped 8 minutes later, while it timed the block for its own
 item, so that the ECO could start, and it has no verdict.
+
+ECO
+===
+
+``make -C flow top-eco NUM_CORES=12`` read those SPEF files. In its own view it repaired hold from
+-18.2 ps to +7.4 ps (331 hold buffers) and kept setup at 0.0 ps, with 389 new cells, 9 resized and
+380 swapped in threshold voltage, then routed every net again from the guides. The router's passes
+ended 2, 2, 1, 1, 1 and 1 after the first five, so the route ends after 10 passes with one
+violation, M2 spacing at a pin of class 2's write-buffer SRAM:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:g_class\[2\].u_port.u_write_buffer.bank_rdata\[444\] inst:g_class\[2\].u_port.u_write_buffer.g_bank\[1\].u_sram/u_macro
+
+Not done
+========
+
+The mend stage (``make -C flow top-eco-mend``), the final stage on the ECO's route, the swap stage
+and the whole sign-off run of this top were not run. The picture is of the route before the ECO.
