@@ -85,8 +85,8 @@ ECO
 ``make -C flow top-eco NUM_CORES=12`` read those SPEF files. In its own view it repaired hold from
 -18.2 ps to +7.4 ps (331 hold buffers) and kept setup at 0.0 ps, with 389 new cells, 9 resized and
 380 swapped in threshold voltage, then routed every net again from the guides. The router's passes
-ended 2, 2, 1, 1, 1 and 1 after the first five, so the route ends after 10 passes with one
-violation, M2 spacing at a pin of class 2's write-buffer SRAM:
+read 51,586, 6,362, 3,624, 122, 71, 2, 2, 1, 1, 1 and 1 violations, so the route ends after 11
+passes with one violation, M2 spacing at a pin of class 2's write-buffer SRAM:
 
 .. code-block:: text
 

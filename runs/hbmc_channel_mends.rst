@@ -89,8 +89,9 @@ build (22 minutes beside the top's detailed route):
    PASS  mutants      2 of 2 items passed, 1328 s
    SIGNOFF PASS hbmc_channel: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-Every figure in the table above came out the same, and ``runs/signoff.csv`` did not change. The same
-three mutants survive.
+The figures that the run records came out the same (``runs/signoff.csv`` did not change), and so
+did coverage (100% and 99.2%) and mutants (28 of 30, 19 of 20, the same three survivors). The other
+rows of the table above were not compared again.
 
 Not judged here
 ===============

@@ -72,6 +72,7 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-grt``         84ef211, flow 913d565        groute  -10.3 ps   -86 ps   +20.0 ps       0              48 min, 21,194 hold buffers, 128 slew violations
 ``top-route``       84ef211, flow 913d565        droute                                               2    57 min on 10 threads, 7 passes, peak 21.4 GB
 ``top-final``       84ef211, flow 913d565        final                                                     20 min on 10 threads, GDS, on the route with 2 violations
+``top-eco``         84ef211, flow 913d565        droute                                               1    every net routed again, 11 passes; setup 0.0, hold +7.4 ps in its view
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
