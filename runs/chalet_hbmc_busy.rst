@@ -93,8 +93,63 @@ passes with one violation, M2 spacing at a pin of class 2's write-buffer SRAM:
    violation type: Metal Spacing
            srcs: net:g_class\[2\].u_port.u_write_buffer.bank_rdata\[444\] inst:g_class\[2\].u_port.u_write_buffer.g_bank\[1\].u_sram/u_macro
 
-Not done
-========
+Mend, swaps and final stage
+===========================
 
-The mend stage (``make -C flow top-eco-mend``), the final stage on the ECO's route, the swap stage
-and the whole sign-off run of this top were not run. The picture is of the route before the ECO.
+``make -C flow top-eco-mend NUM_CORES=12`` (14:32 to 14:53) destroyed the wires of the one net at
+the SRAM pin and routed it again with its neighbours: 11 violations after the first pass, none after
+the second (``eco_mend: 0 violations left``), at a peak of 20.0 GB.
+
+The swap stage reads the parasitics of a sign-off run of the ECO's route. The release build gets them
+from ``make -C flow top-final`` and ``make top-eco-parasitics``; here the final stage was left out
+before the swaps, and the parasitics came from ``signoff run --only parasitics -j 12 --out
+build/signoff/chalet_hbmc_eco`` with a scratch copy of ``signoff/chalet_hbmc.toml`` whose ``odb`` is
+the mended ``5_route.odb`` (the same wires; the final stage adds no wire). It wrote the three SPEF
+files in 2 minutes and passed its own 3 items in 30 minutes; the swaps started once the SPEF files
+were written.
+
+``make -C flow top-eco-swap NUM_CORES=8`` (5 minutes) read those SPEF files: 53 pins over the
+320 ps slew limit at SS in its view, 32 drivers swapped to a faster threshold voltage in place, and 3
+pins left whose drivers have no faster flavor:
+
+.. code-block:: text
+
+   u_crossbar/g_link[2].u_link/_2164_/Y  320.00  327.82   -7.82 (VIOLATED)
+   u_crossbar/g_link[2].u_link/_2355_/A  320.00  324.72   -4.72 (VIOLATED)
+   place51183/A                          320.00  320.02   -0.02 (VIOLATED)
+
+Setup stayed at 0.0 ps and hold read +3.0 ps in that view. ``make -C flow top-final NUM_CORES=10``
+then wrote the final database and GDS in 20 minutes (flow drop 7.15 mV, 1.14%), and
+``runs/chalet_hbmc_route.png`` is drawn from it.
+
+Flat timing
+===========
+
+``make flat-timing-slow-func`` and ``flat-timing-fast-func`` (``FLAT_THREADS=1``) on the exports of
+the whole sign-off run below, with those of the partition's sign-off run:
+
+- ``func`` SS: setup -14.5 ps (TNS -19.5 ps) from the input ``cl1_req_valid`` into class 1's
+  ``u_request/ready_q``, hold +25.5 ps; ``ck_core`` at the partition pins 377.2 to 401.9 ps,
+  partition flops to 630.1 ps (every partition over 600), the top's flops to 617.8 ps, skew across
+  the block 96.4 ps (35.5 ps inside each partition); read clocks 209.5 to 244.2 ps of insertion with
+  skew up to 82.2 ps (``rck_pc0_dw1`` of every partition, against 80) and capture branches 149.0 to
+  167.1 ps; 64 Gray buses within 38.6 ps of spread and 153.8 ps of delay; 19 misses;
+- ``func`` FF: setup +99.4 ps, hold +3.0 ps, every read clock and Gray bus met, no miss.
+
+The flat report names only the worst path of each check. The scan links between partitions, whose
+setup at SS missed by 27.7 ps on the earlier RTL's fifth ECO route, are no worse than -14.5 ps here,
+and the endpoints other than the worst add up to -5.0 ps; which endpoints those are was not listed.
+
+``make flat-timing-slow-shift`` and ``flat-timing-fast-shift`` on the same exports: setup met in
+both (+561.6 ps at SS), hold met at SS (+9.6 ps) and missed at FF, -25.1 ps (TNS -3,472.6 ps) from
+crossbar link 4's ``dn_wd_data[54]`` into ch4, the top's link registers into the partitions, as on
+the earlier RTL's ECO routes (-34.8 ps at FF on the fifth).
+
+Other checks on these databases
+===============================
+
+- ``make scan-shift`` on both ``6_final`` databases: PASS, the partition's 8 chains of 613 to 1,337
+  flops and the top's 8 chains of 4,904 to 17,146 flops with its partitions (9 minutes);
+- ``make port-buffers`` on the sign-off run's databases: the 4,424 ports on partition pins pass;
+- ``make vt-share`` on the same exports: SLVT 18.0% of the block's cells, the top's own 15.7%, the
+  partition's 19.8%.

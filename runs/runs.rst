@@ -73,6 +73,9 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-route``       84ef211, flow 913d565        droute                                               2    57 min on 10 threads, 7 passes, peak 21.4 GB
 ``top-final``       84ef211, flow 913d565        final                                                     20 min on 10 threads, GDS, on the route with 2 violations
 ``top-eco``         84ef211, flow 913d565        droute                                               1    every net routed again, 11 passes; setup 0.0, hold +7.4 ps in its view
+``top-eco-mend``    84ef211, flow 913d565        droute                                               0    21 min, the one net at the SRAM pin routed again, 2 passes
+``top-eco-swap``    84ef211, flow 913d565        eco     0.0 ps              +3.0 ps                       flow's view, 32 drivers swapped in place, 3 slew pins left
+``top-final``       84ef211, flow 913d565        final                                                     20 min on 10 threads, GDS, on the mended and swapped route
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
