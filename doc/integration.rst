@@ -11,8 +11,8 @@ covers what the SoC needs in order to place, connect, time and test the block.
 .. note::
 
    The partition is signed off on the present RTL, which mends five defects found after its earlier
-   sign-off. The top is laid out on it but has no sign-off run, so the top's figures in this note come
-   from the layout of the RTL before those mends. The views described here can be built from
+   sign-off. The top is laid out on it, and its whole sign-off run had not ended when this note was
+   last brought up to date, so the top has no verdict. The views described here can be built from
    such routed databases for trial integration. The views that go to the SoC must come from a build whose
    sign-off run at both levels says SIGNOFF PASS, and each view's manifest names that run.
 
@@ -163,9 +163,9 @@ Stand-off from the PHY edge
 The partitions stand off the south edge by ``PARTITION_STANDOFF``, 0.384 um, which the top's floorplan
 scripts read from ``flow/chalet_hbmc/config.mk``: two pin lengths, which leave a 0.192 um M5 wire
 between each PHY port and its partition pin and keep the partitions on the M4 and M6 tracks. The
-partitions' origins are at y = 0.384 um. On the routed top of RTL files of d943f0d every one of the 4,456
-PHY nets has a routed wire, and sign-off's ``parasitics`` check, which wants extracted parasitics on
-every loaded net, passes (``runs/chalet_hbmc_rebuild.rst``). An earlier top, whose partitions abutted
+partitions' origins are at y = 0.384 um. On the present routed top sign-off's ``parasitics`` check,
+which wants extracted parasitics on every loaded net, the 4,456 PHY nets among them, passes
+(``runs/chalet_hbmc_busy.rst``). An earlier top, whose partitions abutted
 the edge, left these nets without a wire. The PHY slice still abuts the die edge, and the ports keep
 their x positions.
 
@@ -197,15 +197,15 @@ Every clock has 40 ps of setup and 10 ps of hold uncertainty in the SDC. Inside 
 passes a clock mux that selects ``scan_clk`` in ``test_mode``, so the SoC needs no clock mux of its own.
 The targets at SS are 600 ps of ``ck_core`` insertion from the top pin to any flop, 80 ps of skew within
 a partition and 100 ps across the block, and 350 ps of insertion and 80 ps of skew for each read clock
-from the partition pin. Flat timing at SS of that routed top misses the ``ck_core``
-targets: the partitions' ``ck_core`` pins are reached in 371.8 to 384.3 ps against the plan's 300, the
-partitions' flops in 600.3 to 613.2 ps, the top's own in up to 646.7 ps, and the skew across the block
-is 132.1 ps; the skew inside each partition is 38.7 ps. The read clocks reach their registers in 214.2
-to 245.8 ps, with at most 71.3 ps of skew between the latest arrivals, and the capture registers in
-149.1 to 185.5 ps, whose own budget is 250 ps. These figures come from the slow ``func`` run of flat
-timing in ``runs/chalet_hbmc_rebuild.rst``, on sign-off's exports of that top and of the signed-off
-partition. The read-clock skew target is missed, since the partition's own latency report spreads each
-read clock's registers over 92 to 94 ps.
+from the partition pin. Flat timing at SS of the present routed top misses the ``ck_core`` insertion
+targets: the partitions' ``ck_core`` pins are reached in 377.2 to 401.9 ps against the plan's 300,
+the partitions' flops in 605.2 to 630.1 ps and the top's own in up to 617.8 ps, against 600; the skew
+across the block is 96.4 ps and inside each partition 35.5 ps, both met. The read clocks reach their
+registers in 209.5 to 244.2 ps, and the capture registers in 149.0 to 167.1 ps, whose own budget is
+250 ps. The skew of read clock ``rck_pc0_dw1`` is 82.2 ps in every partition, so that target is
+missed; the other three read clocks spread 67.6 to 71.9 ps. These figures come from the slow ``func``
+run of flat timing in ``runs/chalet_hbmc_busy.rst``, on the exports of the top's whole sign-off run on
+RTL 84ef211 and of the signed-off partition's.
 
 Port budgets
 ============
@@ -329,9 +329,8 @@ Power
 The top is fed at the SoC's bump sites on M9, over its own M8 and M9 mesh. The M7 straps join each
 partition's M6 straps from above. The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add. The partition gets 1.0% and the top 2.0%, with an ideal supply at the M9
-feed points. Sign-off read 0.71% in the partition (flow of c26b633) and 1.24% in an earlier top (RTL
-958dc5e, flow of cce81da). On the top of RTL files of d943f0d the flow's own analysis reads 0.93% at SS
-(``runs/chalet_hbmc_rebuild.rst``); sign-off's ``ir`` check has not judged that top yet.
+feed points. Sign-off read 0.91% in the partition and, on the present top, 1.28% on VDD and 1.32% on
+VSS (the ``ir`` logs of its whole run, ``runs/chalet_hbmc_busy.rst``).
 
 SRAM model
 ==========
@@ -358,39 +357,34 @@ The sixth is ``electrical:port_buffers``. Sign-off counts a hardened partition's
 4,424 PHY ports that go straight to their partition's pin read as unbuffered, though the partition
 has a buffer behind each such pin. ``make port-buffers`` stands in for it: each such port must reach
 one partition pin alone, whose net inside the partition joins it to one buffer. It passes on the
-databases of the top's whole sign-off run on RTL files of d943f0d (``runs/chalet_hbmc_rebuild.rst``).
+databases of the top's whole sign-off run on RTL 84ef211 (``runs/chalet_hbmc_busy.rst``).
 
 What is not signed off
 ======================
 
 The partition is signed off on the present RTL: its run (its RTL of 0618da1, flow of 913d565, run
 again with the present bench) gave SIGNOFF PASS, with +125.0 ps of setup slack at SS and +6.7 ps of
-hold slack at FF. The top is not. On the present RTL (84ef211) its route ended with 2 router
-violations before the ECO, and no sign-off run has judged it. Its route on RTL files of
-d943f0d has no router violation, and its whole sign-off run on that route
-passed 16 checks, among them ``rtl``, ``equiv``, ``crossings``, ``drc``, ``lvs`` and ``parasitics``,
-before the round that ran it closed. It missed ``slack`` (setup -22.0 ps at SS on 5 endpoints, hold
--20.1 ps at FF on 155) and ``electrical`` (562 pins over the 320 ps slew limit at SS, in the crossbar
-links), and ``macros``, ``routing``, ``power``, ``ir``, ``clocks``, ``sdc``, ``constrained``,
-``exceptions``, ``levels``, ``goals`` and ``faults`` had no verdict (``runs/chalet_hbmc_rebuild.rst``).
-ECOs on that run's parasitics repair setup, hold and slew in the flow's view, and since the fourth
-they route every net again, which comes out clean (the fourth after a scripted mend,
-``runs/chalet_hbmc_eco.rst``). A partial sign-off
-run on the fifth ECO's route reads hold met at every corner in both modes, setup -1.1 ps at SS on 3
-endpoints and, after threshold-voltage swaps in place, 2 slew pins over the limit at SS (none at
-TT or FF); its ``drc``, ``lvs``, ``routing`` and
-``clocks`` have not run. Flat timing of that route misses setup on the scan links between partitions
-(-27.7 ps at SS), hold at FF on partition outputs into the crossbar (-7.7 ps), the ``ck_core``
-insertion and skew targets (see Clocks), and, in ``shift``, hold from the top's link registers into
-the partitions (-34.8 ps at FF), because the partitions' ``ck_core`` registers take ``scan_clk`` at
-their own ``scan_clk`` pin in that mode. The top's own sign-off times ``shift`` with the partition's
-functional view and cannot show that miss; timing the block in ``shift`` with the partition's shift
+hold slack at FF. The top is not. On the present RTL (84ef211) it was routed, taken through the
+scripted ECO on sign-off's parasitics (every net routed again), the mend stage (no router violation
+left) and threshold-voltage swaps in place, and given its final stage (``runs/chalet_hbmc_busy.rst``).
+Its whole sign-off run on that database passed ``slack`` at every corner in both modes (setup +5.7 ps
+at SS at the worst register, hold +3.0 ps at FF), ``drc``, ``lvs``, ``ir``, ``parasitics``, ``rtl``,
+``equiv``, ``crossings`` and the other checks that it had judged, except ``electrical``: 3 pins over
+the 320 ps slew limit at SS (327.8 ps at most, drivers at SLVT already) and the port-buffer
+``tool:`` item. Its clock audits were still running when this note was last brought up to date, so
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals`` and ``faults`` have no
+verdict on it. Flat timing of that top misses setup at SS by 14.5 ps from the input
+``cl1_req_valid``, the ``ck_core`` insertion targets and one read clock's skew (see Clocks), and, in
+``shift``, hold from the top's link registers into the partitions (-25.1 ps at FF), because the
+partitions' ``ck_core`` registers take ``scan_clk`` at their own ``scan_clk`` pin in that mode. The
+top's own sign-off times ``shift`` with the partition's functional view and cannot show that miss;
+timing the block in ``shift`` with the partition's shift
 views would show it. The throughput goal is missed (64.2 B a cycle against 96, the mean of ten seeds in
 16,000-cycle windows, ``make throughput`` on b9658b0). Every miss stands in
 ``signoff/pending`` with its figure and run.
 
-``make handoff-chalet_hbmc`` was started on the exports of the top's whole sign-off run on the present
-RTL and had written the GDS, LEF, netlist, SPEF, both modes' SDC and five of the six Liberty models
+``make handoff-chalet_hbmc`` was started on the exports of the top's whole sign-off run on the RTL
+files of d943f0d and had written the GDS, LEF, netlist, SPEF, both modes' SDC and five of the six Liberty models
 when the round that ran it closed; its read-back checks did not run. On an older top (RTL 958dc5e,
 flow cce81da) it failed as it should: that top's sign-off run had read an older partition GDS, and
 its SPEF left 2,336 PHY nets without parasitics. A hand-off from a signed-off top has not been made.

@@ -153,3 +153,67 @@ Other checks on these databases
 - ``make port-buffers`` on the sign-off run's databases: the 4,424 ports on partition pins pass;
 - ``make vt-share`` on the same exports: SLVT 18.0% of the block's cells, the top's own 15.7%, the
   partition's 19.8%.
+
+Whole sign-off run
+==================
+
+``signoff run signoff/chalet_hbmc.toml -j 13 --record``, started at 15:27 on the final database
+above from commit 3a42c76, whose pending list no longer had the ``ir`` and ``levels`` rows. Its log,
+in order, up to the point reached when the round closed:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 58 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 119 s
+   PASS  structure    7 of 7 items passed, 160 s
+   PASS  equiv        6 of 6 items passed, 228 s
+   PASS  coverage     3 of 3 items passed, 232 s
+   PASS  gatesim      24 of 24 items passed, 705 s
+   PASS  placement    4 of 4 items passed, 878 s
+   PASS  mutants      2 of 2 items passed, 1109 s
+   PASS  rtl          7 of 7 items passed, 1181 s
+   PASS  grid         7 of 7 items passed, 1564 s
+   PASS  power        3 of 3 items passed, 1766 s
+   PASS  lvs          7 of 7 items passed, 2845 s
+   PASS  drc          3 of 3 items passed, 3119 s
+   PASS  crossings    5 of 5 items passed, 3318 s
+   PASS  macros       11 of 11 items passed, 3473 s
+   PASS  parasitics   3 of 3 items passed, 4192 s
+   OPEN  electrical   10 of 13 items passed, 4192 s
+   FAIL  slack        45 of 46 items passed, 4200 s
+   PASS  corners      11 of 11 items passed, 4200 s
+   PASS  ir           2 of 2 items passed, 4666 s
+
+- ``slack``: every timing item passes; the one fail is ``pending/*: nothing fails under the pending
+  row chalet_hbmc:slack: remove the row``. The row was kept for this run because the ECO's own view
+  had read 0.0 ps of setup and the earlier RTL's fifth ECO route had missed by 1.1 ps in sign-off's
+  view; it was removed after (c85d234). Worst slacks from the run's ``timing/MODE/CORNER/sta.tsv``:
+
+  .. code-block:: text
+
+     func  SS  setup  0.0 ps at the lockup latch scan_lockup_3 (latch setup); +5.7 ps at the worst
+                      register, cl1_req_valid into g_class[1].u_port.u_request/ready_q
+     func  TT  setup +17.8 ps   FF +99.4 ps
+     func  hold  SS +9.8 ps  TT +13.4 ps  FF +3.0 ps (class 1's completion queue, a scan-in pin)
+     shift setup SS +4,255 ps; hold SS +27.1 ps  TT +16.0 ps  FF +3.0 ps
+
+- ``electrical``: slew at SS in ``func`` and ``shift``, 3 pins each (the three that the swap stage
+  left, 327.8 ps at most), and the port-buffer ``tool:`` item (4,424 ports, unchanged); slew at TT
+  and FF, capacitance and fanout pass.
+- ``drc`` ran its deck on 461 of the die's 2,304 windows; ``lvs`` traced metal and vias to the cells'
+  pins (the kit has no LVS deck), the partitions not checked inside.
+- ``ir``: 8.93 mV (1.28%) on VDD and 9.26 mV (1.32%) on VSS at worst, against 2.0%.
+- ``mutants``: survivors 0, 16 and 29 of all and 95 of the control logic, as in the ``--only`` run
+  on a968b42.
+
+After ``ir`` the run went on to its clock audits, one mode at a time on one core: that of ``func`` at
+SS started at 16:45 and was stepping through the top's ports when the round closed. ``routing``,
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and
+``record`` had not ended, the run had no verdict and wrote no report or record, and the stop ended it.
+A second whole run with the ``slack`` row removed was started at 16:50 and stopped at 17:08, since it
+could not end within the round.
