@@ -212,7 +212,10 @@ in order, up to the point reached when the round closed:
   on a968b42.
 
 After ``ir`` the run went on to its clock audits, one mode at a time on one core: that of ``func`` at
-SS started at 16:45 and was stepping through the top's ports when the round closed. ``routing``,
+SS started at 16:45. By 19:12 it had timed the 93 clock pairs and the 6,717 port groups without
+exceptions (about an hour, the ports at about 130 a minute), the clock pairs again with them, and
+2,633 port groups with them, at about 50 a minute, so it needed more than an hour more before the
+``shift`` audit could start. ``routing``,
 ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and
 ``record`` had not ended, the run had no verdict and wrote no report or record, and the stop ended it.
 A second whole run with the ``slack`` row removed was started at 16:50 and stopped at 17:08, since it

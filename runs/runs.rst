@@ -76,6 +76,7 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``top-eco-mend``    84ef211, flow 913d565        droute                                               0    21 min, the one net at the SRAM pin routed again, 2 passes
 ``top-eco-swap``    84ef211, flow 913d565        eco     0.0 ps              +3.0 ps                       flow's view, 32 drivers swapped in place, 3 slew pins left
 ``top-final``       84ef211, flow 913d565        final                                                     20 min on 10 threads, GDS, on the mended and swapped route
+``signoff run``     84ef211, flow 913d565        final   0.0 ps     0        +3.0 ps (FF)             0    whole run, no verdict when the round closed (clock audits); 3 slew pins
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
