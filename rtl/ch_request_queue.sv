@@ -2,7 +2,10 @@
 // issues. At push we record which older entries go to the same address (bank, row and column), and
 // the request waits until all of them have left, so requests to one address keep their order while
 // others may pass. Every cycle we also register which entries could serve a read slot and a write slot
-// in the next cycle, so that the slot itself only takes the oldest registered candidate.
+// in the next cycle, so that the slot itself only takes the oldest registered candidate. Younger
+// requests of the other direction can keep a bank busy at every entry of a request's direction, so
+// once the oldest request has been the oldest for AGE_LIMIT cycles we close its bank to that direction
+// until it issues.
 module ch_request_queue
   import hbmc_pkg::*;
 #(
@@ -42,6 +45,7 @@ module ch_request_queue
   } request_t;
 
   localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
+  localparam int AGE_W = $clog2(AGE_LIMIT + 1);
   localparam int SELECT_COPIES = 2;
 
   // bit of the pair (first, second), first < second
@@ -68,6 +72,16 @@ module ch_request_queue
   logic [DEPTH-1:0] older [DEPTH];
   logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] pick;
+
+  logic [DEPTH-1:0] oldest;
+  logic [DEPTH-1:0] oldest_q;
+  logic [AGE_W-1:0] age_q;
+  request_t         oldest_entry;
+  logic             hold_q;
+  logic             hold_write_q;
+  logic [3:0]       hold_bank_q;
+  logic [15:0]      closed_to_read;
+  logic [15:0]      closed_to_write;
 
   // push into the lowest free entry
   // An entry that issued in the previous cycle is still counted as taken here, and it is freed
@@ -165,12 +179,59 @@ module ch_request_queue
     end
   end
 
+  // age of the oldest entry
+  // An entry that issued in the previous cycle no longer counts, so the next one starts its count.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      oldest[i] = remain[i] && !(|(remain & older[i]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oldest_q <= '0;
+      age_q <= '0;
+    end else begin
+      oldest_q <= oldest;
+      if (oldest != oldest_q) begin
+        age_q <= '0;
+      end else if (age_q != AGE_W'(AGE_LIMIT)) begin
+        age_q <= age_q + AGE_W'(1);
+      end
+    end
+  end
+
+  always_comb begin
+    oldest_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      oldest_entry = oldest_entry | (entry[i] & {$bits(request_t){oldest_q[i]}});
+    end
+  end
+
+  // bank closed to the other direction
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_q <= 1'b0;
+      hold_write_q <= 1'b0;
+      hold_bank_q <= '0;
+    end else begin
+      hold_q <= age_q == AGE_W'(AGE_LIMIT) && oldest == oldest_q && oldest_q != '0;
+      hold_write_q <= oldest_entry.write;
+      hold_bank_q <= oldest_entry.bank;
+    end
+  end
+
+  assign closed_to_read = hold_q && hold_write_q ? 16'(1) << hold_bank_q : '0;
+  assign closed_to_write = hold_q && !hold_write_q ? 16'(1) << hold_bank_q : '0;
+
   // candidates for the next slot
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
+      logic [3:0] bank;
+      bank = push_slot[i] ? push_bank : entry[i].bank;
       write_next[i] = push_slot[i] ? push_write : entry[i].write;
-      ready_next[i] = valid_next[i] && !(|depend_next[i])
-                      && bank_ready_next[push_slot[i] ? push_bank : entry[i].bank];
+      ready_next[i] = valid_next[i] && !(|depend_next[i]) && bank_ready_next[bank]
+                      && !(write_next[i] ? closed_to_write[bank] : closed_to_read[bank]);
     end
   end
 

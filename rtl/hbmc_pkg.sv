@@ -9,6 +9,8 @@ package hbmc_pkg;
   localparam int NUM_PC_IDS = NUM_CHANNELS * NUM_PCS;
   // smallest allowed depth, since the placed count is above 217,000 even here
   localparam int QUEUE_DEPTH = 12;
+  // cycles as the oldest in its queue before a request closes its bank to the other direction
+  localparam int AGE_LIMIT = 512;
   localparam int SLOTS = 128;
   localparam int SLOT_W = 7;
   localparam int TAG_W = 7;

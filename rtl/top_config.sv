@@ -61,12 +61,11 @@ module top_config
   localparam int REFRESH_WINDOW_ACTIVATIONS = 3;
   localparam int REFRESH_SPACING = T_RREFD - 1;
 
-  // An owned PC needs a read and a write entry that its own refresh entries (tRREFD) and the bank-busy
-  // time of its bundles of the other direction never block, counting round the frame. The busy time
-  // covers the turnaround gap too. The stream starts at row 0, so an entry in the first rows is judged
-  // twice: on the rows before it, and at the end on the distances from the last rows.
-  localparam int LONGEST_BUSY = BUSY_READ > BUSY_WRITE ? BUSY_READ : BUSY_WRITE;
-  localparam int EARLY_ROWS = (LONGEST_BUSY > T_RREFD ? LONGEST_BUSY : T_RREFD) - 1;
+  // An owned PC needs a read and a write entry that its own refresh entries (tRREFD) and turnaround
+  // gaps never block, counting round the frame. The stream starts at row 0, so an entry in the first
+  // rows is judged twice: on the rows before it, and at the end on the distances from the last rows.
+  localparam int LONGEST_GAP = GAP_READ_TO_WRITE > GAP_WRITE_TO_READ ? GAP_READ_TO_WRITE : GAP_WRITE_TO_READ;
+  localparam int EARLY_ROWS = (LONGEST_GAP > T_RREFD ? LONGEST_GAP : T_RREFD) - 1;
   localparam int DISTANCE_W = $clog2(EARLY_ROWS + 2);
   localparam int SUM_W = DISTANCE_W + 1;
   localparam logic [DISTANCE_W-1:0] NO_ENTRY = '1;
@@ -162,11 +161,11 @@ module top_config
   endfunction
 
   function automatic logic read_clear(input logic [SUM_W-1:0] from_refresh, input logic [SUM_W-1:0] from_write);
-    return from_refresh >= SUM_W'(T_RREFD) && from_write >= SUM_W'(BUSY_WRITE);
+    return from_refresh >= SUM_W'(T_RREFD) && from_write >= SUM_W'(GAP_WRITE_TO_READ);
   endfunction
 
   function automatic logic write_clear(input logic [SUM_W-1:0] from_refresh, input logic [SUM_W-1:0] from_read);
-    return from_refresh >= SUM_W'(T_RREFD) && from_read >= SUM_W'(BUSY_READ);
+    return from_refresh >= SUM_W'(T_RREFD) && from_read >= SUM_W'(GAP_READ_TO_WRITE);
   endfunction
 
   // packet fields
@@ -266,8 +265,8 @@ module top_config
     for (int p = 0; p < NUM_PC_IDS; p++) begin
       row_read[p] = row_pc[p / NUM_PCS] == 1'(p % NUM_PCS) && row_kind[p / NUM_PCS] == KIND_READ;
       row_write[p] = row_pc[p / NUM_PCS] == 1'(p % NUM_PCS) && row_kind[p / NUM_PCS] == KIND_WRITE;
-      row_read_clear[p] = row_read[p] && refresh_history[p] == '0 && write_distance[p] >= DISTANCE_W'(BUSY_WRITE);
-      row_write_clear[p] = row_write[p] && refresh_history[p] == '0 && read_distance[p] >= DISTANCE_W'(BUSY_READ);
+      row_read_clear[p] = row_read[p] && refresh_history[p] == '0 && write_distance[p] >= DISTANCE_W'(GAP_WRITE_TO_READ);
+      row_write_clear[p] = row_write[p] && refresh_history[p] == '0 && read_distance[p] >= DISTANCE_W'(GAP_READ_TO_WRITE);
     end
   end
 
