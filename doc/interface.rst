@@ -437,21 +437,20 @@ A table is legal when it meets these rules, checked over all 128 rows against th
    * - 7
      - Every PC that a class owns has at least one read entry and one write entry outside the shadow of
        its own entries, counting from row 127 round to row 0. A read entry is outside it when none of
-       the 7 rows before it holds a refresh entry of that PC and none of the 43 rows before it a write
+       the 7 rows before it holds a refresh entry of that PC and none of the 11 rows before it a write
        entry of that PC. A write entry is outside it when none of the 7 rows before it holds a refresh
-       entry of that PC and none of the 38 rows before it a read entry of that PC.
-     - The PC's REFSB issues in every frame, and tRREFD then forbids its ACTs for 7 rows. A read
-       bundle keeps its bank busy for ``BUSY_READ`` (39) slots from its ACT and a write bundle for
-       ``BUSY_WRITE`` (44), which covers the turnaround gap too. A queue takes the oldest request of
-       the slot's direction whose bank is ready, so younger requests of the other direction to the same
-       bank can keep that bank busy at every entry of the waiting direction that lies in such a shadow.
-       The waiting request then holds its tag and queue entry for good, and a drain of the PC never
-       ends.
+       entry of that PC and none of the 12 rows before it a read entry of that PC.
+     - The PC's REFSB issues in every frame, and tRREFD then forbids its ACTs for 7 rows. The turnaround
+       forbids a write's ACT for 12 rows after an issued read and a read's ACT for 11 rows after an
+       issued write. With every entry of one direction in such a shadow, a queued request of that
+       direction never issues while the other direction keeps its entries busy. It holds its tag and
+       queue entry for good, and a drain of the PC never ends. Outside the shadows the request's bank
+       can still be busy with younger requests of the other direction, or an earlier entry of its own
+       direction can take a younger request and shut the entry for tRRD. The queue's age hold (Where
+       requests meet) clears both, so every queued request issues.
 
-For example, a PC whose only write entry lies 30 rows after one of its reads breaks rule 7, and so does
-one whose reads all lie within 7 rows after its refresh entry or 43 rows after its write entries. In
-the reset table below, the write entries with i of 23 to 29 lie at least 40 rows after the PC's last
-read, and the read entries with i of 8 to 13 at least 44 rows after its last write.
+For example, a PC whose only write entry lies 4 rows after one of its reads breaks rule 7, and so does
+one whose reads all lie within 7 rows after its refresh entry or 11 rows after its write entries.
 
 A refresh entry of a PC that no class owns still refreshes that PC. An idle entry, or a read or write
 entry whose PC has no suitable request, leaves the slot unused.
@@ -729,7 +728,11 @@ complete in the order of their ACTs, and responses leave in completion order.
        It makes no access.
    * - One PC's queue at a read or write slot
      - The oldest request of the slot's direction whose bank is ready and that has no older request to
-       the same address issues. If there is none, the slot is skipped.
+       the same address issues. If there is none, the slot is skipped. Once the oldest request in the
+       queue has been the oldest for 512 cycles (``AGE_LIMIT``), requests of the other direction to its
+       bank are not taken until it issues. Without this hold, younger requests of the other direction
+       could keep that bank busy at every entry of its direction. Four frames keep the hold out of
+       ordinary traffic, where a shorter one costs throughput.
    * - A class's dispatch pool
      - The oldest request whose PC has a credit leaves, one a cycle. Requests for a PC without credit
        wait and let the others pass.

@@ -99,6 +99,14 @@ the queue goes to the same address (bank, row and column) and the PC's timers al
 qualifies, the slot is skipped. This decision covers both PCs, the bank timers and the activation
 window, and it completes in one core cycle.
 
+Oldest-first within a direction is not enough on its own. Younger requests of the other direction to
+the same bank can keep that bank busy at every entry of the waiting request's direction, frame after
+frame, and the table rules cannot rule that out without costing read-only throughput. So each queue
+counts how long its oldest request has been the oldest, and after ``AGE_LIMIT`` cycles it closes that
+request's bank to the other direction until the request issues (the interface specification, Where
+requests meet). The count, the oldest mask and the registered hold take 28 flops a PC, and the hold
+enters the registered candidate masks, so the slot's own path is unchanged.
+
 Requests to one address reach the queue in the order in which they were accepted, since the dispatch
 pool keeps the order of each PC, and therefore reach the DRAM in that order, so a read after a write
 returns the written word. Requests to the same bank with another row or column may pass
@@ -494,8 +502,8 @@ turn costs three positions and one write-to-read turn costs two, one of which ca
 table with one turn of each direction a frame does better. The table meets all seven legality rules. In
 particular, no read or write falls in row 127, the refresh entries sit in rows 120 to 123, and the 15
 rows before each refresh entry hold exactly three writes of its PC, the last of them 4 rows earlier. For
-rule 7, the reads with i of 8 to 13 come at least 44 rows after the PC's last write and 40 after its
-refresh entry, and the writes with i of 23 to 29 at least 40 rows after its last read.
+rule 7, the first read of a PC comes 8 rows after its refresh entry and 12 after its last write, and its
+first write 16 rows after its last read.
 
 Budget
 ------
@@ -574,8 +582,8 @@ every 40 cycles (``BUSY_READ`` on the 4-slot grid).
 At 0.75 requests a cycle with a 50/50 mix, about 0.75 x 92 = 69 tags are in use on average. The 128 tags
 carry the target as long as the mean hold time stays below 128 / 0.75 = 171 cycles, almost twice the
 estimate.
-Read-only traffic at the 92 B limit (0.72 requests a cycle) has no direction wait, about 67 cycles of
-hold time and 48 tags in use.
+Read-only traffic at the 116 B limit (0.91 requests a cycle) has no direction wait, about 67 cycles of
+hold time and 61 tags in use.
 
 The count that would refute this is the number of tags in use per class in the ``workload`` run. If it
 averages above about 100, or a class finds no free tag in more than 1% of its cycles, the tags are too few.
@@ -689,14 +697,13 @@ Read-only and the class cap
 ---------------------------
 
 Rule 3 gives every PC a write entry, so no legal table is read-only. With read-only traffic the write
-entries never issue and cost no turnaround, but rule 7 keeps the 38 rows before one of them free of the
-PC's reads, so one gap between two reads of the PC spans at least 40 rows. The refresh fits into that gap
-at no extra cost. With a read in row x, the refresh can sit in x + 4 and the write in x + 39, which rules
-6 and 7 allow, and the next read follows in x + 40. Every other gap spans at least the 4 rows of tRRD.
-Around the ring of 128 rows a PC with n reads then needs 4 x (n - 1) + 40 rows, so it can carry at most
-23 reads (4 x 22 + 40 = 128). That gives 16 x 23 x 32 B / 128 = 92 B a cycle. The ``readonly`` bench
-run uses a table with 348 read entries (22 on most PCs, so at most 87 B a cycle), which keeps its check
-of a held-back burst, and read 77.3 B a cycle at seed 1 on the RTL of 84ef211.
+entries never issue and cost no turnaround, but rule 7 keeps the 12 rows before one of them free of the
+PC's reads, so one gap between two reads of the PC spans at least 14 rows. The refresh fits into that gap
+at no extra cost. With a read in row x, the refresh can sit in x + 4 and the write in x + 13, which rules
+6 and 7 allow, and the next read follows in x + 14, 10 rows after the REFSB. Every other gap spans at
+least the 4 rows of tRRD. Around the ring of 128 rows a PC with n reads then needs 4 x (n - 1) + 14 rows,
+so it can carry at most 29 reads (4 x 28 + 14 = 126). That gives 16 x 29 x 32 B / 128 = 116 B a cycle.
+The ``readonly`` bench run measures it.
 
 A class port moves one word a cycle, 32 B, so the four ports cap the total at 128 B a cycle. Table rule 1
 gives a class at most one read, write or refresh entry per row, so a class can never be scheduled above
@@ -725,8 +732,8 @@ read its next word straight from the SRAM, it would lose the cycle whenever a la
 which happens half the time a landing occurs. At a port rate of r words a cycle with as many landings,
 r = 1 - r/2, so r = 2/3, which is 21 B a class and about 85 B a cycle read-only. The read-ahead of the
 two banks (Responses) avoids this. With w landings and r responses a cycle in a class, each bank serves
-(w + r) / 2 accesses a cycle. At the 92 B read-only limit (0.72 words a class a cycle) that keeps each
-bank 72% busy (estimate). A read at the head of the completion queue still
+(w + r) / 2 accesses a cycle. At 96 B read-only (0.75 words a class a cycle) that keeps each bank 75%
+busy, and at the 116 B read-only limit 91% (estimate). A read at the head of the completion queue still
 waits a cycle whenever a landing writes its bank in the cycle in which its word would be read ahead, and
 the responses behind it wait with it. The ``readonly`` run shows whether that costs rate.
 
