@@ -259,14 +259,13 @@ package hbmc_ref_model;
   endfunction
 
   // Rule 7: whether an entry of the PC lies outside the shadow of the PC's own entries. A
-  // REFSB holds the next ACT for 7 rows, and a bundle of the other direction can keep the
-  // entry's bank busy for BUSY_READ (after a read) or BUSY_WRITE (after a write) slots.
+  // REFSB holds the next ACT for 7 rows, a read holds a write for 12 and a write a read for 11.
   function automatic bit entry_in_clear(slot_table_t table_value, int channel, int pc, logic [1:0] kind);
     /* verilator no_inline_task */
     logic [1:0] other;
     int other_rows;
     other = kind == KIND_READ ? KIND_WRITE : KIND_READ;
-    other_rows = kind == KIND_READ ? BUSY_WRITE - 1 : BUSY_READ - 1;
+    other_rows = kind == KIND_READ ? GAP_WRITE_TO_READ - 1 : GAP_READ_TO_WRITE - 1;
     for (int row = 0; row < SLOTS; row++) begin
       bit clear;
       if (table_value[row][channel] != {pc[0], kind})

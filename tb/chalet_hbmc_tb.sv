@@ -464,6 +464,19 @@ module chalet_hbmc_tb;
     send_packet(activate_packet(), expect_err, {"activate ", what});
   endtask
 
+  // An activate of a legal table. When the RTL refuses it anyway, the model keeps the table it had,
+  // and the caller leaves out the traffic meant for the new one.
+  task automatic activate_legal(string what, output bit taken);
+    slot_table_t previous;
+    int handle;
+    previous = model.active_table;
+    handle = handle_count;
+    activate(0, what);
+    taken = answer_seen.exists(handle) && !answer_err[handle];
+    if (!taken)
+      model.active_table = previous;
+  endtask
+
   function automatic void class_defaults();
     for (int c = 0; c < NUM_CLASSES; c++) begin
       isolated[c] = 0;
@@ -812,10 +825,15 @@ module chalet_hbmc_tb;
 
   task automatic test_readonly();
     real rate;
+    bit taken;
     cycle_limit = cycle + 16000;
     per_pc_rules();
+    if (!table_legal(readonly_table(), reset_map()))
+      fail("bench: the read-only table is not legal");
     write_rows(readonly_table(), 0, SLOTS);
-    activate(0, "of the read-only table");
+    activate_legal("of the read-only table", taken);
+    if (!taken)
+      return;
     for (int c = 0; c < NUM_CLASSES; c++)
       traffic(c, 4, 100, 0);
     window_start = cycle + 300;
@@ -823,14 +841,13 @@ module chalet_hbmc_tb;
     wait (cycle >= window_end);
     rate = real'(window_responses) * 32.0 / real'(window_end - window_start);
     report_window();
-    $display("read-only bytes per cycle %0.1f, at most 87 with 22 bundles per PC a frame (21 on odd channels' pc1)",
-             rate);
+    $display("read-only bytes per cycle %0.1f, at most 108 with 27 bundles per PC a frame", rate);
 
-    // One burst on every channel held back past its release, from a pc0 read in rows 60 to 67,
-    // with the queues full of reads. The last reads before the stop are then pc1's in rows 90 to
-    // 99, and the row 68 later is a pc1 read slot, which a read path that resumes a cycle early
-    // can use.
-    wait_slot(71);
+    // One burst on every channel held back past its release, from a read in the first slots of a
+    // frame, with the queues full of reads. The last read before the stop then lies in rows 34 to
+    // 38, and the row 68 later is a read slot of the same PC, which a read path that resumes a
+    // cycle early can use.
+    wait_slot(11);
     for (int n = 0; n < NUM_CHANNELS; n++)
       hold_from[n] = cycle + 1;
     wait_cycles(2 * SLOTS);
@@ -2315,8 +2332,8 @@ module chalet_hbmc_tb;
     wait_class_idle(1);
   endtask
 
-  // Table rule 7. The spread table is legal. Moving PC 5's only write from row 49 to one row after
-  // its refresh (row 70), or to five rows after its read (row 15), puts it in a shadow, and the
+  // Table rule 7. The spread table is legal. Moving PC 5's only write to one row after its
+  // refresh (row 70), or to five rows after its read (row 15), puts it in a shadow, and the
   // activate refuses both. The reset table with ch0 pc0 refreshing twice keeps its writes clear.
   task automatic test_shadowed_entries();
     slot_table_t spread;
@@ -2326,10 +2343,10 @@ module chalet_hbmc_tb;
 
     spread = spread_table();
     after_refresh = spread;
-    after_refresh[49][2] = '0;
+    after_refresh[42][2] = '0;
     after_refresh[70][2] = {1'b1, KIND_WRITE};
     after_read = spread;
-    after_read[49][2] = '0;
+    after_read[42][2] = '0;
     after_read[15][2] = {1'b1, KIND_WRITE};
     if (!table_legal(spread, reset_map()) || table_legal(after_refresh, reset_map())
         || table_legal(after_read, reset_map()) || !table_legal(refresh_twice_table(), reset_map()))
@@ -2342,7 +2359,7 @@ module chalet_hbmc_tb;
     push(1, 0, address(1, 4, 50, 6));
     wait_class_idle(1);
 
-    write_rows(after_refresh, 49, 1);
+    write_rows(after_refresh, 42, 1);
     write_rows(after_refresh, 70, 1);
     activate(1, "with PC 5's only write one row after its refresh");
     write_rows(after_read, 15, 1);
@@ -2353,118 +2370,183 @@ module chalet_hbmc_tb;
     activate(0, "of the reset table with ch0 pc0 refresh entries in rows 104 and 120");
   endtask
 
-  // Class 1 keeps four requests to PC 5 bank 3 in flight, of the direction opposite to late_write,
-  // and after 400 cycles adds one of that direction to row 9 column 4. The steady requests are
-  // younger than the late one, and at each entry of their own direction they keep bank 3 busy.
-  localparam int BUSY_BOUND_FRAMES = 12;
+  // Requests of one class to one PC that keep bank 3 busy at every entry of the other direction.
+  // Either feed_write requests to bank 3 alternate with requests of the other direction to the
+  // other banks, with the class port never idle, or four feed_write requests to bank 3 are kept
+  // in flight. Their rows start at 16, clear of the late request in row 9.
+  bit feed_on = 0;
+  bit feed_alternate;
+  bit feed_write;
+  bit feed_to_bank = 1;
+  int feed_class;
+  int feed_index;
 
-  function automatic void keep_bank_busy(bit write);
-    if (requests[1].size() + model.outstanding(1) < 4)
-      push(1, write, address(1, 3, $urandom_range(16383), $urandom_range(31)), random_word());
+  always @(posedge ck_core) begin
+    if (feed_on && feed_alternate && requests[feed_class].size() < 2) begin
+      int bank;
+      bit write;
+      bank = 3;
+      write = feed_write;
+      if (!feed_to_bank) begin
+        bank = $urandom_range(14);
+        if (bank >= 3)
+          bank++;
+        write = !feed_write;
+      end
+      push(feed_class, write, address(feed_index, bank, 16 + $urandom_range(16367), $urandom_range(31)), random_word());
+      feed_to_bank = !feed_to_bank;
+    end
+    if (feed_on && !feed_alternate && requests[feed_class].size() + model.outstanding(feed_class) < 4)
+      push(feed_class, feed_write, address(feed_index, 3, 16 + $urandom_range(16367), $urandom_range(31)),
+           random_word());
+  end
+
+  // Once a request is the oldest of its PC for AGE_LIMIT cycles, its PC queue takes no request of the
+  // other direction to its bank until it issues.
+  localparam int OLDEST_AGE_LIMIT = 512;
+
+  // A bound on the late request's answer, counted from its push. The requests ahead of it take at
+  // least one entry of each direction a frame (ahead_frames), and refreshes of bank 3, which shut it
+  // for REFRESH_LOOKAHEAD and T_RFCSB (172 cycles), can cost two frames more. After OLDEST_AGE_LIMIT
+  // cycles as the oldest, its bank is idle within a frame, its next entry follows within another,
+  // and a refresh can cost a third. The port and the answer take at most 64 cycles.
+  function automatic int late_bound(int ahead_frames);
+    return (ahead_frames + 5) * SLOTS + OLDEST_AGE_LIMIT + 64;
   endfunction
 
-  task automatic busy_bank_traffic(bit late_write, string what);
+  // The feed runs for 400 cycles, and then one request to bank 3 row 9 column 4 of the feed's PC,
+  // against the feed's direction, must be answered within bound cycles. Once it is the oldest of its
+  // PC, only the queue's hold can free its bank, so its ACT must come OLDEST_AGE_LIMIT to
+  // OLDEST_AGE_LIMIT plus four frames later. The bench takes it as the oldest from the later of the
+  // last older request's ACT and its own dispatch, which is within 16 cycles of the queue's view. The
+  // PHY model does not know the hold, so the prompt check is off from the hold to the ACT.
+  task automatic late_request(int pc, int bound, int drain_limit, string what);
     int late;
+    bit late_write;
     longint start;
-    string late_name;
-    string steady_name;
-    late_name = "read";
-    steady_name = "writes";
-    if (late_write) begin
-      late_name = "write";
-      steady_name = "reads";
-    end
-    start = cycle;
-    while (cycle - start < 400) begin
-      keep_bank_busy(!late_write);
-      @(posedge ck_core);
-    end
-    push(1, late_write, address(1, 3, 9, 4), random_word());
+    longint behind_at;
+    longint oldest_from;
+    longint act;
+    string name;
+    late_write = !feed_write;
+    name = late_write ? "write" : "read";
+    feed_to_bank = 1;
+    feed_on = 1;
+    wait_cycles(400);
+    push(feed_class, late_write, address(feed_index, 3, 9, 4), random_word());
     late = last_handle;
     start = cycle;
-    while (!answer_seen.exists(late) && cycle - start < BUSY_BOUND_FRAMES * SLOTS) begin
-      keep_bank_busy(!late_write);
+    behind_at = -1;
+    oldest_from = -1;
+    act = -1;
+    while (!answer_seen.exists(late) && cycle - start < bound) begin
+      int position;
       @(posedge ck_core);
+      position = -1;
+      foreach (waiting[pc][i])
+        if (position < 0 && waiting[pc][i].write == late_write && waiting[pc][i].bank == 4'd3
+            && waiting[pc][i].row == 14'd9 && waiting[pc][i].column == 5'd4)
+          position = i;
+      if (position > 0)
+        behind_at = cycle;
+      if (position == 0 && oldest_from < 0 && waiting[pc][0].dispatched != NOT_DISPATCHED) begin
+        oldest_from = behind_at >= 0 ? cycle - T_RCD : longint'(waiting[pc][0].accepted);
+        if (longint'(waiting[pc][0].dispatched) > oldest_from)
+          oldest_from = longint'(waiting[pc][0].dispatched);
+      end
+      if (position < 0 && accepted_in.exists(late) && act < 0)
+        act = cycle - T_RCD;
+      prompt_check = !(oldest_from >= 0 && act < 0 && cycle >= oldest_from + OLDEST_AGE_LIMIT - 16);
     end
-    if (!answer_seen.exists(late))
-      fail($sformatf("cl1 %s to PC 5 bank 3 not answered within %0d frames while %s to bank 3 went on, %s",
-                     late_name, BUSY_BOUND_FRAMES, steady_name, what));
-    wait_class_idle(1, 3000);
+    prompt_check = 1;
+    feed_on = 0;
+
+    if (!answer_seen.exists(late)) begin
+      fail($sformatf("cl%0d %s to PC %0d bank 3 not answered within %0d cycles of its push, %s", feed_class, name,
+                     pc, bound, what));
+    end else begin
+      $display("late %s to PC %0d bank 3 %s: oldest %0d cycles after its push, ACT %0d cycles later, answered %0d cycles after its push (bound %0d)",
+               name, pc, what, oldest_from - start, act - oldest_from, answered_in[late] - start, bound);
+      if (oldest_from < 0 || act < 0)
+        fail($sformatf("bench: the late %s to PC %0d was not followed to its ACT", name, pc));
+      else if (act - oldest_from < OLDEST_AGE_LIMIT - 16 || act - oldest_from > OLDEST_AGE_LIMIT + 4 * SLOTS)
+        fail($sformatf("cl%0d %s to PC %0d bank 3 had its ACT %0d cycles after it was the oldest, not %0d to %0d, %s",
+                       feed_class, name, pc, act - oldest_from, OLDEST_AGE_LIMIT, OLDEST_AGE_LIMIT + 4 * SLOTS, what));
+    end
+    wait_class_idle(feed_class, drain_limit);
   endtask
 
-  // Table rule 7 against the bank-busy time. In the spread table PC 5 reads in row 10 and writes in
-  // row 49, so a read keeps bank 3 busy up to the write entry and no further. Its write in row 42
-  // (32 rows after the read) or in row 120 (18 rows before the read, counting round the frame) lies
-  // in the busy time of the other direction, so steady traffic of that direction to bank 3 would
-  // hold a late request for good, and the activate must refuse both tables. With the write in
-  // row 94, exactly BUSY_WRITE before the read, the table is legal again. Each busy time less one
-  // row (write in row 95, or read in row 11) is refused. A refused table that the RTL takes anyway
-  // is followed by the model, and the traffic of the first two then shows the hang.
+  // The spread table is legal (PC 5 reads in row 10, writes in row 42 and refreshes in row 69),
+  // and so is the table with PC 5's only write moved to row 120, 18 rows before its read counting
+  // round the frame. In each, steady requests of one direction to bank 3 keep the bank busy at
+  // the entry of the other direction, and a late request of that direction must still issue. At
+  // most four requests are ahead of it. PC 5's write 13 rows after its read, or its read 12 rows
+  // after its write, is clear, and one row less puts the entry in the turnaround shadow. A refused
+  // table that the RTL takes anyway is followed by the model.
   task automatic test_busy_shadow();
     slot_table_t spread;
-    slot_table_t write_in_busy;
-    slot_table_t read_in_busy;
-    slot_table_t read_after_busy;
-    slot_table_t read_one_short;
-    slot_table_t write_one_short;
+    slot_table_t write_before_read;
+    slot_table_t write_after_gap;
+    slot_table_t write_in_gap;
+    slot_table_t read_after_gap;
+    slot_table_t read_in_gap;
+    bit taken;
 
+    cycle_limit = cycle + 16000;
     spread = spread_table();
-    write_in_busy = spread;
-    write_in_busy[49][2] = '0;
-    write_in_busy[42][2] = {1'b1, KIND_WRITE};
-    read_in_busy = spread;
-    read_in_busy[49][2] = '0;
-    read_in_busy[120][2] = {1'b1, KIND_WRITE};
-    read_after_busy = spread;
-    read_after_busy[49][2] = '0;
-    read_after_busy[94][2] = {1'b1, KIND_WRITE};
-    read_one_short = spread;
-    read_one_short[49][2] = '0;
-    read_one_short[95][2] = {1'b1, KIND_WRITE};
-    write_one_short = spread;
-    write_one_short[10][2] = '0;
-    write_one_short[11][2] = {1'b1, KIND_READ};
-    if (!table_legal(spread, reset_map()) || table_legal(write_in_busy, reset_map())
-        || table_legal(read_in_busy, reset_map()) || !table_legal(read_after_busy, reset_map())
-        || table_legal(read_one_short, reset_map()) || table_legal(write_one_short, reset_map()))
-      fail("bench: rule 7 does not judge the bank-busy tables as intended");
+    write_before_read = spread;
+    write_before_read[42][2] = '0;
+    write_before_read[120][2] = {1'b1, KIND_WRITE};
+    write_after_gap = spread;
+    write_after_gap[42][2] = '0;
+    write_after_gap[23][2] = {1'b1, KIND_WRITE};
+    write_in_gap = spread;
+    write_in_gap[42][2] = '0;
+    write_in_gap[22][2] = {1'b1, KIND_WRITE};
+    read_after_gap = spread;
+    read_after_gap[10][2] = '0;
+    read_after_gap[54][2] = {1'b1, KIND_READ};
+    read_in_gap = spread;
+    read_in_gap[10][2] = '0;
+    read_in_gap[53][2] = {1'b1, KIND_READ};
+    if (!table_legal(spread, reset_map()) || !table_legal(write_before_read, reset_map())
+        || !table_legal(write_after_gap, reset_map()) || table_legal(write_in_gap, reset_map())
+        || !table_legal(read_after_gap, reset_map()) || table_legal(read_in_gap, reset_map()))
+      fail("bench: rule 7 does not judge the turnaround tables as intended");
 
+    feed_alternate = 0;
+    feed_class = 1;
+    feed_index = 1;
     write_rows(spread, 0, SLOTS);
-    activate(0, "of the spread table");
-    busy_bank_traffic(1, "with PC 5's write BUSY_READ after its read");
+    activate_legal("of the spread table", taken);
+    feed_write = 0;
+    if (taken)
+      late_request(5, late_bound(4), 3000, "with PC 5's only write 32 rows after its read");
 
-    write_rows(write_in_busy, 42, 1);
-    write_rows(write_in_busy, 49, 1);
-    activate(1, "with PC 5's only write 32 rows after its read");
-    if (answer_seen.exists(last_handle) && !answer_err[last_handle]) begin
-      model.active_table = write_in_busy;
-      busy_bank_traffic(1, "with PC 5's write 32 rows after its read");
-    end
+    write_rows(write_before_read, 40, 8);
+    write_rows(write_before_read, 120, 1);
+    activate_legal("with PC 5's only read 18 rows after its write", taken);
+    feed_write = 1;
+    if (taken)
+      late_request(5, late_bound(4), 3000, "with PC 5's only read 18 rows after its write");
 
-    write_rows(read_in_busy, 42, 1);
-    write_rows(read_in_busy, 120, 1);
-    activate(1, "with PC 5's only read 18 rows after its write");
-    if (answer_seen.exists(last_handle) && !answer_err[last_handle]) begin
-      model.active_table = read_in_busy;
-      busy_bank_traffic(0, "with PC 5's read 18 rows after its write");
-    end
+    write_rows(write_after_gap, 16, 8);
+    write_rows(write_after_gap, 120, 1);
+    activate_legal("with PC 5's only write 13 rows after its read", taken);
 
-    write_rows(read_one_short, 95, 1);
-    write_rows(read_one_short, 120, 1);
-    activate(1, "with PC 5's only read 43 rows after its write");
+    write_rows(write_in_gap, 16, 8);
+    activate(1, "with PC 5's only write 12 rows after its read");
     if (answer_seen.exists(last_handle) && !answer_err[last_handle])
-      model.active_table = read_one_short;
+      model.active_table = write_in_gap;
 
-    write_rows(read_after_busy, 94, 2);
-    activate(0, "with PC 5's only read BUSY_WRITE after its write");
-    busy_bank_traffic(0, "with PC 5's read BUSY_WRITE after its write");
+    write_rows(read_after_gap, 0, 24);
+    write_rows(read_after_gap, 40, 16);
+    activate_legal("with PC 5's only read 12 rows after its write", taken);
 
-    write_rows(write_one_short, 10, 2);
-    write_rows(write_one_short, 49, 1);
-    write_rows(write_one_short, 94, 1);
-    activate(1, "with PC 5's only write 38 rows after its read");
+    write_rows(read_in_gap, 48, 8);
+    activate(1, "with PC 5's only read 11 rows after its write");
     if (answer_seen.exists(last_handle) && !answer_err[last_handle])
-      model.active_table = write_one_short;
+      model.active_table = read_in_gap;
   endtask
 
   // A run may name several tests, separated by commas, to keep within the runs that sign-off

@@ -428,40 +428,37 @@ package hbmc_tb_pkg;
     return table_value;
   endfunction
 
-  // Each PC writes once and reads in the 22 entries after its write. The 9 entries before the
-  // write hold no read, because rule 7 needs the 38 rows ahead of a write free of the PC's reads.
-  // PC 1 runs 19 entries behind PC 0, and row 127 stays idle.
+  // Each PC reads in its entries 0 to 26, refreshes in entry 28 and writes in entry 30. The read
+  // in entry 0 lies in the write's turnaround shadow, and the others are clear (rule 7).
   function automatic slot_table_t readonly_table();
     /* verilator no_inline_task */
     slot_table_t table_value;
     table_value = '0;
     for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
       for (int pc = 0; pc < NUM_PCS; pc++) begin
-        for (int i = 0; i < 32; i++) begin
+        for (int i = 0; i < 31; i++) begin
           int row;
-          int step;
           row = reset_position(channel, pc) + 4 * i;
-          step = (i + 32 - 19 * pc) % 32;
-          if (step == 0)
-            table_value[row][channel] = {pc[0], KIND_WRITE};
-          else if (step <= 22 && row != SLOTS - 1)
+          if (i <= 26)
             table_value[row][channel] = {pc[0], KIND_READ};
-          else if (step == 30)
+          else if (i == 28)
             table_value[row][channel] = {pc[0], KIND_REFRESH};
+          else if (i == 30)
+            table_value[row][channel] = {pc[0], KIND_WRITE};
         end
       end
     end
     return table_value;
   endfunction
 
-  // PC p reads in row 2p, writes in row 2p + 39, exactly BUSY_READ later, and refreshes in row 44 + 5p
+  // PC p reads in row 2p, writes in row 32 + 2p and refreshes in row 44 + 5p
   function automatic slot_table_t spread_table();
     /* verilator no_inline_task */
     slot_table_t table_value;
     table_value = '0;
     for (int p = 0; p < NUM_PC_IDS; p++) begin
       table_value[2 * p][p / 2] = {1'(p % 2), KIND_READ};
-      table_value[2 * p + BUSY_READ][p / 2] = {1'(p % 2), KIND_WRITE};
+      table_value[32 + 2 * p][p / 2] = {1'(p % 2), KIND_WRITE};
       table_value[44 + 5 * p][p / 2] = {1'(p % 2), KIND_REFRESH};
     end
     return table_value;
