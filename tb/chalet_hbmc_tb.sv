@@ -2549,6 +2549,47 @@ module chalet_hbmc_tb;
       model.active_table = read_in_gap;
   endtask
 
+  // Case A: in the starve table PC 7 reads in row 15 and writes in rows 52 and 54. Each read of bank
+  // 3 keeps the bank busy through row 53, and the write in row 52 to another bank shuts row 54 for
+  // tRRD, so a write to bank 3 waits until the queue's hold. Case B: PC 9 writes in row 58 and reads
+  // in rows 100 and 102, and each write to bank 3 keeps the bank busy through row 101. Up to
+  // PER_PC_LIMIT requests in the port, one presented and two in the bench's list are ahead of the
+  // late request, at most 17 of each direction, and one of each direction issues every frame.
+  localparam int STARVE_AHEAD_FRAMES = (PER_PC_LIMIT + 3 + 1) / 2;
+
+  task automatic test_starved_request();
+    slot_table_t late_write_table;
+    slot_table_t late_read_table;
+    bit taken;
+
+    cycle_limit = cycle + 20000;
+    late_write_table = starve_table(0);
+    late_read_table = starve_table(1);
+    if (!table_legal(late_write_table, reset_map()) || !table_legal(late_read_table, reset_map()))
+      fail("bench: a starve table is not legal");
+
+    write_rows(late_write_table, 0, SLOTS);
+    activate_legal("of the starve table", taken);
+    feed_alternate = 1;
+    feed_class = 1;
+    feed_index = 3;
+    feed_write = 0;
+    if (taken)
+      late_request(7, late_bound(STARVE_AHEAD_FRAMES), 4000,
+                   "with PC 7's read of bank 3 in row 15 before its writes in rows 52 and 54");
+
+    write_rows(late_read_table, 16, 8);
+    write_rows(late_read_table, 96, 8);
+    activate_legal("of the starve table with PC 9's reads in rows 100 and 102", taken);
+    feed_class = 2;
+    feed_index = 1;
+    feed_write = 1;
+    if (taken)
+      late_request(9, late_bound(STARVE_AHEAD_FRAMES), 4000,
+                   "with PC 9's write to bank 3 in row 58 before its reads in rows 100 and 102");
+    feed_alternate = 0;
+  endtask
+
   // A run may name several tests, separated by commas, to keep within the runs that sign-off
   // allows. Each later test starts from a core reset at the minimum length.
   initial begin
@@ -2600,6 +2641,7 @@ module chalet_hbmc_tb;
         "class_alias": test_class_alias();
         "shadowed_entries": test_shadowed_entries();
         "busy_shadow": test_busy_shadow();
+        "starved_request": test_starved_request();
         default: fail({"unknown test ", names[i]});
       endcase
     end

@@ -464,6 +464,30 @@ package hbmc_tb_pkg;
     return table_value;
   endfunction
 
+  // PC p reads in row 2p, writes in row 40 + 2p and refreshes in row 80 + 3p, except that PC 7
+  // reads in row 15 and writes in rows 52 and 54, and PC 6 writes in row 57. With late_read, PC 9
+  // reads in rows 100 and 102 in place of row 18.
+  function automatic slot_table_t starve_table(bit late_read);
+    /* verilator no_inline_task */
+    slot_table_t table_value;
+    table_value = '0;
+    for (int p = 0; p < NUM_PC_IDS; p++) begin
+      table_value[2 * p][p / 2] = {1'(p % 2), KIND_READ};
+      table_value[40 + 2 * p][p / 2] = {1'(p % 2), KIND_WRITE};
+      table_value[80 + 3 * p][p / 2] = {1'(p % 2), KIND_REFRESH};
+    end
+    table_value[14][3] = '0;
+    table_value[15][3] = {1'b1, KIND_READ};
+    table_value[57][3] = table_value[52][3];
+    table_value[52][3] = {1'b1, KIND_WRITE};
+    if (late_read) begin
+      table_value[18][4] = '0;
+      table_value[100][4] = {1'b1, KIND_READ};
+      table_value[102][4] = {1'b1, KIND_READ};
+    end
+    return table_value;
+  endfunction
+
   // the reset table with ch0 pc0 refreshing in row 104 in place of a write
   function automatic slot_table_t refresh_twice_table();
     /* verilator no_inline_task */
