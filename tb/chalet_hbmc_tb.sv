@@ -823,6 +823,10 @@ module chalet_hbmc_tb;
     $display("FIGURE bytes_per_cycle %0.1f", rate);
   endtask
 
+  // The read-only table gives every PC 27 bundles a frame, at most 108 B a cycle. Its figure must
+  // not fall below this floor, 1 B under the lowest of seeds 1 to 8 (86.0 to 92.7).
+  localparam real READONLY_FLOOR = 85.0;
+
   task automatic test_readonly();
     real rate;
     bit taken;
@@ -842,6 +846,8 @@ module chalet_hbmc_tb;
     rate = real'(window_responses) * 32.0 / real'(window_end - window_start);
     report_window();
     $display("read-only bytes per cycle %0.1f, at most 108 with 27 bundles per PC a frame", rate);
+    if (rate < READONLY_FLOOR)
+      fail($sformatf("read-only bytes per cycle %0.1f, below the floor of %0.1f", rate, READONLY_FLOOR));
 
     // One burst on every channel held back past its release, from a read in the first slots of a
     // frame, with the queues full of reads. The last read before the stop then lies in rows 34 to
