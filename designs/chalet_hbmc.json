@@ -68,7 +68,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke,response_port,busy_shadow",
+      "+test=smoke,response_port,busy_shadow,starved_request",
       "+test=random,class_alias,shadowed_entries +seed=1",
       "+test=random,tags +seed=2",
       "+test=ordering,out_of_order",

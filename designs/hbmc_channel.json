@@ -62,7 +62,7 @@
     "seconds": 40,
     "instance": "dut.u_ch0",
     "plusargs": [
-      "+test=smoke,busy_shadow",
+      "+test=smoke,busy_shadow,starved_request",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=ordering",
