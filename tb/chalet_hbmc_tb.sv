@@ -2420,12 +2420,13 @@ module chalet_hbmc_tb;
     return (ahead_frames + 5) * SLOTS + OLDEST_AGE_LIMIT + 64;
   endfunction
 
-  // The feed runs for 400 cycles, and then one request to bank 3 row 9 column 4 of the feed's PC,
-  // against the feed's direction, must be answered within bound cycles. Once it is the oldest of its
-  // PC, only the queue's hold can free its bank, so its ACT must come OLDEST_AGE_LIMIT to
-  // OLDEST_AGE_LIMIT plus four frames later. The bench takes it as the oldest from the later of the
-  // last older request's ACT and its own dispatch, which is within 16 cycles of the queue's view. The
-  // PHY model does not know the hold, so the prompt check is off from the hold to the ACT.
+  // The feed runs for 400 cycles and a random part of a refresh rotation (16 frames), so that seeds
+  // meet the refresh of bank 3 at different times. Then one request to bank 3 row 9 column 4 of the
+  // feed's PC, against the feed's direction, must be answered within bound cycles. Once it is the
+  // oldest of its PC, only the queue's hold can free its bank, so its ACT must come OLDEST_AGE_LIMIT
+  // to OLDEST_AGE_LIMIT plus four frames later. The bench takes it as the oldest from the later of
+  // the last older request's ACT and its own dispatch, which is within 16 cycles of the queue's view.
+  // The PHY model does not know the hold, so the prompt check is off from the hold to the ACT.
   task automatic late_request(int pc, int bound, int drain_limit, string what);
     int late;
     bit late_write;
@@ -2438,7 +2439,7 @@ module chalet_hbmc_tb;
     name = late_write ? "write" : "read";
     feed_to_bank = 1;
     feed_on = 1;
-    wait_cycles(400);
+    wait_cycles(400 + $urandom_range(16 * SLOTS - 1));
     push(feed_class, late_write, address(feed_index, 3, 9, 4), random_word());
     late = last_handle;
     start = cycle;
@@ -2498,7 +2499,7 @@ module chalet_hbmc_tb;
     slot_table_t read_in_gap;
     bit taken;
 
-    cycle_limit = cycle + 16000;
+    cycle_limit = cycle + 20000;
     spread = spread_table();
     write_before_read = spread;
     write_before_read[42][2] = '0;
@@ -2568,7 +2569,7 @@ module chalet_hbmc_tb;
     slot_table_t late_read_table;
     bit taken;
 
-    cycle_limit = cycle + 20000;
+    cycle_limit = cycle + 24000;
     late_write_table = starve_table(0);
     late_read_table = starve_table(1);
     if (!table_legal(late_write_table, reset_map()) || !table_legal(late_read_table, reset_map()))
