@@ -703,7 +703,9 @@ at no extra cost. With a read in row x, the refresh can sit in x + 4 and the wri
 6 and 7 allow, and the next read follows in x + 14, 10 rows after the REFSB. Every other gap spans at
 least the 4 rows of tRRD. Around the ring of 128 rows a PC with n reads then needs 4 x (n - 1) + 14 rows,
 so it can carry at most 29 reads (4 x 28 + 14 = 126). That gives 16 x 29 x 32 B / 128 = 116 B a cycle.
-The ``readonly`` bench run measures it.
+The ``readonly`` bench run uses a table with 27 reads a PC (at most 108 B a cycle) and fails below
+85.0 B a cycle (``READONLY_FLOOR``). It read 86.0 at seed 1 and 86.0 to 92.7 over seeds 1 to 8 on the
+RTL of a85f292, the same as on the RTL before the queue's age hold.
 
 A class port moves one word a cycle, 32 B, so the four ports cap the total at 128 B a cycle. Table rule 1
 gives a class at most one read, write or refresh entry per row, so a class can never be scheduled above
