@@ -61,6 +61,50 @@ The RTL before 84ef211 is that of its parent commit, run with the bench of this 
 ``readonly`` table has 27 reads a PC (positions 0 to 26, the refresh in 28, the write in 30), so it
 reads at most 108 B a cycle where the rules allow 116.
 
+Partition layout and sign-off
+=============================
+
+The partition holds both of a channel's queues, so it was laid out again from synthesis on the
+present RTL (``make -C flow channel channel-finish NUM_CORES=8``, run stamp 716347e, flow of 913d565)
+and signed off (``signoff run signoff/hbmc_channel.toml -j 6 --record``). Synthesis gave 27,639 cells
+(26,766 on RTL 0618da1). Placement met setup before the tree, and the detailed route ended with no
+violation after its passes, 53 minutes on 8 threads.
+
+.. code-block:: text
+
+   SIGNOFF PASS hbmc_channel: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+   goals, faults, record
+   setup/func/SS 0.10561 ns (at least 0), u_slot_table/ahead_slot_q[2]$_SDFF_PP1_/QN to
+       g_queue[1].u_queue/eligible_read_q[8]$_SDFF_PP0_/D
+   hold/func/FF 0.008459 ns (at least 0), u_slot_table/active_q[7][2]$_DFF_P_/QN to
+       u_read_return/read_q[0][210]$_DFF_P_/SI
+   drop/VDD 0.75157 % (at most 1), 5.26 mV
+
+.. list-table:: Partition sign-off, before and after the age hold
+   :header-rows: 1
+
+   * - Figure
+     - RTL 0618da1
+     - RTL 716347e
+   * - Setup at SS, ``func``
+     - +125.0 ps
+     - +105.6 ps, into a queue's registered read candidates
+   * - Hold at FF
+     - +6.7 ps
+     - +8.5 ps
+   * - Cells at synthesis
+     - 26,766
+     - 27,639
+   * - Worst slew at SS
+     - 278.5 ps
+     - 272.4 ps
+   * - Static IR drop
+     - 0.91%
+     - 0.75%
+
+The worst setup path now ends at a queue's registered candidate mask, whose input the hold's bank mux
+lengthens. The paths of the two runs were not compared one by one.
+
 Not checked
 ===========
 
