@@ -10,9 +10,9 @@ covers what the SoC needs in order to place, connect, time and test the block.
 
 .. note::
 
-   The partition is signed off on the present RTL, which mends five defects found after its earlier
-   sign-off. The top is laid out on it, and its whole sign-off run had not ended when this note was
-   last brought up to date, so the top has no verdict. The views described here can be built from
+   The partition is signed off on the present RTL, which adds an age hold to each PC queue. The top
+   is placed on it but not yet routed, so the top has no verdict. Its figures below come from its
+   layout on RTL 84ef211, the RTL before the present one, whose whole sign-off run had not ended. The views described here can be built from
    such routed databases for trial integration. The views that go to the SoC must come from a build whose
    sign-off run at both levels says SIGNOFF PASS, and each view's manifest names that run.
 
@@ -163,7 +163,7 @@ Stand-off from the PHY edge
 The partitions stand off the south edge by ``PARTITION_STANDOFF``, 0.384 um, which the top's floorplan
 scripts read from ``flow/chalet_hbmc/config.mk``: two pin lengths, which leave a 0.192 um M5 wire
 between each PHY port and its partition pin and keep the partitions on the M4 and M6 tracks. The
-partitions' origins are at y = 0.384 um. On the present routed top sign-off's ``parasitics`` check,
+partitions' origins are at y = 0.384 um. On the routed top of RTL 84ef211 sign-off's ``parasitics`` check,
 which wants extracted parasitics on every loaded net, the 4,456 PHY nets among them, passes
 (``runs/chalet_hbmc_busy.rst``). An earlier top, whose partitions abutted
 the edge, left these nets without a wire. The PHY slice still abuts the die edge, and the ports keep
@@ -197,7 +197,7 @@ Every clock has 40 ps of setup and 10 ps of hold uncertainty in the SDC. Inside 
 passes a clock mux that selects ``scan_clk`` in ``test_mode``, so the SoC needs no clock mux of its own.
 The targets at SS are 600 ps of ``ck_core`` insertion from the top pin to any flop, 80 ps of skew within
 a partition and 100 ps across the block, and 350 ps of insertion and 80 ps of skew for each read clock
-from the partition pin. Flat timing at SS of the present routed top misses the ``ck_core`` insertion
+from the partition pin. Flat timing at SS of the routed top of RTL 84ef211 misses the ``ck_core`` insertion
 targets: the partitions' ``ck_core`` pins are reached in 377.2 to 401.9 ps against the plan's 300,
 the partitions' flops in 605.2 to 630.1 ps and the top's own in up to 617.8 ps, against 600; the skew
 across the block is 96.4 ps and inside each partition 35.5 ps, both met. The read clocks reach their
@@ -205,7 +205,7 @@ registers in 209.5 to 244.2 ps, and the capture registers in 149.0 to 167.1 ps, 
 250 ps. The skew of read clock ``rck_pc0_dw1`` is 82.2 ps in every partition, so that target is
 missed; the other three read clocks spread 67.6 to 71.9 ps. These figures come from the slow ``func``
 run of flat timing in ``runs/chalet_hbmc_busy.rst``, on the exports of the top's whole sign-off run on
-RTL 84ef211 and of the signed-off partition's.
+RTL 84ef211 and of the partition of that RTL.
 
 Port budgets
 ============
@@ -329,8 +329,8 @@ Power
 The top is fed at the SoC's bump sites on M9, over its own M8 and M9 mesh. The M7 straps join each
 partition's M6 straps from above. The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add. The partition gets 1.0% and the top 2.0%, with an ideal supply at the M9
-feed points. Sign-off read 0.91% in the partition and, on the present top, 1.28% on VDD and 1.32% on
-VSS (the ``ir`` logs of its whole run, ``runs/chalet_hbmc_busy.rst``).
+feed points. Sign-off read 0.75% in the partition and, on the top of RTL 84ef211, 1.28% on VDD and
+1.32% on VSS (the ``ir`` logs of its whole run, ``runs/chalet_hbmc_busy.rst``).
 
 SRAM model
 ==========
@@ -350,7 +350,7 @@ partitions' ``ck_core`` and read-clock pins unclocked (``constrained:clock/shift
 and ``ck_core`` of the partitions without a shift-mode arrival (``constrained:input_delay/shift``),
 and, since that view relates the partitions' outputs to ``ck_core``, 7,464 shift-mode endpoints
 unconstrained (``constrained:endpoints/shift``). All three were tried again with signoff 1.6d on the
-present top and are unchanged. The partition's own ``shift`` run passes. In the SoC, the partition's
+top of RTL 84ef211 and are unchanged. The partition's own ``shift`` run passes. In the SoC, the partition's
 shift views (``hbmc_channel_shift_*.lib``) belong with the top's ``shift`` mode.
 
 The sixth is ``electrical:port_buffers``. Sign-off counts a hardened partition's pin as logic, so the
@@ -362,9 +362,10 @@ databases of the top's whole sign-off run on RTL 84ef211 (``runs/chalet_hbmc_bus
 What is not signed off
 ======================
 
-The partition is signed off on the present RTL: its run (its RTL of 0618da1, flow of 913d565, run
-again with the present bench) gave SIGNOFF PASS, with +125.0 ps of setup slack at SS and +6.7 ps of
-hold slack at FF. The top is not. On the present RTL (84ef211) it was routed, taken through the
+The partition is signed off on the present RTL: its run (RTL 716347e, flow of 913d565) gave SIGNOFF
+PASS, with +105.6 ps of setup slack at SS and +8.5 ps of hold slack at FF. The top is not. It is
+placed on the present RTL and not yet routed. On the RTL before it (84ef211) it was routed, taken
+through the
 scripted ECO on sign-off's parasitics (every net routed again), the mend stage (no router violation
 left) and threshold-voltage swaps in place, and given its final stage (``runs/chalet_hbmc_busy.rst``).
 Its whole sign-off run on that database passed ``slack`` at every corner in both modes (setup +5.7 ps

@@ -105,6 +105,16 @@ violation after its passes, 53 minutes on 8 threads.
 The worst setup path now ends at a queue's registered candidate mask, whose input the hold's bank mux
 lengthens. The paths of the two runs were not compared one by one.
 
+Top
+===
+
+The top was synthesized and placed on the present RTL with the views of this partition
+(``make -C flow channel-views CHANNEL_VIEW_SOURCE=6_final``, then ``make -C flow top-place
+NUM_CORES=6``): 124,257 cells at synthesis, the count of the RTL before 84ef211, whose top it shares.
+Repair after placement left setup at +13.2 ps; hold is repaired after the tree. ``make -C flow
+top-check`` passes. The tree (``make -C flow top-cts``) was running when the round closed, and
+nothing after it was run.
+
 Not checked
 ===========
 
