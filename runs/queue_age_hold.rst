@@ -112,8 +112,9 @@ The top was synthesized and placed on the present RTL with the views of this par
 (``make -C flow channel-views CHANNEL_VIEW_SOURCE=6_final``, then ``make -C flow top-place
 NUM_CORES=6``): 124,257 cells at synthesis, the count of the RTL before 84ef211, whose top it shares.
 Repair after placement left setup at +13.2 ps; hold is repaired after the tree. ``make -C flow
-top-check`` passes. The tree (``make -C flow top-cts``) was running when the round closed, and
-nothing after it was run.
+top-check`` passes. The tree (``make -C flow top-cts NUM_CORES=6``) left setup at -9.7 ps (TNS
+-296.6 ps) and hold at +0.3 ps after 7,778 hold buffers, in the flow's view with placement
+parasitics. The global route (``make -C flow top-grt``) was running when the round closed.
 
 Not checked
 ===========

@@ -79,6 +79,7 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``signoff run``     84ef211, flow 913d565        final   0.0 ps     0        +3.0 ps (FF)             0    whole run, no verdict when the round closed (clock audits); 3 slew pins
 ``channel-finish``  716347e, flow 913d565        routed  +105.6 ps  0        +8.5 ps (FF)   0         0    27,639 cells at synthesis, queue age hold; SIGNOFF PASS
 ``make top-place``  716347e, flow 913d565        placed  +13.2 ps   0        not repaired                  124,257 cells at synthesis; routed partition views
+``top-cts``         716347e, flow 913d565        tree    -9.7 ps    -297 ps  +0.3 ps                       7,778 hold buffers
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
