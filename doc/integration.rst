@@ -11,7 +11,7 @@ covers what the SoC needs in order to place, connect, time and test the block.
 .. note::
 
    The partition is signed off on the present RTL, which adds an age hold to each PC queue. The top
-   is placed on it but not yet routed, so the top has no verdict. Its figures below come from its
+   is globally routed on it but not yet detail-routed, so the top has no verdict. Its figures below come from its
    layout on RTL 84ef211, the RTL before the present one, whose whole sign-off run had not ended. The views described here can be built from
    such routed databases for trial integration. The views that go to the SoC must come from a build whose
    sign-off run at both levels says SIGNOFF PASS, and each view's manifest names that run.
@@ -364,7 +364,7 @@ What is not signed off
 
 The partition is signed off on the present RTL: its run (RTL 716347e, flow of 913d565) gave SIGNOFF
 PASS, with +105.6 ps of setup slack at SS and +8.5 ps of hold slack at FF. The top is not. It is
-placed on the present RTL and not yet routed. On the RTL before it (84ef211) it was routed, taken
+globally routed on the present RTL, not yet detail-routed. On the RTL before it (84ef211) it was routed, taken
 through the
 scripted ECO on sign-off's parasitics (every net routed again), the mend stage (no router violation
 left) and threshold-voltage swaps in place, and given its final stage (``runs/chalet_hbmc_busy.rst``).

@@ -114,7 +114,9 @@ NUM_CORES=6``): 124,257 cells at synthesis, the count of the RTL before 84ef211,
 Repair after placement left setup at +13.2 ps; hold is repaired after the tree. ``make -C flow
 top-check`` passes. The tree (``make -C flow top-cts NUM_CORES=6``) left setup at -9.7 ps (TNS
 -296.6 ps) and hold at +0.3 ps after 7,778 hold buffers, in the flow's view with placement
-parasitics. The global route (``make -C flow top-grt``) was running when the round closed.
+parasitics. The global route (``make -C flow top-grt NUM_CORES=6``, 54 minutes) has no overflow;
+after its repair the flow reads setup -16.8 ps (TNS -909.7 ps), hold +12.1 ps with 20,862 hold
+buffers, and 181 slew violations. The detailed route was not run.
 
 Not checked
 ===========

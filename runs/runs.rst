@@ -80,6 +80,7 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``channel-finish``  716347e, flow 913d565        routed  +105.6 ps  0        +8.5 ps (FF)   0         0    27,639 cells at synthesis, queue age hold; SIGNOFF PASS
 ``make top-place``  716347e, flow 913d565        placed  +13.2 ps   0        not repaired                  124,257 cells at synthesis; routed partition views
 ``top-cts``         716347e, flow 913d565        tree    -9.7 ps    -297 ps  +0.3 ps                       7,778 hold buffers
+``top-grt``         716347e, flow 913d565        groute  -16.8 ps   -0.9 ns  +12.1 ps       0              54 min, 20,862 hold buffers, 181 slew violations
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
