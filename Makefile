@@ -15,13 +15,15 @@ top-early:
 	$(SIGNOFF) run signoff/chalet_hbmc.toml --early $(call results,chalet_hbmc)/1_2_yosys.v -j 4 \
 		--out build/signoff/chalet_hbmc_early
 
-# Sign-off's parasitics of the top's 6_final.odb for the ECO stages: of the
+# Sign-off's parasitics of the top's 5_route.odb for the ECO stages: of the
 # first route for make top-eco, of the ECO's route for make top-eco-swap
 top-route-parasitics:
-	$(SIGNOFF) run signoff/chalet_hbmc.toml --only parasitics -j $(NUM_CORES) --out $(TOP_ROUTE_SIGNOFF)
+	$(SIGNOFF) run signoff/chalet_hbmc.toml --only parasitics -D stage=5_route -j $(NUM_CORES) \
+		--out $(TOP_ROUTE_SIGNOFF)
 
 top-eco-parasitics:
-	$(SIGNOFF) run signoff/chalet_hbmc.toml --only parasitics -j $(NUM_CORES) --out $(TOP_ECO_SIGNOFF)
+	$(SIGNOFF) run signoff/chalet_hbmc.toml --only parasitics -D stage=5_route -j $(NUM_CORES) \
+		--out $(TOP_ECO_SIGNOFF)
 
 bench:
 	$(SIGNOFF) run signoff/chalet_hbmc.toml --only lock,design,bench

@@ -24,7 +24,9 @@ stage() {
 
 # first route, beside the partition's sign-off
 stage top-place
-stage top-finish
+stage top-cts
+stage top-grt
+stage top-route
 
 # The ECO's route and sign-off's layout checks each take about 27 GB, so
 # nothing runs beside them.
@@ -45,7 +47,6 @@ elif test $top = 0 && grep -q "violation type:" $drc_report; then
   echo "$(grep -c "violation type:" $drc_report) violations in $drc_report"
   stage top-eco-mend
 fi
-stage top-final
 
 # swaps on the ECO route's own parasitics
 stage top-eco-parasitics

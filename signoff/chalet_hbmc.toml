@@ -2,9 +2,14 @@ include = "signoff/chalet_hbmc.limits.toml"
 design = "designs/chalet_hbmc.json"
 patience = 4
 
+# The ECO stages take sign-off's parasitics of the routed database before its
+# final stage (-D stage=5_route); the final stage adds no wire.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/chalet_hbmc/results/asap7/chalet_hbmc/base/1_2_yosys.v"
-odb = "build/flow/chalet_hbmc/results/asap7/chalet_hbmc/base/6_final.odb"
+odb = "build/flow/chalet_hbmc/results/asap7/chalet_hbmc/base/$stage.odb"
 gds = "build/flow/chalet_hbmc/results/asap7/chalet_hbmc/base/6_final.gds"
 
 [[mode]]
