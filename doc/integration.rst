@@ -10,11 +10,11 @@ covers what the SoC needs in order to place, connect, time and test the block.
 
 .. note::
 
-   The partition is signed off on the present RTL, which adds an age hold to each PC queue. The top
-   is globally routed on it but not yet detail-routed, so the top has no verdict. Its figures below come from its
-   layout on RTL 84ef211, the RTL before the present one, whose whole sign-off run had not ended. The views described here can be built from
-   such routed databases for trial integration. The views that go to the SoC must come from a build whose
-   sign-off run at both levels says SIGNOFF PASS, and each view's manifest names that run.
+   The partition is signed off on the present RTL. The top is not: it is laid out on the present RTL
+   through its final stage, misses setup at SS by 84.9 ps in the swap stage's view, and has no
+   sign-off verdict. The views described here can be built from routed databases for trial
+   integration. The views that go to the SoC must come from a build whose sign-off run at both levels
+   says SIGNOFF PASS, and each view's manifest names that run.
 
 Views
 =====
@@ -65,10 +65,10 @@ direction. Note that ``write_timing_model`` lists ``VDD`` and ``VSS`` in the Lib
 inputs without load. The check matches them to the abstract's supply pins by name, and SoC tools that
 take them for signal pins must be told otherwise.
 
-For the partition routed with the flow of commit d1c3210, every view reads back, and the LEF, the
-netlist and all six Liberty models agree on 955 signal pins (``make handoff-hbmc_channel`` at commit
-4dae2ed, whose scripts are those of f4c9de4). Timed with its own SDC and SPEF at SS, the netlist shows
-+60.4 ps of setup slack and +17.1 ps of hold slack in ``func``, the same setup slack as sign-off's run.
+For the partition of the present RTL, signed off, every view reads back, and the LEF, the netlist and
+all six Liberty models agree on 955 signal pins. Timed with its own SDC and SPEF at SS, the netlist
+shows the same setup slack as sign-off's run, +109.4 ps (``make handoff-hbmc_channel`` on the layout
+of ``runs/release_stages.rst``).
 
 The top's Liberty models rest on the partition's own models and on the SRAM's typical-only view, so
 its arcs at SS and FF are estimates.
@@ -79,8 +79,7 @@ Outline and pins
 Top
 ---
 
-The die is 960 x 240 um (the routed top on RTL files of d943f0d, global route of the
-flow of commit 8c45b22, ``runs/chalet_hbmc_rebuild.rst``). Every signal pin is an M5 pin, 0.024 um wide
+The die is 960 x 240 um. Every signal pin is an M5 pin, 0.024 um wide
 and 0.192 um deep, at the die edge. The power pins are the M9 straps of the top's mesh.
 
 .. list-table:: Top pins by interface and edge
@@ -121,11 +120,11 @@ and 0.192 um deep, at the die edge. The power pins are the M9 straps of the top'
 Partitions
 ----------
 
-The partition is 110 x 78.84 um (hand-off abstract of the partition routed with the flow of commit
-d1c3210). The partitions are placed from x = 4.992 um at a 120 um pitch, so the channels between them
-are 10 um wide and 5 um remain at each end of the row. Their signal pins are M5 pins on the north and
-south edges, and their power pins are the M6 straps, outside the two M6 bands that the top keeps for
-its long links.
+The partition is 110 x 82.62 um on the present RTL, since its height follows its cell area. The
+partitions are placed from x = 4.992 um at a 120 um pitch, so the channels between them are 10 um
+wide and 5 um remain at each end of the row. Their signal pins are M5 pins on the north and south
+edges, and their power pins are the M6 straps, outside the two M6 bands that the top keeps for its
+long links.
 
 .. list-table:: Partition pins by interface and edge
    :header-rows: 1
@@ -165,8 +164,7 @@ scripts read from ``flow/chalet_hbmc/config.mk``: two pin lengths, which leave a
 between each PHY port and its partition pin and keep the partitions on the M4 and M6 tracks. The
 partitions' origins are at y = 0.384 um. On the routed top of RTL 84ef211 sign-off's ``parasitics`` check,
 which wants extracted parasitics on every loaded net, the 4,456 PHY nets among them, passes
-(``runs/chalet_hbmc_busy.rst``). An earlier top, whose partitions abutted
-the edge, left these nets without a wire. The PHY slice still abuts the die edge, and the ports keep
+(``runs/chalet_hbmc_busy.rst``). The PHY slice still abuts the die edge, and the ports keep
 their x positions.
 
 Clocks
@@ -302,7 +300,7 @@ Scan and test pins
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. For shift, both are 1 and ``scan_clk``
 runs at up to 100 MHz. The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains of the routed top (``make scan-shift``, RTL 958dc5e, flow cce81da)
+.. list-table:: Scan chains of the top on the present RTL (the floorplan checks of both placed levels)
    :header-rows: 1
 
    * - Chains
@@ -312,11 +310,11 @@ runs at up to 100 MHz. The block has eight chains from ``scan_in[k]`` to ``scan_
    * - 0 to 3
      - ``ck_core``
      - the top's own segment, then ch0 to ch7
-     - 13,952 to 13,961
+     - 17,214 to 17,223
    * - 4 to 7
      - one read-clock domain (``rck_pc0_dw0`` to ``rck_pc1_dw1``) of each partition
      - ch0 to ch7
-     - 4,736
+     - 4,904
 
 Every chain ends in a lockup latch, so ``scan_out`` changes at the falling edge of ``scan_clk``. Each
 scan flop inverts, so a pattern leaves a chain with an odd number of flops inverted. The tester must
@@ -362,30 +360,26 @@ databases of the top's whole sign-off run on RTL 84ef211 (``runs/chalet_hbmc_bus
 What is not signed off
 ======================
 
-The partition is signed off on the present RTL: its run (RTL 716347e, flow of 913d565) gave SIGNOFF
-PASS, with +105.6 ps of setup slack at SS and +8.5 ps of hold slack at FF. The top is not. It is
-globally routed on the present RTL, not yet detail-routed. On the RTL before it (84ef211) it was routed, taken
-through the
-scripted ECO on sign-off's parasitics (every net routed again), the mend stage (no router violation
-left) and threshold-voltage swaps in place, and given its final stage (``runs/chalet_hbmc_busy.rst``).
-Its whole sign-off run on that database passed ``slack`` at every corner in both modes (setup +5.7 ps
-at SS at the worst register, hold +3.0 ps at FF), ``drc``, ``lvs``, ``ir``, ``parasitics``, ``rtl``,
-``equiv``, ``crossings`` and the other checks that it had judged, except ``electrical``: 3 pins over
-the 320 ps slew limit at SS (327.8 ps at most, drivers at SLVT already) and the port-buffer
-``tool:`` item. Its clock audits were still running when this note was last brought up to date, so
-``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals`` and ``faults`` have no
-verdict on it. Flat timing of that top misses setup at SS by 14.5 ps from the input
+The partition is signed off on the present RTL (SIGNOFF PASS, setup +109.4 ps at SS and hold +7.7 ps
+at FF, ``runs/release_stages.rst``). The top is not. Its layout on the present RTL went
+through every stage of the release build (``runs/release_stages.rst``), but no whole sign-off run of
+it has been made, so it has no verdict, and neither flat timing nor the top's hand-off has been made
+on it. In the swap stage's view on sign-off's parasitics it misses setup at SS by 84.9 ps behind the
+input ``cl1_rsp_ready``.
+
+The last top with a whole sign-off run is of RTL 84ef211, the RTL before the present one, without
+the queue's age hold (``runs/chalet_hbmc_busy.rst``). Its whole sign-off run passed ``slack`` at every
+corner in both modes (setup +5.7 ps at SS at the worst register, hold +3.0 ps at FF), ``drc``,
+``lvs``, ``ir``, ``parasitics``, ``rtl``, ``equiv``, ``crossings`` and the other checks that it had
+judged, except ``electrical``: 3 pins over the 320 ps slew limit at SS (327.8 ps at most, drivers at
+SLVT already) and the port-buffer ``tool:`` item. Its clock audits were still running when its round
+closed, so ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals`` and ``faults``
+have no verdict on it. Flat timing of that top misses setup at SS by 14.5 ps from the input
 ``cl1_req_valid``, the ``ck_core`` insertion targets and one read clock's skew (see Clocks), and, in
 ``shift``, hold from the top's link registers into the partitions (-25.1 ps at FF), because the
 partitions' ``ck_core`` registers take ``scan_clk`` at their own ``scan_clk`` pin in that mode. The
-top's own sign-off times ``shift`` with the partition's functional view and cannot show that miss;
-timing the block in ``shift`` with the partition's shift
-views would show it. The throughput goal is missed (64.2 B a cycle against 96, the mean of ten seeds in
-16,000-cycle windows, ``make throughput`` on b9658b0). Every miss stands in
-``signoff/pending`` with its figure and run.
+top's own sign-off times ``shift`` with the partition's functional view and cannot show that miss.
+The throughput goal is missed (64.2 B a cycle against 96, the mean of ten seeds in 16,000-cycle
+windows, ``make throughput``). Every miss stands in ``signoff/pending`` with its figure and run.
 
-``make handoff-chalet_hbmc`` was started on the exports of the top's whole sign-off run on the RTL
-files of d943f0d and had written the GDS, LEF, netlist, SPEF, both modes' SDC and five of the six Liberty models
-when the round that ran it closed; its read-back checks did not run. On an older top (RTL 958dc5e,
-flow cce81da) it failed as it should: that top's sign-off run had read an older partition GDS, and
-its SPEF left 2,336 PHY nets without parasitics. A hand-off from a signed-off top has not been made.
+A hand-off of the top from a signed-off build has not been made.

@@ -81,6 +81,14 @@ Run                 RTL                          Stage   WNS        TNS      Hol
 ``make top-place``  716347e, flow 913d565        placed  +13.2 ps   0        not repaired                  124,257 cells at synthesis; routed partition views
 ``top-cts``         716347e, flow 913d565        tree    -9.7 ps    -297 ps  +0.3 ps                       7,778 hold buffers
 ``top-grt``         716347e, flow 913d565        groute  -16.8 ps   -0.9 ns  +12.1 ps       0              54 min, 20,862 hold buffers, 181 slew violations
+``channel-finish``  716347e, flow 913d565        routed  +109.4 ps  0        +7.7 ps (FF)   0         0    release build's stages from 9f7350a; SIGNOFF PASS, route 46 min
+``make top-place``  716347e, flow 913d565        placed  +9.2 ps    0        not repaired                  release build's stages; 124,257 cells at synthesis
+``top-cts``         716347e, flow 913d565        tree    -7.6 ps    -96 ps   +8.0 ps                       7,677 hold buffers
+``top-grt``         716347e, flow 913d565        groute  0.0 ps     0        +9.7 ps        0              45 min, 21,159 hold buffers, 183 slew violations
+``top-route``       716347e, flow 913d565        droute                                               6    58 min on 8 threads, 7 passes, peak 20.1 GB
+``top-eco``         716347e, flow 913d565        droute  0.0 ps              -0.5 ps                  0    every net routed again, 7 passes, 78 min; flow's view on the first route's SPEF
+``top-eco-swap``    716347e, flow 913d565        eco     -84.9 ps   -640 ps  +4.2 ps                       on the ECO route's SPEF: 29 drivers swapped in place, no slew pin left
+``top-final``       716347e, flow 913d565        final                                                     19 min on 8 threads, GDS, flow's drop 1.38%
 ==================  ===========================  ======  =========  =======  =============  ========  ===  ==========================
 
 Records:
@@ -134,3 +142,7 @@ Records:
   its tree and global route.
 - ``chalet_hbmc_busy.rst``: the top on the RTL whose table rule 7 counts the bank-busy time, from
   synthesis to its final stage, and the ECO on that route.
+- ``queue_age_hold.rst``: the PC queue's age hold, its bench runs, the partition's layout and
+  sign-off on it, and the top's placement, tree and global route.
+- ``release_stages.rst``: both levels laid out again on the present RTL in the order of the release
+  build, the partition's sign-off and hand-off, and the top's stages.
