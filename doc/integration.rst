@@ -300,7 +300,7 @@ Scan and test pins
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. For shift, both are 1 and ``scan_clk``
 runs at up to 100 MHz. The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains of the top on the present RTL (the floorplan checks of both placed levels)
+.. list-table:: Scan chains of the top on the present RTL (``make scan-shift``, ``runs/release_stages.rst``)
    :header-rows: 1
 
    * - Chains

@@ -143,7 +143,8 @@ analysis reads 1.38%. ``runs/chalet_hbmc_route.png`` and ``runs/hbmc_channel_rou
 from the two final databases (``make -C flow pictures-routed``), and ``make -C flow
 top-floorplan-cases`` refuses its bad case on this placement.
 
-@@SCAN
+``make scan-shift`` on both final databases passes: the partition's 8 chains of 613 to 1,351 flops
+and the top's 8 chains of 4,904 to 17,223 flops with its partitions.
 
 Not run
 =======
